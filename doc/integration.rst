@@ -44,15 +44,15 @@ Routing inside the block uses M1 to M7, and M8 and M9 are left to the chip.
 Clocks and resets
 -----------------
 
-=============  ==========================================================================
-Pin            As seen from outside
-=============  ==========================================================================
-``clk``        core clock, 889 ps, from the chip's core clock tree
-``ring_clk``   settings ring clock, 100 MHz, asynchronous to ``clk``, shared by the nine engines
-``rst_n``      core reset, active low, asynchronous assertion, synchronized inside
-``ring_rst_n`` ring reset, active low, asynchronous assertion, synchronized inside
-``scan_en``    high only in scan shift, when the tester runs both clocks at 10 ns in phase
-=============  ==========================================================================
+===============  ======================================================================================
+Pin              As seen from outside
+===============  ======================================================================================
+``clk``          core clock, 889 ps, from the chip's core clock tree
+``ring_clk``     settings ring clock, 100 MHz, asynchronous to ``clk``, shared by the nine engines
+``rst_n``        core reset, active low, asynchronous assertion, synchronized inside
+``ring_rst_n``   ring reset, active low, asynchronous assertion, synchronized inside
+``scan_en``      high only in scan shift, when the tester runs both clocks at 10 ns in phase
+===============  ======================================================================================
 
 Each reset needs its own clock running while it is asserted, and its minimum length is given in the interface specification.
 The two resets are independent.
