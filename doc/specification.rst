@@ -116,15 +116,15 @@ Pipeline
    * - Stage
      - Work
    * - P
-     - field register to lowest-set one-hot, AND-OR with the broadcast filter, first carry-save levels of the nine selected weights; the field register clears its picked bit, or loads the next field at the advance
+     - Field register to lowest-set one-hot, AND-OR with the broadcast filter, and the first carry-save levels of the nine selected weights. The field register clears its picked bit, or loads the next field at the advance.
    * - A
-     - rest of the compression into the accumulator and the 18-bit carry-propagate add; the first pass of a tile-channel starts from zero
+     - The rest of the compression into the accumulator, and the 18-bit carry-propagate add. The first pass of a tile-channel starts from zero.
    * - M1
-     - the prefetched membrane is leaked by subtraction toward zero and added to the accumulator with 16-bit saturation
+     - The prefetched membrane is leaked by subtraction toward zero and added to the accumulator with 16-bit saturation.
    * - M2
-     - compare with the threshold, subtract it on a fire, write the membrane back, set the spike bit in the spike word
+     - Compare with the threshold, subtract it on a fire, write the membrane back and set the spike bit in the spike word.
    * - port
-     - spike word register at the head of the FIFO, which drives ``spk_data`` and ``spk_addr``
+     - The spike word register at the head of the FIFO, which drives ``spk_data`` and ``spk_addr``.
 
 The accumulator holds its final value for one cycle only, so the sequencer sends a tile-channel-end token down the pipeline with the last pick, and M1 takes the sum when the token arrives.
 The leak does not depend on the accumulator, so it can be computed ahead of A from the prefetched membrane.
@@ -138,7 +138,7 @@ The pick stage stays one cycle, as the requirements ask.
 From the last pick, the selected weights are registered at the end of P, the accumulator at the end of A, the updated membrane at the end of M1, and the spike word register at the end of M2.
 The spike word therefore reaches the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
-The stage-balance and latency script measures the count from the RTL's register stages.
+The stage-balance and latency script checks the count.
 
 Stage balance
 ~~~~~~~~~~~~~
@@ -149,13 +149,13 @@ If A is 820 ps, every other stage must be 642 ps or more.
 
 A plain pick stage is about 300 ps at SS and a plain accumulate stage about 700 ps, 400 ps apart.
 This is why the first carry-save levels move from A into P.
-The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays from the runs record.
+The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays, which are kept in the runs record.
 
 Memories
 --------
 
 All ten memories are single-port fakeram macros of the kit.
-Their views are typical only, so every timing, power and area figure that depends on them is an estimate.
+Their views are abstracts with a typical timing view only, so the macro sizes, the outline derived from them and every timing and power figure through a macro are estimates.
 The kit's simulation model ORs each write into the stored word, so the project keeps its own plain-write model with the kit's pins and names it for every simulation.
 
 .. list-table::
@@ -167,13 +167,13 @@ The kit's simulation model ORs each write into the stored word, so the project k
      - Organization
    * - Spike bitmap
      - 4 x fakeram_256x64
-     - two halves of two macros (32 kbit each), one read and one written in a timestep; a word is one 4 x 4 block of four channels; row = block x G + group, macro = channel quad parity, so one read of both macros of a half gives one block's eight channels
+     - Two halves of two macros (32 kbit each), one read and one written in a timestep. A word is one 4 x 4 block of four channels. The row is block x G + group and the macro is the channel quad's parity, so one read of both macros of a half gives one block's eight channels.
    * - Weights
      - 2 x fakeram_256x128
-     - 1,024 words of eight INT8 weights (one tap of one group and output channel), word = (oc x G + g) x 9 + tap; a read of both macros returns four consecutive words, so a 576-bit record takes three reads
+     - 1,024 words of eight INT8 weights (one tap of one group and output channel), with word (oc x G + g) x 9 + tap. A read of both macros returns four consecutive words, so a 576-bit record takes three reads.
    * - Membranes
      - 4 x fakeram_256x128
-     - two banks of two macros; a bank row holds the sixteen 16-bit membranes of one tile-channel; tile-channel k = tile x OC + oc uses bank k mod 2, row k / 2
+     - Two banks of two macros. A bank row holds the sixteen 16-bit membranes of one tile-channel, and tile-channel k = tile x OC + oc uses bank k mod 2, row k / 2.
 
 The word formats at the ports are given in the interface specification.
 
@@ -209,7 +209,7 @@ Limit                       Derivation
 TX x TY x G at most 256     one bitmap row per block and group, 256 rows per macro
 TX x TY x OC at most 512    one membrane bank row per tile-channel, 2 banks x 256 rows
 OC x G at most 113          1,024 weight words / 9 words per record = 113 records
-G at most 4                 the window cache holds four groups; ``groups_m1`` is 2 bits
+G at most 4                 the window cache holds four groups, and ``groups_m1`` is 2 bits
 TX, TY at most 16           ``tiles_x_m1`` and ``tiles_y_m1`` are 4 bits each
 OC at most 64               ``out_channels_m1`` is 6 bits
 ==========================  ===========================================================
@@ -283,7 +283,6 @@ shift      ``clk`` and ``ring_clk`` 10 ns, in       ``scan_en`` = 1, resets inac
 Each reset is asynchronous at its pin and goes through a two-flop synchronizer of its own clock into a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 From the synchronizer, the reset reaches its registers through a register tree, and the synchronizer stages themselves are never cloned.
 Only control state and the field registers are reset.
-Datapath registers are qualified by valid bits.
 The synchronized reset is ORed into every clock gate enable, so a register behind a closed gate still sees the reset edge.
 What each reset does at the ports is given in the interface specification.
 The core reset and the ring reset are independent, and either one alone leaves no half-finished settings transfer.
@@ -352,10 +351,10 @@ Item                                       Area
 =========================================  ===================================
 4 x fakeram_256x64 (16.72 x 42 um)         4 x 702.2 = 2,809 um2
 6 x fakeram_256x128 (16.72 x 84 um)        6 x 1,404.5 = 8,427 um2
-macros                                     11,236 um2
+macros (estimate)                          11,236 um2
 standard cells (estimate)                  about 6,500 um2
-core at 54%                                (11,236 + 6,500) / 0.54 = 32,840 um2
-core at 1.6:1                              about 230 x 144 um
+core at 54% (estimate)                     (11,236 + 6,500) / 0.54 = 32,840 um2
+core at 1.6:1 (estimate)                   about 230 x 144 um
 =========================================  ===================================
 
 The cell estimate takes about 7,000 flops (field registers 1,152, filter registers 1,152, window cache 2,304, lane pipeline and accumulators about 1,100, membrane datapath about 800, the rest about 500) as SDFH cells of 0.36 um2, or about 2,500 um2, and about 43,000 other cells at an average of 0.09 um2, or about 3,900 um2.
@@ -394,7 +393,7 @@ Pins
 The three wide ports share the north edge in the router's order, west to east: spike-map write, weight load, spike out, each bus LSB first.
 The spike-map and weight pins are grouped above the channels of the bitmap and weight macros, so their wires run straight down to the port registers.
 The spike output pins are grouped above the middle of the membrane group.
-The macros obstruct M1 to M4 only, so the spike output wires cross them on M5 to M7 from the FIFO at the east end of the lane array.
+The macros obstruct M1 to M4 only, so the spike output wires cross them on M5 to M7 from the spike FIFO beside the membrane datapath.
 The south edge holds the clocks, resets, ring, handshake and scan pins, with ``clk`` at its middle.
 The pin order and layers are listed in the integration notes.
 There are 183 north pins on about 230 um, so pin spacing is not a constraint.
@@ -407,7 +406,7 @@ The block's grid has M1 and M2 rails, M5 and M6 straps with macro grids down to 
 The chip grid's M8 straps cross our M7 straps, and static IR drop is analyzed with sources at those crossings, for an assumed M8 pitch that the integration notes give.
 
 The limit is 3% of 0.63 V (18.9 mV) on each rail at SS, counting 4 mW for each 256x64 and 6 mW for each 256x128 macro.
-The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is 1.6 W/mm2 over the core before any logic.
+The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 W/mm2 over the estimated core before any logic.
 Their current is drawn in the north band, so the straps there carry most of it.
 We design the grid for 2% (12.6 mV), to leave room for the logic power of the final workload, which comes from the runs record.
 The figure counts from the M8 crossings, and the chip grid's own drop lies outside it.
