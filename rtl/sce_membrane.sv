@@ -1,0 +1,148 @@
+// Membrane update of one tile-channel per tile-channel end token. The token's cycle (the last pick)
+// reads the 16 membranes from bank k & 1, row k >> 1 (k = tile * OC + channel); the next cycle leaks
+// them, M1 adds the final accumulators with saturation, M2 fires and subtracts the threshold, and the
+// cycle after writes them back while the spike word goes to the output FIFO. Reads of one bank are at
+// least two tile-channels apart, and a write comes four cycles after its read, so a read and a write
+// never meet on one bank.
+module sce_membrane (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         reset,
+  input  logic         start,
+  input  logic         clear,
+  input  logic [15:0]  leak,
+  input  logic [15:0]  threshold,
+  input  logic [5:0]   out_channels_m1,
+  input  logic         channel_end,
+  input  logic         channel_final,
+  input  logic [287:0] sum,
+  output logic         word_valid,
+  output logic [13:0]  word_addr,
+  output logic [15:0]  word_data,
+  output logic         final_written
+);
+
+  logic [8:0]   read_channel;
+  logic [8:0]   write_channel;
+  logic [5:0]   word_channel;
+  logic [7:0]   word_tile;
+  logic [2:0]   end_token;
+  logic [3:0]   final_token;
+  logic         read_bank;
+  logic [255:0] read_data [2];
+  logic [255:0] membrane;
+  logic [15:0]  leaked [16];
+  logic [15:0]  saturated [16];
+  logic [15:0]  updated [16];
+  logic [15:0]  written [16];
+  logic [15:0]  fired;
+
+  // token pipeline: read, leak, M1, M2, write
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      end_token <= '0;
+      final_token <= '0;
+      read_channel <= '0;
+      write_channel <= '0;
+      word_channel <= '0;
+      word_tile <= '0;
+      word_valid <= 1'b0;
+    end else begin
+      end_token <= {end_token[1:0], channel_end};
+      final_token <= {final_token[2:0], channel_final};
+      if (channel_end)
+        read_channel <= read_channel + 9'd1;
+      if (word_valid)
+        write_channel <= write_channel + 9'd1;
+
+      word_valid <= end_token[2];
+      if (word_valid) begin
+        word_channel <= (word_channel == out_channels_m1) ? 6'd0 : word_channel + 6'd1;
+        if (word_channel == out_channels_m1)
+          word_tile <= word_tile + 8'd1;
+      end
+    end
+  end
+
+  assign final_written = final_token[3];
+
+  always_ff @(posedge clk) begin
+    read_bank <= read_channel[0];
+  end
+
+  // leak toward zero, or zero for a cleared timestep
+  assign membrane = read_bank ? read_data[1] : read_data[0];
+
+  for (genvar l = 0; l < 16; l++) begin : g_neuron
+    logic signed [15:0] v;
+    logic signed [16:0] moved;
+    logic signed [18:0] total;
+    logic        [16:0] above;
+    logic               crossed;
+
+    assign v = membrane[16 * l +: 16];
+    assign moved = v[15] ? 17'(v) + 17'({1'b0, leak}) : 17'(v) - 17'({1'b0, leak});
+    assign crossed = v[15] ? !moved[16] : moved[16];
+
+    always_ff @(posedge clk) begin
+      leaked[l] <= (clear || crossed) ? 16'd0 : moved[15:0];
+    end
+
+    // M1: saturating add
+    assign total = 19'(signed'(leaked[l])) + 19'(signed'(sum[18 * l +: 18]));
+
+    always_ff @(posedge clk) begin
+      if (total > 19'sd32767)
+        saturated[l] <= 16'h7fff;
+      else if (total < -19'sd32768)
+        saturated[l] <= 16'h8000;
+      else
+        saturated[l] <= total[15:0];
+    end
+
+    // M2: fire at s >= threshold, reset by subtraction; a negative s never fires
+    assign above = {1'b0, saturated[l]} - {1'b0, threshold};
+    assign fired[l] = !saturated[l][15] && !above[16];
+    assign updated[l] = fired[l] ? above[15:0] : saturated[l];
+
+    always_ff @(posedge clk) begin
+      written[l] <= updated[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= fired;
+  end
+
+  assign word_addr = {word_channel, word_tile};
+
+  // banks: lanes 0 to 7 in the first macro of a bank, 8 to 15 in the second
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic       read;
+    logic       write;
+    logic [7:0] addr;
+
+    assign read = channel_end && read_channel[0] == 1'(b) && !clear;
+    assign write = word_valid && write_channel[0] == 1'(b);
+    assign addr = write ? write_channel[8:1] : read_channel[8:1];
+
+    always_ff @(posedge clk) begin
+      if (!reset)
+        assert (!(read && write));
+    end
+
+    for (genvar m = 0; m < 2; m++) begin : g_macro
+      sce_sram_256x128 u_sram (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (read || write),
+        .we      (write),
+        .addr    (addr),
+        .wdata   ({written[8 * m + 7], written[8 * m + 6], written[8 * m + 5], written[8 * m + 4],
+                   written[8 * m + 3], written[8 * m + 2], written[8 * m + 1], written[8 * m]}),
+        .rdata   (read_data[b][128 * m +: 128])
+      );
+    end
+  end
+
+endmodule
