@@ -214,20 +214,18 @@ def pass_lengths(layer, spikes):
     return lengths
 
 
-# The overhead counts the first window reads, the drain from the last pick to
-# the port (at most 8 cycles) and the zeroing of the last tile's four blocks.
 def timestep_overhead(layer):
     first_window = 9 * layer.groups
-    drain = 8
-    last_zeroing = 4 * layer.groups
-    return first_window + drain + last_zeroing
+    drain = 6
+    return first_window + drain
 
 
 def cycle_estimate(layer, spikes):
     """Estimated cycles from start to done, assuming the passes set the pace.
 
-    Layers with fewer than four output channels are paced by the window reads
-    instead, which this estimate leaves out.
+    The overhead is the first window's block reads and about six cycles from
+    the last pick to seq_done. Layers with fewer than four output channels are
+    paced by the window reads instead, which this estimate leaves out.
     """
     return sum(pass_lengths(layer, spikes)) + timestep_overhead(layer)
 

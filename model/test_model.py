@@ -78,6 +78,19 @@ class Convolution(unittest.TestCase):
         self.assertEqual(membranes[0, 0, 3], -5)
         self.assertEqual(np.count_nonzero(membranes[0, :, :4]), 1)
 
+    def test_worked_example(self):
+        # lane 5 sums +40 + 25 - 12 = 53, leaks 90 to 86, fires at 139, keeps 11
+        layer = probe_layer(threshold=128, leak=4)
+        self.weights[0, 2, 1, 1] = 40
+        self.weights[0, 5, 1, 1] = 25
+        self.weights[0, 0, 0, 2] = -12
+        self.spikes[[2, 5, 0], [1, 1, 0], [1, 1, 2]] = 1
+        membranes = np.full((1, 4, 4), 90, dtype=np.int64)
+        words = run_timestep(layer, self.spikes, self.weights, membranes, clear=False)
+        self.assertEqual(membranes[0, 1, 1], 11)
+        self.assertEqual(words[0] >> 5 & 1, 1)
+        self.assertEqual(pass_lengths(layer, self.spikes), [3])
+
     def test_matches_direct_formula(self):
         layer = probe_layer(tiles_x=3, tiles_y=2, groups=2, out_channels=3)
         rng = np.random.default_rng(9)
@@ -166,11 +179,11 @@ class PassLength(unittest.TestCase):
         self.assertEqual(pass_lengths(layer, spikes), [4, 4])
 
     def test_cycle_estimate(self):
-        # passes 4 + 4, first window 18, drain 8, last zeroing 8
+        # passes 4 + 4, first window 18, drain 6
         layer = probe_layer(groups=2)
         spikes = np.zeros(layer.shape, dtype=np.uint8)
         spikes[4:12, 2, 2] = 1
-        self.assertEqual(cycle_estimate(layer, spikes), 42)
+        self.assertEqual(cycle_estimate(layer, spikes), 32)
 
 
 if __name__ == "__main__":
