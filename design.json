@@ -29,7 +29,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=small",
+      "+test=limits",
+      "+test=saturation",
+      "+test=start_edges",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sce_model.py",
