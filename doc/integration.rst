@@ -66,8 +66,8 @@ Assumed chip grid
 -----------------
 
 The block's supply pins are its vertical M7 straps, over the whole block.
-We assume that the chip grid runs horizontal M8 straps over the block, one VDD and one VSS strap in every 21.6 um (to be confirmed with the flow's power-grid stage), and that every M8 strap connects to every M7 strap that it crosses.
-The IR-drop analysis of the block takes its sources at exactly those crossings.
+We assume that the chip grid runs horizontal M8 straps over the block at a pitch of 21.6 um with an offset of 5.4 um, and that every M8 strap connects to every M7 strap of its net that it crosses.
+These are the values that the flow's power-grid settings use, and the block's IR-drop analysis takes its sources at exactly those crossings.
 If the chip's M8 pitch is coarser, the chip team must confirm the block's drop again with its own pitch.
 
 The block's limit is a static drop of 3% of the supply on each rail at SS, measured from the M8 crossings.

@@ -122,12 +122,13 @@ Pipeline
    * - M1
      - The prefetched membrane is leaked by subtraction toward zero and added to the accumulator with 16-bit saturation.
    * - M2
-     - Compare with the threshold, subtract it on a fire, write the membrane back and set the spike bit in the spike word.
+     - Compare with the threshold and subtract it on a fire. The fired bits load the head register of the spike FIFO, and the new membranes are written back in the next cycle.
    * - port
-     - The spike word register at the head of the FIFO, which drives ``spk_data`` and ``spk_addr``.
+     - The FIFO head register drives ``spk_valid``, ``spk_addr`` and ``spk_data`` straight to the pins, within the spike output budget.
 
 The accumulator holds its final value for one cycle only, so the sequencer sends a tile-channel-end token down the pipeline with the last pick, and M1 takes the sum when the token arrives.
-The leak does not depend on the accumulator, so it can be computed ahead of A from the prefetched membrane.
+The leak does not depend on the accumulator.
+The membrane row is read in the cycle of the last pick and leaked in the next cycle, alongside A, so the leak registers end with A and count with it.
 If M1 and M2 are reordered for timing, the result must stay bit-exact after saturation.
 For example, subtracting the threshold before the clamp must choose 32,767 minus the threshold on overflow, or a membrane of 30,000 with a sum of 5,000 and a threshold of 10,000 would keep 25,000 instead of 22,767.
 
@@ -135,9 +136,10 @@ Latency
 ~~~~~~~
 
 The pick stage stays one cycle, as the requirements ask.
-From the last pick, the selected weights are registered at the end of P, the accumulator at the end of A, the updated membrane at the end of M1, and the spike word register at the end of M2.
-The spike word therefore reaches the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
+The last pick of a tile-channel is registered at the end of P, and the accumulator, the saturated membranes and the fired bits follow at the ends of A, M1 and M2.
+M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
+Because M2 ends at the port register, no short register-to-register stage follows it on the path.
 The stage-balance and latency script checks the count.
 
 Stage balance
@@ -371,7 +373,7 @@ The membrane group (four 256x128) is at the east, under the spike output pins.
 
 A macro's signal pins lie on one vertical edge, on M4.
 The macros are therefore mirrored in pairs so that each pair faces a channel of about 16 um, where its port registers and read logic sit, and the pinless edges abut.
-A pair with its channel is 2 x 16.72 + 16.2 = 49.6 um wide, so the four pairs (bitmap, weights and two membrane pairs) take about 199 um of the 230 um width.
+A pair with a 16.4 um channel is 2 x 16.72 + 16.4 = 49.8 um wide, so the four pairs (bitmap, weights and two membrane pairs) take about 199 um of the 230 um width.
 The bitmap group is flush with the west edge of the core and the membrane group with the east edge, and the weight pair sits midway between them.
 The two gaps beside the weight pair carry the wide buses south to the lane array.
 Macros are placed flush with the core's north edge and on the placement grid, with their M4 pins on the M4 tracks.
