@@ -4,7 +4,6 @@ Silistra-SCE integration notes
 The chip uses nine copies of the ``sce`` hard macro, one per network layer, in a row along the event router.
 Each copy sits with its long north edge against the router, which writes its spike map, loads its weights and takes its spike words.
 The layer sequencer, the settings ring and the scan and clock pins reach it on the south edge.
-This note covers what the chip team needs to place, connect, power and program the block.
 The behaviour at the ports is specified in the interface specification, and the sizes and budgets behind this note are derived in the specification.
 
 Pins
@@ -32,7 +31,7 @@ The exact coordinates are in the delivered LEF, which rules over this table.
    * - south
      - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_out``, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``, ``seq_start``, ``seq_clear``, ``seq_done``, ``scan_out[0]`` to ``[7]``
      - 1.92 um pitch, with ``clk`` at the middle of the edge
-   * - M7
+   * - top
      - ``VDD`` and ``VSS``, the block's vertical M7 straps
      - across the whole block
 

@@ -330,7 +330,7 @@ Clock gates
 ~~~~~~~~~~~
 
 Clock gates are ICG cells with their test enable on ``scan_en``.
-They sit on the window cache slots, the next filter register, the settings, the FIFO entries, and on the lane array while the engine is idle.
+They sit on the window cache slots, both filter registers, the settings, the FIFO head and entries, and the lane array, which is clocked only while a timestep runs.
 
 Fanout
 ~~~~~~
