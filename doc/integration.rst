@@ -112,7 +112,7 @@ To program the chain, the controller:
 
 #. holds ``ring_shift`` high for 9 x 48 = 432 rising edges of ``ring_clk``, sending the last engine's settings first, each engine's bit 0 first, so that the first engine's bit 47 is sent last;
 #. drops ``ring_shift`` and raises ``ring_update`` for one edge, which copies every engine's register into its holding register;
-#. waits at least 6 ``ring_clk`` periods before it asks for a start that must use the new settings.
+#. waits for the transfer to the core (its time is given in the interface specification) before it asks for a start that must use the new settings.
 
 The bits that come back on the last engine's ``ring_out`` during the shift are the previous contents of the chain, which the controller can compare against the settings it sent last time to check the chain.
 ``ring_shift`` and ``ring_update`` must never be high at the same edge.
