@@ -1,8 +1,8 @@
-// Spike bitmap: four 256 x 64 macros in two halves of two (channel quad parity). Spike-map writes go
-// to the write half; the read half serves the window fills, 9 x G block reads per tile in the order
-// block row, block column, group, and is cleared behind them. A block is cleared once the last tile
-// that reads it (the one below and to the right, within the map) has been filled, in cycles without a
-// read, so the read half is clean when seq_done rises and becomes the next write half.
+// Spike bitmap in four 256 x 64 macros, two halves of two (channel quad parity). Spike-map writes go
+// to the write half. The read half serves the window fills, 9 x G block reads per tile in the order
+// block row, block column, group, and is cleared behind them in cycles without a read. A block is
+// cleared once the last tile that reads it (the one below and to the right, within the map) has been
+// filled, so the half is clean when seq_done rises and it becomes the next write half.
 module sce_bitmap (
   input  logic         clk,
   input  logic         scan_en,
@@ -158,8 +158,8 @@ module sce_bitmap (
     end
   end
 
-  // Block rows are stride rows apart; the three blocks of one block row and their groups are
-  // consecutive rows, starting one block up and one block left of the tile.
+  // Block rows lie stride rows apart, and the three blocks of one block row with their groups are
+  // consecutive rows. The first block is one up and one to the left of the tile.
   always_ff @(posedge clk) begin
     if (!filling) begin
       block_row <= '0;

@@ -1,8 +1,8 @@
-// One output position of the tile. At an advance the nine tap fields load eight channel bits each
-// from the window; in every cycle each tap picks its lowest set bit and clears it, and the one-hot
-// pick selects that tap's INT8 weight from the broadcast filter. Stage P selects the nine weights and
-// compresses them to three carry-save vectors, stage A adds those to the 18-bit accumulator, which
-// starts from zero on the first pick of a tile-channel and carries across the channel groups.
+// One output position of the tile. At an advance its nine tap fields load eight channel bits each
+// from the window, and in every cycle each tap picks its lowest set bit, clears it and selects that
+// channel's INT8 weight from the broadcast filter. Stage P compresses the nine weights to three
+// carry-save vectors, and stage A adds them to the 18-bit accumulator, which starts from zero on the
+// first pick of a tile-channel and carries across its channel groups.
 module sce_lane (
   input  logic         clk,
   input  logic         scan_en,

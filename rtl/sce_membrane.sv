@@ -1,9 +1,9 @@
-// Membrane update of one tile-channel per tile-channel end token. The token's cycle (the last pick)
-// reads the 16 membranes from bank k & 1, row k >> 1 (k = tile * OC + channel); the next cycle leaks
-// them, M1 adds the final accumulators with saturation, M2 fires and subtracts the threshold, and the
-// cycle after writes them back while the spike word goes to the output FIFO. Reads of one bank are at
-// least two tile-channels apart, and a write comes four cycles after its read, so a read and a write
-// never meet on one bank.
+// Membrane update, one tile-channel per end token. In the token's cycle (the last pick) the 16
+// membranes are read from bank k & 1, row k >> 1 (k = tile x OC + channel). They are leaked in the
+// next cycle, M1 adds the final accumulators with saturation, M2 fires and subtracts the threshold,
+// and one cycle later they are written back while the spike word goes to the output FIFO. Reads of
+// one bank are at least two tile-channels (six cycles) apart and a write follows its read by four
+// cycles, so a read and a write never meet on one bank.
 module sce_membrane (
   input  logic         clk,
   input  logic         scan_en,
@@ -100,7 +100,7 @@ module sce_membrane (
         saturated[l] <= total[15:0];
     end
 
-    // M2: fire at s >= threshold, reset by subtraction; a negative s never fires
+    // M2: fire at s >= threshold, reset by subtraction
     assign above = {1'b0, saturated[l]} - {1'b0, threshold};
     assign fired[l] = !saturated[l][15] && !above[16];
     assign updated[l] = fired[l] ? above[15:0] : saturated[l];

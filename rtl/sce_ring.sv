@@ -1,8 +1,8 @@
-// Settings ring and its transfer to the core. On ring_clk: the 48-bit shift register, a holding
-// register taken at ring_update, and a shadow that is loaded from it only while no transfer is in
-// flight, so it stays stable until the core has acknowledged. The request and acknowledge form a
-// four-phase handshake through synchronizers; the shadow is sent again when the core-ready level
-// rises. On clk: the core takes the shadow into its pending settings when it sees the request.
+// Settings ring and the transfer to the core. The ring_clk side has the 48-bit shift register, a
+// holding register taken at ring_update, and a shadow that is loaded from it only while no transfer
+// is in flight, so the shadow is stable until the core acknowledges. Request and acknowledge form a
+// four-phase handshake through synchronizers, and the shadow is sent again when the core-ready level
+// rises. The core takes the shadow into its pending settings when it sees the request.
 module sce_ring (
   input  logic        ring_clk,
   input  logic        ring_reset,

@@ -1,7 +1,8 @@
-// Weight memory: two 256 x 128 macros, word w in macro (w >> 1) & 1, row w >> 2, half w & 1. A load
-// is a read-modify-write of one row, accepted at most every second cycle between timesteps. During a
-// timestep the record of each pass (words 9r to 9r + 8) is fetched in three row reads of both macros;
-// the first read issues with the advance decision, so a three-cycle pass sees its next record in time.
+// Weight memory in two 256 x 128 macros, with word w in macro (w >> 1) & 1, row w >> 2, half w & 1.
+// A load is a read-modify-write of one row, accepted at most every second cycle between timesteps.
+// During a timestep the record of each pass (words 9r to 9r + 8) is fetched in three row reads of
+// both macros. The first read issues together with the advance decision, so that a three-cycle pass
+// finds its next record in time.
 module sce_weights (
   input  logic         clk,
   input  logic         scan_en,

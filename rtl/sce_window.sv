@@ -1,7 +1,7 @@
-// Window cache: for each half (tile parity) and channel group, the 6 x 6 input positions around a
-// tile with eight channel bits each. A fill writes the positions that one block read covers, or
-// zeros for a block outside the map, and keeps a running "count >= 4..8" thermometer over the
-// positions it writes, so the pass length of every slot is ready when its fill ends.
+// The window cache holds, for each half (tile parity) and channel group, the 6 x 6 input positions
+// around a tile with eight channel bits each. A fill writes the positions that one block read covers,
+// or zeros for a block outside the map. It also keeps a running thermometer of "count >= 4..8" over
+// the positions it writes, so the pass length of every slot is known when its fill ends.
 module sce_window (
   input  logic         clk,
   input  logic         scan_en,
@@ -47,7 +47,7 @@ module sce_window (
     end
   end
 
-  // Block row 3 lies above the tile, row 0 below it; the middle block covers all four.
+  // Block row 3 lies above the tile and row 0 below it, and the middle block covers all four.
   for (genvar r = 0; r < 4; r++) begin : g_used
     assign row_used[r] = (fill_row == 2'd1) || (fill_row == 2'd0 && r == 3) || (fill_row == 2'd2 && r == 0);
     assign col_used[r] = (fill_col == 2'd1) || (fill_col == 2'd0 && r == 3) || (fill_col == 2'd2 && r == 0);
