@@ -68,8 +68,8 @@ module sce (
   logic [3:0]   length;
   logic         filter_ready;
   logic         load_valid;
-  logic [1:0]   load_phase;
-  logic [1:0]   load_offset;
+  logic [8:0]   load_words;
+  logic [17:0]  load_places;
   logic [255:0] load_data;
   logic [575:0] filter;
   logic [287:0] sum;
@@ -222,8 +222,8 @@ module sce (
     .advance_next    (advance_next),
     .filter_ready    (filter_ready),
     .load_valid      (load_valid),
-    .load_phase      (load_phase),
-    .load_offset     (load_offset),
+    .load_words      (load_words),
+    .load_places     (load_places),
     .load_data       (load_data)
   );
 
@@ -233,8 +233,8 @@ module sce (
     .reset        (core_reset),
     .advance_next (advance_next),
     .load_valid   (load_valid),
-    .load_phase   (load_phase),
-    .load_offset  (load_offset),
+    .load_words   (load_words),
+    .load_places  (load_places),
     .load_data    (load_data),
     .filter       (filter)
   );

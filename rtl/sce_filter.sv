@@ -1,5 +1,5 @@
 // Next and active filter registers. The next register takes the nine words of one record from three
-// weight-row reads, placing word k from position (offset + k) of the twelve words read. The active
+// weight-row reads, each word from the place in the row that the weight memory names. The active
 // register copies it at each advance and is broadcast to every lane.
 module sce_filter (
   input  logic         clk,
@@ -7,8 +7,8 @@ module sce_filter (
   input  logic         reset,
   input  logic         advance_next,
   input  logic         load_valid,
-  input  logic [1:0]   load_phase,
-  input  logic [1:0]   load_offset,
+  input  logic [8:0]   load_words,
+  input  logic [17:0]  load_places,
   input  logic [255:0] load_data,
   output logic [575:0] filter
 );
@@ -34,13 +34,9 @@ module sce_filter (
   );
 
   for (genvar k = 0; k < 9; k++) begin : g_word
-    logic [3:0] place;
-
-    assign place = 4'(load_offset) + 4'(k);
-
     always_ff @(posedge next_gclk) begin
-      if (load_valid && load_phase == place[3:2])
-        next_filter[64 * k +: 64] <= load_data[64 * place[1:0] +: 64];
+      if (load_valid && load_words[k])
+        next_filter[64 * k +: 64] <= load_data[64 * load_places[2 * k +: 2] +: 64];
     end
   end
 

@@ -22,8 +22,8 @@ module sce_weights (
   input  logic         advance_next,
   output logic         filter_ready,
   output logic         load_valid,
-  output logic [1:0]   load_phase,
-  output logic [1:0]   load_offset,
+  output logic [8:0]   load_words,
+  output logic [17:0]  load_places,
   output logic [255:0] load_data
 );
 
@@ -142,10 +142,17 @@ module sce_weights (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_issue) begin
-      load_phase <= issue_phase;
-      load_offset <= record_word[1:0];
+  // Filter word k comes from place (offset + k) of the twelve words read, in read phase (offset + k) / 4.
+  for (genvar k = 0; k < 9; k++) begin : g_word
+    logic [3:0] place;
+
+    assign place = 4'(record_word[1:0]) + 4'(k);
+
+    always_ff @(posedge clk) begin
+      if (fetch_issue) begin
+        load_words[k] <= place[3:2] == issue_phase;
+        load_places[2 * k +: 2] <= place[1:0];
+      end
     end
   end
 
