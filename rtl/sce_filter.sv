@@ -19,10 +19,7 @@ module sce_filter (
   logic [575:0] next_filter;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      advance <= 1'b0;
-    else
-      advance <= advance_next;
+    advance <= advance_next;
   end
 
   // next record

@@ -46,12 +46,14 @@ module sce_lane (
     .gclk    (gclk)
   );
 
-  // advance, one copy per row of taps
-  always_ff @(posedge gclk) begin
-    if (reset)
-      advance <= '0;
-    else
-      advance <= {3{advance_next}};
+  // Advance, one copy per row of taps. The copies are kept apart through synthesis for their fanout.
+  for (genvar i = 0; i < 3; i++) begin : g_advance
+    (* keep *) always_ff @(posedge gclk) begin
+      if (reset)
+        advance[i] <= 1'b0;
+      else
+        advance[i] <= advance_next;
+    end
   end
 
   // pick loop
@@ -96,11 +98,13 @@ module sce_lane (
   assign level3[2] = level2[3];
 
   always_ff @(posedge gclk) begin
-    partial <= level3;
+    partial[0] <= level3[0];
+    partial[1] <= level3[1];
+    partial[2] <= level3[2];
   end
 
   // stage A: accumulate
-  always_ff @(posedge gclk) begin
+  (* keep *) always_ff @(posedge gclk) begin
     if (reset)
       first_acc <= 1'b0;
     else

@@ -28,9 +28,7 @@ module sce_membrane (
   logic [7:0]   word_tile;
   logic [2:0]   end_token;
   logic [3:0]   final_token;
-  logic         read_bank;
   logic [255:0] read_data [2];
-  logic [255:0] membrane;
   logic [15:0]  leaked [16];
   logic [15:0]  saturated [16];
   logic [15:0]  updated [16];
@@ -66,21 +64,21 @@ module sce_membrane (
 
   assign final_written = final_token[3];
 
-  always_ff @(posedge clk) begin
-    read_bank <= read_channel[0];
-  end
-
   // leak toward zero, or zero for a cleared timestep
-  assign membrane = read_bank ? read_data[1] : read_data[0];
-
   for (genvar l = 0; l < 16; l++) begin : g_neuron
+    logic               read_bank;
     logic signed [15:0] v;
     logic signed [16:0] moved;
     logic signed [18:0] total;
     logic        [16:0] above;
     logic               crossed;
 
-    assign v = membrane[16 * l +: 16];
+    // one bank select per neuron, kept apart through synthesis for its fanout
+    (* keep *) always_ff @(posedge clk) begin
+      read_bank <= read_channel[0];
+    end
+
+    assign v = read_bank ? read_data[1][16 * l +: 16] : read_data[0][16 * l +: 16];
     assign moved = v[15] ? 17'(v) + 17'({1'b0, leak}) : 17'(v) - 17'({1'b0, leak});
     assign crossed = v[15] ? !moved[16] : moved[16];
 

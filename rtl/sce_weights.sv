@@ -85,10 +85,7 @@ module sce_weights (
   assign issue_phase = fetching ? fetch_phase : 2'd0;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      advance <= 1'b0;
-    else
-      advance <= advance_next;
+    advance <= advance_next;
   end
 
   always_ff @(posedge clk) begin
