@@ -73,7 +73,7 @@ module sce (
   logic [255:0] load_data;
   logic [575:0] filter;
   logic [287:0] sum;
-  logic         word_valid;
+  logic         word_push;
   logic [13:0]  word_addr;
   logic [15:0]  word_data;
   logic         final_written;
@@ -273,7 +273,7 @@ module sce (
     .channel_end     (channel_end),
     .channel_final   (channel_final),
     .sum             (sum),
-    .word_valid      (word_valid),
+    .word_push       (word_push),
     .word_addr       (word_addr),
     .word_data       (word_data),
     .final_written   (final_written)
@@ -283,7 +283,7 @@ module sce (
     .clk       (clk),
     .scan_en   (scan_en),
     .reset     (core_reset),
-    .push      (word_valid),
+    .push      (word_push),
     .push_word ({word_addr, word_data}),
     .spk_valid (spk_valid),
     .spk_addr  (spk_addr),

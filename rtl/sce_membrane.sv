@@ -1,7 +1,7 @@
 // Membrane update, one tile-channel per end token. In the token's cycle (the last pick) the 16
 // membranes are read from bank k & 1, row k >> 1 (k = tile x OC + channel). They are leaked in the
-// next cycle, M1 adds the final accumulators with saturation, M2 fires and subtracts the threshold,
-// and one cycle later they are written back while the spike word goes to the output FIFO. Reads of
+// next cycle, M1 adds the final accumulators with saturation, and M2 fires, subtracts the threshold
+// and pushes the spike word into the output FIFO. They are written back one cycle later. Reads of
 // one bank are at least two tile-channels (six cycles) apart and a write follows its read by four
 // cycles, so a read and a write never meet on one bank.
 module sce_membrane (
@@ -16,7 +16,7 @@ module sce_membrane (
   input  logic         channel_end,
   input  logic         channel_final,
   input  logic [287:0] sum,
-  output logic         word_valid,
+  output logic         word_push,
   output logic [13:0]  word_addr,
   output logic [15:0]  word_data,
   output logic         final_written
@@ -26,14 +26,13 @@ module sce_membrane (
   logic [8:0]   write_channel;
   logic [5:0]   word_channel;
   logic [7:0]   word_tile;
-  logic [2:0]   end_token;
+  logic [3:0]   end_token;
   logic [3:0]   final_token;
   logic [255:0] read_data [2];
   logic [15:0]  leaked [16];
   logic [15:0]  saturated [16];
   logic [15:0]  updated [16];
   logic [15:0]  written [16];
-  logic [15:0]  fired;
 
   // token pipeline: read, leak, M1, M2, write
   always_ff @(posedge clk) begin
@@ -44,17 +43,15 @@ module sce_membrane (
       write_channel <= '0;
       word_channel <= '0;
       word_tile <= '0;
-      word_valid <= 1'b0;
     end else begin
-      end_token <= {end_token[1:0], channel_end};
+      end_token <= {end_token[2:0], channel_end};
       final_token <= {final_token[2:0], channel_final};
       if (channel_end)
         read_channel <= read_channel + 9'd1;
-      if (word_valid)
+      if (end_token[3])
         write_channel <= write_channel + 9'd1;
 
-      word_valid <= end_token[2];
-      if (word_valid) begin
+      if (word_push) begin
         word_channel <= (word_channel == out_channels_m1) ? 6'd0 : word_channel + 6'd1;
         if (word_channel == out_channels_m1)
           word_tile <= word_tile + 8'd1;
@@ -62,6 +59,8 @@ module sce_membrane (
     end
   end
 
+  assign word_push = end_token[2];
+  assign word_addr = {word_channel, word_tile};
   assign final_written = final_token[3];
 
   // leak toward zero, or zero for a cleared timestep
@@ -100,19 +99,13 @@ module sce_membrane (
 
     // M2: fire at s >= threshold, reset by subtraction
     assign above = {1'b0, saturated[l]} - {1'b0, threshold};
-    assign fired[l] = !saturated[l][15] && !above[16];
-    assign updated[l] = fired[l] ? above[15:0] : saturated[l];
+    assign word_data[l] = !saturated[l][15] && !above[16];
+    assign updated[l] = word_data[l] ? above[15:0] : saturated[l];
 
     always_ff @(posedge clk) begin
       written[l] <= updated[l];
     end
   end
-
-  always_ff @(posedge clk) begin
-    word_data <= fired;
-  end
-
-  assign word_addr = {word_channel, word_tile};
 
   // banks: lanes 0 to 7 in the first macro of a bank, 8 to 15 in the second
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -121,7 +114,7 @@ module sce_membrane (
     logic [7:0] addr;
 
     assign read = channel_end && read_channel[0] == 1'(b) && !clear;
-    assign write = word_valid && write_channel[0] == 1'(b);
+    assign write = end_token[3] && write_channel[0] == 1'(b);
     assign addr = write ? write_channel[8:1] : read_channel[8:1];
 
     always_ff @(posedge clk) begin
