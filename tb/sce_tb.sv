@@ -77,7 +77,7 @@ module sce_tb;
   // Run control
   string test_name;
   int    seed;
-  bit    failed;
+  bit    failed = 1'b0;
 
   task automatic fail(string message);
     if (!failed) begin
@@ -105,9 +105,9 @@ module sce_tb;
   real  clk_period_ns;
   real  clk_high_ns;
   real  clk_low_ns;
-  bit   clocks_running;
-  int   cycle;
-  int   ring_cycle;
+  bit   clocks_running = 1'b0;
+  int   cycle = 0;
+  int   ring_cycle = 0;
   event clk_sample;
   event ring_sample;
 
@@ -959,6 +959,7 @@ module sce_tb;
     int          address;
     int          map_address;
     int          release_cycle;
+    logic [47:0] other_settings;
 
     configure_case("full_density");
     rerun_first_step();
@@ -1013,18 +1014,35 @@ module sce_tb;
     wait_done();
     end_step(1);
 
-    // Short core reset between two ring_clk edges
+    // Short core reset between two ring_clk edges, with the whole write
+    // half set to ones and other settings shifted in without an update.
+    // The clearing must remove the ones, and the ring must send its last
+    // update again, not the register.
+    configure_case("small_sparse");
+    rerun_first_step();
+    for (int word = 0; word < MAP_WORDS; word++)
+      smap_write(word, '1);
+    read_settings("full_density", other_settings);
+    ring_shift_word(other_settings, 48);
+    @(negedge clk);
+    map_address = densest_map_word();
     @(posedge ring_clk);
     #(0.5);
     @(negedge clk);
+    smap_valid = 1'b1;
+    smap_addr = 9'(map_address);
+    smap_data = case_smap[0][map_address];
     core_reset_pulse(6);
     wait_core_up();
     wait_smap_up();
-    write_map(0, -1);
+    smap_valid = 1'b0;
+    write_map(0, map_address);
     start_step(0, 1'b1);
     wait_accept(400);
     wait_done();
     end_step(1);
+    write_map(1, -1);
+    run_step(1, step_clear(1));
   endtask
 
   task automatic run_ring_reset();
@@ -1137,6 +1155,23 @@ module sce_tb;
     wait_accept(400);
     wait_done();
     end_step(1);
+
+    // Two updates during one transfer: the later one must stand. The first
+    // sends the word shifted up by one bit, and one more shift makes the
+    // register equal to the settings.
+    load_case("small_sparse");
+    load_weights();
+    ring_shift_word(case_settings << 1, 48);
+    ring_step(1'b0, 1'b1, 1'b0);
+    ring_step(1'b1, 1'b0, case_settings[47]);
+    if (ring_out !== 1'b0)
+      fail("ring_out high before the extra shift");
+    ring_step(1'b0, 1'b1, 1'b0);
+    ring_step(1'b0, 1'b0, 1'b0);
+    ring_model = case_settings;
+    repeat (12) @(posedge ring_clk);
+    @(negedge clk);
+    rerun_first_step();
   endtask
 
   task automatic run_random();

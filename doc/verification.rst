@@ -1,0 +1,112 @@
+Silistra-SCE verification
+=========================
+
+The top-level testbench (``tb/sce_tb.sv``, module ``sce_tb``) checks the engine at its ports against the interface specification.
+It was written from that specification and never looks inside ``dut``.
+Every expected spike word comes from the reference model, through the case files in ``tests/cases``.
+Where a run needs an expectation that the model did not write, it is derived from those files (a rerun of a timestep with ``seq_clear`` gives the words of that case's first timestep again).
+
+How the testbench works
+-----------------------
+
+The bench generates ``clk`` from the ``+period_ns`` plusarg (0.889 ns by default) and ``ring_clk`` at 10 ns.
+The ring clock starts 3.217 ns in, so its edges drift across the core clock's and repeat only every four ring periods.
+Inputs change on falling edges, and outputs are sampled 50 ps before each rising edge, so the RTL and a zero-delay netlist are judged alike.
+Every run starts with both resets low for five ring periods (about 56 ``clk`` cycles) with the clocks running, and no output is judged until the core reset has acted.
+
+A monitor samples the ports in every cycle and stops the run at the first broken rule, with the case, timestep, word index, expected and received values.
+These rules hold in every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port or event
+     - Rule checked
+   * - spike words
+     - Each word taken equals the next word of the case file, in order. No word appears when no timestep runs, and none after the last one.
+   * - ``spk_valid`` stalled
+     - While ``spk_ready`` is low, ``spk_valid``, ``spk_addr`` and ``spk_data`` stay as they are.
+   * - ``seq_done`` rising
+     - Only in a running timestep, and only once every word of it has been taken at an earlier edge.
+   * - ``seq_done`` falling
+     - Not while ``seq_start`` is high, and within three cycles after ``seq_start`` falls.
+   * - ``wload_ready``
+     - Low while a timestep runs, high in the cycle after ``seq_done`` rises, and otherwise low only in the cycle after an accepted load. Its fall with ``seq_start`` high marks the accepted start.
+   * - start acceptance
+     - A start is accepted only where the run expects one (never before settings arrive or while the request has not been seen low).
+   * - ``smap_ready``
+     - Rises 256 to 260 cycles after ``wload_ready`` rises out of reset, then stays high until the next core reset.
+   * - core reset
+     - From the fifth sample after ``rst_n`` falls, ``smap_ready``, ``wload_ready``, ``spk_valid`` and ``seq_done`` are low. ``wload_ready`` is high within five cycles after ``rst_n`` rises.
+   * - ring reset
+     - From the fifth sample after ``ring_rst_n`` falls, ``ring_out`` is low.
+   * - ``ring_out``
+     - While the bench shifts a word in, ``ring_out`` shows the register's previous contents bit by bit.
+
+The bench reads the specification's reset timing as follows: the pin is seen at the edge where the first synchronizer flop takes it, the reset acts at the third edge after that, and outputs are judged from the next sample.
+The specification gives no edge count for the release, so the bench allows up to five edges for it.
+
+The settings are shifted in 48 ``ring_clk`` cycles and updated at the next edge.
+The bench raises ``seq_start`` six ring periods after the update edge, so a transfer that takes longer than the specification's bound shows up as a start with the old settings.
+Weights are loaded as fast as ``wload_ready`` allows (every second cycle), and the spike map is written with only its nonzero words unless a run says otherwise.
+
+Runs
+----
+
+Each run reports ``BENCH PASS`` as its last line, or stops at ``BENCH FAIL`` with the reason.
+A watchdog ends every run after 400 us of simulated time, and each wait in the bench has its own bound.
+All ten runs together take about 1 s of simulation on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Run
+     - What it drives and checks
+     - Covers
+   * - ``workload``
+     - The ``workload`` case (the benchmark layer, 10% density), all four timesteps with ``spk_ready`` high. Each map is written during the previous timestep, into the other half. Prints ``FIGURE timestep_cycles N``, the worst number of cycles from the accepting edge to the edge where ``seq_done`` rises, and fails above 5,000.
+     - throughput claim, activity for power
+   * - ``backpressure``
+     - ``full_density``, ``small_dense`` and two timesteps of ``workload`` with ``spk_ready`` high half or 70% of the time. ``spk_ready`` is also held low for 300 cycles from a start and for 300 to 400 cycles with one or two words left.
+     - SR-1, stall rules
+   * - ``small``
+     - ``small_sparse``, ``small_dense``, ``full_density``, ``edge_single`` and ``edge_strip``, all timesteps, with new settings over the ring before each case.
+     - DR-2, borders and padding
+   * - ``limits``
+     - ``limit_tiles``, ``limit_groups``, ``limit_records`` and ``limit_channels``, all timesteps.
+     - DR-3, layer limits
+   * - ``saturation``
+     - ``saturation`` and ``threshold_high``, all timesteps.
+     - DR-8, signed threshold compare
+   * - ``start_edges``
+     - On ``full_density``: a weight word first loaded wrong and then loaded right in the start cycle, and another in the cycle before the start. Two loads to one address back to back, with a neighbour between reloads. A map word written only in the start cycle. A wrong word written in the cycle after a start, which must not affect that timestep and is then overwritten. Settings of ``small_sparse`` updated while a stalled timestep runs, which must finish with the old settings, and the next start (``small_sparse``) with the new ones.
+     - DR-5, SR-3, collision table
+   * - ``core_reset``
+     - A core reset of 12 cycles after three words of a timestep, with ``seq_start`` held high. A weight load and a map write are held valid through the reset, so they go in at the first cycle of ``wload_ready`` and of ``smap_ready``. No start may be taken for 800 cycles while the request stays high. The request is then dropped and raised, and the timestep must give the case's words. A second core reset of six cycles (5.3 ns) lies between two ``ring_clk`` edges. Before it, the whole write half is filled with ones and other settings are shifted into the ring without an update. After it, ``small_sparse`` must run with its own settings and a clean bitmap.
+     - DR-6, SR-2, core reset rules, bitmap clearing
+   * - ``ring_reset``
+     - After power-up, ``seq_start`` is raised before any ``ring_update`` and no start may be taken for 400 cycles. The start must then be taken within six ring periods of the first update. A ring reset alone (with an update and shifts while it acts) leaves the core's settings. A ring reset in mid-shift, with shifting held on from its release, must take the shifts from at most the fifth edge. A ring reset just after an update, with ``ring_update`` held high for five edges from its release, must deliver the cleared register (a layer of one tile and one channel, checked by address). An update while the core is held in reset, followed by 48 more shifts, must deliver the updated settings. Two updates two edges apart, with one shift between them, must leave the core with the second.
+     - DR-6, SR-4, SR-5, ring reset rules, two updates in one transfer
+   * - ``random +seed=1``, ``random +seed=2``
+     - Three of the small cases in random order, with random gaps of up to three cycles between loads and writes, map writes in random order, some with a random word first, zero words written in some cases, random ``spk_ready`` (30 to 90%) with one stall of 20 to 200 cycles per timestep, and random delays around the handshake.
+     - write ordering, later write stands
+   * - every run
+     - The monitor rules above, on the project's plain-write memory models.
+     - DR-9
+
+Known misses
+------------
+
+These are not checked, or checked only in part:
+
+- The last-pick-to-port latency and the FIFO depth of four words cannot be seen at the ports. The latency script covers the first.
+- After a ring reset in mid-transfer, the specification allows the core to keep either the old or the new settings, and the bench does not check which. It checks only that the next update arrives.
+- The words of an abandoned timestep and of the one-tile layer from a cleared ring register are checked by address only. The first ran with a weight that the bench had spoiled on purpose, and the second has no case file.
+- When a load and a start are accepted at one edge, ``wload_ready`` cannot tell the bench whether the start was taken at that edge or the next. Only the timestep's words show that the load belonged to it.
+- The start-cycle tests rely on the chosen weight word (a centre tap, set to +127 or -128 against the case's firing) and map word (the densest) changing the output of ``full_density``.
+- A weight load in the last three cycles before a core reset, whose loss the specification allows, is never made.
+- Membranes after a core reset are undefined and not read, since every timestep after a reset runs with ``seq_clear``.
+- Scan is not exercised (``scan_en`` is held low). The shift simulation covers the chains.
+- The release of each reset is bounded by the bench (five edges), not by the specification.
