@@ -58,7 +58,6 @@ module sce (
   logic [1:0]   half_ready;
   logic         clean;
   logic         fill_valid;
-  logic         fill_pad;
   logic         fill_half;
   logic [1:0]   fill_group;
   logic [1:0]   fill_row;
@@ -176,7 +175,6 @@ module sce (
     .release_which (select_half),
     .half_ready    (half_ready),
     .fill_valid    (fill_valid),
-    .fill_pad      (fill_pad),
     .fill_half     (fill_half),
     .fill_group    (fill_group),
     .fill_row      (fill_row),
@@ -190,7 +188,6 @@ module sce (
     .scan_en      (scan_en),
     .reset        (core_reset),
     .fill_valid   (fill_valid),
-    .fill_pad     (fill_pad),
     .fill_half    (fill_half),
     .fill_group   (fill_group),
     .fill_row     (fill_row),

@@ -22,7 +22,6 @@ module sce_bitmap (
   input  logic         release_which,
   output logic [1:0]   half_ready,
   output logic         fill_valid,
-  output logic         fill_pad,
   output logic         fill_half,
   output logic [1:0]   fill_group,
   output logic [1:0]   fill_row,
@@ -55,6 +54,13 @@ module sce_bitmap (
   logic        last_group;
   logic        last_block;
   logic        read_issue;
+  logic        read_valid;
+  logic        read_pad;
+  logic        read_half;
+  logic [1:0]  read_group;
+  logic [1:0]  read_row;
+  logic [1:0]  read_col;
+  logic        read_last;
   logic        fill_last;
   logic [3:0]  clear_x;
   logic [3:0]  clear_y;
@@ -128,11 +134,15 @@ module sce_bitmap (
       tile_base <= '0;
       half_busy <= '0;
       half_ready <= '0;
+      read_valid <= 1'b0;
+      read_last <= 1'b0;
       fill_valid <= 1'b0;
       fill_last <= 1'b0;
     end else begin
-      fill_valid <= filling;
-      fill_last <= filling && last_block;
+      read_valid <= filling;
+      read_last <= filling && last_block;
+      fill_valid <= read_valid;
+      fill_last <= read_last;
 
       if (!filling && !fill_all && begun && !half_busy[tile_half]) begin
         filling <= 1'b1;
@@ -183,15 +193,25 @@ module sce_bitmap (
     end
   end
 
+  // The block read is registered before the window takes it, because the pass length logic after it
+  // would not fit behind the macro's read time in one cycle.
   always_ff @(posedge clk) begin
-    fill_pad <= pad;
-    fill_half <= tile_half;
-    fill_group <= group;
-    fill_row <= block_row;
-    fill_col <= block_col;
+    read_pad <= pad;
+    read_half <= tile_half;
+    read_group <= group;
+    read_row <= block_row;
+    read_col <= block_col;
+    fill_half <= read_half;
+    fill_group <= read_group;
+    fill_row <= read_row;
+    fill_col <= read_col;
+    if (read_pad)
+      fill_data <= '0;
+    else if (write_half)
+      fill_data <= {read_data[1], read_data[0]};
+    else
+      fill_data <= {read_data[3], read_data[2]};
   end
-
-  assign fill_data = write_half ? {read_data[1], read_data[0]} : {read_data[3], read_data[2]};
 
   // clearing behind the fill: block (y, x) is last read for tile (min(y + 1, TY - 1), min(x + 1, TX - 1))
   assign user_x = (clear_x == tiles_x_m1) ? clear_x : clear_x + 4'd1;

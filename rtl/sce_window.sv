@@ -1,13 +1,12 @@
 // The window cache holds, for each half (tile parity) and channel group, the 6 x 6 input positions
-// around a tile with eight channel bits each. A fill writes the positions that one block read covers,
-// or zeros for a block outside the map. It also keeps a running thermometer of "count >= 4..8" over
+// around a tile with eight channel bits each. A fill writes the positions that one block read covers
+// (zeros for a block outside the map). It also keeps a running thermometer of "count >= 4..8" over
 // the positions it writes, so the pass length of every slot is known when its fill ends.
 module sce_window (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         reset,
   input  logic         fill_valid,
-  input  logic         fill_pad,
   input  logic         fill_half,
   input  logic [1:0]   fill_group,
   input  logic [1:0]   fill_row,
@@ -19,7 +18,6 @@ module sce_window (
   output logic [3:0]   length
 );
 
-  logic [127:0] block;
   logic [7:0]   position [16];
   logic [4:0]   busiest [16];
   logic [3:0]   row_used;
@@ -30,11 +28,9 @@ module sce_window (
   logic [4:0]   count;
 
   // block positions, eight channels each: quad q channel j of position p is bit 16j + p of macro q
-  assign block = fill_pad ? '0 : fill_data;
-
   for (genvar p = 0; p < 16; p++) begin : g_position
     for (genvar k = 0; k < 8; k++) begin : g_channel
-      assign position[p][k] = block[64 * (k / 4) + 16 * (k % 4) + p];
+      assign position[p][k] = fill_data[64 * (k / 4) + 16 * (k % 4) + p];
     end
 
     always_comb begin
