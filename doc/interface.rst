@@ -285,7 +285,9 @@ Resets
 ------
 
 Each reset is asynchronous at its pin.
-It goes through a two-flop synchronizer of its own clock and takes effect at the third rising edge of that clock after the pin is seen low.
+It goes through a two-flop synchronizer of its own clock and one register stage of the reset tree.
+Counting as edge 0 the rising edge at which the first synchronizer flop samples the pin low, the reset takes effect at edge 3, so outputs show their reset values after that edge.
+The release is delayed by the same three edges.
 Its clock must run while it is asserted, and it must stay low for at least three periods of that clock.
 
 .. list-table::
@@ -323,7 +325,7 @@ No port accepts a transfer while the logic behind it is in reset: ``smap_ready``
 A transfer accepted before that edge is lost with the rest of the state.
 
 In the first cycle after the core reset ends, ``wload_ready`` is high and a weight load is accepted and stored.
-``smap_ready`` rises 256 cycles later, and a write in its first high cycle is stored.
+``smap_ready`` rises 256 cycles later (the testbench allows up to four more), and a write in its first high cycle is stored.
 A start is accepted once the ring has sent the settings again and ``seq_start`` has been seen low.
 In the first ``ring_clk`` cycle after the ring reset ends, a shift or an update is taken.
 
