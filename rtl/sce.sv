@@ -53,8 +53,8 @@ module sce (
   logic [1:0]   select_group;
   logic         release_half;
   logic         first_pick;
-  logic         channel_end;
-  logic         channel_final;
+  logic         channel_end_next;
+  logic         channel_final_next;
   logic [1:0]   half_ready;
   logic         clean;
   logic         fill_valid;
@@ -120,39 +120,39 @@ module sce (
 
   // sequencer
   sce_seq u_seq (
-    .clk              (clk),
-    .scan_en          (scan_en),
-    .reset            (core_reset),
-    .seq_start        (seq_start),
-    .seq_clear        (seq_clear),
-    .seq_done         (seq_done),
-    .pending_settings (pending_settings),
-    .settings_valid   (settings_valid),
-    .clearing         (wiping),
-    .half_ready       (half_ready),
-    .filter_ready     (filter_ready),
-    .length           (length),
-    .word_taken       (word_taken),
-    .words_empty      (words_empty),
-    .final_written    (final_written),
-    .bitmap_clean     (clean),
-    .start            (start),
-    .running          (running),
-    .begun            (begun),
-    .tiles_x_m1       (tiles_x_m1),
-    .tiles_y_m1       (tiles_y_m1),
-    .groups_m1        (groups_m1),
-    .out_channels_m1  (out_channels_m1),
-    .threshold        (threshold),
-    .leak             (leak),
-    .clear            (clear),
-    .advance_next     (advance_next),
-    .select_half      (select_half),
-    .select_group     (select_group),
-    .release_half     (release_half),
-    .first_pick       (first_pick),
-    .channel_end      (channel_end),
-    .channel_final    (channel_final)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .seq_start          (seq_start),
+    .seq_clear          (seq_clear),
+    .seq_done           (seq_done),
+    .pending_settings   (pending_settings),
+    .settings_valid     (settings_valid),
+    .clearing           (wiping),
+    .half_ready         (half_ready),
+    .filter_ready       (filter_ready),
+    .length             (length),
+    .word_taken         (word_taken),
+    .words_empty        (words_empty),
+    .final_written      (final_written),
+    .bitmap_clean       (clean),
+    .start              (start),
+    .running            (running),
+    .begun              (begun),
+    .tiles_x_m1         (tiles_x_m1),
+    .tiles_y_m1         (tiles_y_m1),
+    .groups_m1          (groups_m1),
+    .out_channels_m1    (out_channels_m1),
+    .threshold          (threshold),
+    .leak               (leak),
+    .clear              (clear),
+    .advance_next       (advance_next),
+    .select_half        (select_half),
+    .select_group       (select_group),
+    .release_half       (release_half),
+    .first_pick         (first_pick),
+    .channel_end_next   (channel_end_next),
+    .channel_final_next (channel_final_next)
   );
 
   // spike bitmap and window cache
@@ -259,21 +259,21 @@ module sce (
 
   // membranes and spike output
   sce_membrane u_membrane (
-    .clk             (clk),
-    .scan_en         (scan_en),
-    .reset           (core_reset),
-    .start           (start),
-    .clear           (clear),
-    .leak            (leak),
-    .threshold       (threshold),
-    .out_channels_m1 (out_channels_m1),
-    .channel_end     (channel_end),
-    .channel_final   (channel_final),
-    .sum             (sum),
-    .word_push       (word_push),
-    .word_addr       (word_addr),
-    .word_data       (word_data),
-    .final_written   (final_written)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .start              (start),
+    .clear              (clear),
+    .leak               (leak),
+    .threshold          (threshold),
+    .out_channels_m1    (out_channels_m1),
+    .channel_end_next   (channel_end_next),
+    .channel_final_next (channel_final_next),
+    .sum                (sum),
+    .word_push          (word_push),
+    .word_addr          (word_addr),
+    .word_data          (word_data),
+    .final_written      (final_written)
   );
 
   sce_spike_out u_spike_out (

@@ -13,8 +13,8 @@ module sce_membrane (
   input  logic [15:0]  leak,
   input  logic [15:0]  threshold,
   input  logic [5:0]   out_channels_m1,
-  input  logic         channel_end,
-  input  logic         channel_final,
+  input  logic         channel_end_next,
+  input  logic         channel_final_next,
   input  logic [287:0] sum,
   output logic         word_push,
   output logic [13:0]  word_addr,
@@ -22,6 +22,8 @@ module sce_membrane (
   output logic         final_written
 );
 
+  logic         channel_end;
+  logic         channel_final;
   logic [8:0]   read_channel;
   logic [8:0]   write_channel;
   logic [5:0]   word_channel;
@@ -37,6 +39,8 @@ module sce_membrane (
   // token pipeline: read, leak, M1, M2, write
   always_ff @(posedge clk) begin
     if (reset || start) begin
+      channel_end <= 1'b0;
+      channel_final <= 1'b0;
       end_token <= '0;
       final_token <= '0;
       read_channel <= '0;
@@ -44,6 +48,8 @@ module sce_membrane (
       word_channel <= '0;
       word_tile <= '0;
     end else begin
+      channel_end <= channel_end_next;
+      channel_final <= channel_final_next;
       end_token <= {end_token[2:0], channel_end};
       final_token <= {final_token[2:0], channel_final};
       if (channel_end)
@@ -107,26 +113,43 @@ module sce_membrane (
     end
   end
 
-  // banks: lanes 0 to 7 in the first macro of a bank, 8 to 15 in the second
+  // Banks, with lanes 0 to 7 in the first macro and 8 to 15 in the second. The macro inputs come
+  // straight from registers set one cycle ahead, so they can sit by the macros. Accesses of one kind
+  // are at least three cycles apart, so the channel counters already hold the next access's index.
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic       read;
+    logic       read_next;
+    logic       write_next;
+    logic       access;
     logic       write;
     logic [7:0] addr;
 
-    assign read = channel_end && read_channel[0] == 1'(b) && !clear;
-    assign write = end_token[3] && write_channel[0] == 1'(b);
-    assign addr = write ? write_channel[8:1] : read_channel[8:1];
+    assign read_next = channel_end_next && !clear && read_channel[0] == 1'(b);
+    assign write_next = end_token[2] && write_channel[0] == 1'(b);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        access <= 1'b0;
+        write <= 1'b0;
+      end else begin
+        access <= read_next || write_next;
+        write <= write_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      addr <= write_next ? write_channel[8:1] : read_channel[8:1];
+    end
 
     always_ff @(posedge clk) begin
       if (!reset)
-        assert (!(read && write));
+        assert (!(read_next && write_next));
     end
 
     for (genvar m = 0; m < 2; m++) begin : g_macro
       sce_sram_256x128 u_sram (
         .clk     (clk),
         .scan_en (scan_en),
-        .ce      (read || write),
+        .ce      (access),
         .we      (write),
         .addr    (addr),
         .wdata   ({written[8 * m + 7], written[8 * m + 6], written[8 * m + 5], written[8 * m + 4],

@@ -35,8 +35,8 @@ module sce_seq (
   output logic [1:0]  select_group,
   output logic        release_half,
   output logic        first_pick,
-  output logic        channel_end,
-  output logic        channel_final
+  output logic        channel_end_next,
+  output logic        channel_final_next
 );
 
   logic        armed;
@@ -128,6 +128,10 @@ module sce_seq (
   assign release_half = advance && last_channel && last_group;
   assign reserve = advance && pass_group == 2'd0;
 
+  // The tile-channel ends in the pick cycle after the next one.
+  assign channel_end_next = !advance && remaining == 4'd2 && current_last_group;
+  assign channel_final_next = !advance && remaining == 4'd2 && current_final;
+
   // Advance in the last pick cycle of a pass, or as soon as the next pass is ready after a stall.
   assign advance_next = begun && !advance && remaining <= 4'd2 && pass_valid && half_ready[pass_half]
                         && filter_ready && (pass_group != 2'd0 || credits != 3'd0);
@@ -145,13 +149,9 @@ module sce_seq (
       current_last_group <= 1'b0;
       current_final <= 1'b0;
       first_pick <= 1'b0;
-      channel_end <= 1'b0;
-      channel_final <= 1'b0;
     end else begin
       advance <= advance_next;
       first_pick <= reserve;
-      channel_end <= !advance && remaining == 4'd2 && current_last_group;
-      channel_final <= !advance && remaining == 4'd2 && current_final;
 
       if (advance)
         remaining <= length;
