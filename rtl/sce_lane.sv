@@ -1,6 +1,6 @@
 // One output position of the tile. At an advance its nine tap fields load eight channel bits each
 // from the window, and in every cycle each tap picks its lowest set bit, clears it and selects that
-// channel's INT8 weight from the broadcast filter. Stage P compresses the nine weights to three
+// channel's INT8 weight from the broadcast filter. Stage P compresses the nine weights to four
 // carry-save vectors, and stage A adds them to the 18-bit accumulator, which starts from zero on the
 // first pick of a tile-channel and carries across its channel groups.
 module sce_lane (
@@ -22,10 +22,10 @@ module sce_lane (
   logic [17:0] weight [9];
   logic [17:0] level1 [6];
   logic [17:0] level2 [4];
-  logic [17:0] level3 [3];
-  logic [17:0] partial [3];
+  logic [17:0] partial [4];
   logic        first_acc;
   logic [17:0] base;
+  logic [17:0] level3 [2];
   logic [17:0] level4 [2];
   logic [17:0] level5 [2];
 
@@ -88,19 +88,18 @@ module sce_lane (
     assign weight[t] = {{10{select[7]}}, select};
   end
 
-  // stage P: nine weights to three vectors
+  // stage P: nine weights to four vectors
   for (genvar i = 0; i < 3; i++) begin : g_level1
     assign {level1[2 * i + 1], level1[2 * i]} = csa(weight[3 * i], weight[3 * i + 1], weight[3 * i + 2]);
   end
   assign {level2[1], level2[0]} = csa(level1[0], level1[1], level1[2]);
   assign {level2[3], level2[2]} = csa(level1[3], level1[4], level1[5]);
-  assign {level3[1], level3[0]} = csa(level2[0], level2[1], level2[2]);
-  assign level3[2] = level2[3];
 
   always_ff @(posedge gclk) begin
-    partial[0] <= level3[0];
-    partial[1] <= level3[1];
-    partial[2] <= level3[2];
+    partial[0] <= level2[0];
+    partial[1] <= level2[1];
+    partial[2] <= level2[2];
+    partial[3] <= level2[3];
   end
 
   // stage A: accumulate
@@ -111,9 +110,11 @@ module sce_lane (
       first_acc <= first_pick;
   end
 
+  // The accumulator joins last, off the path of its start select.
   assign base = first_acc ? 18'd0 : sum;
-  assign {level4[1], level4[0]} = csa(base, partial[0], partial[1]);
-  assign {level5[1], level5[0]} = csa(level4[0], level4[1], partial[2]);
+  assign {level3[1], level3[0]} = csa(partial[0], partial[1], partial[2]);
+  assign {level4[1], level4[0]} = csa(level3[0], level3[1], partial[3]);
+  assign {level5[1], level5[0]} = csa(level4[0], level4[1], base);
 
   always_ff @(posedge gclk) begin
     sum <= level5[0] + level5[1];
