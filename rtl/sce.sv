@@ -50,7 +50,7 @@ module sce (
   logic         clear;
   logic         advance_next;
   logic         select_half;
-  logic [1:0]   select_group;
+  logic [7:0]   select_slot;
   logic         release_half;
   logic         first_pick;
   logic         channel_end_next;
@@ -148,7 +148,7 @@ module sce (
     .clear              (clear),
     .advance_next       (advance_next),
     .select_half        (select_half),
-    .select_group       (select_group),
+    .select_slot        (select_slot),
     .release_half       (release_half),
     .first_pick         (first_pick),
     .channel_end_next   (channel_end_next),
@@ -193,8 +193,7 @@ module sce (
     .fill_row     (fill_row),
     .fill_col     (fill_col),
     .fill_data    (fill_data),
-    .select_half  (select_half),
-    .select_group (select_group),
+    .select_slot  (select_slot),
     .window       (window),
     .length       (length)
   );

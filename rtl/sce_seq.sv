@@ -32,7 +32,7 @@ module sce_seq (
   output logic        clear,
   output logic        advance_next,
   output logic        select_half,
-  output logic [1:0]  select_group,
+  output logic [7:0]  select_slot,
   output logic        release_half,
   output logic        first_pick,
   output logic        channel_end_next,
@@ -50,6 +50,8 @@ module sce_seq (
   logic [5:0]  pass_channel;
   logic [1:0]  pass_group;
   logic        pass_half;
+  logic [1:0]  next_group;
+  logic        next_half;
   logic        pass_valid;
   logic        last_x;
   logic        last_y;
@@ -124,7 +126,8 @@ module sce_seq (
   assign last_channel = pass_channel == out_channels_m1;
   assign last_group = pass_group == groups_m1;
   assign select_half = pass_half;
-  assign select_group = pass_group;
+  assign next_group = last_group ? 2'd0 : pass_group + 2'd1;
+  assign next_half = pass_half ^ (last_group && last_channel);
   assign release_half = advance && last_channel && last_group;
   assign reserve = advance && pass_group == 2'd0;
 
@@ -145,6 +148,7 @@ module sce_seq (
       pass_channel <= '0;
       pass_group <= '0;
       pass_half <= 1'b0;
+      select_slot <= 8'd1;
       pass_valid <= 1'b1;
       current_last_group <= 1'b0;
       current_final <= 1'b0;
@@ -161,11 +165,12 @@ module sce_seq (
       if (advance) begin
         current_last_group <= last_group;
         current_final <= last_group && last_channel && last_x && last_y;
-        pass_group <= last_group ? 2'd0 : pass_group + 2'd1;
+        pass_group <= next_group;
+        pass_half <= next_half;
+        select_slot <= 8'd1 << {next_half, next_group};
         if (last_group) begin
           pass_channel <= last_channel ? 6'd0 : pass_channel + 6'd1;
           if (last_channel) begin
-            pass_half <= !pass_half;
             pass_x <= last_x ? 4'd0 : pass_x + 4'd1;
             if (last_x) begin
               pass_y <= pass_y + 4'd1;

@@ -12,8 +12,7 @@ module sce_window (
   input  logic [1:0]   fill_row,
   input  logic [1:0]   fill_col,
   input  logic [127:0] fill_data,
-  input  logic         select_half,
-  input  logic [1:0]   select_group,
+  input  logic [7:0]   select_slot,
   output logic [287:0] window,
   output logic [3:0]   length
 );
@@ -97,9 +96,15 @@ module sce_window (
     end
   end
 
-  // selected slot for the next advance
-  assign window = slot_data[{select_half, select_group}];
-  assign count = slot_count[{select_half, select_group}];
+  // slot of the next pass, one-hot select
+  always_comb begin
+    window = '0;
+    count = '0;
+    for (int s = 0; s < 8; s++) begin
+      window = window | ({288{select_slot[s]}} & slot_data[s]);
+      count = count | ({5{select_slot[s]}} & slot_count[s]);
+    end
+  end
 
   always_comb begin
     length = 4'd3;
