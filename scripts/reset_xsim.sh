@@ -1,0 +1,46 @@
+#!/bin/bash
+# Four-state reset simulation in Icarus, on the RTL or on a netlist given as the argument
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+netlist=${1:-}
+build=build/scripts/reset_xsim
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+mkdir -p $build
+
+fail() {
+  echo "RESET XSIM FAIL: $*"
+  exit 1
+}
+
+command -v iverilog >/dev/null || fail "iverilog not found"
+sources=(scripts/reset_xsim_tb.sv models/fakeram_256x64.v models/fakeram_256x128.v)
+
+if [ -z "$netlist" ]; then
+  label=rtl
+  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+    || fail "cannot read the file list of design.json"
+  sources+=($rtl $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+else
+  # The kit's Verilog has RVT cells only. LVT and SLVT cells have the same
+  # function, so their instances are renamed to the RVT masters.
+  label=$(basename "$netlist" .v)
+  [ -f "$netlist" ] || fail "no netlist $netlist"
+  sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' "$netlist" > $build/$label.rvt.v
+  sources+=($build/$label.rvt.v $cells/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v
+            $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+fi
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || fail "missing $file"
+done
+
+# compile and run
+iverilog -g2012 -s reset_xsim_tb -o $build/$label.vvp "${sources[@]}" > $build/$label.compile.log 2>&1 \
+  || { tail -n 20 $build/$label.compile.log; fail "iverilog could not build the $label harness"; }
+status=0
+timeout ${RESET_XSIM_SECONDS:-1800} vvp -n $build/$label.vvp > $build/$label.log 2>&1 || status=$?
+[ $status -eq 124 ] && fail "time-out after ${RESET_XSIM_SECONDS:-1800} s"
+[ $status -eq 0 ] || { tail -n 20 $build/$label.log; fail "vvp exited with $status"; }
+
+grep '^RESET XSIM' $build/$label.log || fail "no verdict in $build/$label.log"
+grep -q '^RESET XSIM PASS' $build/$label.log || exit 1
