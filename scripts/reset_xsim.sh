@@ -22,12 +22,14 @@ if [ -z "$netlist" ]; then
     || fail "cannot read the file list of design.json"
   sources+=($rtl $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v)
 else
-  # The kit's Verilog has RVT cells only. LVT and SLVT cells have the same
-  # function, so their instances are renamed to the RVT masters.
+  # The kit's Verilog has RVT cells only, and LVT and SLVT cells have the
+  # same function. Flops go through the wrappers in delayed_flops.v, and
+  # taps, fillers and decaps, which have no model, are left out.
   label=$(basename "$netlist" .v)
   [ -f "$netlist" ] || fail "no netlist $netlist"
-  sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' "$netlist" > $build/$label.rvt.v
-  sources+=($build/$label.rvt.v $cells/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v
+  sed -E -e 's/\bSDFHx[1-4]_ASAP7_75t_(SL|L|R)\b/sdfh_delayed/' -e 's/\bDFFHQNx[1-3]_ASAP7_75t_(SL|L|R)\b/dffhqn_delayed/' \
+    -e 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' -e '/^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);/d' "$netlist" > $build/$label.rvt.v
+  sources+=(scripts/delayed_flops.v $build/$label.rvt.v $cells/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v
             $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v)
 fi
 for file in "${sources[@]}"; do
