@@ -1,0 +1,104 @@
+# Stage balance and latency from the last pick to the spike word at SS (openroad -no_init -db DATABASE -exit scripts/stage_balance.tcl)
+
+# Each stage with the registers its paths start from and end at, as
+# expressions on register names. Clones keep their original's name as a prefix.
+set stages {
+  P  {{u_lane\.field\[}}
+     {{u_lane\.partial\[}}
+  A  {{u_lane\.partial\[}}
+     {{u_lane\.sum\[}}
+  M1 {{u_lane\.sum\[} {g_neuron\[\d+\]\.(leaked|zero)\y}}
+     {{g_neuron\[\d+\]\.(sum_low|over|under)\y}}
+  M2 {{g_neuron\[\d+\]\.(sum_low|over|under)\y}}
+     {{^spk_data\[} {u_spike_out\.entry\[}}
+}
+set head_pattern {^spk_data\[}
+set port_pattern {spk_data[*]}
+set balance_ps 178.0
+set latency_limit 8
+
+# slow corner libraries and the functional constraints
+if {![info exists ::env(SCE_BUILD)]} { set ::env(SCE_BUILD) build/scripts/stage_balance }
+source flow/setup.tcl
+
+proc fail {message} {
+  puts "STAGE BALANCE FAIL: $message"
+  exit 1
+}
+
+if {[catch {ord::get_db_block} block] || $block eq "NULL"} { fail "no database loaded (openroad -db)" }
+
+suppress_message STA 1212
+suppress_message STA 1111
+foreach file [corner_libraries SS] { read_liberty $file }
+set_parasitic_layers
+
+# Before the tree is built the clk port's net reaches registers directly,
+# and the SDC keeps the clocks ideal.
+set direct 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr direct }
+}
+set ::clock_tree_built [expr {$direct == 0}]
+read_constraints constraints/func.sdc
+
+# routed wires are extracted, placed ones estimated
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+set registers {}
+foreach cell [all_registers -cells] {
+  lappend registers [string map {\\ ""} [get_full_name $cell]] $cell
+}
+
+proc matching {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    set found [dict values [dict filter $::registers script {name cell} {regexp $pattern $name}]]
+    if {![llength $found]} { fail "pattern $pattern matches no register" }
+    lappend cells {*}$found
+  }
+  return $cells
+}
+
+# Each stage's delay counts the paths from the stage before. The worst
+# path from anywhere into the same registers is listed beside it.
+set period [get_property [get_clocks clk] period]
+set rows {}
+# A path object lasts only until the next search.
+foreach {stage from to} $stages {
+  set path [find_timing_paths -from [matching $from] -to [matching $to] -path_delay max]
+  if {![llength $path]} { fail "no path from $from to $to in stage $stage" }
+  set row [list $stage [expr {$period - [get_property $path slack]}]]
+  set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set any [find_timing_paths -to [matching $to] -path_delay max]
+  lappend rows [list {*}$row [expr {$period - [get_property $any slack]}] {*}$ends]
+}
+
+# One register stage each, and the last one's head drives the port.
+if {![llength [find_timing_paths -from [matching [list $head_pattern]] -to [get_ports $port_pattern]]]} {
+  fail "no path from $head_pattern to the port $port_pattern"
+}
+set latency [llength $rows]
+
+puts [format "%-5s %9s %9s  %s" stage delay_ps any_ps "worst path from the stage before"]
+foreach row $rows {
+  puts [format "%-5s %9.1f %9.1f  %s -> %s" {*}$row]
+}
+set delays [lmap row $rows {lindex $row 1}]
+set slowest [tcl::mathfunc::max {*}$delays]
+puts [format "slowest %.1f ps, period %.1f ps, latency %d cycles from the last pick to %s" $slowest $period $latency $port_pattern]
+
+set short [lmap row $rows {expr {[lindex $row 1] < $slowest - $balance_ps ? [lindex $row 0] : [continue]}}]
+if {[llength $short]} { fail "stages [join $short {, }] more than $balance_ps ps shorter than the slowest" }
+if {$latency > $latency_limit} { fail "latency $latency cycles is over $latency_limit" }
+puts [format "STAGE BALANCE PASS: stages within %.1f ps of each other, latency %d cycles" \
+  [expr {$slowest - [tcl::mathfunc::min {*}$delays]}] $latency]
