@@ -1,9 +1,7 @@
 // Membrane update, one tile-channel per end token. In the token's cycle (the last pick) the 16
 // membranes are read from bank k & 1, row k >> 1 (k = tile x OC + channel). They are leaked in the
-// next cycle, M1 adds the final accumulators and flags an overflow, and M2 saturates, fires,
-// subtracts the threshold and pushes the spike word into the output FIFO. M2 takes s - threshold
-// from the unsaturated sum, or 32767 - threshold after a positive overflow, so it matches
-// saturation followed by the subtraction. The membranes are written back one cycle later. Reads of
+// next cycle, M1 adds the final accumulators with saturation, and M2 fires, subtracts the threshold
+// and pushes the spike word into the output FIFO. They are written back one cycle later. Reads of
 // one bank are at least two tile-channels (six cycles) apart and a write follows its read by four
 // cycles, so a read and a write never meet on one bank.
 module sce_membrane (
@@ -33,7 +31,6 @@ module sce_membrane (
   logic [3:0]   end_token;
   logic [3:0]   final_token;
   logic [255:0] read_data [2];
-  logic [15:0]  headroom;
   logic [15:0]  written [16];
 
   // token pipeline: read, leak, M1, M2, write
@@ -69,8 +66,6 @@ module sce_membrane (
   assign word_addr = {word_channel, word_tile};
   assign final_written = final_token[3];
 
-  assign headroom = 16'h7fff - threshold;
-
   // leak toward zero, or zero for a cleared timestep
   for (genvar l = 0; l < 16; l++) begin : g_neuron
     logic               read_bank;
@@ -80,12 +75,9 @@ module sce_membrane (
     logic        [15:0] leaked;
     logic               zero;
     logic signed [18:0] total;
-    logic        [15:0] sum_low;
-    logic               over;
-    logic               under;
+    logic        [15:0] saturated;
     logic        [16:0] above;
     logic               fire;
-    logic        [15:0] saturated;
 
     // one bank select per neuron, kept apart through synthesis for its fanout
     (* keep *) always_ff @(posedge clk) begin
@@ -101,26 +93,25 @@ module sce_membrane (
       zero <= clear || crossed;
     end
 
-    // M1: add and flag an overflow
+    // M1: saturating add
     assign total = 19'(signed'(zero ? 16'd0 : leaked)) + 19'(signed'(sum[18 * l +: 18]));
 
     always_ff @(posedge clk) begin
-      sum_low <= total[15:0];
-      over <= !total[18] && total[17:15] != 3'b000;
-      under <= total[18] && total[17:15] != 3'b111;
+      if (total > 19'sd32767)
+        saturated <= 16'h7fff;
+      else if (total < -19'sd32768)
+        saturated <= 16'h8000;
+      else
+        saturated <= total[15:0];
     end
 
-    // M2: saturate, fire at s >= threshold, reset by subtraction
-    assign above = {1'b0, sum_low} - {1'b0, threshold};
-    assign fire = over ? !threshold[15] : !under && !sum_low[15] && !above[16];
-    assign saturated = over ? 16'h7fff : under ? 16'h8000 : sum_low;
+    // M2: fire at s >= threshold, reset by subtraction
+    assign above = {1'b0, saturated} - {1'b0, threshold};
+    assign fire = !saturated[15] && !above[16];
     assign word_data[l] = fire;
 
     always_ff @(posedge clk) begin
-      if (fire)
-        written[l] <= over ? headroom : above[15:0];
-      else
-        written[l] <= saturated;
+      written[l] <= fire ? above[15:0] : saturated;
     end
   end
 
