@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     lassign [sinks [$iterm getNet]] count repeaters
-    lappend results [list "[$inst getName]/[[$iterm getMTerm] getName]" $count $repeaters]
+    lappend results [list "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]" $count $repeaters]
   }
 }
 if {![llength $results]} { fail "no register outputs in [$block getName]" }
