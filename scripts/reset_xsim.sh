@@ -44,5 +44,9 @@ timeout ${RESET_XSIM_SECONDS:-1800} vvp -n $build/$label.vvp > $build/$label.log
 [ $status -eq 124 ] && fail "time-out after ${RESET_XSIM_SECONDS:-1800} s"
 [ $status -eq 0 ] || { tail -n 20 $build/$label.log; fail "vvp exited with $status"; }
 
+# An assertion message or any other line beside the verdict is a failure.
 grep '^RESET XSIM' $build/$label.log || fail "no verdict in $build/$label.log"
+if grep -v -e '^RESET XSIM' -e '\$finish called' $build/$label.log; then
+  fail "unexpected lines in $build/$label.log"
+fi
 grep -q '^RESET XSIM PASS' $build/$label.log || exit 1

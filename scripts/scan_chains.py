@@ -39,16 +39,21 @@ def root(net):
 width = re.search(r"input\s+\[(\d+):0\]\s+scan_in\s*;", text)
 if not width or int(width.group(1)) + 1 != CHAINS:
     fail(f"scan_in is not {CHAINS} bits wide")
+if len(re.findall(r"^\s*module\b", text, re.M)) != 1:
+    fail("the netlist must hold exactly one module")
 for statement in text.split(";"):
     statement = statement.strip()
+    if not statement or statement == "endmodule" or re.match(r"(module|input|output|inout|wire)\b", statement):
+        continue
     assign = re.match(r"assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$", statement)
+    instance = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
     if assign:
         parent[root(net_name(assign.group(1)))] = root(net_name(assign.group(2)))
-        continue
-    instance = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
-    if instance and instance.group(1) not in ("module", "input", "output", "inout", "wire"):
+    elif instance:
         pins = re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)", instance.group(3))
         cells[net_name(instance.group(2))] = (instance.group(1), {pin: net_name(net) for pin, net in pins})
+    else:
+        fail(f"unparsed statement: {statement[:80]}")
 for name, (cell, pins) in cells.items():
     for pin, net in pins.items():
         loads.setdefault(root(net), []).append((name, pin))

@@ -46,5 +46,9 @@ timeout ${SHIFT_SIM_SECONDS:-1800} vvp -n $build/$label.vvp +chains=$build/$labe
 [ $status -eq 124 ] && fail "time-out after ${SHIFT_SIM_SECONDS:-1800} s"
 [ $status -eq 0 ] || { tail -n 20 $build/$label.log; fail "vvp exited with $status"; }
 
+# An assertion message or any other line beside the verdict is a failure.
 grep '^SHIFT SIM' $build/$label.log || fail "no verdict in $build/$label.log"
+if grep -v -e '^SHIFT SIM' -e '\$finish called' $build/$label.log; then
+  fail "unexpected lines in $build/$label.log"
+fi
 grep -q '^SHIFT SIM PASS' $build/$label.log || exit 1
