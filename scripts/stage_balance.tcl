@@ -18,7 +18,8 @@ set balance_ps 178.0
 set latency_limit 8
 
 # slow corner libraries and the functional constraints
-if {![info exists ::env(SCE_BUILD)]} { set ::env(SCE_BUILD) build/scripts/stage_balance }
+# The shared setup keeps its reports under SCE_BUILD, so they go to our own folder.
+set ::env(SCE_BUILD) build/scripts/stage_balance
 source flow/setup.tcl
 
 proc fail {message} {
