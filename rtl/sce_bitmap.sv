@@ -2,7 +2,8 @@
 // to the write half. The read half serves the window fills, 9 x G block reads per tile in the order
 // block row, block column, group, and is cleared behind them in cycles without a read. A block is
 // cleared once the last tile that reads it (the one below and to the right, within the map) has been
-// filled, so the half is clean when seq_done rises and it becomes the next write half.
+// filled, so the half is clean when seq_done rises and it becomes the next write half. The macro
+// inputs come from registers, so every access is decided one cycle before it takes place.
 module sce_bitmap (
   input  logic         clk,
   input  logic         scan_en,
@@ -32,9 +33,6 @@ module sce_bitmap (
 
   logic        accept;
   logic        write_half;
-  logic        port_write;
-  logic        port_half;
-  logic [8:0]  port_addr;
   logic [63:0] port_data;
   logic [7:0]  wipe_row;
   logic [7:0]  stride;
@@ -54,6 +52,13 @@ module sce_bitmap (
   logic        last_group;
   logic        last_block;
   logic        read_issue;
+  logic        issue_valid;
+  logic        issue_pad;
+  logic        issue_half;
+  logic [1:0]  issue_group;
+  logic [1:0]  issue_row;
+  logic [1:0]  issue_col;
+  logic        issue_last;
   logic        read_valid;
   logic        read_pad;
   logic        read_half;
@@ -82,23 +87,15 @@ module sce_bitmap (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      port_write <= 1'b0;
+    if (reset)
       write_half <= 1'b0;
-    end else begin
-      port_write <= accept;
-      if (start)
-        write_half <= !write_half;
-    end
+    else if (start)
+      write_half <= !write_half;
   end
 
-  // A write taken with the start keeps the old write half, which the start turns into the read half.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      port_half <= write_half;
-      port_addr <= smap_addr;
+    if (accept)
       port_data <= smap_data;
-    end
   end
 
   // clearing of all four macros after reset
@@ -134,13 +131,17 @@ module sce_bitmap (
       tile_base <= '0;
       half_busy <= '0;
       half_ready <= '0;
+      issue_valid <= 1'b0;
+      issue_last <= 1'b0;
       read_valid <= 1'b0;
       read_last <= 1'b0;
       fill_valid <= 1'b0;
       fill_last <= 1'b0;
     end else begin
-      read_valid <= filling;
-      read_last <= filling && last_block;
+      issue_valid <= filling;
+      issue_last <= filling && last_block;
+      read_valid <= issue_valid;
+      read_last <= issue_last;
       fill_valid <= read_valid;
       fill_last <= read_last;
 
@@ -196,11 +197,16 @@ module sce_bitmap (
   // The block read is registered before the window takes it, because the pass length logic after it
   // would not fit behind the macro's read time in one cycle.
   always_ff @(posedge clk) begin
-    read_pad <= pad;
-    read_half <= tile_half;
-    read_group <= group;
-    read_row <= block_row;
-    read_col <= block_col;
+    issue_pad <= pad;
+    issue_half <= tile_half;
+    issue_group <= group;
+    issue_row <= block_row;
+    issue_col <= block_col;
+    read_pad <= issue_pad;
+    read_half <= issue_half;
+    read_group <= issue_group;
+    read_row <= issue_row;
+    read_col <= issue_col;
     fill_half <= read_half;
     fill_group <= read_group;
     fill_row <= read_row;
@@ -240,23 +246,45 @@ module sce_bitmap (
     end
   end
 
-  // macros: index 2 x half + quad parity
+  // Macros, index 2 x half + quad parity. A write taken with the start goes to the old write half,
+  // which the start turns into the read half, and reaches it before the first read.
   for (genvar i = 0; i < 4; i++) begin : g_macro
-    logic       write;
+    logic       port_next;
     logic       reading;
+    logic       port_write;
     logic       ce;
     logic       we;
     logic [7:0] addr;
 
-    assign write = port_write && port_half == 1'(i / 2) && port_addr[0] == 1'(i % 2);
+    assign port_next = accept && write_half == 1'(i / 2) && smap_addr[0] == 1'(i % 2);
     assign reading = write_half != 1'(i / 2);
-    assign ce = write || wiping || (reading && (read_issue || clear_issue));
-    assign we = write || wiping || (reading && !read_issue);
-    assign addr = write ? port_addr[8:1] : wiping ? wipe_row : read_issue ? row : clear_row;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        port_write <= 1'b0;
+        ce <= 1'b0;
+        we <= 1'b0;
+      end else begin
+        port_write <= port_next;
+        ce <= port_next || wiping || (reading && (read_issue || clear_issue));
+        we <= port_next || wiping || (reading && clear_issue);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (port_next)
+        addr <= smap_addr[8:1];
+      else if (wiping)
+        addr <= wipe_row;
+      else if (read_issue)
+        addr <= row;
+      else
+        addr <= clear_row;
+    end
 
     always_ff @(posedge clk) begin
       if (!reset)
-        assert (!(write && reading && (read_issue || clear_issue)));
+        assert (!(port_next && reading && (read_issue || clear_issue)));
     end
 
     sce_sram_256x64 u_sram (
@@ -265,7 +293,7 @@ module sce_bitmap (
       .ce      (ce),
       .we      (we),
       .addr    (addr),
-      .wdata   (write ? port_data : 64'd0),
+      .wdata   (port_write ? port_data : 64'd0),
       .rdata   (read_data[i])
     );
   end
