@@ -65,7 +65,7 @@ Assumed chip grid
 -----------------
 
 The block's supply pins are its vertical M7 straps, over the whole block.
-We assume that the chip grid runs horizontal M8 straps over the block at a pitch of 21.6 um with an offset of 5.4 um, and that every M8 strap connects to every M7 strap of its net that it crosses.
+We assume that the chip grid runs horizontal M8 straps over the block at a pitch of 21.6 um for each net, VDD at an offset of 5.4 um and VSS half a pitch above it, and that every M8 strap connects to every M7 strap of its net that it crosses.
 These are the values that the flow's power-grid settings use, and the block's IR-drop analysis takes its sources at exactly those crossings.
 If the chip's M8 pitch is coarser, the chip team must confirm the block's drop again with its own pitch.
 

@@ -1,6 +1,6 @@
 # Silistra-SCE sign-off configuration (implementation side)
 
-include = "signoff/sce.limits.toml"
+include = ["signoff/sce.limits.toml", "signoff/sce.power.toml"]
 design = "design.json"
 patience = 4
 
