@@ -8,8 +8,8 @@ set stages {
   A  {{u_lane\.partial\[}}
      {{u_lane\.sum\[}}
   M1 {{u_lane\.sum\[} {g_neuron\[\d+\]\.(leaked|zero)\y}}
-     {{g_neuron\[\d+\]\.(sum_low|over|under)\y}}
-  M2 {{g_neuron\[\d+\]\.(sum_low|over|under)\y}}
+     {{g_neuron\[\d+\]\.saturated\[}}
+  M2 {{g_neuron\[\d+\]\.saturated\[}}
      {{^spk_data\[} {u_spike_out\.entry\[}}
 }
 set head_pattern {^spk_data\[}
