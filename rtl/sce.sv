@@ -39,6 +39,7 @@ module sce (
   logic         settings_valid;
   logic         wiping;
   logic         start;
+  logic         prepare;
   logic         running;
   logic         begun;
   logic [3:0]   tiles_x_m1;
@@ -137,6 +138,7 @@ module sce (
     .final_written      (final_written),
     .bitmap_clean       (clean),
     .start              (start),
+    .prepare            (prepare),
     .running            (running),
     .begun              (begun),
     .tiles_x_m1         (tiles_x_m1),
@@ -167,6 +169,7 @@ module sce (
     .smap_ready    (smap_ready),
     .wiping        (wiping),
     .start         (start),
+    .prepare       (prepare),
     .begun         (begun),
     .tiles_x_m1    (tiles_x_m1),
     .tiles_y_m1    (tiles_y_m1),
@@ -209,6 +212,7 @@ module sce (
     .wload_data      (wload_data),
     .wload_ready     (wload_ready),
     .start           (start),
+    .prepare         (prepare),
     .running         (running),
     .begun           (begun),
     .tiles_x_m1      (tiles_x_m1),
@@ -261,7 +265,7 @@ module sce (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .start              (start),
+    .prepare            (prepare),
     .clear              (clear),
     .leak               (leak),
     .threshold          (threshold),

@@ -15,6 +15,7 @@ module sce_bitmap (
   output logic         smap_ready,
   output logic         wiping,
   input  logic         start,
+  input  logic         prepare,
   input  logic         begun,
   input  logic [3:0]   tiles_x_m1,
   input  logic [3:0]   tiles_y_m1,
@@ -122,7 +123,7 @@ module sce_bitmap (
   assign read_issue = filling && !pad;
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || prepare) begin
       filling <= 1'b0;
       fill_all <= 1'b0;
       fill_x <= '0;
@@ -226,7 +227,7 @@ module sce_bitmap (
                        && (fill_all || fill_y > user_y || (fill_y == user_y && fill_x > user_x));
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || prepare) begin
       clean <= 1'b0;
       clear_x <= '0;
       clear_y <= '0;

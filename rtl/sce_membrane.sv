@@ -8,7 +8,7 @@ module sce_membrane (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         reset,
-  input  logic         start,
+  input  logic         prepare,
   input  logic         clear,
   input  logic [15:0]  leak,
   input  logic [15:0]  threshold,
@@ -35,7 +35,7 @@ module sce_membrane (
 
   // token pipeline: read, leak, M1, M2, write
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || prepare) begin
       channel_end <= 1'b0;
       channel_final <= 1'b0;
       end_token <= '0;

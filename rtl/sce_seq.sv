@@ -21,6 +21,7 @@ module sce_seq (
   input  logic        final_written,
   input  logic        bitmap_clean,
   output logic        start,
+  output logic        prepare,
   output logic        running,
   output logic        begun,
   output logic [3:0]  tiles_x_m1,
@@ -40,7 +41,6 @@ module sce_seq (
 );
 
   logic        armed;
-  logic        preparing;
   logic        settings_gclk;
   logic [48:0] active;
   logic        advance;
@@ -66,14 +66,14 @@ module sce_seq (
 
   // start and done handshake
   assign start = seq_start && !running && !seq_done && armed && settings_valid && !clearing;
-  assign finish = running && pipe_done && words_empty && bitmap_clean;
+  assign finish = begun && pipe_done && words_empty && bitmap_clean;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= 1'b0;
       running <= 1'b0;
       seq_done <= 1'b0;
-      preparing <= 1'b0;
+      prepare <= 1'b0;
       begun <= 1'b0;
     end else begin
       if (!seq_start)
@@ -91,9 +91,10 @@ module sce_seq (
       else if (!seq_start)
         seq_done <= 1'b0;
 
-      // A spike-map write taken with the start reaches memory in the next cycle, ahead of any read.
-      preparing <= start;
-      if (preparing)
+      // The units set up for the timestep in the cycle after the start, from a register rather than
+      // the seq_start pin, and a spike-map write taken with the start reaches memory meanwhile.
+      prepare <= start;
+      if (prepare)
         begun <= 1'b1;
       else if (finish)
         begun <= 1'b0;
@@ -140,7 +141,7 @@ module sce_seq (
                         && filter_ready && (pass_group != 2'd0 || credits != 3'd0);
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || prepare) begin
       advance <= 1'b0;
       remaining <= '0;
       pass_x <= '0;
@@ -190,7 +191,7 @@ module sce_seq (
       pipe_done <= 1'b0;
     end else begin
       credits <= credits - 3'(reserve) + 3'(word_taken);
-      if (start)
+      if (prepare)
         pipe_done <= 1'b0;
       else if (final_written)
         pipe_done <= 1'b1;

@@ -13,6 +13,7 @@ module sce_weights (
   input  logic [63:0]  wload_data,
   output logic         wload_ready,
   input  logic         start,
+  input  logic         prepare,
   input  logic         running,
   input  logic         begun,
   input  logic [3:0]   tiles_x_m1,
@@ -89,7 +90,7 @@ module sce_weights (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || prepare) begin
       fetching <= 1'b0;
       fetch_phase <= '0;
       fetch_done <= 1'b0;
