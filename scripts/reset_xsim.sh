@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state reset simulation in Icarus, on the RTL or on a netlist given as the argument
+# Four-state reset simulation in Icarus, on the RTL or on a netlist or database given as the argument
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,8 +25,14 @@ else
   # The kit's Verilog has RVT cells only, and LVT and SLVT cells have the
   # same function. Flops go through the wrappers in delayed_flops.v, and
   # taps, fillers and decaps, which have no model, are left out.
-  label=$(basename "$netlist" .v)
-  [ -f "$netlist" ] || fail "no netlist $netlist"
+  label=$(basename "${netlist%.*}")
+  [ -f "$netlist" ] || fail "no netlist or database $netlist"
+  if [[ $netlist == *.odb ]]; then
+    echo "write_verilog $build/$label.v" > $build/write.tcl
+    openroad -no_init -no_splash -db "$netlist" -exit $build/write.tcl > $build/$label.write.log 2>&1 \
+      || fail "openroad could not write a netlist of $netlist"
+    netlist=$build/$label.v
+  fi
   sed -E -e 's/\bSDFHx[1-4]_ASAP7_75t_(SL|L|R)\b/sdfh_delayed/' -e 's/\bDFFHQNx[1-3]_ASAP7_75t_(SL|L|R)\b/dffhqn_delayed/' \
     -e 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' -e '/^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);/d' "$netlist" > $build/$label.rvt.v
   sources+=(scripts/delayed_flops.v $build/$label.rvt.v $cells/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v
