@@ -1,0 +1,78 @@
+# Silistra-SCE build
+
+THREADS ?= 8
+BUILD := build/sce
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+export SCE_BUILD := $(BUILD)
+export SCE_SDC := constraints/func.sdc
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+YOSYS := yosys -c
+PYTHON := python3
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+FLOW_COMMON := flow/setup.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all flow FORCE clean-flow
+
+all: flow
+
+# Each stage runs again only when the content of its inputs changes. Its
+# stamp holds their hashes and is rewritten only when one of them differs,
+# so make compares the stage's output against the stamp's date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2)"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
+endef
+
+# synthesis
+$(STAMPS)/synth: design.json $(RTL) flow/synth.tcl flow/synth_settings.tcl FORCE
+	$(stamp)
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	$(call run_stage,synth,$(YOSYS) flow/synth.tcl)
+
+# floorplan, power grid and placement
+# name, output, script, input, settings
+define openroad_stage
+$(STAMPS)/$(1): $(BUILD)/$(4) flow/$(3).tcl $(5) $(FLOW_COMMON) $(SDC) FORCE
+	$$(stamp)
+$(BUILD)/$(2): $(STAMPS)/$(1)
+	$$(call run_stage,$(1),$(OPENROAD) flow/$(3).tcl)
+.PHONY: $(1) redo-$(1)
+$(1): $(BUILD)/$(2)
+redo-$(1):
+	rm -f $(STAMPS)/$(1)
+	$(MAKE) $(1)
+endef
+
+$(eval $(call openroad_stage,floorplan,2_floorplan.odb,floorplan,1_synth.v,flow/floorplan_settings.tcl))
+$(eval $(call openroad_stage,pdn,3_pdn.odb,pdn,2_floorplan.odb,flow/pdn_settings.tcl))
+$(eval $(call openroad_stage,scan,4_1_scan.odb,scan,3_pdn.odb,))
+$(eval $(call openroad_stage,global,4_2_global.odb,global,4_1_scan.odb,flow/place_settings.tcl))
+$(eval $(call openroad_stage,fanout,4_3_fanout.odb,fanout,4_2_global.odb,flow/place_settings.tcl))
+$(eval $(call openroad_stage,place,4_place.odb,place,4_3_fanout.odb,flow/place_settings.tcl))
+
+.PHONY: synth redo-synth
+synth: $(BUILD)/1_synth.v
+redo-synth:
+	rm -f $(STAMPS)/synth
+	$(MAKE) synth
+
+flow: place
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,31 @@
+# Floorplan settings
+
+# outline
+set core_utilization 0.54
+set outline_ratio 1.6
+set die_margin_min 1.0
+
+# macro band along the north edge
+set macro_groups {
+  bitmap   {fakeram_256x64  *bitmap*   4 2}
+  weights  {fakeram_256x128 *weight*   2 2}
+  membrane {fakeram_256x128 *membrane* 4 4}
+}
+set macro_channel 16.4
+set macro_keepout 1.08
+
+# taps
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_L
+
+# pins
+set pin_layer M5
+set north_pin_pitch 0.192
+set south_pin_pitch 1.92
+set north_buses {
+  bitmap   {smap_valid smap_ready smap_addr smap_data}
+  weights  {wload_valid wload_ready wload_addr wload_data}
+  membrane {spk_valid spk_ready spk_addr spk_data}
+}
+set south_pins {scan_in scan_en ring_in ring_shift ring_update ring_out ring_rst_n ring_clk clk rst_n seq_start seq_clear seq_done scan_out}
+set south_centre clk
