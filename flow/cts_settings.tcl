@@ -1,0 +1,12 @@
+# Clock tree and post-tree repair settings
+
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_buffer BUFx12_ASAP7_75t_L
+
+# margins (ps)
+set hold_margin 15
+set setup_margin 0
+
+# SRAM clock taps
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_levels 2

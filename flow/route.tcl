@@ -1,0 +1,73 @@
+# Global route with repair, then antenna repair and detailed route
+# ROUTE_STEP=global stops at 6_1_grt, ROUTE_STEP=detail starts from it.
+
+source flow/setup.tcl
+source flow/route_settings.tcl
+source flow/reports.tcl
+
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
+if {$step ni {all global detail}} { fail "ROUTE_STEP must be all, global or detail" }
+set ::clock_tree_built 1
+
+if {$step ne "detail"} {
+  load_checkpoint $build/5_2_cts.odb
+  set_propagated_clock [all_clocks]
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  pin_access
+  global_route -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_corners 6_1_grt_before_repair
+
+  # repair on global-route parasitics
+  # Only the nets that repair and legalization touch are routed again.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_1_grt_congestion_repair.rpt
+  check_placement -verbose
+
+  # ASAP7 has no antenna rules, so this normally finds nothing.
+  check_antennas -report_file $reports/6_1_grt_antennas.txt
+
+  estimate_parasitics -global_routing
+  report_clocks 6_1_grt
+  report_corners 6_1_grt
+  report_stage 6_1_grt
+  save_checkpoint 6_1_grt
+  if {$step eq "global"} { exit }
+  if {[worst_slack -corner ss -max] < $routing_setup_limit} {
+    fail "setup at global route is [format %.1f [worst_slack -corner ss -max]] ps, below $routing_setup_limit ps"
+  }
+} else {
+  load_checkpoint $build/6_1_grt.odb
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  if {![grt::have_routes]} { fail "6_1_grt holds no global route" }
+}
+
+detailed_route \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -output_drc $reports/6_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+check_antennas -report_file $reports/6_2_route_antennas.txt
+if {![design_is_routed]} { fail "unrouted nets after detailed route" }
+
+# The router's own count of the violations it left
+set violations 0
+if {[file exists $reports/6_2_route_drc.rpt]} {
+  set channel [open $reports/6_2_route_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match violation* $line]} { incr violations }
+  }
+  close $channel
+}
+puts "detailed route violations $violations"
+
+save_checkpoint 6_2_route
