@@ -76,3 +76,46 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# checks
+.PHONY: check-floorplan check-modes early flow-ci
+check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
+	FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-modes: $(BUILD)/4_place.odb
+	@for mode in func shift; do \
+	  SCE_SDC=constraints/$$mode.sdc SCE_CHECK_DB=$< $(OPENROAD) flow/check_modes.tcl > $(LOGS)/check_$$mode.log 2>&1 || { tail -n 20 $(LOGS)/check_$$mode.log; exit 1; }; \
+	  tail -n 1 $(LOGS)/check_$$mode.log; \
+	done
+
+early: $(BUILD)/4_place.odb
+	signoff run signoff/sce.toml --early $<
+
+# placed flow with every check that needs no routing
+flow-ci: place check-modes check-floorplan early
+
+# scan stitching, clock tree, routing and finish
+$(eval $(call openroad_stage,stitch,5_1_stitch.odb,stitch,4_place.odb,flow/stitch_settings.tcl flow/registers.tcl))
+$(eval $(call openroad_stage,cts,5_2_cts.odb,cts,5_1_stitch.odb,flow/cts_settings.tcl flow/registers.tcl flow/reports.tcl))
+$(eval $(call openroad_stage,shift_hold,5_3_shift_hold.odb,shift_hold,5_2_cts.odb,flow/cts_settings.tcl flow/reports.tcl))
+$(eval $(call openroad_stage,grt,6_1_grt.odb,route,5_3_shift_hold.odb,flow/route_settings.tcl flow/reports.tcl))
+$(eval $(call openroad_stage,route,6_2_route.odb,route,6_1_grt.odb,flow/route_settings.tcl flow/reports.tcl))
+$(eval $(call openroad_stage,finish,6_final.odb,finish,6_2_route.odb,flow/finish_settings.tcl flow/reports.tcl))
+$(BUILD)/6_1_grt.odb: export ROUTE_STEP := global
+$(BUILD)/6_2_route.odb: export ROUTE_STEP := detail
+
+# GDS and hand-off views
+VIEWS := $(BUILD)/views
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@)
+
+$(VIEWS)/sce_ss.lib: $(BUILD)/6_final.gds flow/views.tcl $(FLOW_COMMON) $(SDC)
+	$(call run_stage,views_ss,env SCE_CORNER=ss $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/sce_ff.lib: $(BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC)
+	$(call run_stage,views_ff,env SCE_CORNER=ff $(OPENROAD) flow/views.tcl)
+
+.PHONY: gds views
+gds: $(BUILD)/6_final.gds
+views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib

@@ -10,7 +10,7 @@ if {$step ni {all global detail}} { fail "ROUTE_STEP must be all, global or deta
 set ::clock_tree_built 1
 
 if {$step ne "detail"} {
-  load_checkpoint $build/5_2_cts.odb
+  load_checkpoint $build/5_3_shift_hold.odb
   set_propagated_clock [all_clocks]
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -50,8 +50,6 @@ if {$step ne "detail"} {
 }
 
 detailed_route \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $reports/6_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
