@@ -3,7 +3,7 @@
 source flow/setup.tcl
 source flow/cts_settings.tcl
 source flow/registers.tcl
-source flow/reports.tcl
+source flow/post_place.tcl
 
 load_checkpoint $build/5_1_stitch.odb
 estimate_parasitics -placement

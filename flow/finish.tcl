@@ -2,11 +2,9 @@
 
 source flow/setup.tcl
 source flow/finish_settings.tcl
-source flow/reports.tcl
+source flow/post_place.tcl
 
-set ::clock_tree_built 1
-load_checkpoint $build/6_2_route.odb
-set_propagated_clock [all_clocks]
+read_db $build/6_2_route.odb
 set block [ord::get_db_block]
 
 filler_placement -prefix FILLER_ $filler_masters
@@ -46,9 +44,13 @@ write_verilog -remove_cells $physical_masters $build/6_final.v
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/6_final.spef
+read_corner_libraries
 foreach corner {ss ff} {
   read_spef -corner $corner $build/6_final.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(SCE_SDC)
+set_propagated_clock [all_clocks]
 
 report_clocks 6_final
 report_corners 6_final

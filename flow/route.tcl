@@ -3,15 +3,13 @@
 
 source flow/setup.tcl
 source flow/route_settings.tcl
-source flow/reports.tcl
+source flow/post_place.tcl
 
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
 if {$step ni {all global detail}} { fail "ROUTE_STEP must be all, global or detail" }
-set ::clock_tree_built 1
 
 if {$step ne "detail"} {
-  load_checkpoint $build/5_3_shift_hold.odb
-  set_propagated_clock [all_clocks]
+  load_clocked $build/5_3_shift_hold.odb placement
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -43,8 +41,7 @@ if {$step ne "detail"} {
     fail "setup at global route is [format %.1f [worst_slack -corner ss -max]] ps, below $routing_setup_limit ps"
   }
 } else {
-  load_checkpoint $build/6_1_grt.odb
-  set_propagated_clock [all_clocks]
+  load_clocked $build/6_1_grt.odb global_routing
   set_routing_layers -signal $signal_layers -clock $clock_layers
   if {![grt::have_routes]} { fail "6_1_grt holds no global route" }
 }

@@ -8,13 +8,10 @@
 
 source flow/setup.tcl
 source flow/cts_settings.tcl
-source flow/reports.tcl
+source flow/post_place.tcl
 
-set ::clock_tree_built 1
 set ::env(SCE_SDC) constraints/shift.sdc
-load_checkpoint $build/5_2_cts.odb
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+load_clocked $build/5_2_cts.odb placement
 report_corners 5_3_shift_hold_before_repair
 
 repair_timing -hold -hold_margin $hold_margin

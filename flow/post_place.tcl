@@ -1,4 +1,24 @@
-# Timing and clock reports of the stages after placement
+# Loading and reports shared by the stages after the clock tree
+
+# The SDC counts port delays from the register nearest the mean clock
+# arrival, which it picks when it is read. Parasitics are therefore in place
+# before the SDC: a placement estimate, the global route, or a SPEF file.
+proc load_clocked {odb parasitics} {
+  read_db $odb
+  read_corner_libraries
+  apply_dont_use
+  set_parasitic_layers
+  switch $parasitics {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    default {
+      foreach corner {ss ff} { read_spef -corner $corner $parasitics }
+    }
+  }
+  set ::clock_tree_built 1
+  read_constraints $::env(SCE_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # Setup and hold per corner
 proc report_corners {stage} {
