@@ -61,8 +61,8 @@ $(eval $(call openroad_stage,floorplan,2_floorplan.odb,floorplan,1_synth.v,flow/
 $(eval $(call openroad_stage,pdn,3_pdn.odb,pdn,2_floorplan.odb,flow/pdn_settings.tcl))
 $(eval $(call openroad_stage,scan,4_1_scan.odb,scan,3_pdn.odb,))
 $(eval $(call openroad_stage,global,4_2_global.odb,global,4_1_scan.odb,flow/place_settings.tcl))
-$(eval $(call openroad_stage,fanout,4_3_fanout.odb,fanout,4_2_global.odb,flow/place_settings.tcl))
-$(eval $(call openroad_stage,place,4_place.odb,place,4_3_fanout.odb,flow/place_settings.tcl))
+$(eval $(call openroad_stage,fanout,4_3_fanout.odb,fanout,4_2_global.odb,flow/place_settings.tcl flow/registers.tcl))
+$(eval $(call openroad_stage,place,4_place.odb,place,4_3_fanout.odb,flow/place_settings.tcl flow/registers.tcl))
 
 .PHONY: synth redo-synth
 synth: $(BUILD)/1_synth.v
@@ -119,3 +119,13 @@ $(VIEWS)/sce_ff.lib: $(BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC)
 .PHONY: gds views
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib
+
+# picture of the placed block
+doc/sce_placed.png: $(BUILD)/4_place.odb flow/picture.py
+	openroad -python flow/picture.py $< $@ 800
+
+# static drop of the placed grid at the assumed M8 crossings
+.PHONY: ir-estimate
+ir-estimate: $(BUILD)/4_place.odb flow/ir_estimate.tcl flow/pdn_settings.tcl
+	$(call run_stage,ir_estimate,$(OPENROAD) flow/ir_estimate.tcl)
+	@cat $(BUILD)/reports/ir_estimate.txt

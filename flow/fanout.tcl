@@ -61,14 +61,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set candidates {}
   foreach flop [lmap inst [$block getInsts] {expr {[is_register $inst] ? $inst : [continue]}}] {
     set name [$flop getName]
-    set tree [leaf_loads [[$flop findITerm QN] getNet]]
-    if {$tree eq "port"} continue
-    lassign $tree loads repeaters
+    lassign [leaf_loads [[$flop findITerm QN] getNet]] loads ports repeaters
 
-    # The flop's own SI stays on QN and stands for the next flop of its chain,
-    # so it counts but never moves.
+    # Output ports and the flop's own SI stay with the original. SI stands
+    # for the next flop of its chain, so it counts but never moves.
+    set fixed [expr {[llength $ports] + 1}]
     set loads [lmap load $loads {expr {[[lindex $load 0] getInst] eq $flop ? [continue] : $load}}]
-    if {[llength $loads] + 1 <= $fanout_limit} continue
+    if {[llength $loads] + $fixed <= $fanout_limit} continue
 
     # A synchronizer's first stage and the stage after it stay single, so
     # that one synchronized value reaches all loads.
@@ -82,13 +81,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       set iterm [lindex $load 0]
       get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max
     }]
-    lappend candidates [list $flop $loads $repeaters $slacks]
+    lappend candidates [list $flop $loads $fixed $repeaters $slacks]
   }
 
   foreach candidate $candidates {
-    lassign $candidate flop loads repeaters slacks
+    lassign $candidate flop loads fixed repeaters slacks
     set name [$flop getName]
-    set count [expr {int(ceil(double([llength $loads]) / ($fanout_limit - 1)))}]
+    set count [expr {int(ceil(double([llength $loads]) / ($fanout_limit - $fixed)))}]
     set slack_of {}
     foreach load $loads slack $slacks { dict set slack_of [lindex $load 0] $slack }
     set groups [split_loads $loads $count]

@@ -164,8 +164,25 @@ if {$gap / 2 - 2 * $macro_keepout >= $shortest_row} {
 place_group $instances(bitmap) $columns_of(bitmap) $bitmap_left
 place_group $instances(weights) $columns_of(weights) $weights_left
 place_group $instances(membrane) $columns_of(membrane) $membrane_left
+# Macros must lie inside the core, on the manufacturing grid, and apart.
+set placed {}
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+  if {![[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { fail "macro [$inst getName] is off the manufacturing grid" }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend placed $inst
 }
 
 # rows and taps

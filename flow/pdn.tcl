@@ -34,15 +34,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # Every supply pin must reach the grid.
-set block [ord::get_db_block]
-set floating {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} { lappend floating [$inst getName]/[[$iterm getMTerm] getName] }
-  }
-}
-if {[llength $floating]} { fail "[llength $floating] supply pins unconnected, first [lrange $floating 0 4]" }
+check_supply_pins
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} { fail "power grid $net: $message" }
 }

@@ -1,50 +1,94 @@
-"""Render a DEF of the sce block to a PNG with KLayout (macros, cells, pins and the upper grid)."""
-import os
+"""Picture of a placed sce database: cell density in grey, macros in orange with their pin edge dark, pins in blue.
+
+Run as: openroad -python flow/picture.py DATABASE IMAGE [WIDTH]
+"""
+import struct
 import sys
+import zlib
 
-import klayout.db as db
-import klayout.lay as lay
+import odb
 
-definition, image = sys.argv[1], sys.argv[2]
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+database_file, image_file = sys.argv[1], sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = [os.path.join(platform, "lef", name) for name in (
-    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef")]
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (0/0)"
-config.read_lef_with_def = False
-config.produce_labels = False
-config.produce_pin_names = False
+database = odb.dbDatabase.create()
+odb.read_db(database, database_file)
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = width / die.dx()
+height = int(die.dy() * scale) + 1
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(definition, options, True)
-view.max_hier()
-view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
-view.set_config("min-inst-label-size", "100000")
 
-# colours by layer name; anything else stays hidden
-colours = {"OUTLINE": 0x9a9a9a, "M4": 0xd07030, "M5": 0x3070d0, "M6": 0x30a050, "M7": 0xa040a0}
-layout = view.active_cellview().layout()
-for layer in view.each_layer():
-    info = layout.get_info(layer.layer_index())
-    name = info.name.split(".")[0] if info.name else ""
-    if name in colours and (name == "OUTLINE" or "PIN" in info.name.upper() or "NET" in info.name.upper() or name in ("M5", "M6", "M7")):
-        layer.visible = True
-        layer.fill_color = colours[name]
-        layer.frame_color = colours[name]
-        layer.dither_pattern = 1 if name == "OUTLINE" else 0
-    else:
-        layer.visible = False
+def pixels(box):
+    """Pixel span of a box, with y counted from the top of the image."""
+    left = int((box.xMin() - die.xMin()) * scale)
+    right = max(left + 1, int((box.xMax() - die.xMin()) * scale))
+    top = int((die.yMax() - box.yMax()) * scale)
+    bottom = max(top + 1, int((die.yMax() - box.yMin()) * scale))
+    return left, min(right, width), top, min(bottom, height)
 
-view.zoom_fit()
-box = layout.top_cell().dbbox()
-height = int(width * box.height() / box.width())
-view.save_image(image, width, height)
+
+# cell area per bin of a few pixels, as a share of the bin
+bin_size = 5
+bins_x = width // bin_size + 1
+bins_y = height // bin_size + 1
+coverage = [[0.0] * bins_x for _ in range(bins_y)]
+bin_area = (bin_size / scale) ** 2
+macros = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    box = inst.getBBox()
+    if master.isBlock():
+        macros.append(inst)
+        continue
+    if master.getType() == "CORE_WELLTAP":
+        continue
+    x = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale) // bin_size
+    y = int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale) // bin_size
+    coverage[y][x] += box.getDX() * box.getDY() / bin_area
+
+image = [[(255, 255, 255)] * width for _ in range(height)]
+left, right, top, bottom = pixels(block.getCoreArea())
+for y in range(top, bottom):
+    for x in range(left, right):
+        shade = int(245 - 200 * min(1.0, coverage[y // bin_size][x // bin_size]))
+        image[y][x] = (shade, shade, shade)
+
+# macros, with a dark band on the edge that carries their pins
+for inst in macros:
+    left, right, top, bottom = pixels(inst.getBBox())
+    for y in range(top, bottom):
+        for x in range(left, right):
+            image[y][x] = (235, 150, 60)
+    for y in range(top, bottom):
+        image[y][left] = image[y][right - 1] = (120, 70, 20)
+    for x in range(left, right):
+        image[top][x] = image[bottom - 1][x] = (120, 70, 20)
+    band = max(1, (right - left) // 8)
+    span = range(left, left + band) if inst.getOrient() == "R0" else range(right - band, right)
+    for y in range(top, bottom):
+        for x in span:
+            image[y][x] = (150, 80, 20)
+
+# signal pins
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        left, right, top, bottom = pixels(pin.getBBox())
+        for y in range(max(0, top - 1), min(height, bottom + 1)):
+            for x in range(max(0, left - 1), min(width, right + 1)):
+                image[y][x] = (30, 80, 210)
+
+rows = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in image)
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+with open(image_file, "wb") as out:
+    out.write(b"\x89PNG\r\n\x1a\n")
+    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+    out.write(chunk(b"IEND", b""))

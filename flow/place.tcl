@@ -22,6 +22,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+global_connect
+check_supply_pins
+
 set over [registers_over [ord::get_db_block] $fanout_limit]
 if {[llength $over]} { fail "registers above $fanout_limit loads after repair: [lrange $over 0 9]" }
 

@@ -13,13 +13,13 @@ proc is_inverter {inst} {
 }
 
 # Loads of a net through buffers and inverters, each as {iterm inverted},
-# and the repeaters passed on the way. A net that reaches an output port
-# gives "port" instead.
+# the output ports it reaches, and the repeaters passed on the way.
 proc leaf_loads {net {inverted 0}} {
   set loads {}
+  set ports {}
   set repeaters {}
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { return port }
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend ports $bterm }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -27,22 +27,22 @@ proc leaf_loads {net {inverted 0}} {
     if {[is_repeater $inst]} {
       set output [$inst findITerm Y]
       if {[$output getNet] eq "NULL"} continue
-      set below [leaf_loads [$output getNet] [expr {[is_inverter $inst] ? !$inverted : $inverted}]]
-      if {$below eq "port"} { return port }
-      lappend repeaters $inst {*}[lindex $below 1]
-      lappend loads {*}[lindex $below 0]
+      lassign [leaf_loads [$output getNet] [expr {[is_inverter $inst] ? !$inverted : $inverted}]] below_loads below_ports below_repeaters
+      lappend loads {*}$below_loads
+      lappend ports {*}$below_ports
+      lappend repeaters $inst {*}$below_repeaters
     } else {
       lappend loads [list $iterm $inverted]
     }
   }
-  return [list $loads $repeaters]
+  return [list $loads $ports $repeaters]
 }
 
-# Number of loads a register drives through buffers, its own SI included.
+# Number of loads a register drives through buffers, its own SI and output
+# ports included.
 proc register_fanout {flop} {
-  set tree [leaf_loads [[$flop findITerm QN] getNet]]
-  if {$tree eq "port"} { return 1 }
-  llength [lindex $tree 0]
+  lassign [leaf_loads [[$flop findITerm QN] getNet]] loads ports
+  expr {[llength $loads] + [llength $ports]}
 }
 
 # Registers above the load limit, each as {name loads}

@@ -98,6 +98,18 @@ proc save_checkpoint {name} {
   write_db $::build/$name.odb
 }
 
+# Every supply pin must sit on a supply net.
+proc check_supply_pins {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} { lappend floating [$inst getName]/[[$iterm getMTerm] getName] }
+    }
+  }
+  if {[llength $floating]} { fail "[llength $floating] supply pins unconnected, first [lrange $floating 0 4]" }
+}
+
 proc fail {message} {
   puts "ERROR: $message"
   exit 1

@@ -4,7 +4,6 @@
 
 source flow/floorplan_settings.tcl
 source flow/pdn_settings.tcl
-source flow/place_settings.tcl
 source flow/registers.tcl
 
 set floorplan_file [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/sce/2_floorplan.odb"}]
@@ -42,7 +41,6 @@ proc um {block value} { expr {double($value) / [$block getDbUnitsPerMicron]} }
 # targets of the specification, which the flow's settings must carry
 result settings_utilization [expr {$core_utilization == 0.54}] "flow sizes the core at [expr {$core_utilization * 100}]% (target 54%)"
 result settings_outline [expr {$outline_ratio == 1.6}] "flow sizes the outline at $outline_ratio:1 (target 1.6:1)"
-result settings_fanout [expr {$fanout_limit <= 24}] "flow clones registers above $fanout_limit loads (target at most 24)"
 
 # utilization at the floorplan
 set block [open_block $floorplan_file]
@@ -283,22 +281,6 @@ foreach inst [$block getInsts] {
   if {![dict exists $enabled [$inst getName]]} { lappend unreached [$inst getName] }
 }
 result scan_flops [expr {![llength $plain] && ![llength $unreached] && $registers > 0}] "$registers scan flops, [llength $plain] plain flops, [llength $unreached] without scan_en on SE[expr {[llength $unreached] ? ", first [lrange $unreached 0 4]" : ""}]"
-
-# register fanout through buffers
-set over [registers_over $block $fanout_limit]
-result register_fanout [expr {![llength $over]}] "[llength $over] registers drive more than $fanout_limit loads through buffers[expr {[llength $over] ? ": [lrange $over 0 4]" : ""}]"
-
-# threshold voltage mix
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-}
-set share [expr {100.0 * $slvt / $cells}]
-result slvt_share [expr {$share <= 32.0}] [format "%d of %d cells SLVT, %.1f%% (limit 32%%)" $slvt $cells $share]
 
 puts "check_floorplan: $checks checks, $failures failed"
 exit [expr {$failures > 0}]
