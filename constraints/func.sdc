@@ -59,24 +59,24 @@ set_input_delay {*}$core_edge 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_edge 0 [get_ports scan_out[*]]
 
 # resets
-# Each reset pin is sampled only by the first stage of its own two-flop
-# synchronizer. One clk period bounds the wire to it, and hold has no meaning
-# for an asynchronous pin.
+# Each reset pin goes only to the first stage of its own two-flop
+# synchronizer. The zero input delays give the pins a clock, one clk period
+# bounds the wire to the synchronizer, and an asynchronous pin has no hold.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring to core
-# Settings cross in a four-phase request and acknowledge. The shadow register
-# holds still from the request until the acknowledge, at least two clk cycles
-# after the request is synchronized, so one clk period bounds the data and the
-# request, and hold across the crossing has no meaning.
+# The shadow register is loaded at the ring_clk edge that raises the request
+# and holds until the acknowledge. The core takes it no earlier than two clk
+# edges after the request reaches its synchronizer, so one clk period bounds
+# the data and the request alike, and the crossing has no hold.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # core to ring
 # The acknowledge and the core-ready level are single bits into ring_clk
-# synchronizers. One clk period bounds them for the same reason.
+# synchronizers. One clk period bounds them, and they have no hold either.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

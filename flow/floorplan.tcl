@@ -12,16 +12,17 @@ read_constraints $::env(SCE_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
-proc dbu {value} { expr {round($value * $::dbu)} }
 
 # synthesized area
 set cell_area 0.0
 set macro_area 0.0
+set macro_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    set macro_height [expr {max($macro_height, [um [$master getHeight]])}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -36,13 +37,12 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set tap_master_db [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[um [$tap_master_db getWidth]] * [um [$tap_master_db getHeight]]}]
-set macro_height 84.0
 set target_area [expr {($cell_area + $macro_area) / $core_utilization}]
 for {set pass 0} {$pass < 4} {incr pass} {
   set width [expr {sqrt($target_area * $outline_ratio)}]
   set rows [expr {$target_area / $width / $row_height}]
-  set band_rows [expr {($macro_height + $macro_keepout) / $row_height}]
-  set taps [expr {($rows - $band_rows) * ($width / (2 * $tap_distance) + 2) + $band_rows * 6 * 3}]
+  set short_rows [expr {($macro_height + $macro_keepout) / $row_height}]
+  set taps [expr {($rows - $short_rows) * ($width / (2 * $tap_distance) + 2) + $short_rows * 6 * 3}]
   set target_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
 }
 
@@ -88,12 +88,11 @@ initialize_floorplan \
 source $platform/openRoad/make_tracks.tcl
 
 # macro band
-# Columns of a group alternate R0 (pins west) and MY (pins east) from a
-# first MY column, so each pair faces a channel and pairs abut on their
-# pinless edges. The bitmap group is flush west and the membrane group flush
-# east. The weight pair sits midway between them when both gaps can hold
-# rows of 14 um, the shortest that tapcell fills. Otherwise it abuts the
-# membrane group, which keeps it nearest the middle of the core.
+# Columns of a group alternate MY (pins east) and R0 (pins west), so each
+# pair faces a channel and pairs abut on their pinless edges. The bitmap
+# group is flush west and the membrane group flush east. The weight pair
+# goes as near the middle of the core as the band allows; a gap beside it
+# too narrow for rows of 14 um is closed.
 proc group_macros {master pattern count} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -125,7 +124,6 @@ proc group_width {master columns} {
   expr {[lindex [column_offsets $master $columns] end] + $macro_width}
 }
 
-set band_rows [expr {int(ceil($macro_height / $row_height))}]
 set band_bottom [expr {$core_top - $band_rows * $row_height}]
 
 proc place_group {instances columns left} {
@@ -152,18 +150,18 @@ foreach {group spec} $macro_groups {
 }
 set bitmap_left $core_left
 set membrane_left [expr {$core_left + floor(($core_width - $span(membrane)) / $site_width + 1e-6) * $site_width}]
-set gap [expr {$membrane_left - $bitmap_left - $span(bitmap) - $span(weights)}]
-set shortest_row 14.0
-if {$gap / 2 - 2 * $macro_keepout >= $shortest_row} {
-  set weights_left [expr {$bitmap_left + $span(bitmap) + round($gap / 2 / $site_width) * $site_width}]
-} elseif {$gap - 2 * $macro_keepout >= $shortest_row} {
-  set weights_left [expr {$membrane_left - ceil($span(weights) / $site_width - 1e-6) * $site_width}]
-} else {
-  fail "only $gap um left beside the weight pair"
-}
+set shortest_gap [expr {14.0 + 2 * $macro_keepout}]
+set weights_first [expr {$bitmap_left + $span(bitmap)}]
+set weights_last [expr {$membrane_left - ceil($span(weights) / $site_width - 1e-6) * $site_width}]
+if {$weights_last < $weights_first} { fail "the weight pair does not fit between the bitmap and membrane groups" }
+set weights_left [expr {$core_left + round(($core_width - $span(weights)) / 2 / $site_width) * $site_width}]
+set weights_left [expr {min(max($weights_left, $weights_first), $weights_last)}]
+if {$weights_left - $weights_first < $shortest_gap} { set weights_left $weights_first }
+if {$weights_last - $weights_left < $shortest_gap} { set weights_left $weights_last }
 place_group $instances(bitmap) $columns_of(bitmap) $bitmap_left
 place_group $instances(weights) $columns_of(weights) $weights_left
 place_group $instances(membrane) $columns_of(membrane) $membrane_left
+
 # Macros must lie inside the core, on the manufacturing grid, and apart.
 set placed {}
 set grid [[[ord::get_db] getTech] getManufacturingGrid]

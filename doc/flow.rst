@@ -1,0 +1,355 @@
+Silistra-SCE physical flow
+==========================
+
+The ``sce`` block is built by our own scripts: Yosys for synthesis and OpenROAD for everything after it, one Tcl script per stage, driven by make.
+Each stage reads the checkpoint of the stage before it from ``build/sce`` and writes its own, so a run can start again from any stage.
+This document covers the constraints and the stages up to the detailed placement, with the reasons behind their settings.
+The floorplan itself, its outline and the order of the pins are explained in the specification (section Floorplan) and in the integration notes (section Pins), and are not repeated here.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Target
+     - Script and settings
+     - Checkpoint
+     - Work
+   * - ``synth``
+     - ``flow/synth.tcl``, ``synth_settings.tcl``
+     - ``1_synth.v``
+     - RTL to ASAP7 cells at SS
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``, ``floorplan_settings.tcl``
+     - ``2_floorplan.odb``
+     - die and core from the synthesized area, macro band, rows and taps, pins
+   * - ``pdn``
+     - ``flow/pdn.tcl``, ``pdn_settings.tcl``
+     - ``3_pdn.odb``
+     - power grid and supply connections
+   * - ``scan``
+     - ``flow/scan.tcl``
+     - ``4_1_scan.odb``
+     - every flop becomes a scan flop
+   * - ``global``
+     - ``flow/global.tcl``, ``place_settings.tcl``
+     - ``4_2_global.odb``
+     - port buffers, timing-driven global placement
+   * - ``fanout``
+     - ``flow/fanout.tcl``, ``place_settings.tcl``
+     - ``4_3_fanout.odb``
+     - clones of registers that drive more than 24 loads
+   * - ``place``
+     - ``flow/place.tcl``, ``place_settings.tcl``
+     - ``4_place.odb``
+     - electrical and setup repair, detailed placement
+
+The stages after ``4_place.odb`` (scan stitching, clock tree, routing, finishing and the hand-off views) follow the same pattern.
+
+Running
+-------
+
+``make place`` runs the flow up to the placed database, and ``make redo-STAGE`` runs one stage again from its input (``make redo-global``, for example).
+OpenROAD runs with ``THREADS`` threads (8 unless given on the command line).
+A stage is run again only when the content of one of its inputs changes: its scripts and settings, the constraints, the checkpoint before it, and for synthesis the RTL named in ``design.json``.
+Each stage keeps the hashes of its inputs in ``build/sce/stamps``, and the stamp is rewritten only when a hash differs, so a file that is saved again unchanged starts nothing.
+Logs go to ``build/sce/logs`` and reports to ``build/sce/reports``.
+Every stage from placement on writes ``STAGE_summary.txt`` (setup and hold slack, cells, cell area, SLVT share) and ``STAGE_paths.txt`` (the worst paths of each group).
+
+These targets check the placed block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - What it runs
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.tcl`` on the floorplan and placed databases
+   * - ``check-modes``
+     - each mode's SDC on the placed database: names that match nothing, and ``check_setup`` in functional mode
+   * - ``early``
+     - ``signoff run signoff/sce.toml --early build/sce/4_place.odb``
+   * - ``flow-ci``
+     - the placed flow and the three targets above
+   * - ``ir-estimate``
+     - static drop of the placed grid at the assumed M8 crossings
+   * - ``doc/sce_placed.png``
+     - a picture of the placed block, drawn by ``flow/picture.py``
+
+Every stage stops with a line starting ``ERROR:`` when it meets one of these: an SDC name that matches nothing (in every stage that reads the SDC), an unconstrained endpoint or any other ``check_setup`` finding (global placement), a macro outside the core, off the manufacturing grid or overlapping another (floorplan), a supply pin on no net (power grid and placement), a register over the load limit (fanout and placement), or a cell that ``check_placement`` rejects.
+
+Constraints
+-----------
+
+The constraints are in ps and fF, arranged by clock and interface.
+``constraints/func.sdc`` and ``constraints/shift.sdc`` each read ``constraints/common.sdc``, which holds the derates and the port drivers, the same in both modes.
+The flow times ``func`` at SS and FF, and sign-off times both modes at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 26 34
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Case analysis
+   * - ``func``
+     - 889 ps
+     - 10 ns, asynchronous
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - ``scan_en`` = 1, ``rst_n`` = 1, ``ring_rst_n`` = 1
+
+Both modes have 27 ps of setup and 8 ps of hold uncertainty on both clocks.
+Cells and nets are derated by 5% early and late, and the fakeram macros by 10%, since their Liberty has a typical view only.
+Every input is driven by a ``BUFx4_ASAP7_75t_R``, clocks included.
+
+Port delays count from the mean clock arrival at the registers, through the ``at_mean_arrival`` procedure that sign-off provides.
+Before the clock tree it gives the plain clock, and afterwards it adds the register nearest the mean arrival as the reference pin.
+Every input and output has a minimum delay of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports (functional mode)
+     - Clock
+     - Input, max
+     - Output, max
+     - Load
+   * - ``smap_valid``, ``smap_addr``, ``smap_data``, ``smap_ready``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - 5 fF
+   * - ``wload_valid``, ``wload_addr``, ``wload_data``, ``wload_ready``
+     - ``clk``
+     - 485 ps
+     - 485 ps
+     - 5 fF
+   * - ``spk_valid``, ``spk_addr``, ``spk_data``, ``spk_ready``
+     - ``clk``
+     - 445 ps
+     - 445 ps
+     - 5 fF
+   * - ``seq_start``, ``seq_clear``, ``seq_done``
+     - ``clk``
+     - 320 ps
+     - 320 ps
+     - 10 fF
+   * - ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_out``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+     - 10 fF
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 0
+     - 0
+     - 10 fF
+
+In shift mode every port takes 4 ns in and out (the ring ports on ``ring_clk``, all others on ``clk``) and every output a load of 10 fF.
+
+The functional mode has three pairs of exceptions, each a ``set_max_delay -ignore_clock_latency`` of one ``clk`` period (889 ps) with a ``set_false_path -hold`` on the same paths.
+There are no full false paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Paths
+     - Reason
+   * - from ``rst_n`` and ``ring_rst_n``
+     - each pin goes only to the first stage of its own two-flop synchronizer
+   * - ``ring_clk`` to ``clk``
+     - the shadow register is loaded with the request and held until the acknowledge, and the core takes it two ``clk`` edges after the request reaches its synchronizer at the earliest
+   * - ``clk`` to ``ring_clk``
+     - the acknowledge and the core-ready level are single bits into ``ring_clk`` synchronizers
+
+The reset pins also get a zero input delay, which gives them a clock, and the scan ports a zero delay against ``clk``, because in functional operation ``scan_in`` reaches only deselected SI pins and ``scan_out`` carries no meaning.
+In shift mode the exceptions are left out, so the scan link from the ``ring_clk`` flops to the ``clk`` flops keeps its hold check.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang``, flattens it and runs the generic synthesis with Kogge-Stone carry look-ahead for the adders.
+We leave out the kit's adder map (full and half adder cells) and let ABC map the look-ahead adders for delay.
+ABC maps with a delay-oriented script (``map`` followed by buffering and sizing against its own timing estimate) onto the LVT cells alone.
+The placement repair later swaps the cells that need it to SLVT, which keeps the SLVT share low and visible.
+The platform's ``x1p`` and ``xp`` cells are not used, as in the kit's own flow.
+
+Every flop is mapped to ``DFFHQNx1``, the one flop that ``SDFHx1`` replaces pin for pin, and ``DFFHQx4`` (which has no scan twin) is barred.
+Registers take the names of the wires they drive before the flops are mapped, so the netlist keeps the RTL's register names.
+The clock gates are the ``ICGx1_ASAP7_75t_R`` cells that the RTL instantiates, and the fakeram macros are read as black boxes from their Liberty views.
+The cell counts go to ``reports/synth_cells.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Synthesized netlist (present RTL)
+     - Count
+   * - cells
+     - 55,137
+   * - flops
+     - 7,325
+   * - buffers
+     - 3,916
+   * - logic cells without buffers
+     - 51,221
+   * - standard cell area
+     - 6,613 um2
+
+Floorplan
+---------
+
+The core is sized from the synthesized area.
+With 6,613 um2 of cells, 11,236 um2 of macros and about 208 um2 of taps, 54% utilization needs a core of 33,440 um2.
+The core height is then chosen in whole rows (0.27 um) near sqrt(33,440 / 1.6) = 144.6 um.
+Two conditions fix it: the 84 um macros must end within one row of the north core edge, and their M4 pins, which lie at 0.06 + k x 0.288 um inside the macro, must sit on the M4 tracks (0.012 + k x 0.048 um).
+Both hold when the bottom of the macro band lies on a multiple of 0.048 um, that is for one row count in every eight.
+For the present netlist this gives 540 rows (145.8 um) and a core width of 33,440 / 145.8 = 229.338 um, in whole sites.
+The die is then made 1.6 times as wide as it is high, with four rows of margin at the south and north and 3.5 and 3.9 um at the west and east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Floorplan (present netlist)
+     - Value
+   * - die
+     - 236.736 x 147.960 um (1.600:1)
+   * - core
+     - 229.338 x 145.800 um, 540 rows
+   * - utilization at the floorplan
+     - 53.9% (cells, taps and macros over the core)
+   * - macro band
+     - y = 62.64 to 146.64 um
+
+The macros are found by their masters and instance names (``*bitmap*``, ``*weight*`` and ``*membrane*``), never by a list, and the stage stops if a group does not have its expected count.
+Within a group the columns alternate MY (pins east) and R0 (pins west), each on the site grid, so each pair faces a 16.4 um channel and neighbouring pairs abut on their pinless edges.
+A keep-out of 1.08 um (four rows) surrounds every macro, which leaves rows of 14.2 um in each channel.
+The bitmap group is flush with the west edge of the core and the membrane group with the east edge.
+The weight pair goes as near the middle of the core as the band allows, but a gap beside it that could not hold rows of 14 um is closed.
+For the present core the space between the bitmap and membrane groups is 79.7 um wide.
+Centred on the core, the weight pair would reach into the membrane group, so it abuts that group, and the single gap of 29.8 um lies between the bitmap group and the weight pair.
+
+The rows are cut around the macros with the same keep-out, and ``tapcell`` puts a tap every 25 um along each row, in alternate positions from row to row.
+It counts that distance from the west end of each row segment, so the short segments of the macro band (the channels and the gap) get endcaps but no tap.
+The floorplan therefore adds one tap at the middle of every segment that has none, which keeps each cell there within half a segment of a tap.
+
+The pins are placed by ``place_pin`` at computed positions on M5, as listed in the integration notes.
+Each north bus is centred over the channel of the macros that it feeds (the spike output over the middle of the membrane group), at a pitch of 0.192 um (four M5 tracks).
+The south pins have a pitch of 1.92 um, with ``clk`` at the middle of the edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width
+     - Pitch
+     - Purpose
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - straps over the core, joined to the M2 rails
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - straps over the core and the macros
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - straps over the whole block, the block's supply pins
+   * - M5 over macros
+     - 0.12 um
+     - 2.16 um
+     - macro grid down to the macros' M4 supply pins, up to M6
+
+The vias between M6 and M7 take a cut pitch of 0.078 um, because the kit's deck wants 45 nm between V6 cuts, more than the 34 nm that pdngen uses by default.
+The chip grid is assumed to run M8 straps at a pitch of 21.6 um for each net (VDD at an offset of 5.4 um, VSS half a pitch above), and the block is fed where they cross our M7 straps, 147 points a net.
+
+``make ir-estimate`` analyzes the placed grid at SS with those sources.
+The macros take the specification's 4 mW and 6 mW, and the logic switches at a tenth of the clock rate, for 68.5 mW in all.
+The worst drop is 10.4 mV on VDD (1.65%) and 9.5 mV on VSS (1.51%), within the 2% that the grid is designed for.
+The worst points are clock gate cells below the bitmap group, whose gated clock nets have no tree yet, and the macros' own worst drop is about 6.6 mV.
+These figures are estimates: the macro views are typical only, there is no workload activity and no clock tree, and sign-off measures the final drop.
+
+Scan flops
+----------
+
+``SDFHx1`` has the pins of ``DFFHQNx1`` and two more (``SI`` and ``SE``), so odb cannot swap the master in place.
+``flow/scan.tcl`` rebuilds each flop under its own name with the same clock, data and output nets, puts ``SE`` on ``scan_en``, and until the chains are stitched ties ``SI`` to the flop's own ``QN``.
+That keeps every SI pin timed, and gives each flop output the one scan load that it will carry in its chain.
+
+Placement
+---------
+
+Global placement first removes the synthesis buffers, since timing-driven placement buffers the nets again from the placed wires.
+With ABC's buffers left in, its rebuffering pass took ten minutes more.
+Every input and output then gets a port buffer.
+``buffer_ports`` and ``repair_design`` both leave alone a net that case analysis holds, so ``scan_en`` gets its buffer from ``insert_buffer``, and the case analysis on ``scan_en`` is lifted while the placer and repair build its tree.
+Without that, the unbuffered ``scan_en`` net (over 7,000 loads and tens of ns of slew) made the worst slack of the block, through the SRAM wrappers' chip enables.
+The placement density is 0.6, because the cells cover only about 38% of the free core and would otherwise spread far apart.
+Global placement runs timing-driven and routability-driven.
+
+No register may drive more than 24 loads, counted through buffers and inverters, with its own SI pin and any output port among them.
+``flow/fanout.tcl`` finds every register over that limit, splits its loads into groups of at most 23 by cutting the longer side of their bounding box, and gives every group but one a clone at the centre of its loads.
+The original keeps the group with the worst slack, whose loads drew it to its place during timing-driven placement, and it keeps any output port.
+A clone has the original's clock, data and scan enable, and a new inverter next to it where some of its loads saw the complement.
+Clones share the original's data input, so a register that drives other registers can go over the limit once they are cloned, and the stage repeats until none is over (two passes on the present netlist).
+The first stage of a synchronizer and the stage after it are never cloned.
+
+The ``place`` stage repairs slew and capacitance, spreads tie cells, legalizes, repairs setup (with SLVT swaps allowed), legalizes again and mirrors cells to shorten wires.
+
+Results
+-------
+
+The present RTL placed with ideal clocks at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Checkpoint
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Cells
+     - Cell area
+   * - ``4_2_global``
+     - 81.6 ps
+     - 0
+     - -14.3 ps
+     - 54,015
+     - 7,091 um2
+   * - ``4_3_fanout``
+     - -113.8 ps
+     - -1,982 ps
+     - -14.2 ps
+     - 54,399
+     - 7,196 um2
+   * - ``4_place``
+     - 13.8 ps
+     - 0
+     - -14.4 ps
+     - 54,658
+     - 7,236 um2
+
+The fanout stage cloned 124 registers into 295 clones.
+Its slack before repair is worse because the clones' nets are not buffered yet.
+The hold figure is at FF before the clock tree and hold repair.
+No cell was SLVT after placement.
