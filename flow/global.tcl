@@ -6,9 +6,9 @@ source flow/place_settings.tcl
 load_checkpoint $build/4_1_scan.odb
 check_constraints
 
-# Synthesis buffers go first: timing-driven placement buffers the nets again
-# from placed wires, and with ABC's buffers left in, its rebuffering pass
-# took three times as long.
+# The synthesis buffers are removed first. Timing-driven placement buffers
+# the nets again from the placed wires, and with ABC's buffers left in, its
+# rebuffering pass took three times as long.
 remove_buffers
 
 # port buffers

@@ -19,5 +19,13 @@ The check ended with exit status 1 and printed these failures (the passing lines
     check_floorplan: 20 checks, 4 failed
 
 On the unbroken database all checks passed.
-At that time the check also counted register fanout and the SLVT share, which the project's own fanout and Vt scripts now cover, so it has 17 checks.
+At that time the check also counted register fanout and the SLVT share, which the project's own fanout and Vt scripts now cover.
+
+No routed database existed yet, so the routing-layer check was tried on a second copy of the placed database, in which one net (``seq_done``) got a wire on M8 from a short odb script (``build/sce/broken/wire_m8.tcl``)::
+
+    PASS routing_settings: flow routes signals on M2-M7 and clocks on M4-M7
+    FAIL routing_layers: seq_done routed on M8
+    check_floorplan: 18 checks, 1 failed
+
+That run also ended with exit status 1.
 It does not trace scan chains; the project's chain tracer does that on the stitched netlist.

@@ -1,6 +1,4 @@
-# Floorplan and scan targets of the sce block, held against the flow's settings and its databases.
-# Run from the project root: openroad -exit scripts/check_floorplan.tcl
-# FLOORPLAN_DB and PLACED_DB name the databases (defaults build/sce/2_floorplan.odb and build/sce/4_place.odb).
+# Floorplan and scan targets of the sce block (openroad -no_init -exit scripts/check_floorplan.tcl)
 
 source flow/floorplan_settings.tcl
 source flow/pdn_settings.tcl
@@ -221,6 +219,16 @@ foreach bterm [$block getBTerms] {
 result pins_all [expr {$signal_ports == [llength $north] + [llength $south]}] "$signal_ports signal ports, [llength $north] north and [llength $south] south"
 
 # routing layers: signals on M1 to M7, nothing of ours above M7
+set problems {}
+if {[catch {source flow/route_settings.tcl}]} {
+  lappend problems "flow/route_settings.tcl cannot be read"
+} else {
+  foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+    if {![regexp {^M([1-9])-M([1-9])$} $range -> bottom top] || $top > 7} { lappend problems "$kind layers $range" }
+  }
+}
+result routing_settings [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "flow routes signals on $signal_layers and clocks on $clock_layers"}]
+
 set highest [[[[$block getDataBase] getTech] findLayer M7] getRoutingLevel]
 set problems {}
 foreach bterm [$block getBTerms] {
