@@ -129,3 +129,51 @@ doc/sce_placed.png: $(BUILD)/4_place.odb flow/picture.py
 ir-estimate: $(BUILD)/4_place.odb flow/ir_estimate.tcl flow/pdn_settings.tcl
 	$(call run_stage,ir_estimate,$(OPENROAD) flow/ir_estimate.tcl)
 	@cat $(BUILD)/reports/ir_estimate.txt
+
+# own sign-off scripts, for what the sign-off command does not measure
+OWN_OPENROAD := openroad -no_init -threads 4
+FINAL_DB := $(BUILD)/6_final.odb
+
+.PHONY: model-test bench-ci reset-xsim-rtl reset-xsim shift-sim check-fanout check-vt stage-balance own-checks power-sources ci signoff
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# testbench, coverage and mutants on the RTL
+bench-ci:
+	signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+reset-xsim-rtl:
+	scripts/reset_xsim.sh
+
+reset-xsim: $(FINAL_DB)
+	scripts/reset_xsim.sh
+	scripts/reset_xsim.sh $(FINAL_DB)
+
+shift-sim: $(FINAL_DB)
+	scripts/shift_sim.sh $(FINAL_DB)
+
+check-fanout: $(BUILD)/4_place.odb
+	$(OWN_OPENROAD) -db $< -exit scripts/check_fanout.tcl
+
+check-vt: $(FINAL_DB)
+	$(OWN_OPENROAD) -db $< -exit scripts/check_vt.tcl
+
+stage-balance: $(FINAL_DB)
+	$(OWN_OPENROAD) -db $< -exit scripts/stage_balance.tcl
+
+own-checks: reset-xsim shift-sim check-fanout check-vt stage-balance check-floorplan
+
+# IR-drop feed points at the assumed M8 crossings, from the finished database
+power-sources: $(FINAL_DB)
+	SCE_POWER_DB=$< openroad -no_init -exit flow/power_sources.tcl
+
+# what CI runs on every landing
+ci: model-test reset-xsim-rtl bench-ci flow-ci
+
+# the whole sign-off from a clean checkout; its failures are the next work
+signoff: gds views power-sources
+	@status=0; \
+	signoff run signoff/sce.toml --out build/signoff_full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
