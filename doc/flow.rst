@@ -79,7 +79,53 @@ These targets check the placed block:
    * - ``doc/sce_placed.png``
      - a picture of the placed block, drawn by ``flow/picture.py``
 
-Every stage stops with a line starting ``ERROR:`` when it meets one of these: an SDC name that matches nothing (in every stage that reads the SDC), an unconstrained endpoint or any other ``check_setup`` finding (global placement), a macro outside the core, off the manufacturing grid or overlapping another (floorplan), a supply pin on no net (power grid and placement), a register over the load limit (fanout and placement), or a cell that ``check_placement`` rejects.
+A stage stops with a line starting ``ERROR:`` when it meets one of these:
+
+- an SDC name that matches nothing (every stage that reads the SDC, and ``check-modes``)
+- an unconstrained endpoint or any other ``check_setup`` finding (global placement, and ``check-modes`` on the placed database)
+- a macro outside the core, off the manufacturing grid or overlapping another (floorplan)
+- a supply pin on no net or a grid that ``check_power_grid`` rejects (power grid), and a supply pin on no net after repair (placement)
+- a register over the load limit (fanout and placement)
+- a cell that ``check_placement`` rejects (fanout and placement)
+
+``check_setup`` runs in a fresh session after placement, because in the repair session it reported the outputs of new tie cells as unconstrained endpoints, which a fresh session sees as constants.
+In shift mode only the names are checked, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so every register behind a gate looks unclocked.
+Sign-off's early run holds both modes to ``check_setup``.
+
+``scripts/check_floorplan.tcl`` holds the flow's settings and its databases to the floorplan targets and prints one line for each check, ``PASS`` or ``FAIL``, with a non-zero exit status after any failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Passes when
+   * - settings
+     - the flow sizes the core at 54% and the outline at 1.6:1
+   * - utilization
+     - cells, taps and macros cover 54% +- 0.5 of the core at the floorplan
+   * - outline
+     - the die is 1.6:1 within 0.005
+   * - macros
+     - each group has its count of macros by master and name, and no other macro exists
+   * - macro placement
+     - each macro is R0 or MY, inside the core, on the site grid, with its M4 pins on track, and each column reaches the north edge within a row
+   * - macro orientation
+     - MY macros face R0 macros across one channel, other neighbours abut or leave a gap with rows of 14 um, and the groups are flush west and east
+   * - macro keep-out
+     - no cell but a tap lies within the keep-out of a macro
+   * - pins
+     - every north pin is on the north edge, on M5, in the router's order, every south pin on the south edge in its order with ``clk`` at the middle, and no pin is elsewhere
+   * - routing settings
+     - the flow routes signals and clocks on layers up to M7
+   * - routing layers
+     - no pin, strap or wire lies above M7
+   * - supply pins
+     - the block's supply pins are on M7
+   * - scan flops
+     - every register is a scan flop whose SE is on the ``scan_en`` tree
+
+The scan chains themselves are traced by the project's chain tracer on the stitched netlist.
 
 Constraints
 -----------

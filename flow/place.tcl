@@ -24,7 +24,6 @@ check_placement -verbose
 
 global_connect
 check_supply_pins
-check_constraints
 
 set over [registers_over [ord::get_db_block] $fanout_limit]
 if {[llength $over]} { fail "registers above $fanout_limit loads after repair: [lrange $over 0 9]" }
