@@ -88,7 +88,7 @@ A stage stops with a line starting ``ERROR:`` when it meets one of these:
 - a register over the load limit (fanout and placement)
 - a cell that ``check_placement`` rejects (fanout and placement)
 
-``check_setup`` runs in a fresh session after placement, because in the repair session it reported the outputs of new tie cells as unconstrained endpoints, which a fresh session sees as constants.
+``check_setup`` runs in a fresh session after placement, because in the repair session it reported nine endpoints behind the new tie cells (``scan_out`` and one D pin) as unconstrained, which a fresh session on the same database does not.
 In shift mode only the names are checked, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so every register behind a gate looks unclocked.
 Sign-off's early run holds both modes to ``check_setup``.
 
