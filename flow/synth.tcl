@@ -61,7 +61,7 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell $abc_driver"
 puts $channel "set_load $abc_load"
 close $channel
-abc -script $abc_script {*}$map_args -constr $constraints -D 889
+abc -script $abc_script {*}$map_args -constr $constraints
 
 # clean-up
 splitnets
