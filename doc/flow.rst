@@ -53,7 +53,7 @@ Running
 
 ``make place`` runs the flow up to the placed database, and ``make redo-STAGE`` runs one stage again from its input (``make redo-global``, for example).
 OpenROAD runs with ``THREADS`` threads (8 unless given on the command line).
-A stage is run again only when the content of one of its inputs changes: its scripts and settings, the constraints, the checkpoint before it, and for synthesis the RTL named in ``design.json``.
+A stage is run again only when the content of one of its inputs changes, that is its scripts and settings, the constraints, the checkpoint before it, or for synthesis the RTL named in ``design.json``.
 Each stage keeps the hashes of its inputs in ``build/sce/stamps``, and the stamp is rewritten only when a hash differs, so a file that is saved again unchanged starts nothing.
 Logs go to ``build/sce/logs`` and reports to ``build/sce/reports``.
 Every stage from placement on writes ``STAGE_summary.txt`` (setup and hold slack, cells, cell area, SLVT share) and ``STAGE_paths.txt`` (the worst paths of each group).
@@ -69,7 +69,7 @@ These targets check the placed block:
    * - ``check-floorplan``
      - ``scripts/check_floorplan.tcl`` on the floorplan and placed databases
    * - ``check-modes``
-     - each mode's SDC on the placed database: names that match nothing, and ``check_setup`` in functional mode
+     - each mode's SDC on the placed database, for names that match nothing, and ``check_setup`` in functional mode
    * - ``early``
      - ``signoff run signoff/sce.toml --early build/sce/4_place.odb``
    * - ``flow-ci``
@@ -257,7 +257,8 @@ Floorplan
 The core is sized from the synthesized area.
 With 6,613 um2 of cells, 11,236 um2 of macros and about 208 um2 of taps, 54% utilization needs a core of 33,440 um2.
 The core height is then chosen in whole rows (0.27 um) near sqrt(33,440 / 1.6) = 144.6 um.
-Two conditions fix it: the 84 um macros must end within one row of the north core edge, and their M4 pins, which lie at 0.06 + k x 0.288 um inside the macro, must sit on the M4 tracks (0.012 + k x 0.048 um).
+Two conditions fix it.
+The 84 um macros must end within one row of the north core edge, and their M4 pins, which lie at 0.06 + k x 0.288 um inside the macro, must sit on the M4 tracks (0.012 + k x 0.048 um).
 Both hold when the bottom of the macro band lies on a multiple of 0.048 um, that is for one row count in every eight.
 For the present netlist this gives 540 rows (145.8 um) and a core width of 33,440 / 145.8 = 229.338 um, in whole sites.
 The die is then made 1.6 times as wide as it is high, with four rows of margin at the south and north and 3.5 and 3.9 um at the west and east.
@@ -332,7 +333,8 @@ The chip grid is assumed to run M8 straps at a pitch of 21.6 um for each net (VD
 The macros take the specification's 4 mW and 6 mW, and the logic switches at a tenth of the clock rate, for 68.5 mW in all.
 The worst drop is 10.4 mV on VDD (1.65%) and 9.5 mV on VSS (1.51%), within the 2% that the grid is designed for.
 The worst points are clock gate cells below the bitmap group, whose gated clock nets have no tree yet, and the macros' own worst drop is about 6.6 mV.
-These figures are estimates: the macro views are typical only, there is no workload activity and no clock tree, and sign-off measures the final drop.
+These figures are estimates, because the macro views are typical only and there is no workload activity and no clock tree yet.
+Sign-off measures the final drop.
 
 Scan flops
 ----------
