@@ -374,17 +374,18 @@ The membrane group (four 256x128) is at the east, under the spike output pins.
 A macro's signal pins lie on one vertical edge, on M4.
 The macros are therefore mirrored in pairs so that each pair faces a channel of about 16 um, where its port registers and read logic sit, and the pinless edges abut.
 A pair with a 16.4 um channel is 2 x 16.72 + 16.4 = 49.8 um wide, so the four pairs (bitmap, weights and two membrane pairs) take about 199 um of the 230 um width.
-The bitmap group is flush with the west edge of the core and the membrane group with the east edge, and the weight pair sits midway between them.
-The two gaps beside the weight pair carry the wide buses south to the lane array.
+The bitmap group is flush with the west edge of the core and the membrane group with the east edge.
+A weight pair midway between them would overlap the membrane group, so the pair abuts the membrane group's pinless edge, as near the middle as the band allows.
+The one gap that is left, about 30 um between the bitmap group and the weight pair, and the macro channels carry the wide buses south to the lane array.
 Macros are placed flush with the core's north edge and on the placement grid, with their M4 pins on the M4 tracks.
 Rows shorter than 14 um beside a macro get no tap cells, so every gap beside a macro is either closed or at least 14 um wide.
 
 Lane array
 ~~~~~~~~~~
 
-The south band, about 60 um deep, holds the lane array in two rows of eight lanes.
-The active filter register and the sequencer sit at its centre, so the broadcast reaches both rows and both ends with the same length.
-The window cache sits at the west end under the bitmap group, and the membrane datapath at the east end under the membrane macros.
+The south band, about 60 um deep, holds the lane array.
+The plan puts the lanes in two rows of eight, with the active filter register and the sequencer at the centre, the window cache at the west end under the bitmap group and the membrane datapath at the east end under the membrane macros.
+No fence enforces this: the timing-driven placer arranges the lane logic itself, and the placed picture shows the result, with the east end of the south band left nearly empty.
 The data flow of a pass thus runs west to east: bitmap, window, lanes, membrane update, spike out.
 
 The clock enters at the middle of the south edge, closest to the lane array, which holds most of the flops.
