@@ -92,6 +92,78 @@ close $macro_report
 global_connect
 detailed_placement
 
+# wide leaf nets
+# The tree builder leaves sparse sinks (the ring_clk registers and the
+# settings behind their clock gates, spread over the core next to their
+# loads) on long leaf wires, often far from their driver, with clock-pin
+# slews of 150 to 330 ps. Each such net gets one level more: its sinks are
+# cut into compact groups, each with a buffer at its centre, so every sink
+# of the net keeps the same depth.
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc split_sinks {sinks count} {
+  if {$count <= 1} { return [list $sinks] }
+  set xs [lmap sink $sinks {lindex [pin_location $sink] 0}]
+  set ys [lmap sink $sinks {lindex [pin_location $sink] 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed [lmap sink $sinks x $xs y $ys {list [expr {$wide ? $x : $y}] $sink}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sinks]) * $first / $count)}]
+  concat [split_sinks [lrange $sorted 0 $cut-1] $first] [split_sinks [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set split 0
+set added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {![is_register $sink] && ![string match DLL* [[$sink getMaster] getName]]} { set leaf 0; break }
+    lappend sinks $iterm
+  }
+  if {!$leaf || [llength $sinks] < 2} continue
+  set xs [lmap sink [concat $sinks [$net getFirstOutput]] {lindex [pin_location $sink] 0}]
+  set ys [lmap sink [concat $sinks [$net getFirstOutput]] {lindex [pin_location $sink] 1}]
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$span <= $leaf_span} continue
+  set count [expr {max(int(ceil($span / $leaf_span)), int(ceil(double([llength $sinks]) / $leaf_group)))}]
+  set index 0
+  foreach group [split_sinks $sinks $count] {
+    set name "[$net getName]_split$index"
+    set buffer [odb::dbInst_create $block $leaf_master "${name}_buffer"]
+    set group_net [odb::dbNet_create $block $name]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign [pin_location $sink] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $sink disconnect
+      $sink connect $group_net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr added
+  }
+  incr split
+}
+puts "split $split wide leaf nets under $added buffers"
+global_connect
+detailed_placement
+
 # constraints against the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

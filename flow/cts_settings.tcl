@@ -10,3 +10,9 @@ set setup_margin 0
 # SRAM clock taps
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_levels 2
+
+# Leaf nets whose sinks spread wider than this (um, half perimeter) are
+# split under buffers of their own, in groups of at most leaf_group sinks.
+set leaf_span 25
+set leaf_group 8
+set leaf_buffer BUFx4_ASAP7_75t_L
