@@ -1,0 +1,3 @@
+name,figure,value
+sce,bench_timestep_cycles,3294
+sce,synth_cells,55127
