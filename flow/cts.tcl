@@ -96,9 +96,10 @@ detailed_placement
 # The tree builder leaves sparse sinks (the ring_clk registers and the
 # settings behind their clock gates, spread over the core next to their
 # loads) on long leaf wires, often far from their driver, with clock-pin
-# slews of 150 to 330 ps. Each such net gets one level more: its sinks are
-# cut into compact groups, each with a buffer at its centre, so every sink
-# of the net keeps the same depth.
+# slews of 150 to 330 ps. The sinks of each such net are cut into compact
+# groups, each under a buffer of its own at its centre. The group buffers
+# take the place of the leaf buffer, fed from the net above it, so the
+# sinks keep their depth in the tree.
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -118,10 +119,9 @@ proc split_sinks {sinks count} {
 
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
-set split 0
-set added 0
+set wide_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
   set sinks {}
   set leaf 1
   foreach iterm [$net getITerms] {
@@ -131,10 +131,19 @@ foreach net [$block getNets] {
     lappend sinks $iterm
   }
   if {!$leaf || [llength $sinks] < 2} continue
-  set xs [lmap sink [concat $sinks [$net getFirstOutput]] {lindex [pin_location $sink] 0}]
-  set ys [lmap sink [concat $sinks [$net getFirstOutput]] {lindex [pin_location $sink] 1}]
+  set points [concat $sinks [$net getFirstOutput]]
+  set xs [lmap point $points {lindex [pin_location $point] 0}]
+  set ys [lmap point $points {lindex [pin_location $point] 1}]
   set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-  if {$span <= $leaf_span} continue
+  if {$span > $leaf_span} { lappend wide_nets [list $net $sinks $span] }
+}
+
+set added 0
+foreach item $wide_nets {
+  lassign $item net sinks span
+  set driver [[$net getFirstOutput] getInst]
+  set replaced [expr {[is_repeater $driver] && [[$driver findITerm A] getNet] ne "NULL"}]
+  set feed [expr {$replaced ? [[$driver findITerm A] getNet] : $net}]
   set count [expr {max(int(ceil($span / $leaf_span)), int(ceil(double([llength $sinks]) / $leaf_group)))}]
   set index 0
   foreach group [split_sinks $sinks $count] {
@@ -142,7 +151,7 @@ foreach net [$block getNets] {
     set buffer [odb::dbInst_create $block $leaf_master "${name}_buffer"]
     set group_net [odb::dbNet_create $block $name]
     $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $group_net
     set x 0
     set y 0
@@ -158,9 +167,12 @@ foreach net [$block getNets] {
     incr index
     incr added
   }
-  incr split
+  if {$replaced} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
 }
-puts "split $split wide leaf nets under $added buffers"
+puts "split [llength $wide_nets] wide leaf nets under $added buffers"
 global_connect
 detailed_placement
 
