@@ -110,3 +110,15 @@ These are not checked, or checked only in part:
 - Membranes after a core reset are undefined and not read, since every timestep after a reset runs with ``seq_clear``.
 - Scan is not exercised (``scan_en`` is held low). The shift simulation covers the chains.
 - The release of each reset is bounded by the bench (five edges), not by the specification.
+
+Mutant survivors
+----------------
+
+``signoff run --only mutants`` passes its bars (at least 26 of 30 caught over all modules and 14 of 20 in control logic), but the draw at commit ``acac206`` left three survivors that no test catches yet:
+
+- The lane's reset stuck at 1 in its clock-gate enable (``rtl/sce_lane.sv``). The gate then stays open, which costs power and changes no port.
+- The core reset stuck at 0 in the bitmap's ``write_half`` reset (``rtl/sce_bitmap.sv``). Both halves are cleared after a reset and the halves are used symmetrically, so the starting half is not seen at the ports.
+- One bit of a lane field register's reset value (``rtl/sce_lane.sv``). The first advance overwrites it before any pick.
+
+An earlier draw also left the ring's core-ready synchronizer inverted (``rtl/sce_sync.sv`` in ``u_ring``) uncaught: the shadow is then sent at the start of a core reset rather than after it, and the core still takes it when it leaves reset.
+No better test has been written for these yet.
