@@ -1,73 +1,145 @@
 Run table
 =========
 
-Placed runs of the full-size RTL, timed at SS with ideal clocks (hold at FF, before the tree and hold repair).
-None of these runs was routed, so there is no overflow or DRC figure yet, and areas are standard cells only (macros add 11,236 um2).
+Every run of the full-size RTL that reached placement or later, in order.
+Setup figures are at SS and hold figures at FF, in the functional mode.
+Placed runs use ideal clocks and placement parasitics (hold before the tree and its repair), the clock-tree rows placement parasitics with the built tree, and the global-route rows the router's estimate.
+Area is standard cells without taps and fill (the macros add 11,236 um2). Overflow is the global router's total and DRC the count that the detailed router left.
+Lettered runs continue the placement of the run with that number.
+No run has reached detailed routing's end yet, so no DRC figure exists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 12 12 10 10 10 10 10 20
 
    * - Run
      - RTL
-     - Stage
+     - Stage reached
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Overflow
+     - DRC
      - Cells
      - Area (um2)
      - Note
    * - 1
      - ``ad8892c``
-     - ``4_place``
+     - placed
      - -620.3
      - -1,159.7
      - n/a
+     - -
+     - -
      - 58,562
      - 7,655
-     - ``scan_en`` unbuffered; see the placement record
+     - ``scan_en`` unbuffered (placement record)
    * - 2
      - ``bf129ef``
-     - ``4_place``
+     - placed
      - -385.5
      - -698.0
      - -0.6
+     - -
+     - -
      - 58,562
      - 7,655
      - ``scan_en`` unbuffered
    * - 3
      - ``bf129ef``
-     - ``4_place``
+     - placed
      - 2.2
      - 0
      - -0.6
+     - -
+     - -
      - 58,687
      - 7,709
      - ``scan_en`` tree repaired
+   * - 3a
+     - ``bf129ef``
+     - clock tree, macros on register leaves
+     - -17.9
+     - -50.2
+     - 6.7
+     - -
+     - -
+     - -
+     - 8,872
+     - SRAM clock taps record
+   * - 3b
+     - ``bf129ef``
+     - clock tree, macros on own buffers
+     - -19.3
+     - -43.9
+     - 12.6
+     - -
+     - -
+     - -
+     - 8,615
+     - SRAM clock taps record
+   * - 3c
+     - ``bf129ef``
+     - global route
+     - 0.6
+     - 0
+     - 10.1
+     - 0
+     - -
+     - 68,840
+     - 8,648
+     - shift-mode hold record; detailed route stopped for the clock-slew fix
    * - 4
      - ``7e70556``
-     - ``4_place``
+     - placed
      - 10.3
      - 0
      - -14.7
+     - -
+     - -
      - 55,292
      - 7,288
      - synthesis buffers removed before global placement
    * - 5
      - ``dfe6ac0``
-     - ``4_place``
+     - placed
      - 13.8
      - 0
      - -14.4
+     - -
+     - -
      - 54,652
      - 7,235
-     - 
+     -
    * - 6
      - ``dfe6ac0``
-     - ``4_place``
+     - placed
      - 13.8
      - 0
      - -14.4
+     - -
+     - -
      - 54,658
      - 7,236
-     - registers that drive a port are cloned too; ``flow-ci`` checks pass
+     - port-driving registers cloned too; ``flow-ci`` passes
+   * - 6a
+     - ``dfe6ac0``
+     - clock tree (leaf split, commit ``06bfcab``)
+     - 3.1
+     - 0
+     - 11.5
+     - -
+     - -
+     - 65,449
+     - 8,215
+     - clock-pin slew record
+   * - 6b
+     - ``dfe6ac0``
+     - global route
+     - 0.5
+     - 0
+     - 4.5
+     - 0
+     - -
+     - 65,825
+     - 8,246
+     - detailed route not finished at this commit
