@@ -123,7 +123,7 @@ No run has reached detailed routing's end yet, so no DRC figure exists.
      - port-driving registers cloned too; ``flow-ci`` passes
    * - 6a
      - ``dfe6ac0``
-     - clock tree (leaf split, commit ``06bfcab``)
+     - clock tree (leaf split, commit ``2bc06e7``)
      - 3.1
      - 0
      - 11.5
@@ -142,4 +142,15 @@ No run has reached detailed routing's end yet, so no DRC figure exists.
      - -
      - 65,825
      - 8,246
-     - detailed route not finished at this commit
+     - detailed route stopped for the second leaf split
+   * - 6c
+     - ``dfe6ac0``
+     - clock tree (leaf split, commit ``06bfcab``)
+     - 2.3
+     - 0
+     - 12.4
+     -
+     -
+     - 65,129
+     - 8,175
+     - port registers within 37 ps of the mean; routing not finished at this commit

@@ -15,7 +15,7 @@ What is open is listed in `signoff/pending` and below.
 
 Figures are estimates where they rest on the fakeram views, which are typical only.
 "Placed" figures come from the placed database of run 6 in `runs/table.rst` (RTL at commit `dfe6ac0`, flow at commit `9073e64`), read by the project's scripts at commit `acac206`.
-"Global route" figures come from run 6b of the same table, on that placement with the clock tree of commit `06bfcab`, and use the router's parasitic estimate.
+"Global route" figures come from run 6b of the same table, on that placement with the clock tree of commit `2bc06e7`, and use the router's parasitic estimate.
 No figure below is from a sign-off run on a routed database, because none was finished at this commit.
 
 | Target (specification) | Measured | Where from | State |
