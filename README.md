@@ -8,7 +8,7 @@ It is built as one flat ASAP7 hard macro, `sce`, at 1.125 GHz (889 ps) with ten 
 
 The picture is the placed block (`make doc/sce_placed.png`): the macro band along the north edge (bitmap group west, weight pair and membrane group east) and the lane logic in the south band.
 
-**Status: not signed off.** The design is at full size and has been taken through placement, clock tree and routing, but no run has given SIGNOFF PASS.
+**Status: not signed off.** The design is at full size and has been taken through placement, scan stitching, clock tree and global routing. Detailed routing had not finished at this commit, so there is no GDS and no whole sign-off run, and no run has given SIGNOFF PASS.
 What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
