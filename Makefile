@@ -120,6 +120,10 @@ $(VIEWS)/sce_ff.lib: $(BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC)
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib
 
+# picture of the routed block
+doc/layout.png: $(BUILD)/6_final.odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/6_final.def $@ 900
+
 # picture of the placed block
 doc/sce_placed.png: $(BUILD)/4_place.odb flow/picture.py
 	openroad -python flow/picture.py $< $@ 800
