@@ -6,7 +6,7 @@ Setup figures are at SS and hold figures at FF, in the functional mode.
 Placed runs use ideal clocks and placement parasitics (hold before the tree and its repair), the clock-tree rows placement parasitics with the built tree, and the global-route rows the router's estimate.
 Area is standard cells without taps and fill (the macros add 11,236 um2). Overflow is the global router's total and DRC the count that the detailed router left.
 Lettered runs continue the placement of the run with that number.
-No run has reached detailed routing's end yet, so no DRC figure exists.
+The final row uses parasitics extracted from the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,25 @@ No run has reached detailed routing's end yet, so no DRC figure exists.
      - 65,129
      - 8,175
      - port registers within 37 ps of the mean; routing not finished at this commit
+   * - 6d
+     - ``dfe6ac0``
+     - global route
+     - -7.5
+     - -24.1
+     - 7.6
+     - 0
+     - -
+     - 65,662
+     - 8,218
+     - detailed route took 2 h 20 min, 64 iterations
+   * - 6e
+     - ``dfe6ac0``
+     - routed and filled
+     - -32.7
+     - -298.1
+     - -1.9
+     - 0
+     - 2
+     - 65,662
+     - 8,218
+     - setup misses from ``leak[*]``, clocked 100 ps late on the settings gate's tree; two M4 spacing markers at stacked bitmap macros
