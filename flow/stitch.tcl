@@ -112,6 +112,13 @@ for {set slot 0} {$slot < $chain_count} {incr slot} {
   }
 }
 lassign $best gap slot ring_order piece sizes
+
+# The lockup latch passes data whatever scan_en holds, so the flop in front
+# of it must not be a synchronizer's first stage, which may feed nothing but
+# its second stage.
+if {[string match $synchronizer_first_stage [[lindex $ring_order end] getName]]} {
+  set ring_order [lreplace $ring_order end-1 end [lindex $ring_order end] [lindex $ring_order end-1]]
+}
 set chains [list [concat $ring_order $piece]]
 set start 0
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -244,6 +251,8 @@ if {[dict size $seen] != $flop_count || [tcl::mathop::+ {*}$counts] != $flop_cou
 foreach chain $chains {
   if {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} { fail "a chain ends on [[lindex $chain end] getName]" }
 }
+set latch_driver [[[[$block findInst scan_lockup0] findITerm D] getNet] getFirstOutput]
+if {[string match $synchronizer_first_stage [[$latch_driver getInst] getName]]} { fail "the lockup latch follows [[$latch_driver getInst] getName]" }
 
 # legalize and buffer the new links
 detailed_placement
