@@ -38,4 +38,42 @@ Every setup miss starts at ``leak[4]`` and ends at a neuron's ``zero`` flag or `
      - -1.9 ps
      - 2
 
+Sign-off on this layout
+-----------------------
+
+The whole sign-off ran on this layout in 23 minutes and ended ``SIGNOFF FAIL``. Sixteen checks failed only because their rows in the pending list had nothing left to cover (drc, lvs, placement, grid, macros, equiv and rtl among them). The checks that found something are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off's line
+     - Cause
+   * - slack
+     - ``hold/shift/SS: -0.17058 ns ... u_ring.shadow[14]$_DFFE_PP_/QN to pending_settings[14]$_DFF_P_/D; 48 of 16384 endpoints miss``
+     - The ring settings gate's tree reaches ``pending_settings`` at 409 ps and the shadow at 179 ps. The buffer over one split leaf group adds 143 ps, most of it on its long feed wire, which the placement estimate of the shift hold stage did not show.
+   * - slack
+     - ``setup/func/SS: -0.032691 ns, leak[4]$_DFF_P_/QN to u_membrane.g_neuron[7].zero$_DFF_P_/D; 25 of 16396 endpoints miss``
+     - The same late tree, on the other settings gate.
+   * - slack
+     - ``hold/func/FF: -0.001864 ns``, 8 endpoints
+     - Lane sums into ``saturated``, 2 ps or less.
+   * - clocks
+     - ``port_skew/func/SS/clk: 0.04549 ns (at most 0.04445), clear$_DFF_P_/CLK``
+     - One port register 1 ps early.
+   * - clocks
+     - ``slew/func/TT: 63.779 ps (at most 60), u_membrane.g_bank[0].g_macro[1].u_sram.wdata[51]$_DFF_P_/CLK``
+     - One clock pin.
+   * - electrical
+     - ``slew/func/SS: 37 pins over; worst _055831_/A2 0.388 ns (at most 0.32)``
+     - No repair after detailed routing.
+   * - routing
+     - ``rules/Metal_Spacing/M4: 2``
+     - The two markers at the stacked bitmap macros.
+   * - crossings
+     - ``stage 1 of 2 (u_ring_reset_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds ring_released, scan_lockup0``
+     - The ring reset synchronizer's first stage stood last among the ring_clk flops and drove the lockup latch. Stitching now keeps a first stage out of that place (commit ``86a9caf``, not yet routed).
+
+DRC and LVS found nothing beyond the markers that stock blocks show. The GDS therefore matches the database, with the fakeram macros as black boxes.
+
 Not done in this run: a repair on the extracted layout with an incremental route, and an earlier tap for the settings clock gate. Both would need another detailed route, and at 2 h 21 min a route did not fit the time left. The sign-off run on this layout is the reference for every check that it makes.
