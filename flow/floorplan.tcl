@@ -136,7 +136,7 @@ proc place_group {instances columns left} {
     for {set level 0} {$level < $per_column} {incr level} {
       set inst [lindex $instances [expr {$column * $per_column + $level}]]
       place_macro -macro_name [$inst getName] -location [list [expr {$left + $offset}] $y] -orientation $orientation -exact
-      set y [expr {$y + [um [$master getHeight]]}]
+      set y [expr {$y + [um [$master getHeight]] + $::macro_stack_gap}]
     }
     incr column
   }

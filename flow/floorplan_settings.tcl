@@ -13,6 +13,12 @@ set macro_groups {
 }
 set macro_channel 16.4
 set macro_keepout 1.08
+# Stacked macros stand this far apart (um, a multiple of the 0.048 um M4
+# track pitch, within the 0.24 um that the band's 312 rows leave over two
+# 42 um macros). Abutting, the lowest output pin of the upper macro lies
+# 0.048 um above the lower macro's metal, and the router left two M4
+# spacing markers there in the first routed run (runs/first_route.rst).
+set macro_stack_gap 0.192
 
 # taps
 set tap_distance 25

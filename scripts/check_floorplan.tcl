@@ -104,14 +104,14 @@ foreach inst $macros {
 }
 foreach column [lsort -unique [lmap box $boxes {lindex $box 0}]] {
   set stack [lsort -real -index 2 [lmap box $boxes {expr {[lindex $box 0] == $column ? $box : [continue]}}]]
-  set reach [lindex $stack 0 2]
+  set reach [expr {[lindex $stack 0 2] - $macro_stack_gap}]
   foreach box $stack {
-    if {abs([lindex $box 2] - $reach) > 1e-3} { lappend problems "[lindex $box 5] does not sit on the macro below it" }
+    if {abs([lindex $box 2] - $reach - $macro_stack_gap) > 1e-3} { lappend problems "[lindex $box 5] does not stand $macro_stack_gap um above the macro below it" }
     set reach [lindex $box 3]
   }
   if {$core_top - $reach > $row_height + 1e-6} { lappend problems "column at [format %.3f $column] um ends [format %.3f [expr {$core_top - $reach}]] um below the north core edge" }
 }
-result macro_placement [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "all in the north band, R0 or MY, on the site grid with pins on the M4 tracks"}]
+result macro_placement [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "all in the north band, R0 or MY, on the site grid with pins on the M4 tracks, stacked $macro_stack_gap um apart"}]
 
 # Neighbours across a channel face each other with their pins; neighbours
 # that touch meet on pinless edges; the outermost macros sit on the core's
