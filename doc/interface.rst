@@ -327,6 +327,8 @@ A transfer accepted before that edge is lost with the rest of the state.
 In the first cycle after the core reset ends, ``wload_ready`` is high and a weight load is accepted and stored.
 ``smap_ready`` rises 256 cycles later (the testbench allows up to four more), and a write in its first high cycle is stored.
 A start is accepted once the ring has sent the settings again and ``seq_start`` has been seen low.
+When no update was in flight as the reset began and none was made during it, those settings are the shadow sent again, and the ring sends it only after it has seen the ready level through its two-flop synchronizer.
+That first start is therefore accepted more than one ``ring_clk`` period after ``smap_ready`` rises.
 In the first ``ring_clk`` cycle after the ring reset ends, a shift or an update is taken.
 
 A ring reset while a transfer is in flight leaves the shadow's contents as they are, so the core never reads a changing shadow.

@@ -271,12 +271,14 @@ module sce_tb;
   bit          core_up;
   bit          smap_up;
   int          core_up_cycle;
+  int          smap_up_cycle;
   bit          smap_fire;
   bit          wload_fire;
   int          exp_step;
   int          exp_total;
   int          exp_taken;
   bit          exp_check_data;
+  bit          exp_empty_map;
   int          accept_edge;
   int          done_cycle;
   int          start_low_samples;
@@ -374,6 +376,10 @@ module sce_tb;
           fail($sformatf("%s: extra spike word addr %h data %h after all %0d words", where_now(),
                          spk_addr, spk_data, exp_total));
         expected = case_spk[exp_step][exp_taken];
+
+        // An empty map and cleared membranes give s = 0, which fires only at threshold 0
+        if (exp_empty_map)
+          expected[15:0] = case_settings[31:16] == 16'd0 ? 16'hffff : 16'h0000;
         if (exp_check_data) begin
           if (spk_addr != expected[29:16] || spk_data != expected[15:0])
             fail($sformatf("case %s timestep %0d word %0d: expected addr %h data %h, got addr %h data %h",
@@ -419,6 +425,7 @@ module sce_tb;
     if (core_up && !smap_up) begin
       if (smap_ready) begin
         smap_up = 1'b1;
+        smap_up_cycle = cycle;
         if (cycle - core_up_cycle < CLEARING_CYCLES || cycle - core_up_cycle > CLEARING_CYCLES + 4)
           fail($sformatf("smap_ready rose %0d cycles after wload_ready, expected %0d", cycle - core_up_cycle,
                          CLEARING_CYCLES));
@@ -1043,6 +1050,30 @@ module sce_tb;
     end_step(1);
     write_map(1, -1);
     run_step(1, step_clear(1));
+
+    // Core reset with no update pending, and the request raised soon after
+    // the release. The ring sends the settings again only once it has seen
+    // the end of the clearing through its synchronizer, so the start must
+    // come more than one ring period after smap_ready rises. The map is
+    // left empty.
+    clk_cycles(20);
+    core_reset_pulse(8);
+    wait_core_up();
+    clk_cycles(2);
+    expect_step(0, 1'b1);
+    exp_empty_map = 1'b1;
+    seq_clear = 1'b1;
+    seq_start = 1'b1;
+    wait_smap_up();
+    wait_accept(400);
+    $display("first start after the core reset taken %0d cycles after smap_ready rose",
+             accept_edge - smap_up_cycle + 1);
+    if (real'(accept_edge - smap_up_cycle + 1) * clk_period_ns <= RING_PERIOD_NS)
+      fail($sformatf("start taken %0d cycles after smap_ready rose, before the ring could send the settings again",
+                     accept_edge - smap_up_cycle + 1));
+    wait_done();
+    end_step(1);
+    exp_empty_map = 1'b0;
   endtask
 
   task automatic run_ring_reset();
@@ -1230,12 +1261,14 @@ module sce_tb;
     core_up = 1'b0;
     smap_up = 1'b0;
     core_up_cycle = 0;
+    smap_up_cycle = 0;
     smap_fire = 1'b0;
     wload_fire = 1'b0;
     exp_step = 0;
     exp_total = 0;
     exp_taken = 0;
     exp_check_data = 1'b1;
+    exp_empty_map = 1'b0;
     accept_edge = 0;
     done_cycle = 0;
     start_low_samples = 0;
