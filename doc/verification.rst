@@ -84,8 +84,8 @@ All ten runs together take about 1 s of simulation on the RTL.
      - On ``full_density``: a weight word first loaded wrong and then loaded right in the start cycle, and another in the cycle before the start. Two loads to one address back to back, with a neighbour between reloads. A map word written only in the start cycle. A wrong word written in the cycle after a start, which must not affect that timestep and is then overwritten. Settings of ``small_sparse`` updated while a stalled timestep runs, which must finish with the old settings, and the next start (``small_sparse``) with the new ones.
      - DR-5, SR-3, collision table
    * - ``core_reset``
-     - A core reset of 12 cycles after three words of a timestep, with ``seq_start`` held high. A weight load and a map write are held valid through the reset, so they go in at the first cycle of ``wload_ready`` and of ``smap_ready``. No start may be taken for 800 cycles while the request stays high. The request is then dropped and raised, and the timestep must give the case's words. A second core reset of six cycles (5.3 ns) lies between two ``ring_clk`` edges. Before it, the whole write half is filled with ones and other settings are shifted into the ring without an update. After it, ``small_sparse`` must run with its own settings and a clean bitmap.
-     - DR-6, SR-2, core reset rules, bitmap clearing
+     - A core reset of 12 cycles after three words of a timestep, with ``seq_start`` held high. A weight load and a map write are held valid through the reset, so they go in at the first cycle of ``wload_ready`` and of ``smap_ready``. No start may be taken for 800 cycles while the request stays high. The request is then dropped and raised, and the timestep must give the case's words. A second core reset of six cycles (5.3 ns) lies between two ``ring_clk`` edges. Before it, the whole write half is filled with ones and other settings are shifted into the ring without an update. After it, ``small_sparse`` must run with its own settings and a clean bitmap. A third core reset, with no update pending, has the request raised two cycles after the release and the map left empty. Its start must come more than one ring period (11 cycles) after ``smap_ready`` rises, and every word must be all ones, since ``small_sparse`` has a threshold of 0.
+     - DR-6, SR-2, core reset rules, bitmap clearing, settings sent again after a core reset
    * - ``ring_reset``
      - After power-up, ``seq_start`` is raised before any ``ring_update`` and no start may be taken for 400 cycles. The start must then be taken within six ring periods of the first update. A ring reset alone (with an update and shifts while it acts) leaves the core's settings. A ring reset in mid-shift, with shifting held on from its release, must take the shifts from at most the fifth edge. A ring reset just after an update, with ``ring_update`` held high for five edges from its release, must deliver the cleared register (a layer of one tile and one channel, checked by address). An update while the core is held in reset, followed by 48 more shifts, must deliver the updated settings. Two updates two edges apart, with one shift between them, must leave the core with the second.
      - DR-6, SR-4, SR-5, ring reset rules, two updates in one transfer
@@ -110,15 +110,29 @@ These are not checked, or checked only in part:
 - Membranes after a core reset are undefined and not read, since every timestep after a reset runs with ``seq_clear``.
 - Scan is not exercised (``scan_en`` is held low). The shift simulation covers the chains.
 - The release of each reset is bounded by the bench (five edges), not by the specification.
+- State that never reaches a port is not checked: the lane clock gates while the engine is idle, the reset value of the tap fields and the bitmap half that is written first after a reset. The mutant survivors below fall here.
 
 Mutant survivors
 ----------------
 
-``signoff run --only mutants`` passes its bars (at least 26 of 30 caught over all modules and 14 of 20 in control logic), but the draw at commit ``acac206`` left three survivors that no test catches yet:
+``signoff run --only mutants`` passes its bars. The draw at commit ``7497c3a`` catches 27 of 30 mutants over all modules (one more was set aside by rule, without proof) and 20 of 20 in control logic (two more were proved equivalent).
+The same draw before that commit caught 26 of 30 and 20 of 20.
 
-- The lane's reset stuck at 1 in its clock-gate enable (``rtl/sce_lane.sv``). The gate then stays open, which costs power and changes no port.
-- The core reset stuck at 0 in the bitmap's ``write_half`` reset (``rtl/sce_bitmap.sv``). Both halves are cleared after a reset and the halves are used symmetrically, so the starting half is not seen at the ports.
-- One bit of a lane field register's reset value (``rtl/sce_lane.sv``). The first advance overwrites it before any pick.
+The ring's core-ready synchronizer inverted (``rtl/sce_sync.sv`` in ``u_ring``) survived the earlier draws and is now caught by the third core reset of ``core_reset``.
+With this mutant the ring sends its shadow as the core reset begins, the core takes it as it leaves reset, and the start is taken 1 cycle after ``smap_ready`` rises, where the design takes 39.
+The mutants run shows it as mutant 10, caught by ``test=core_reset`` with ``start taken 1 cycles after smap_ready rose, before the ring could send the settings again``.
 
-An earlier draw also left the ring's core-ready synchronizer inverted (``rtl/sce_sync.sv`` in ``u_ring``) uncaught: the shadow is then sent at the start of a core reset rather than after it, and the core still takes it when it leaves reset.
-No better test has been written for these yet.
+Three survivors remain. As far as we can tell none of them changes a port, so no port test can catch them:
+
+- The lane's reset stuck at 1 in its clock-gate enable (``rtl/sce_lane.sv``). The lane clock then runs while the engine is idle, but every lane register reloads its own value there (empty fields, zero carry-save vectors, an accumulator that adds zero), so only power changes.
+- The core reset stuck at 0 in the bitmap's ``write_half`` reset (``rtl/sce_bitmap.sv``). Both halves are cleared after a reset and are used alike, so the half that is written first is not seen at the ports.
+- Bit 4 of a tap field's reset value in lane 2 (``rtl/sce_lane.sv``). The stray bit is picked in the first lane clock cycle of the next timestep, and the accumulator starts from zero at the first real pick of the tile-channel, well after it, so the stray weight never reaches a membrane.
+
+We wrote register checks for these three as a second testbench that runs the port bench's ``core_reset``, ``ring_reset`` and ``small`` runs and reads the design by hierarchical name.
+It requires that no lane clock edge occurs while ``seq_start`` is low or ``seq_done`` is high, that every tap field is zero while the core reset is in effect and while the engine is idle, and that ``write_half`` is 0 while the core reset is in effect.
+It passed on the design and failed on a hand-mutated copy of each mutant.
+The field copy set bit 0 in every lane, and the ``write_half`` copy failed only after we made the second core reset follow an odd number of starts.
+It is not kept, because sign-off cannot run it.
+Inside the port bench, such a reference fails the design check (``bench/inside``).
+As a second testbench it does not build in the mutants check, which simulates a flattened netlist where the hierarchical names do not exist.
+The three survivors therefore stay listed as misses.
