@@ -181,6 +181,146 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SCE_SDC)
 set_propagated_clock [all_clocks]
+
+# gated branches
+# The tree builder hangs each clock gate on a leaf of the tree and builds
+# the gate's own branch below it, so the registers behind a gate are
+# clocked one gate and one branch later than the free-running ones. In the
+# first routed run, the settings behind the sequencer's gate were clocked
+# 100 ps after the neurons they feed, and setup failed by 32.7 ps on those
+# paths (runs/first_route.rst). Each gate whose registers are late by more
+# than gate_late_limit is fed instead through a buffer of its own, next to
+# the gate, from a net higher in the tree; the level that leaves its
+# registers' mean arrival nearest the free-running mean is kept.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set iterator [$vertex path_iterator rise max]
+  set latest ""
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {[regexp {^\d+ ss \^max \S+ \^ \(clock prop} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+  }
+  $iterator finish
+  if {$latest eq ""} {
+    set iterator [$vertex path_iterator rise max]
+    while {[$iterator has_next]} { puts "tag: [[$iterator next] tag]" }
+    $iterator finish
+    fail "no propagated clock arrival at [get_full_name $pin]"
+  }
+  return $latest
+}
+
+proc mean_arrival {iterms} {
+  worst_slack -max
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+# Register clock pins below a net, through repeaters
+proc register_clock_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $iterm
+    } elseif {[is_repeater $inst]} {
+      lappend found {*}[register_clock_pins [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# The clock port whose tree a net belongs to
+proc clock_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  lindex [$net getBTerms] 0
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  if {[free_running_leaf $inst] ne [$clock_pin getNet]} continue
+  dict lappend free [[clock_root [$clock_pin getNet]] getName] $clock_pin
+}
+set free_mean {}
+dict for {root pins} $free {
+  dict set free_mean $root [mean_arrival $pins]
+}
+set gate_report [open $reports/5_2_cts_gate_taps.txt w]
+puts $gate_report "free-running mean arrival at SS: $free_mean"
+set gate_master [[ord::get_db] findMaster $gate_tap_buffer]
+set index 0
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set target [dict get $free_mean [[clock_root $leaf] getName]]
+  set sinks [register_clock_pins [[$gate findITerm GCLK] getNet]]
+  if {![llength $sinks]} { fail "clock gate [$gate getName] clocks no register" }
+  set late [expr {[mean_arrival $sinks] - $target}]
+  if {$late <= $gate_late_limit} continue
+  # candidate feeds: the nets above the gate's leaf
+  set feeds {}
+  set net $leaf
+  while {[llength $feeds] < $gate_tap_levels && [set driver [$net getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend feeds $net
+  }
+  if {![llength $feeds]} continue
+  set buffer [odb::dbInst_create $block $gate_master "gate_clock_buffer$index"]
+  set tap [odb::dbNet_create $block "gate_clock$index"]
+  $tap setSigType CLOCK
+  [$buffer findITerm Y] connect $tap
+  $clock_pin disconnect
+  $clock_pin connect $tap
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set best ""
+  set level 0
+  foreach feed $feeds {
+    incr level
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $feed
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $sinks] - $target}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} { set best [list $feed $offset $level] }
+    if {$offset < 0} break
+  }
+  lassign $best feed offset level
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  # A leaf buffer that clocked only this gate is removed.
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [llength [$leaf getITerms]] == 1 && ![llength [$leaf getBTerms]]} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $leaf
+  }
+  estimate_parasitics -placement
+  puts $gate_report [format "%s: late %.1f ps on %s, fed %d levels higher from %s through %s, now %+.1f ps (%d registers)" \
+    [$gate getName] $late [$leaf getName] $level [$feed getName] [$buffer getName] $offset [llength $sinks]]
+  incr index
+}
+close $gate_report
+global_connect
+detailed_placement
+estimate_parasitics -placement
 report_corners 5_2_cts_before_repair
 
 # repair

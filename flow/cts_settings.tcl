@@ -16,3 +16,10 @@ set macro_clock_levels 2
 set leaf_span 25
 set leaf_group 8
 set leaf_buffer BUFx4_ASAP7_75t_L
+
+# Clock gates whose registers are clocked later than the free-running
+# registers of their clock by more than this (ps, mean at SS) are fed from
+# up to gate_tap_levels nets higher in the tree, through a buffer of their own.
+set gate_late_limit 25
+set gate_tap_levels 4
+set gate_tap_buffer BUFx4_ASAP7_75t_L

@@ -1,18 +1,18 @@
-# Global route with repair, then antenna repair and detailed route
-# ROUTE_STEP=global stops at 6_1_grt, ROUTE_STEP=detail starts from it.
+# Global route with repair (ROUTE_STEP=global), or detailed route of the
+# shift-mode hold repair that follows it (ROUTE_STEP=detail)
 
 source flow/setup.tcl
 source flow/route_settings.tcl
 source flow/post_place.tcl
 
-set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
-if {$step ni {all global detail}} { fail "ROUTE_STEP must be all, global or detail" }
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : ""}]
+if {$step ni {global detail}} { fail "ROUTE_STEP must be global or detail" }
 
 if {$step ne "detail"} {
-  load_clocked $build/5_3_shift_hold.odb placement
+  load_clocked $build/5_2_cts.odb placement
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
   pin_access
   global_route -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
   estimate_parasitics -global_routing
@@ -36,14 +36,14 @@ if {$step ne "detail"} {
   report_corners 6_1_grt
   report_stage 6_1_grt
   save_checkpoint 6_1_grt
-  if {$step eq "global"} { exit }
+  exit
+} else {
+  load_clocked $build/6_1_shift_hold.odb global_routing
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  if {![grt::have_routes]} { fail "6_1_shift_hold holds no global route" }
   if {[worst_slack -corner ss -max] < $routing_setup_limit} {
     fail "setup at global route is [format %.1f [worst_slack -corner ss -max]] ps, below $routing_setup_limit ps"
   }
-} else {
-  load_clocked $build/6_1_grt.odb global_routing
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  if {![grt::have_routes]} { fail "6_1_grt holds no global route" }
 }
 
 detailed_route \

@@ -1,23 +1,30 @@
-# Hold repair in scan shift mode
+# Hold repair in scan shift mode, on the global route
 
 # In shift mode the tester drives clk and ring_clk in phase, so the paths
 # from ring_clk to clk registers that the functional constraints leave
 # without a hold check are timed. The ring_clk tree is shallower than the
-# clk tree, and the direct path into the request synchronizer misses hold
-# there unless it is repaired in this mode.
+# trees behind the settings clock gates, and the shadow and request paths
+# into them miss hold there. The repair runs on global-route parasitics,
+# because the placement estimate had shown a tenth of the misses that the
+# extracted layout gave.
 
 source flow/setup.tcl
+source flow/route_settings.tcl
 source flow/cts_settings.tcl
 source flow/post_place.tcl
 
 set ::env(SCE_SDC) constraints/shift.sdc
-load_clocked $build/5_2_cts.odb placement
-report_corners 5_3_shift_hold_before_repair
+load_clocked $build/6_1_grt.odb global_routing
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+report_corners 6_1_shift_hold_before_repair
 
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_shift_hold_congestion.rpt
 check_placement -verbose
 
-estimate_parasitics -placement
-report_corners 5_3_shift_hold
-save_checkpoint 5_3_shift_hold
+estimate_parasitics -global_routing
+report_corners 6_1_shift_hold
+save_checkpoint 6_1_shift_hold
