@@ -1,0 +1,153 @@
+# Timing and electrical ECO on the routed database
+#
+# Detailed routing changes what the global route predicted: the first
+# routed run ended 32.7 ps short of setup at SS, 1.9 ps short of hold at
+# FF, with 37 pins over the slew limit (runs/first_route.rst). This stage
+# extracts the routed layout, repairs slew, capacitance, setup and hold on
+# those parasitics, in the functional mode and then for hold in the shift
+# mode, legalizes only the new and resized cells, and routes again only the
+# nets whose pins changed.
+
+source flow/setup.tcl
+source flow/route_settings.tcl
+source flow/finish_settings.tcl
+source flow/eco_settings.tcl
+source flow/post_place.tcl
+source flow/registers.tcl
+
+read_db $build/6_2_route.odb
+set block [ord::get_db_block]
+read_corner_libraries
+apply_dont_use
+set_parasitic_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+# parasitics of the routed layout
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::build/$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}
+extract_routed 6_3_eco_before
+set ::clock_tree_built 1
+read_constraints $::env(SCE_SDC)
+set_propagated_clock [all_clocks]
+report_corners 6_3_eco_before
+
+# Each net's pins and their places before the repair
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@$x,$y,[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  lsort $pins
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+}
+
+global_route -start_incremental
+
+# clock-pin slew
+# Sign-off holds the clock pins of registers, gates and macros to 60 ps of
+# slew at TT, and the tree was built on placement estimates. The driver of
+# each clock net whose worst such pin reads over clock_slew_limit at SS is
+# upsized one step.
+proc pin_slew {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}
+}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} { set worst [expr {max($worst, [pin_slew $iterm])}] }
+  }
+  if {$worst <= $clock_slew_limit} continue
+  set inst [$driver getInst]
+  set step [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+  if {$step < 0 || $step == [llength $clock_sizes] - 1} {
+    puts "eco: clock net [$net getName] reads [format %.1f $worst] ps and its driver [$inst getName] cannot be upsized"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes $step+1]]
+  incr upsized
+  puts "eco: clock net [$net getName] read [format %.1f $worst] ps, [$inst getName] now [lindex $clock_sizes $step+1]"
+}
+puts "eco: $upsized clock drivers upsized"
+estimate_parasitics -placement
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+report_corners 6_3_eco_func_repair
+
+# Shift mode: clk and ring_clk in phase, hold only
+read_constraints constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin
+read_constraints $::env(SCE_SDC)
+set_propagated_clock [all_clocks]
+
+# Only new and resized cells move: the others are locked for legalization.
+set unchanged {}
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} { lappend unchanged $inst }
+}
+foreach inst $unchanged { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are destroyed, so the
+# incremental global route and the detailed router route them again.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+
+detailed_route \
+  -output_drc $reports/6_3_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+if {![design_is_routed]} { fail "unrouted nets after the ECO route" }
+check_antennas -report_file $reports/6_3_eco_antennas.txt
+
+set violations 0
+if {[file exists $reports/6_3_eco_drc.rpt]} {
+  set channel [open $reports/6_3_eco_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match violation* $line]} { incr violations }
+  }
+  close $channel
+}
+puts "eco route violations $violations"
+
+save_checkpoint 6_3_eco
+extract_routed 6_3_eco
+report_clocks 6_3_eco
+report_corners 6_3_eco
+report_stage 6_3_eco
