@@ -3,7 +3,7 @@ Silistra-SCE physical flow
 
 The ``sce`` block is built by our own scripts: Yosys for synthesis and OpenROAD for everything after it, one Tcl script per stage, driven by make.
 Each stage reads the checkpoint of the stage before it from ``build/sce`` and writes its own, so a run can start again from any stage.
-This document covers the constraints and the stages up to the detailed placement, with the reasons behind their settings.
+This document covers the constraints and every stage, with the reasons behind their settings.
 The floorplan itself, its outline and the order of the pins are explained in the specification (section Floorplan) and in the integration notes (section Pins), and are not repeated here.
 
 Stages
@@ -46,7 +46,42 @@ Stages
      - ``4_place.odb``
      - electrical and setup repair, detailed placement
 
-The stages after ``4_place.odb`` (scan stitching, clock tree, routing, finishing and the hand-off views) follow the same pattern.
+   * - ``stitch``
+     - ``flow/stitch.tcl``, ``stitch_settings.tcl``
+     - ``5_1_stitch.odb``
+     - eight scan chains by placement, lockup latch
+   * - ``cts``
+     - ``flow/cts.tcl``, ``cts_settings.tcl``
+     - ``5_2_cts.odb``
+     - clock tree, SRAM and clock-gate taps, leaf splitting, setup and hold repair
+   * - ``grt``
+     - ``flow/route.tcl`` (global step), ``route_settings.tcl``
+     - ``6_1_grt.odb``
+     - global route, repair on its parasitics
+   * - ``shift_hold``
+     - ``flow/shift_hold.tcl``
+     - ``6_1_shift_hold.odb``
+     - hold repair in shift mode on the global route
+   * - ``route``
+     - ``flow/route.tcl`` (detailed step)
+     - ``6_2_route.odb``
+     - detailed route
+   * - ``eco``
+     - ``flow/eco.tcl``, ``eco_settings.tcl``
+     - ``6_3_eco.odb``
+     - repair on the extracted layout, incremental route
+   * - ``finish``
+     - ``flow/finish.tcl``, ``finish_settings.tcl``
+     - ``6_final.odb``
+     - fill, final netlist, DEF and SPEF, final timing
+   * - ``gds``
+     - ``flow/gds.py``
+     - ``6_final.gds``
+     - layout streamed with the platform's layer map
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``views/``
+     - LEF, Liberty at SS and FF, netlist, SPEF and SDC
 
 Running
 -------
@@ -401,3 +436,55 @@ The fanout stage cloned 124 registers into 295 clones.
 Its slack before repair is worse because the clones' nets are not buffered yet.
 The hold figure is at FF before the clock tree and hold repair.
 No cell was SLVT after placement.
+
+Scan chains
+-----------
+
+``flow/stitch.tcl`` orders the scan flops along a Hilbert curve over the core and cuts the order into eight chains of 952 or 953 flops.
+The ``ring_clk`` flops come first in chain 0, followed by a ``DLLx1`` lockup latch on ``ring_clk`` and then the ``clk`` flops.
+The latch is transparent while its clock is low, so a bit launched by a ``ring_clk`` edge reaches the first ``clk`` flop half a period later, whichever tree is faster.
+The flop in front of the latch is never a synchronizer's first stage, because sign-off's crossing check requires that stage to feed one flop of its own clock and nothing else.
+Each chain starts at a ``scan_in`` port buffer and ends at a ``scan_out`` port buffer.
+``scripts/shift_sim.sh`` shifts a pattern through every chain of the final netlist.
+
+Clock tree
+----------
+
+The tree is built by ``clock_tree_synthesis`` from the ``clk`` and ``ring_clk`` ports with ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT) and sink clustering.
+Three things are changed after the tree builder, each because the stock tree failed a check.
+
+- The SRAM clock pins are taken off the tree before it is built, because the builder would give the macros a tree of their own, clocked far from their port registers. Each macro then gets a ``BUFx8`` at its clock pin, fed two levels above the leaf that clocks most of its input registers. The macro is clocked a little ahead of those registers, which covers much of its 50 ps hold time.
+- Leaf nets whose sinks spread over more than 25 um (half perimeter) are cut into compact groups of at most eight sinks, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer. The builder had left the ``ring_clk`` registers and the gated settings on long leaf wires, with clock-pin slews of 150 to 330 ps.
+- A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the present placement the gates of three lanes were 33 to 35 ps late and are now within 7 ps.
+
+The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival, and setup and hold are repaired with propagated clocks (hold with a margin of 15 ps at FF).
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7.
+The global router holds back half of M2, 40% of M3, a quarter of M4 and M5 and a fifth of M6 and M7.
+With a flat quarter on every layer, the detailed router met 24,282 markers after its first pass, most of them end-of-line spacing on M2, while the global route used only 21% of the resources.
+Repair on global-route parasitics follows (slew, capacitance, setup, then hold with a margin of 10 ps), routed incrementally.
+
+Shift-mode hold is repaired after that, on the same parasitics.
+In shift mode the tester drives ``clk`` and ``ring_clk`` in phase, so the shadow-to-holding paths of the settings ring, which the functional constraints leave without a hold check, are timed, and the ``ring_clk`` tree is about 160 ps shallower than the ``clk`` tree.
+On the placement estimate this repair saw a tenth of the misses that the extracted layout gave, so it waits for the global route.
+
+The detailed router starts only when setup at SS is no worse than -30 ps on the global route, and stops the stage if a net is left unrouted.
+
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` extracts the routed layout and repairs what the detailed route changed.
+
+#. Drivers of clock nets whose worst clock pin reads over 70 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
+#. Slew and capacitance are repaired with 10% margin, then setup, then hold at FF with a margin of 8 ps.
+#. Hold is repaired again in shift mode.
+#. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
+#. Every net whose pins changed or moved loses its wires and is routed again, globally and then in detail.
+
+The stage reports the router's remaining markers and the timing on a fresh extraction.
+The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
+ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+
