@@ -20,8 +20,6 @@ set block [ord::get_db_block]
 read_corner_libraries
 apply_dont_use
 set_parasitic_layers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
 # parasitics of the routed layout
 proc extract_routed {name} {
@@ -34,9 +32,6 @@ proc extract_routed {name} {
 }
 extract_routed 6_3_eco_before
 set ::clock_tree_built 1
-read_constraints $::env(SCE_SDC)
-set_propagated_clock [all_clocks]
-report_corners 6_3_eco_before
 
 # Each net's pins and their places before the repair
 proc net_signature {net} {
@@ -59,7 +54,57 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
 }
 
-global_route -start_incremental
+
+# Shift mode: clk and ring_clk in phase, hold only
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
+# with scan_en at 1 every register behind a clock gate would be left
+# unclocked, and the shadow-to-holding paths of the settings ring with
+# them (48 endpoints, -116 ps at SS in sign-off). The case analysis is
+# therefore put on the scan flops' SE pins alone, and the gates pass
+# the clock as they do while the chains shift. This mode goes first,
+# because read_sdc adds to the constraints already read and the
+# functional false paths would hide these paths.
+read_constraints constraints/shift.sdc
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 $scan_enables
+set_propagated_clock [all_clocks]
+report_corners 6_3_eco_shift_before_repair
+
+# The ring_clk flops are clocked about 100 ps before the clk registers
+# behind the ring's settings gate, so the 48 paths from the shadow need
+# that much delay. With buffers alone repair_timing stopped 14 ps short
+# (RSZ-0064), so the kit's delay cells are allowed for this repair, and an
+# endpoint that it leaves short gets delay cells at its pin.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $shift_hold_margin
+set added 0
+for {set round 0} {$round < $delay_rounds} {incr round} {
+  set short {}
+  foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $shift_hold_margin] {
+      set pin [$path_end pin]
+      if {$pin ni $short} { lappend short $pin }
+    }
+  }
+  if {![llength $short]} break
+  foreach pin $short {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_delay$added -net_name eco_delay_net$added
+    incr added
+  }
+}
+set_dont_use [get_lib_cells */HB*]
+puts "eco: $added delay cells at shift-mode hold endpoints"
+report_corners 6_3_eco_shift_repair
+
+# functional mode over the shift constraints
+# The functional SDC sets every clock, port delay, load and exception of
+# the shift SDC again; only the case analysis of the shift mode is lifted.
+unset_case_analysis $scan_enables
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
+read_constraints $::env(SCE_SDC)
+set_propagated_clock [all_clocks]
+report_corners 6_3_eco_before
 
 # clock-pin slew
 # Sign-off holds the clock pins of registers, gates and macros to 60 ps of
@@ -90,19 +135,22 @@ foreach net [$block getNets] {
   puts "eco: clock net [$net getName] read [format %.1f $worst] ps, [$inst getName] now [lindex $clock_sizes $step+1]"
 }
 puts "eco: $upsized clock drivers upsized"
+
+# The resizer builds the parasitics of a repaired net from the routing
+# guides that the database keeps, and stopped on a net whose guides reach
+# one of its seven pins (RSZ-0074). The functional repairs therefore run on
+# placement estimates.
 estimate_parasitics -placement
 
+# repair_design leaves alone a net that case analysis holds, so the scan
+# enable tree is repaired with the case analysis lifted. Sign-off found 42
+# SE pins over the slew limit at SS when it was not.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 report_corners 6_3_eco_func_repair
-
-# Shift mode: clk and ring_clk in phase, hold only
-read_constraints constraints/shift.sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin
-read_constraints $::env(SCE_SDC)
-set_propagated_clock [all_clocks]
 
 # Only new and resized cells move: the others are locked for legalization.
 set unchanged {}
@@ -115,19 +163,29 @@ detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved are destroyed, so the
-# incremental global route and the detailed router route them again.
+# The repairs run on the extracted parasitics. An incremental global route
+# around them failed in repair_design (RSZ-0074, a net whose guides reach
+# one of its seven pins), and the detailed router took up the guide of every
+# net anyway: with only the changed nets unrouted it met about two million
+# markers on the old wires and crashed (checkConnectivity on
+# wload_data[57]). The block is therefore routed again globally, every
+# signal wire is destroyed, and the detailed router routes it all from the
+# new guides, which costs a full detailed route.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} { incr touched }
+}
+puts "eco: $touched nets changed"
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -congestion_report_file $reports/6_3_eco_congestion.rpt
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr touched
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 
 detailed_route \
   -output_drc $reports/6_3_eco_drc.rpt \

@@ -1,12 +1,20 @@
 # Routed-database ECO settings
 
 # margins (ps, and percent of the Liberty limits for slew and capacitance)
-set hold_margin 8
-set setup_margin 0
+# The whole block is routed again after the repair, which moved setup and
+# hold by up to 9 ps in the first pass, so the margins cover that.
+set hold_margin 15
+set shift_hold_margin 15
+set setup_margin 5
 set slew_margin 10
 set cap_margin 10
 
 # Clock nets whose worst clock-pin slew at SS from the routed layout exceeds
 # this (ps) get their driver upsized one step along clock_sizes.
-set clock_slew_limit 70
+set clock_slew_limit 60
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Endpoints still short of the shift-mode hold margin after repair_timing
+# get one delay cell at their pin in each round.
+set delay_cell HB4xp67_ASAP7_75t_L
+set delay_rounds 4

@@ -37,10 +37,27 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer of its own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["smap_ready", "u_ring.acknowledge", "u_ring.request"]
+reason = "single-bit levels of the settings handshake, each into a two-flop synchronizer of the receiving clock: core ready and the acknowledge into ring_clk, the request into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["pending_settings"]
+reason = "the shadow is loaded before the request rises and held until the acknowledge; pending_settings is clocked through the ring's settings gate, whose enable follows from the request synchronizer"
+
 # scan
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup0"]
+reason = "lockup latch on ring_clk where scan chain 0 passes from the ring_clk flops to the clk flops"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; scan_out is tied low in the RTL"
+
