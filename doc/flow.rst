@@ -478,13 +478,17 @@ ECO on the routed database
 
 ``flow/eco.tcl`` extracts the routed layout and repairs what the detailed route changed.
 
-#. Drivers of clock nets whose worst clock pin reads over 70 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
-#. Slew and capacitance are repaired with 10% margin, then setup, then hold at FF with a margin of 8 ps.
-#. Hold is repaired again in shift mode.
+#. Hold is repaired in shift mode first, on the extracted parasitics. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with ``scan_en`` at 1 every register behind a clock gate would look unclocked. The case analysis is therefore put on the scan flops' SE pins alone, so the gates pass the clock as they do while the chains shift. The ``ring_clk`` flops are then clocked about 100 ps before the registers behind the ring's settings gate, and the 48 paths from the shadow register to ``pending_settings`` need that much delay. The kit's delay cells (``HB*``, barred elsewhere) are allowed for this repair.
+#. The functional constraints are read over the shift ones. ``read_sdc`` adds to what is already read, so the shift mode goes first, because the functional false paths between the clocks would hide the paths above.
+#. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
+#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 15 ps. These repairs run on placement estimates, because the resizer builds a repaired net's parasitics from the routing guides that the database keeps and stopped on one whose guides reach one of its seven pins (RSZ-0074).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
-#. Every net whose pins changed or moved loses its wires and is routed again, globally and then in detail.
+#. The block is routed again globally, every signal wire is destroyed, and the detailed router routes it all from the new guides.
 
-The stage reports the router's remaining markers and the timing on a fresh extraction.
+The last step costs a full detailed route.
+With only the changed nets unrouted, the detailed router still took up the guide of every net, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``).
+Routing everything again moves setup and hold by a few ps, which the margins above cover.
+
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
 ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 
