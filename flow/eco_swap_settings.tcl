@@ -1,0 +1,7 @@
+# Vt swap settings
+
+# Drivers of nets with a pin over these slews at SS (ps) go to SLVT after
+# the second route. Data pins are held to 320 ps by Liberty and clock pins
+# to 60 ps at TT by sign-off.
+set swap_data_slew 300
+set swap_clock_slew 60
