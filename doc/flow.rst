@@ -70,6 +70,10 @@ Stages
      - ``flow/eco.tcl``, ``eco_settings.tcl``
      - ``6_3_eco.odb``
      - repair on the extracted layout, incremental route
+   * - ``eco_swap``
+     - ``flow/eco_swap.tcl``, ``eco_swap_settings.tcl``
+     - ``6_4_swap.odb``
+     - SLVT twins for drivers of slow pins, no wire change
    * - ``finish``
      - ``flow/finish.tcl``, ``finish_settings.tcl``
      - ``6_final.odb``
@@ -488,6 +492,10 @@ ECO on the routed database
 The last step costs a full detailed route.
 With only the changed nets unrouted, the detailed router still took up the guide of every net, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``).
 Routing everything again moves setup and hold by a few ps, which the margins above cover.
+
+Routing everything again leaves a few pins over the slew limits.
+``flow/eco_swap.tcl`` then swaps the driver of each net with a data pin over 300 ps at SS (Liberty's limit is 320 ps), or a clock pin over 60 ps, to its SLVT twin, which has the same footprint and pins, so the wires stay as they are.
+A clock pin whose slew comes from its leaf wire is not helped by this, and needs a buffer of its own in the tree stage.
 
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
 ASAP7 has one set of extraction rules, so one SPEF serves both corners.

@@ -176,3 +176,91 @@ The final row uses parasitics extracted from the routed layout.
      - 65,662
      - 8,218
      - setup misses from ``leak[*]``, clocked 100 ps late on the settings gate's tree; two M4 spacing markers at stacked bitmap macros
+   * - 7
+     - ``dfe6ac0``
+     - placed (floorplan ``79bfb78``)
+     - 21.5
+     - 0
+     - -14.6
+     - -
+     - -
+     - 54,647
+     - 7,233
+     - stacked bitmap macros 0.192 um apart
+   * - 7a
+     - ``dfe6ac0``
+     - clock tree (``351a293``)
+     - 2.2
+     - 0
+     - 14.8
+     - -
+     - -
+     - 64,261
+     - 8,111
+     - three lane gates fed higher in the tree
+   * - 7b
+     - ``dfe6ac0``
+     - global route
+     - 0.9
+     - 0
+     - 9.8
+     - 0
+     - -
+     - 64,329
+     - 8,118
+     - M2 and M3 held back more; 21.9% used
+   * - 7c
+     - ``dfe6ac0``
+     - shift-mode hold on the global route
+     - 0.9
+     - 0
+     - 9.8
+     - 0
+     - -
+     - -
+     - -
+     - 110 endpoints repaired, -94.0 to +37.4 ps in shift mode
+   * - 7d
+     - ``dfe6ac0``
+     - routed and extracted
+     - 6.3
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - -
+     - -
+     - detailed route 47 min on 12 threads
+   * - 7e
+     - ``dfe6ac0``
+     - ECO, first pass, finished
+     - 6.4
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 64,491
+     - 8,134
+     - sign-off: hold -0.71 ps at FF, 48 shift-mode hold misses, 42 SE slews
+   * - 7f
+     - ``dfe6ac0``
+     - ECO, second pass (``7a93320``), routed again
+     - 7.2
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 64,975
+     - 8,180
+     - sign-off: setup +6.3, hold +9.3 ps; 10 data pins over slew, one clock pin 64.4 ps at TT
+   * - 7g
+     - ``dfe6ac0``
+     - Vt swap of 8 drivers (``523a524``), finished
+     - 6.5
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 64,975
+     - 8,180
+     - sign-off: one clock pin 63.4 ps at TT; rtl and sdc open
