@@ -10,6 +10,7 @@ The picture is the routed block (`make doc/layout.png`): the ten macros along th
 
 **Status: not signed off.** `make signoff` has run on the routed full design in both modes at SS, TT and FF (run 7g in `runs/table.rst`, record `runs/first_full_pass.rst`), and ends SIGNOFF OPEN: every check passes except the items in `signoff/pending`, which stand open with their figures.
 No run has given SIGNOFF PASS.
+That build was made by make from an empty build folder, at 8 threads up to the clock tree and 12 after it, and the ECO and Vt-swap stages were run again each time their scripts changed. Every stage's inputs match the committed files, but one uninterrupted `make signoff` from a fresh clone has not been run.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 | Stage balance: within 178 ps of the slowest stage | P 572.8, A 580.3, M1 666.7, M2 566.9 ps (spread 99.8 ps) | `scripts/stage_balance.tcl` | met |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,620 register outputs) | `scripts/check_fanout.tcl` | met |
 | Full scan, eight chains within ten flops | 952 to 953 flops; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,127 synthesized, 54,647 placed (+9%), 64,975 routed with the tree, repair and scan | runs 7 to 7f | reported |
+| About 50,000 placed cells | 55,127 synthesized, 54,647 placed (+9%), 64,975 routed with the tree, repair and scan | runs 7 to 7g | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
 | Final netlist equal to the RTL | equal to the synthesized netlist; the comparison with the RTL reports differences | sign-off `equiv`, `rtl` | open (`signoff/pending`) |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
@@ -44,7 +45,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 ## RTL freeze
 
 The RTL is frozen at commit `dfe6ac0`.
-The first full pass called for no RTL change: every miss that it found was fixed in the flow, the constraints or the sign-off configuration.
+The first full pass called for no RTL change: every miss that it found was fixed in the flow, the constraints or the sign-off configuration. The open comparison with the RTL (`signoff/pending`) may still give a reason for one, since it names the lanes' upper partial-sum bits, which synthesis leaves out.
 Placed, the standard cells cover 7,233 um2 (54,647 cells); routed, 8,180 um2 (64,975 cells, taps and fill aside), beside 11,236 um2 of macros.
 The die is 236.736 x 147.960 um (35,027 um2), the size that 54% starting utilization at 1.6:1 gives for the synthesized area.
 Later RTL changes need a reason from a report, a review or a failing test.
