@@ -84,7 +84,17 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# clocks, resets and scan ports in functional mode
+# Scan ports are static in functional operation, so they have no outside
+# budget there and are timed against clk over the whole period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# clocks and resets in functional mode
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -104,3 +114,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_timestep_cycles"
 max = 5000
+
+# outline at RTL freeze: 54% starting utilization at 1.6:1 (236.736 x 147.960 um)
+[[goal]]
+figure = "die_area_um2"
+max = 35028
