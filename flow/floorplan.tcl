@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macro band, taps and pins
+# Floorplan: fixed outline, macro band, taps and pins
 
 source flow/setup.tcl
 source flow/floorplan_settings.tcl
@@ -28,57 +28,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps are counted in the utilization, so their area is estimated from the
-# outline first. Full rows get an endcap at each end and a tap every
-# 2 tap_distance. Each of the band's rows is cut into at most six short
-# segments, each of which gets two endcaps and one tap of our own.
+# fixed outline
+# The die and core are those of the RTL freeze, so a later RTL change
+# leaves the outline as it is. The macro band's M4 pins must still land on
+# the M4 tracks (0.012 + k 0.048 um), which the core's height decides.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set tap_master_db [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {[um [$tap_master_db getWidth]] * [um [$tap_master_db getHeight]]}]
-set target_area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set width [expr {sqrt($target_area * $outline_ratio)}]
-  set rows [expr {$target_area / $width / $row_height}]
-  set short_rows [expr {($macro_height + $macro_keepout) / $row_height}]
-  set taps [expr {($rows - $short_rows) * ($width / (2 * $tap_distance) + 2) + $short_rows * 6 * 3}]
-  set target_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
-}
-
-# Core height in whole rows, chosen so that the tallest macros touch the
-# north edge within a row and their M4 pins (at 0.06 + k 0.288 um in the
-# macro) sit on the M4 tracks (0.012 + k 0.048 um). The die then takes the
-# outline ratio, and its margins must leave room for the pins.
+lassign $die_size die_width die_height
+lassign $core_box core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_rows [expr {int(round($core_height / $row_height))}]
 set band_rows [expr {int(ceil($macro_height / $row_height))}]
-set ideal_rows [expr {sqrt($target_area / $outline_ratio) / $row_height}]
-set candidates {}
-for {set offset 0} {$offset < 24} {incr offset} {
-  lappend candidates [expr {int($ideal_rows) - $offset}] [expr {int($ideal_rows) + 1 + $offset}]
-}
-set chosen {}
-for {set margin_rows 4} {$margin_rows < 12 && $chosen eq ""} {incr margin_rows} {
-  set core_bottom [expr {$margin_rows * $row_height}]
-  foreach rows $candidates {
-    set macro_y [expr {$core_bottom + ($rows - $band_rows) * $row_height}]
-    if {fmod($macro_y + 1e-6, 0.048) > 2e-6} continue
-    set core_height [expr {$rows * $row_height}]
-    set core_width [expr {round($target_area / $core_height / $site_width) * $site_width}]
-    set die_height [expr {$core_height + 2 * $core_bottom}]
-    set die_width [expr {round($outline_ratio * $die_height * 1000) / 1000.0}]
-    set core_left [expr {floor(($die_width - $core_width) / 2 / 0.432) * 0.432}]
-    if {$core_left >= $die_margin_min} {
-      set chosen $rows
-      break
-    }
-  }
-}
-if {$chosen eq ""} { fail "no core height fits the outline ratio with the macro pins on track" }
-set core_rows $chosen
-set core_right [expr {$core_left + $core_width}]
-set core_top [expr {$core_bottom + $core_height}]
+set macro_y [expr {$core_top - $band_rows * $row_height}]
+if {abs($core_rows * $row_height - $core_height) > 1e-6} { fail "core height $core_height um is not a whole number of rows" }
+if {fmod($macro_y + 1e-6, 0.048) > 2e-6} { fail "macro band at $macro_y um puts the macro pins off the M4 tracks" }
+if {$core_left < $die_margin_min} { fail "core starts $core_left um from the die edge" }
 
-puts [format "cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area [expr {$taps * $tap_area}]]
+puts [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um" $core_width $core_height $core_rows $die_width $die_height]
 
 initialize_floorplan \
@@ -195,6 +163,7 @@ tapcell \
   -halo_width_x $macro_keepout \
   -halo_width_y $macro_keepout
 
+set tap_master_db [[ord::get_db] findMaster $tap_master]
 set tapped {}
 foreach inst [$block getInsts] {
   if {[string match TAP_* [$inst getName]]} {

@@ -1,8 +1,8 @@
 # Floorplan settings
 
-# outline
-set core_utilization 0.54
-set outline_ratio 1.6
+# outline (um), fixed at RTL freeze: 54% of the core at 1.6:1
+set die_size {236.736 147.960}
+set core_box {3.456 1.080 232.794 146.880}
 set die_margin_min 1.0
 
 # macro band along the north edge

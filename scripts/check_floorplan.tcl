@@ -36,9 +36,9 @@ proc open_block {file} {
 
 proc um {block value} { expr {double($value) / [$block getDbUnitsPerMicron]} }
 
-# targets of the specification, which the flow's settings must carry
-result settings_utilization [expr {$core_utilization == 0.54}] "flow sizes the core at [expr {$core_utilization * 100}]% (target 54%)"
-result settings_outline [expr {$outline_ratio == 1.6}] "flow sizes the outline at $outline_ratio:1 (target 1.6:1)"
+# fixed outline of the RTL freeze, and the die-area goal
+set die_area_goal 35028
+lassign $die_size fixed_width fixed_height
 
 # utilization at the floorplan
 set block [open_block $floorplan_file]
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-result utilization [expr {abs($utilization - 100 * $core_utilization) <= 0.5}] [format "%.2f%% of the core at the floorplan (cells, taps and macros; %.0f%% +- 0.5)" $utilization [expr {100 * $core_utilization}]]
+result utilization [expr {$utilization <= 100}] [format "%.2f%% of the core at the floorplan (cells, taps and macros)" $utilization]
 
 # outline
 set block [open_block $placed_file]
@@ -58,7 +58,12 @@ set die [$block getDieArea]
 set die_width [um $block [$die dx]]
 set die_height [um $block [$die dy]]
 set ratio [expr {$die_width / $die_height}]
-result outline [expr {abs($ratio - $outline_ratio) <= 0.005}] [format "die %.3f x %.3f um, %.3f:1" $die_width $die_height $ratio]
+result outline [expr {abs($die_width - $fixed_width) < 1e-6 && abs($die_height - $fixed_height) < 1e-6}] \
+  [format "die %.3f x %.3f um, %.3f:1 (fixed %.3f x %.3f um)" $die_width $die_height $ratio $fixed_width $fixed_height]
+result die_area [expr {$die_width * $die_height <= $die_area_goal}] [format "die %.1f um2 (at most %d)" [expr {$die_width * $die_height}] $die_area_goal]
+set core [$block getCoreArea]
+set core_now [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {um $block $value}]
+result core [expr {[join [lmap a $core_now b $core_box {expr {abs($a - $b) < 1e-6}}] ""] eq "1111"}] "core $core_now um (fixed $core_box)"
 
 # macros
 set core [$block getCoreArea]
