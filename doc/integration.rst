@@ -3,103 +3,258 @@ Silistra-SCE integration notes
 
 The chip uses nine copies of the ``sce`` hard macro, one per network layer, in a row along the event router.
 Each copy sits with its long north edge against the router, which writes its spike map, loads its weights and takes its spike words.
-The layer sequencer, the settings ring and the scan and clock pins reach it on the south edge.
+The layer sequencer, the settings ring, the clocks, the resets and the scan pins reach it on the south edge.
 The behaviour at the ports is specified in the interface specification, and the sizes and budgets behind this note are derived in the specification.
+
+Measured figures come from run 7g of the run table (RTL ``dfe6ac0``, flow ``523a524``), the finished block that sign-off judged, unless a table says otherwise.
+They will change with the next full run, and the LEF, Liberty and netlist delivered with a run rule over the figures here.
 
 Pins
 ----
 
-All signal pins are on M5, at the die boundary.
-The exact coordinates are in the delivered LEF, which rules over this table.
+Every signal pin is a 0.024 x 0.192 um rectangle on M5 that touches the die boundary, centred on an M5 track (x = 0.012 + 0.048 k um).
+The die is 236.736 x 147.960 um, with its origin at the south-west corner.
+The floorplan stage places the pins (``flow/floorplan.tcl``), and ``flow/floorplan_settings.tcl`` holds their layer, pitches and order.
 
-.. list-table::
+.. list-table:: Pins in the LEF of run 7g, with the centre x of the first and the last pin of each group
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 8 62 18 12
 
    * - Edge
      - Pins, west to east
-     - Placement
+     - x (um)
+     - Pitch (um)
    * - north
-     - ``smap_valid``, ``smap_ready``, ``smap_addr[0]`` to ``[8]``, ``smap_data[0]`` to ``[63]``
-     - 0.192 um pitch, centred over the bitmap macros' channel, at the west
+     - ``smap_valid``, ``smap_ready``, ``smap_addr[0]`` to ``[8]``, ``smap_data[0]`` to ``[63]`` (75 pins)
+     - 21.276 to 35.484
+     - 0.192
    * - north
-     - ``wload_valid``, ``wload_ready``, ``wload_addr[0]`` to ``[9]``, ``wload_data[0]`` to ``[63]``
-     - 0.192 um pitch, centred over the weight macros' channel, in the middle
+     - ``wload_valid``, ``wload_ready``, ``wload_addr[0]`` to ``[9]``, ``wload_data[0]`` to ``[63]`` (76 pins)
+     - 100.860 to 115.260
+     - 0.192
    * - north
-     - ``spk_valid``, ``spk_ready``, ``spk_addr[0]`` to ``[13]``, ``spk_data[0]`` to ``[15]``
-     - 0.192 um pitch, centred over the membrane group, at the east
+     - ``spk_valid``, ``spk_ready``, ``spk_addr[0]`` to ``[13]``, ``spk_data[0]`` to ``[15]`` (32 pins)
+     - 179.916 to 185.868
+     - 0.192
    * - south
-     - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_out``, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``, ``seq_start``, ``seq_clear``, ``seq_done``, ``scan_out[0]`` to ``[7]``
-     - 1.92 um pitch, with ``clk`` at the middle of the edge
-   * - top
-     - ``VDD`` and ``VSS``, the block's vertical M7 straps
-     - across the whole block
+     - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_out``, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``, ``seq_start``, ``seq_clear``, ``seq_done``, ``scan_out[0]`` to ``[7]`` (28 pins)
+     - 89.580 to 141.420
+     - 1.92
 
-The three north groups follow the router's order (spike-map write, weight load, spike out), and every bus runs LSB first from west to east.
-The router's own pins should follow the same order, so that no bus crosses another between the router and the engine.
+Each north group is centred over the macros that it feeds.
+The spike-map write lies over the channel of the bitmap macros at the west, the weight load over the channel of the weight pair, and the spike output over the membrane group at the east.
+The groups follow the router's order (spike-map write, weight load, spike out), with valid and ready first and every bus LSB first from west to east.
+The router's pins should follow the same order, so that no bus crosses another between the router and the engine.
+``clk`` is at x = 118.380 um, the middle of the south edge, because the lane array behind it holds most of the flops.
 The east and west edges have no pins, so neighbouring engines can be placed close together.
-Routing inside the block uses M1 to M7, and M8 and M9 are left to the chip.
 
-Clocks and resets
------------------
+Layers and obstructions
+-----------------------
 
-===============  ======================================================================================
-Pin              As seen from outside
-===============  ======================================================================================
-``clk``          core clock, 889 ps, from the chip's core clock tree
-``ring_clk``     settings ring clock, 100 MHz, asynchronous to ``clk``, shared by the nine engines
-``rst_n``        core reset, active low, asynchronous assertion, synchronized inside
-``ring_rst_n``   ring reset, active low, asynchronous assertion, synchronized inside
-``scan_en``      high only in scan shift, when the tester runs both clocks at 10 ns in phase
-===============  ======================================================================================
+The block routes its signals and its own grid on M1 to M7, and M8 and M9 belong to the chip.
+The chip may route over the block on M8 and M9 only.
+The LEF abstract is written with ``write_abstract_lef -bloat_occupied_layers``, so it obstructs each used layer as a whole.
 
-Each reset needs its own clock running while it is asserted, and its minimum length is given in the interface specification.
-The two resets are independent.
-A core reset abandons a running timestep and clears the engine's settings, and the ring then sends them again by itself, so the controller does not need to reprogram the engine.
-The interface specification lists what each reset does.
+.. list-table:: Obstructions in the LEF of run 7g
+   :header-rows: 1
+   :widths: 35 65
 
-The chip side of each port may use the outside delay in the specification's port budget table.
-In the chip's own timing run, the block's Liberty models take the place of these budgets.
+   * - Layers
+     - Obstruction
+   * - M1 to M7, and the Vt implant layers
+     - x = 3.456 to 232.794 um (the width of the core), over the full height of the die
+   * - M8, M9
+     - none, and the block has no shape on them (sign-off ``routing`` found no wire above M7)
 
-Assumed chip grid
------------------
+The strips west and east of the obstruction, 3.456 and 3.942 um wide, hold no geometry of the block.
+Note that the M5 obstruction also covers the pin shapes, so the chip's router must reach each pin along M5 from outside the die edge.
+No chip-level route has yet been tried against this abstract.
 
-The block's supply pins are its vertical M7 straps, over the whole block.
-We assume that the chip grid runs horizontal M8 straps over the block at a pitch of 21.6 um for each net, VDD at an offset of 5.4 um and VSS half a pitch above it, and that every M8 strap connects to every M7 strap of its net that it crosses.
-These are the values that the flow's power-grid settings use, and the block's IR-drop analysis takes its sources at exactly those crossings.
-If the chip's M8 pitch is coarser, the chip team must confirm the block's drop again with its own pitch.
+Power grid connection
+---------------------
 
-The block's limit is a static drop of 3% of the supply on each rail at SS, measured from the M8 crossings.
-The chip grid's own drop, from the bumps down to M8, lies outside that figure and must be budgeted by the chip team on top of it.
+The block's supply pins are its vertical M7 straps, and the chip grid feeds them from M8.
+The straps are built by ``flow/pdn.tcl`` with the sizes in ``flow/pdn_settings.tcl``, and they move only when the floorplan changes.
 
-Spike words to the next layer
------------------------------
+.. list-table:: M7 supply straps in the LEF of run 7g
+   :header-rows: 1
 
-The router carries each spike word of layer n into the spike map of layer n + 1.
-Both layers have the same map size, so tile t of layer n is block t of layer n + 1, and output channel ``oc`` of layer n is input channel ``oc`` of layer n + 1.
-With G' channel groups in layer n + 1, a spike word {``oc``, ``tile``, 16 bits} becomes:
+   * - Net
+     - First strap, centre x (um)
+     - Last strap, centre x (um)
+     - Pitch (um)
+     - Width (um)
+     - Straps
+     - y (um)
+   * - VSS
+     - 6.156
+     - 222.156
+     - 10.8
+     - 0.544
+     - 21
+     - 1.071 to 146.889
+   * - VDD
+     - 7.244
+     - 223.244
+     - 10.8
+     - 0.544
+     - 21
+     - 1.071 to 146.889
 
-=========================  ==================================================
-Field                      Value
-=========================  ==================================================
-channel quad               ``oc / 4``
-``smap_addr``              ``2 G' tile + oc / 4``
-bits of ``smap_data``      ``16 (oc mod 4) + 4 r + c``, from spike bit ``4 r + c``
-=========================  ==================================================
+We assume that the chip runs horizontal M8 straps over the block at a pitch of 21.6 um for each net, and that every M8 strap is connected by V7 vias to every M7 strap of its net that it crosses.
+The block's IR-drop analysis takes its sources at exactly those crossings.
 
-A spike-map write replaces the whole 64-bit word, so the four channels of one quad must be merged into one write.
-Writing them one by one would leave only the last.
-This is easy, because the engine sends the channels of a tile in order from 0 upwards, so the four words of a quad arrive one after another.
-If layer n has fewer output channels than a multiple of four, the last quad of each tile is written after its last channel.
-A merged word of all zeros need not be written, because the half being filled starts clean.
+.. list-table:: Assumed M8 straps of the chip grid (``m8_pitch`` and ``m8_offset`` in ``flow/pdn_settings.tcl``)
+   :header-rows: 1
 
-For example, with G' = 1, the words for tile 9 and channels 4 to 7 all go to ``smap_addr`` 2 x 9 + 1 = 19.
-If channel 5 sends ``0x0021`` and the other three send zeros, the router writes ``0x0000_0000_0021_0000`` there.
+   * - Net
+     - Strap centres, y from the block's origin (um)
+     - Straps over the block
+     - Crossings with the M7 straps
+   * - VDD
+     - 5.4 + 21.6 k (5.4 to 135.0)
+     - 7
+     - 147
+   * - VSS
+     - 16.2 + 21.6 k (16.2 to 145.8)
+     - 7
+     - 147
 
-The writes of layer n's timestep belong to the next timestep that layer n + 1 starts.
-The sequencer should therefore start layer n + 1 only after ``seq_done`` of layer n and after the router has had its last merged write accepted.
-A write accepted in the same cycle as the start still counts for that timestep.
-Layer n may run its next timestep while layer n + 1 runs this one, because the writes go to the half that layer n + 1 is not reading.
+The chip should place each engine so that its M8 VDD straps fall 5.4 um above the block's origin, modulo 21.6 um.
+``flow/power_sources.tcl`` (``make power-sources``) writes the crossings into the sign-off configuration, and sign-off's ``ir`` check holds each of them at the ideal supply.
+If the chip's M8 straps fall elsewhere or lie further apart, the block's drop must be analysed again with the real crossings, by setting ``m8_pitch`` and ``m8_offset``, writing the sources again and running that check.
+
+Supply current
+~~~~~~~~~~~~~~
+
+.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 7g, functional mode at SS)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Power (benchmark layer at 10% spike density, ``clk`` at 889 ps)
+     - 104.8 mW
+   * - Macros, of that
+     - 83.8 mW
+   * - Leakage, of that
+     - 2.0 mW
+   * - Current on each rail at 0.63 V
+     - 166 mA
+   * - Mean current through one M8 crossing
+     - 1.13 mA
+
+The power is computed with the SS cell libraries (0.63 V, 100 C) and the switching activity of that run, and the IR-drop analysis uses the same 0.63 V.
+The macros' 83.8 mW is the power that their typical-only Liberty gives for the run (31.8 mW), plus the 52 mW that the specification counts for them (4 mW per 256x64 and 6 mW per 256x128 macro).
+The power, the current and the drop below are therefore estimates.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each rail at SS.
+The chip grid's drop down to the M8 crossings and the block's own drop from those crossings add up at every cell, so the two levels share the limit.
+The block's grid was designed for 2% of its own, which leaves 1% (6.3 mV) per rail for the chip grid.
+Run 7g leaves the chip grid the amounts below, and its VSS drop is 0.01 points over the block's design share.
+
+.. list-table:: Static IR drop shared between the block and the chip grid (sign-off ``ir`` of run 7g)
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block, from the M8 crossings
+     - Left for the chip grid, down to the crossings
+   * - VDD
+     - 18.9 mV (3%)
+     - 6.77 mV (1.07%)
+     - 12.1 mV (1.93%)
+   * - VSS
+     - 18.9 mV (3%)
+     - 12.7 mV (2.01%)
+     - 6.2 mV (0.99%)
+
+The block's analysis holds every crossing at the ideal supply, so the chip grid's share must cover its worst crossing of each net, not the mean.
+The worst point of each rail lies on a clock buffer (VDD at x = 151.4, y = 118.0 um and VSS at x = 129.0, y = 61.6 um).
+
+Clocks
+------
+
+``clk`` is the core clock (889 ps).
+``ring_clk`` clocks the settings ring (10 ns), and it is asynchronous to ``clk``.
+The chip need not relate the two clocks in functional operation, because every crossing between them inside the block goes through synchronizers.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The chip's tree should therefore balance ``clk`` at the block's pin against its own registers at the router and the sequencer, with the mean arrival below as the block's insertion delay.
+
+.. list-table:: Clock insertion delay in ps, run 7g
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Liberty min and max clock tree path (rise)
+   * - ``clk``
+     - SS
+     - 340
+     - 247 and 368
+   * - ``clk``
+     - TT
+     - 250
+     - no model delivered
+   * - ``clk``
+     - FF
+     - 199
+     - 154 and 226
+   * - ``ring_clk``
+     - SS
+     - 195
+     - 133 and 199
+   * - ``ring_clk``
+     - TT
+     - 148
+     - no model delivered
+   * - ``ring_clk``
+     - FF
+     - 122
+     - 85 and 133
+
+The mean arrivals come from sign-off's ``clocks`` check on the extracted layout, and the minimum and maximum paths from the delivered Liberty models at SS and FF.
+At SS the ``clk`` tree has a skew of 108 ps, and the registers that drive or take the ports lie within 41 ps of the mean.
+
+Interface timing
+----------------
+
+.. include:: interface_timing.rst
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the settings ring.
+Both are active low and may be asserted and released asynchronously, because each goes through a two-flop synchronizer of its own clock inside the block.
+The flops are reset synchronously after that, so each clock must run while its reset is low, and each reset must stay low for at least three periods of its clock.
+
+At power-up the chip should take these steps:
+
+#. Hold both resets low with both clocks running.
+#. Release them, in either order. ``wload_ready`` rises about three ``clk`` cycles after ``rst_n`` rises, and ``smap_ready`` 256 cycles later, once the bitmap is clear.
+#. Shift the settings into the ring and update them. After a ring reset the ring has no settings to send, and the engine takes no start before an update.
+#. Load the weights and write the first spike map.
+#. Start the first timestep with ``seq_clear`` high, because the membranes are not reset.
+
+.. list-table:: One reset alone
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - What it does
+     - What the chip must do after it
+   * - ``rst_n``
+     - The running timestep is abandoned without ``seq_done``, and spike words not yet taken are lost. Both bitmap halves are cleared, which takes 256 cycles. The weights are kept. The engine's settings become invalid, and once the clearing has ended the ring sends its last settings again by itself, if it holds any.
+     - Drop ``seq_start``, since a request held through the reset is not taken. Write the spike map again and start with ``seq_clear`` high.
+   * - ``ring_rst_n``
+     - The ring's shift register and any update not yet sent to the core are cleared. A running timestep and the settings that the core holds are not affected.
+     - Shift and update the settings again. Until then the ring has nothing to send after a core reset, and the engine would wait for an update.
+
+The interface specification (section Resets) gives the edge at which each reset acts and the fate of a transfer accepted just before it.
 
 Settings ring
 -------------
@@ -108,36 +263,141 @@ The nine engines form one daisy chain of 48-bit shift registers on ``ring_clk``.
 The controller drives ``ring_in`` of the first engine, each engine's ``ring_out`` drives the next engine's ``ring_in``, and the last engine's ``ring_out`` returns to the controller.
 ``ring_clk``, ``ring_shift`` and ``ring_update`` go to all nine engines in parallel.
 
-To program the chain, the controller:
+The controller programs the chain in three steps:
 
-#. holds ``ring_shift`` high for 9 x 48 = 432 rising edges of ``ring_clk``, sending the last engine's settings first, each engine's bit 0 first, so that the first engine's bit 47 is sent last;
-#. drops ``ring_shift`` and raises ``ring_update`` for one edge, which copies every engine's register into its holding register;
-#. waits for the transfer to the core (its time is given in the interface specification) before it asks for a start that must use the new settings.
+#. It holds ``ring_shift`` high for 9 x 48 = 432 rising edges of ``ring_clk``. The last engine's settings go first, and each engine's bit 0 before its bit 47, so the first engine's bit 47 is sent last.
+#. It drops ``ring_shift`` and raises ``ring_update`` for one edge, which copies every engine's register into its holding register.
+#. It waits for the transfer to the core, whose bound the interface specification gives (section Layer settings ring), before it asks for a start that must use the new settings.
 
-The bits that come back on the last engine's ``ring_out`` during the shift are the previous contents of the chain, which the controller can compare against the settings it sent last time to check the chain.
+The bits that come back on the last engine's ``ring_out`` during the shift are the previous contents of the chain, which the controller can compare with the settings that it sent last time.
 ``ring_shift`` and ``ring_update`` must never be high at the same edge.
-Settings that arrive during a timestep apply from the next start.
+Settings that arrive during a timestep apply from the next start, so the controller may program the ring at any time.
+A second update while a transfer is in flight waits for it, and the core ends up with the later one.
 The field layout of the 48 bits is given in the interface specification.
 
-Because ``ring_out`` changes just after the rising edge and feeds the next engine's ``ring_in``, the skew of ``ring_clk`` between neighbouring engines must stay below that clock-to-output delay.
-The chip's own timing run with the delivered models checks this hold path.
+``ring_out`` changes just after the rising edge and feeds the next engine's ``ring_in``, so the skew of ``ring_clk`` between neighbouring engines must stay below that clock-to-output delay.
+The chip's timing run with the delivered models checks this hold path.
+
+Start, done and the spike map
+-----------------------------
+
+The sequencer (``rtl/sce_seq.sv``) accepts a start only when the engine is idle, has settings, is not clearing its bitmap and has seen ``seq_start`` low since its last start or reset.
+The layer sequencer and the router must keep these rules:
+
+- Raise ``seq_start`` with ``seq_clear`` set for the timestep, and hold both until ``seq_done`` rises. The engine samples ``seq_clear`` at the edge that accepts the start, and that edge can come late when the engine waits for settings or for the clearing after a reset.
+- Drop ``seq_start`` after ``seq_done`` rises. ``seq_done`` falls after the first edge at which ``seq_start`` is low, and the next request may be raised from the following cycle.
+- A request that is dropped before ``seq_done`` rises does not stop the timestep. It runs to its end, and ``seq_done`` is then high for one cycle only.
+- Set ``seq_clear`` for the first timestep after a core reset, and for the first one after settings that change TX, TY or OC, since the membrane rows then belong to other neurons.
+- Load weights only between timesteps. ``wload_ready`` falls in the cycle after a start is accepted and rises in the cycle after ``seq_done`` rises, and a load accepted in the cycle of the start still belongs to that timestep.
+- Have every spike-map write of a timestep accepted no later than the edge that accepts its start. A write accepted one cycle later belongs to the next timestep.
+- Write only words inside the map that the next start will read (``smap_addr`` below 2 G TX TY under the settings that this start applies). A word outside it is neither read nor cleared, and it stays until a core reset, so a later, larger layer would read it.
+
+``seq_done`` rises only after the last spike word has been taken at the port, so a sequencer that has seen it knows that every word of the timestep has left the engine.
+
+Spike words to the next layer
+-----------------------------
+
+The router carries each spike word of layer n into the spike map of layer n + 1.
+Both layers have the same map size, so tile t of layer n is block t of layer n + 1, and output channel ``oc`` of layer n is input channel ``oc`` of layer n + 1.
+With G' channel groups in layer n + 1, a spike word {``oc``, ``tile``, 16 bits} becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - channel quad
+     - ``oc / 4``
+   * - ``smap_addr``
+     - ``2 G' tile + oc / 4``
+   * - bits of ``smap_data``
+     - ``16 (oc mod 4) + 4 r + c``, from spike bit ``4 r + c``
+
+A spike-map write replaces the whole 64-bit word, so the four channels of one quad must be merged into one write.
+Writing them one by one would leave only the last.
+This is easy, because the engine sends the channels of a tile in order from 0 upwards, so the four words of a quad arrive one after another.
+If layer n has a number of output channels that is not a multiple of four, the last quad of each tile is written after its last channel.
+A merged word of all zeros need not be written, because the half being filled starts clean.
+
+For example, with G' = 1, the words for tile 9 and channels 4 to 7 all go to ``smap_addr`` 2 x 9 + 1 = 19.
+If channel 5 sends ``0x0021`` and the other three send zeros, the router writes ``0x0000_0000_0021_0000`` there.
+
+The writes of layer n's timestep belong to the next timestep that layer n + 1 starts.
+The sequencer should therefore start layer n + 1 only after ``seq_done`` of layer n and after the router has had its last merged write accepted.
+A write accepted in the same cycle as the start still counts for that timestep.
+Layer n may run its next timestep once layer n + 1 has accepted the start of this one, because its writes then go to the half that layer n + 1 is not reading.
+
+Scan
+----
+
+The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
+Each flop's inverted output feeds the next scan input, so a chain with an odd number of flops returns its data inverted.
+
+.. list-table:: Scan chains of run 7g, traced on the final netlist by the scan shift simulation
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Chain
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 953 (158 ``ring_clk`` flops, the lockup latch ``scan_lockup0``, then 795 ``clk`` flops)
+     - inverted
+   * - 1 to 3
+     - 953
+     - inverted
+   * - 4 to 7
+     - 952
+     - not inverted
+
+The shift simulation sent a random pattern through every chain of that netlist and saw each bit leave after exactly the chain's length.
+A shift must follow the shift mode of the constraints:
+
+- ``scan_en`` is high, and ``rst_n`` and ``ring_rst_n`` are held high (inactive) for the whole shift.
+- ``clk`` and ``ring_clk`` both run at 100 MHz from one tester source, in phase, and the scan pins keep the 4 ns budgets of the shift mode.
+- The lockup latch is a ``DLLx1`` on ``ring_clk``, open while ``ring_clk`` is low, so the bit leaving the last ``ring_clk`` flop of chain 0 reaches the first ``clk`` flop half a period later. This gives the crossing about half a period of margin against skew between the two clocks.
+- The SRAM chip enables are held low while ``scan_en`` is high, so the memories keep their contents through a shift.
+
+A shift leaves arbitrary values in every flop, the reset synchronizers included, so both resets must be applied before functional operation resumes.
+Only the shift is a timed mode.
+A capture cycle with ``scan_en`` low is timed by the functional constraints, which check no hold between ``clk`` and ``ring_clk``, so the test program should mask captures that cross the two clocks.
+In functional operation ``scan_en`` must be low and ``scan_out`` carries no meaning.
+
+Estimates from the SRAM views
+-----------------------------
+
+The kit's fakeram macros come with an abstract LEF and a Liberty view at the typical corner only (0.7 V, 25 C), and with no layout.
+These results rest on those views and are estimates:
+
+- The slack of the internal paths that start or end at a macro. Our analysis derates the macros by 10% instead of 5%.
+- The power, the supply current and the IR drop above. The macros make up 83.8 of the 104.8 mW.
+- The macro sizes, and with them the outline and the macro band.
+
+No port reaches a macro without a register between them, so the port arcs of the delivered Liberty models do not pass through a macro's timing view.
+The GDS carries no layout for the ten macro instances, and sign-off's DRC and LVS took them as their LEF pins only.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the final routed database:
+The Makefile builds the hand-off views from the final routed database (``make views``, with the GDS from ``make gds``).
 
-==============  ==========================================================
-View            Contents
-==============  ==========================================================
-GDS             layout of the block
-LEF             outline, pins, obstructions, supply straps on M7
-Liberty         timing models at SS and FF, one corner per file
-netlist         final Verilog netlist, with scan inserted
-SPEF            extracted parasitics
-SDC             constraints of the ``func`` and ``shift`` modes
-==============  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-The fakeram macros have typical views only, so every timing figure in the Liberty models that passes through a macro is an estimate, derated by 10% in our own analysis.
-The kit has no layout for the fakeram macros, so the GDS carries none for the ten macro instances.
+   * - View
+     - Contents
+   * - GDS
+     - layout of the block, without the macros' layout
+   * - LEF
+     - outline, pins, obstructions and the M7 supply straps
+   * - Liberty
+     - timing models at SS and at FF, one corner per file, written with propagated clocks from the functional constraints
+   * - netlist
+     - final Verilog netlist, with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - the functional mode (the shift mode is ``constraints/shift.sdc`` in the repository)
+
 The sign-off state of the delivered views is given in the README.
