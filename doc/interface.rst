@@ -2,8 +2,8 @@ Silistra-SCE interface
 ======================
 
 Silistra-SCE computes one spiking convolution layer (3 x 3 kernel, stride 1, zero padding of one) one timestep at a time.
-This document gives everything that can be seen at its ports: the port timing, the data formats, the layer settings that arrive on the register ring, the start/done handshake, what happens where two requests meet on one address or resource, and what each reset does.
-It is written so that a testbench can be built from it without reading the RTL.
+The router writes its input spike map, loads its weights and takes its spike words, the layer sequencer starts each timestep, and the layer settings arrive on a register ring.
+The engine is verified against this specification at its ports, without reference to the RTL.
 
 Ports
 -----
@@ -78,10 +78,11 @@ Every output is driven straight from a register.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8
-     - scan shift; ``scan_en`` is low in functional operation
+     - scan shift (``scan_en`` is low in functional operation)
 
 A sender keeps ``valid`` and its data stable until the transfer takes place.
 The engine does so on the spike output, and the testbench does so on the inputs.
+No ready depends on the valid of its port in the same cycle, and ``spk_valid`` does not depend on ``spk_ready``.
 
 Layer geometry
 --------------
@@ -150,6 +151,11 @@ One write can be accepted in every cycle, during a timestep or between timesteps
 A write belongs to the timestep that starts next after it is accepted.
 A write accepted in the same cycle as the start is accepted belongs to that starting timestep.
 The engine holds its first window read until such a write has reached the memory.
+A write accepted in the cycle after the start belongs to the next timestep.
+
+A timestep reads and clears only the words below ``2 G TX TY``, under the settings that its start applies.
+A word written above that range is kept, and no timestep clears it until a core reset, so it would be read by a later layer whose map covers it.
+The router must therefore write only inside the map of the timestep that will read the write.
 
 Weight load
 -----------
@@ -172,7 +178,8 @@ It falls in the cycle after a start is accepted and rises in the cycle after ``s
 After each accepted load it is low for one cycle, so a load can be accepted at most every second cycle.
 A load accepted in the same cycle as a start belongs to that timestep, and the first filter read waits until it is written.
 A later load to the same address replaces an earlier one.
-Weights are kept through a core reset, except that a load accepted in the last three cycles before the reset takes effect may be lost, and its word then keeps its old value.
+Each load is a read-modify-write of a 128-bit row that holds two words (addresses ``2 n`` and ``2 n + 1``), and it is written before the next load reads its row, so loads to the two words of one row may follow each other at the full rate.
+Weights are kept through a core reset, except for a load accepted in the cycle before the reset takes effect (see Resets).
 
 Spike output
 ------------
@@ -216,13 +223,14 @@ For example, with ``v = 30000``, ``leak = 0``, ``sum = 5000`` and ``threshold = 
 
 Membranes are not cleared by a reset.
 After a core reset, and after power-up, the first timestep must be run with ``seq_clear`` high.
+The membranes of a tile-channel are stored by its index ``tile OC + oc``, so after new settings that change ``TX``, ``TY`` or ``OC`` the next timestep must also be run with ``seq_clear`` high.
 
 Start and done
 --------------
 
 ``seq_start`` and ``seq_done`` form a four-phase handshake:
 
-#. The sequencer raises ``seq_start``, with ``seq_clear`` valid for that timestep.
+#. The sequencer raises ``seq_start``, with ``seq_clear`` valid for that timestep, and holds both until ``seq_done`` rises.
 #. The engine accepts the start at a rising edge of ``clk`` at which ``seq_start`` is high and the engine is idle, armed, has settings and is not clearing its bitmap.
    At that edge the bitmap halves swap, the pending settings become the active ones and ``seq_clear`` is sampled.
 #. The engine raises ``seq_done`` once the last spike word has been taken at the port, the last membrane has been written and the read half of the bitmap has been cleared.
@@ -231,6 +239,11 @@ Start and done
 The engine is armed when it has seen ``seq_start`` low since its last reset or its last accepted start, so a request that stays high across a reset is not taken as a new one.
 It has settings once one settings transfer from the ring has completed since its last core reset.
 ``seq_done`` is low in reset and never rises for a timestep that a reset abandoned.
+
+The sequencer may raise the next request in the cycle after ``seq_done`` falls, since one edge with ``seq_start`` low arms the engine.
+``seq_clear`` is sampled only at the accepting edge, which the sequencer cannot predict while the engine waits for settings or for its bitmap clearing, so ``seq_clear`` must be held with ``seq_start``.
+A request dropped before ``seq_done`` rises does not stop the timestep, which runs to its end, and ``seq_done`` is then high for one cycle only.
+The sequencer must not rely on this.
 
 For the benchmark layer (32 x 32 x 8 from 16 channels, ``TX = TY = 8``, ``G = 2``, ``OC = 8``) at 10% spike density, the time from the start to ``seq_done`` is within 5,000 cycles.
 
@@ -274,7 +287,7 @@ The core keeps the received settings as pending, and applies them at the next ac
 Settings that arrive while a timestep runs do not affect it.
 
 The ring keeps a valid bit for its shadow.
-A ring reset clears it, and the first ``ring_update`` after the reset sets it.
+A ring reset clears it, and the transfer of the first ``ring_update`` after the reset sets it.
 When the core leaves reset and has finished clearing its bitmap, it tells the ring so through a synchronized ready level, and the ring sends its shadow again if the shadow is valid.
 The ready level stays low for the whole clearing (256 ``clk`` cycles, about 23 ``ring_clk`` periods), so the ring sees every core reset however short.
 
@@ -300,11 +313,11 @@ Its clock must run while it is asserted, and it must stay low for at least three
      - abandoned, no ``seq_done``
      - runs on with its active settings
    * - Settings
-     - active and pending settings cleared, engine has none
+     - marked invalid, so the engine has none until the ring sends them again
      - core's settings kept
    * - Ring
      - shadow sent again once the core is ready
-     - shift register, holding register, request and shadow valid bit cleared
+     - shift register, request, and the valid bits of the holding register and the shadow cleared (their contents are kept)
    * - Bitmap
      - both halves cleared (256 cycles), ``smap_ready`` low meanwhile
      - unchanged
@@ -321,8 +334,25 @@ Its clock must run while it is asserted, and it must stay low for at least three
      - ``seq_done`` low, not armed until ``seq_start`` is seen low
      - unchanged
 
-No port accepts a transfer while the logic behind it is in reset: ``smap_ready`` and ``wload_ready`` are low from the edge at which the core reset takes effect, and the ring ignores ``ring_shift`` and ``ring_update`` while its reset is in effect.
-A transfer accepted before that edge is lost with the rest of the state.
+No port accepts a transfer while the logic behind it is in reset.
+``smap_ready`` and ``wload_ready`` fall at edge 2, one edge before the core reset takes effect, so no write or load is accepted at edge 3 or later.
+The ring ignores ``ring_shift`` and ``ring_update`` from edge 3 of its own reset.
+
+A transfer accepted before the reset takes effect has these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Outcome
+   * - spike-map write for a timestep not yet started
+     - lost, because both halves are cleared
+   * - weight load at edge 2
+     - lost, and its word keeps its old value
+   * - weight load at edge 1 or earlier
+     - stored
+   * - spike word taken at edge 3 or earlier
+     - taken, since ``spk_valid`` falls only after edge 3
 
 In the first cycle after the core reset ends, ``wload_ready`` is high and a weight load is accepted and stored.
 ``smap_ready`` rises 256 cycles later (the testbench allows up to four more), and a write in its first high cycle is stored.
@@ -338,31 +368,64 @@ Otherwise it keeps its earlier ones.
 Where requests meet
 -------------------
 
+Each row gives the outcome where two requests meet on one address or resource.
+The rules behind them are given in the sections above.
+
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
    * - Requests
      - Outcome
-   * - Two spike-map writes to one address
-     - the later one stands
-   * - Spike-map write and the timestep's window reads
-     - never meet: writes go to the other half; a write accepted with the start reaches memory before the first read
-   * - Spike-map write and bitmap clearing
-     - never meet: the read half is cleared during a timestep, both halves only after reset, with ``smap_ready`` low
-   * - Weight load and filter reads
-     - never meet: loads are refused during a timestep; one accepted with the start is written before the first read
-   * - Two weight loads to one address, or one row
-     - the later one stands; loads are taken at most every second cycle and each is written before the next is read
-   * - Two ``ring_update`` edges during one transfer
-     - the later one is sent when the transfer ends
+   * - Two spike-map writes to one address for one timestep
+     - The later one stands.
+   * - Spike-map write and the window reads or clearing of a running timestep
+     - They never meet, because writes go to the other half.
+   * - Spike-map write and a start, accepted at one edge
+     - The write belongs to the starting timestep and reaches memory before its first window read.
+   * - Spike-map write accepted in the cycle after a start
+     - The write belongs to the next timestep.
+   * - Spike-map write during the bitmap clearing after a core reset
+     - It waits, since ``smap_ready`` is low. A write held valid is taken in the first cycle of ``smap_ready`` and stored.
+   * - Spike-map write outside the map of the timestep that reads it
+     - It is stored and never cleared by a timestep, and only a core reset removes it.
+   * - Weight load during a timestep
+     - It waits until the cycle after ``seq_done`` rises, since ``wload_ready`` is low.
+   * - Weight load and a start, accepted at one edge
+     - The load belongs to the timestep, and the first filter read waits until it is written.
+   * - Two weight loads to one address, or to the two words of one row
+     - The later load stands, and the other word of the row keeps its value.
+   * - Weight load and a core reset
+     - A load accepted at edge 2 of the reset is lost, and an earlier one is stored.
    * - Settings transfer during a timestep
-     - pending until the next start
+     - The settings are pending until the next start.
+   * - Settings transfer and a start at one edge
+     - The start applies the earlier pending settings, and the new ones apply from the next start. Just after a core reset the engine has no settings, so the start waits for the transfer.
+   * - Two ``ring_update`` edges during one transfer
+     - The later one is sent when the transfer ends.
+   * - ``ring_update`` while the core is in reset
+     - The transfer waits, and the core takes the settings when it leaves reset.
+   * - ``ring_shift`` or ``ring_update`` while the ring reset acts
+     - They are ignored.
+   * - Ring reset during a transfer
+     - The shadow does not change. The core keeps the new settings if it had taken them, and its earlier ones otherwise.
    * - Core reset and ring reset together
-     - both take effect; the ring has no valid shadow, so the core waits for an update
+     - Both take effect. The ring has no valid shadow, so the core waits for an update.
+   * - ``seq_start`` while the engine has no settings or clears its bitmap
+     - The start waits, and it is accepted at the first edge at which both have ended.
+   * - ``seq_start`` held high through a core reset
+     - It is not taken until ``seq_start`` has been seen low.
+   * - ``seq_start`` dropped before ``seq_done`` rises
+     - The timestep runs to its end, and ``seq_done`` is high for one cycle.
+   * - Spike words and ``spk_ready`` held low
+     - After four words the passes stall, no word is dropped, and ``seq_done`` waits until the last word has been taken.
+   * - Core reset with spike words not yet taken
+     - The words are dropped and ``spk_valid`` falls after edge 3.
 
 Scan
 ----
 
-``scan_en`` high selects scan shift through eight chains, from ``scan_in[i]`` to ``scan_out[i]``, with both clocks at 10 ns and in phase.
-The memories' chip enables are held low while ``scan_en`` is high.
+``scan_en`` high selects scan shift through eight chains, from ``scan_in[i]`` to ``scan_out[i]``, with both clocks at 10 ns and in phase and both resets held high.
+The memories' chip enables are held low while ``scan_en`` is high, so their contents are kept.
+A shift leaves arbitrary state in every flop, so both resets must be applied before functional operation.
 In functional operation ``scan_en`` is low and ``scan_out`` carries no meaning.
