@@ -120,7 +120,7 @@ The block's IR-drop analysis takes its sources at exactly those crossings.
      - 7
      - 147
 
-The chip should place each engine so that its M8 VDD straps fall 5.4 um above the block's origin, modulo 21.6 um.
+The chip should place each engine so that the chip's M8 VDD straps cross it 5.4 um above its origin, modulo 21.6 um.
 ``flow/power_sources.tcl`` (``make power-sources``) writes the crossings into the sign-off configuration, and sign-off's ``ir`` check holds each of them at the ideal supply.
 If the chip's M8 straps fall elsewhere or lie further apart, the block's drop must be analysed again with the real crossings, by setting ``m8_pitch`` and ``m8_offset``, writing the sources again and running that check.
 
@@ -154,7 +154,7 @@ Static IR drop
 The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each rail at SS.
 The chip grid's drop down to the M8 crossings and the block's own drop from those crossings add up at every cell, so the two levels share the limit.
 The block's grid was designed for 2% of its own, which leaves 1% (6.3 mV) per rail for the chip grid.
-Run 7g leaves the chip grid the amounts below, and its VSS drop is 0.01 points over the block's design share.
+Run 7g leaves the chip grid the amounts below, since the block's VSS drop in that run is 0.01 points over its design share.
 
 .. list-table:: Static IR drop shared between the block and the chip grid (sign-off ``ir`` of run 7g)
    :header-rows: 1
