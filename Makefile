@@ -108,19 +108,28 @@ $(BUILD)/6_2_route.odb: export ROUTE_STEP := detail
 
 # GDS and hand-off views
 VIEWS := $(BUILD)/views
+# written by the SS session beside its Liberty
+SS_VIEWS := $(addprefix $(VIEWS)/,sce.gds sce.lef sce.v sce.spef sce.sdc)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 	$(call run_stage,gds,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@)
 
-$(VIEWS)/sce_ss.lib: $(BUILD)/6_final.gds flow/views.tcl $(FLOW_COMMON) $(SDC)
+$(VIEWS)/sce_ss.lib $(SS_VIEWS) &: $(BUILD)/6_final.gds flow/views.tcl $(FLOW_COMMON) $(SDC)
 	$(call run_stage,views_ss,env SCE_CORNER=ss $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/sce_ff.lib: $(BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC)
 	$(call run_stage,views_ff,env SCE_CORNER=ff $(OPENROAD) flow/views.tcl)
 
-.PHONY: gds views
+# The views are read back in a fresh session, as the chip team reads them.
+CHECK_VIEWS := env SCE_VIEWS=$(VIEWS) openroad -no_init -threads 2 -exit scripts/check_views.tcl
+
+.PHONY: gds views check-views
 gds: $(BUILD)/6_final.gds
-views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib
+views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(SS_VIEWS)
+	$(CHECK_VIEWS)
+
+check-views:
+	$(CHECK_VIEWS)
 
 # picture of the routed block
 doc/layout.png: $(BUILD)/6_final.odb flow/layout_picture.py
