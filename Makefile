@@ -123,13 +123,21 @@ $(VIEWS)/sce_ff.lib: $(BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC)
 # The views are read back in a fresh session, as the chip team reads them.
 CHECK_VIEWS := env SCE_VIEWS=$(VIEWS) openroad -no_init -threads 2 -exit scripts/check_views.tcl
 
-.PHONY: gds views check-views
+.PHONY: gds views check-views interface-timing
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(SS_VIEWS)
 	$(CHECK_VIEWS)
 
 check-views:
 	$(CHECK_VIEWS)
+
+# port timing of the views against the budgets, for the integration notes
+VIEWS_RUN ?=
+interface-timing: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(SS_VIEWS) scripts/port_timing.tcl scripts/interface_timing.py
+	@test -n "$(VIEWS_RUN)" || { echo "name the run that made the views: make interface-timing VIEWS_RUN='run N'"; exit 1; }
+	$(call run_stage,port_timing,env SCE_VIEWS=$(VIEWS) openroad -no_init -threads 2 -exit scripts/port_timing.tcl)
+	$(PYTHON) scripts/interface_timing.py $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib doc/interface_timing.rst \
+	  --port-timing $(BUILD)/reports/port_timing.txt --run "$(VIEWS_RUN)"
 
 # picture of the routed block
 doc/layout.png: $(BUILD)/6_final.odb flow/layout_picture.py

@@ -85,7 +85,7 @@ Stages
    * - ``views``
      - ``flow/views.tcl``
      - ``views/``
-     - LEF, Liberty at SS and FF, netlist, SPEF and SDC
+     - GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC, then read back by ``scripts/check_views.tcl``
 
 Running
 -------
@@ -117,6 +117,10 @@ These targets check the placed block:
      - static drop of the placed grid at the assumed M8 crossings
    * - ``doc/sce_placed.png``
      - a picture of the placed block, drawn by ``flow/picture.py``
+
+Two targets work on the hand-off views.
+``check-views`` reads them back and compares their ports, which ``views`` also does after writing them.
+``interface-timing`` writes the port timing tables of the integration notes (``doc/interface_timing.rst``) from the views and needs the run that made them, for example ``make interface-timing VIEWS_RUN='run 7g'``.
 
 A stage stops with a line starting ``ERROR:`` when it meets one of these:
 

@@ -40,7 +40,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 | Final netlist equal to the RTL | equal to the synthesized netlist; the comparison with the RTL reports differences | sign-off `equiv`, `rtl` | open (`signoff/pending`) |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
 | Flat timing across a hierarchy | nothing to judge: the design is one level | | not applicable |
-| GDS, LEF, netlist, SPEF, SDC, SS and FF timing models | built by `make gds views`, one corner a session | `build/sce/views` | built |
+| GDS, LEF, netlist, SPEF, SDC, SS and FF timing models | built by `make gds views`, one corner a session; ports agree in LEF, netlist and both models; interface margins to the budgets at least 64.8 ps setup (SS) and 40.6 ps hold (FF) in the models, 18.0 and 16.1 ps timed flat | `build/sce/views`, `scripts/check_views.tcl`, `doc/interface_timing.rst` | built |
 
 ## RTL freeze
 
@@ -57,7 +57,8 @@ The project needs the installed `signoff` command (the sign-off), Yosys with `re
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants`, and the flow to the placed database with the mode, floorplan and early sign-off checks |
-| `make place`, `make route`, `make gds`, `make views` | the flow to a stage; each stage is redone only when the content of its inputs changes |
+| `make place`, `make route`, `make gds`, `make views` | the flow to a stage; each stage is redone only when the content of its inputs changes; `views` ends by reading the views back |
+| `make interface-timing VIEWS_RUN='run N'` | port timing of the views against the budgets, for the integration notes |
 | `make signoff` | the whole flow, the views, `signoff run signoff/sce.toml` (every check, both modes, SS, TT and FF) and the project's own scripts: scan shift simulation, four-state reset simulation, fanout, SLVT share, stage balance and the floorplan check |
 
 `build/` is best made a link to a folder outside the checkout; the flow writes about 1 GB there.
