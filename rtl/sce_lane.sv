@@ -22,6 +22,8 @@ module sce_lane (
   logic [17:0] weight [9];
   logic [17:0] level1 [6];
   logic [17:0] level2 [4];
+  logic [8:0]  partial_sum [2];
+  logic [9:1]  partial_carry [2];
   logic [17:0] partial [4];
   logic        first_acc;
   logic [17:0] base;
@@ -95,11 +97,19 @@ module sce_lane (
   assign {level2[1], level2[0]} = csa(level1[0], level1[1], level1[2]);
   assign {level2[3], level2[2]} = csa(level1[3], level1[4], level1[5]);
 
+  // The stage P vectors are registered at their significant width. Above
+  // bit 8 of a sum and bit 9 of a carry every bit repeats the top one, and
+  // bit 0 of a carry is zero, so synthesis would drop those registers.
   always_ff @(posedge gclk) begin
-    partial[0] <= level2[0];
-    partial[1] <= level2[1];
-    partial[2] <= level2[2];
-    partial[3] <= level2[3];
+    partial_sum[0] <= level2[0][8:0];
+    partial_carry[0] <= level2[1][9:1];
+    partial_sum[1] <= level2[2][8:0];
+    partial_carry[1] <= level2[3][9:1];
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_partial
+    assign partial[2 * i] = {{9{partial_sum[i][8]}}, partial_sum[i]};
+    assign partial[2 * i + 1] = {{8{partial_carry[i][9]}}, partial_carry[i], 1'b0};
   end
 
   // stage A: accumulate
