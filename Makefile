@@ -97,8 +97,9 @@ flow-ci: place check-modes check-floorplan early
 # scan stitching, clock tree, routing and finish
 $(eval $(call openroad_stage,stitch,5_1_stitch.odb,stitch,4_place.odb,flow/stitch_settings.tcl flow/registers.tcl))
 $(eval $(call openroad_stage,cts,5_2_cts.odb,cts,5_1_stitch.odb,flow/cts_settings.tcl flow/registers.tcl flow/post_place.tcl))
-$(eval $(call openroad_stage,grt,6_1_grt.odb,route,5_2_cts.odb,flow/route_settings.tcl flow/post_place.tcl))
-$(eval $(call openroad_stage,shift_hold,6_1_shift_hold.odb,shift_hold,6_1_grt.odb,flow/route_settings.tcl flow/cts_settings.tcl flow/post_place.tcl))
+$(eval $(call openroad_stage,cts_repair,5_4_cts_repair.odb,cts_repair,5_3_restitch.odb,flow/cts_settings.tcl flow/post_place.tcl))
+$(eval $(call openroad_stage,grt,6_1_grt.odb,route,5_4_cts_repair.odb,flow/route_settings.tcl flow/post_place.tcl))
+$(eval $(call openroad_stage,shift_hold,6_1_shift_hold.odb,shift_hold,6_1_grt.odb,flow/route_settings.tcl flow/cts_settings.tcl flow/eco_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,route,6_2_route.odb,route,6_1_shift_hold.odb,flow/route_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,eco,6_3_eco.odb,eco,6_2_route.odb,flow/eco_settings.tcl flow/registers.tcl flow/route_settings.tcl flow/finish_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,eco_swap,6_4_swap.odb,eco_swap,6_3_eco.odb,flow/eco_swap_settings.tcl flow/registers.tcl flow/post_place.tcl))
@@ -157,10 +158,14 @@ ir-estimate: $(BUILD)/4_place.odb flow/ir_estimate.tcl flow/pdn_settings.tcl
 OWN_OPENROAD := openroad -no_init -threads 4
 FINAL_DB := $(BUILD)/6_final.odb
 
-.PHONY: model-test bench-ci reset-xsim-rtl reset-xsim shift-sim check-fanout check-vt stage-balance own-checks power-sources ci signoff
+.PHONY: model-test lane-equiv bench-ci reset-xsim-rtl reset-xsim shift-sim check-fanout check-vt stage-balance own-checks power-sources ci signoff
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# the lane against the lane of the RTL freeze, whose stage P registers were wider
+lane-equiv:
+	scripts/lane_equiv.sh
 
 # testbench, coverage and mutants on the RTL
 bench-ci:
@@ -192,7 +197,7 @@ power-sources: $(FINAL_DB)
 	SCE_POWER_DB=$< openroad -no_init -exit flow/power_sources.tcl
 
 # what CI runs on every landing
-ci: model-test reset-xsim-rtl bench-ci flow-ci
+ci: model-test lane-equiv reset-xsim-rtl bench-ci flow-ci
 
 # the whole sign-off from a clean checkout; its failures are the next work
 signoff: gds views power-sources

@@ -53,10 +53,15 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out]
 
 # scan ports
 # In functional operation scan_in reaches only SI pins, which scan_en = 0
-# deselects, and scan_out carries no meaning. Both are timed against clk
-# with no budget of their own.
-set_input_delay {*}$core_edge 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_edge 0 [get_ports scan_out[*]]
+# deselects, and scan_out carries no meaning. Both have a zero budget and
+# are timed against clk over the whole period. The maximum is 1 ps rather
+# than 0, because the reference pin's arrival sits a fraction of a
+# picosecond from the mean, and sign-off then read an exact 0 as off the
+# budget.
+set_input_delay {*}$core_edge -max 1 [get_ports scan_in[*]]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$core_edge -max 1 [get_ports scan_out[*]]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out[*]]
 
 # resets
 # Each reset pin goes only to the first stage of its own two-flop

@@ -1,4 +1,4 @@
-# Clock tree, then setup and hold repair with propagated clocks
+# Clock tree, SRAM clock taps, leaf splits and clock gate taps
 
 source flow/setup.tcl
 source flow/cts_settings.tcl
@@ -89,6 +89,70 @@ foreach macro $macros {
   incr index
 }
 close $macro_report
+global_connect
+detailed_placement
+
+# registers on trunk nets
+# The tree builder can leave a register on a trunk net among the leaf
+# buffers, at the end of a long wire from a driver far away. In the first
+# full pass one such register read 63 ps of clock slew at TT after routing.
+# It moves to the nearest leaf net under the same trunk, at the leaves'
+# depth, or gets a leaf buffer of its own where there is none.
+proc repeater_sink {iterm} {
+  expr {[string match BUF* [[[$iterm getInst] getMaster] getName]]}
+}
+
+set trunk_report [open $reports/5_2_cts_trunk_registers.txt w]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set leaves {}
+  set repeaters 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[repeater_sink $iterm]} {
+      incr repeaters
+      set leaf [[[$iterm getInst] findITerm Y] getNet]
+      set only_registers 1
+      foreach sink [$leaf getITerms] {
+        if {[$sink isInputSignal] && ![is_register [$sink getInst]]} { set only_registers 0 }
+      }
+      if {$only_registers} { lappend leaves [list $leaf [$iterm getInst]] }
+    } elseif {[is_register [$iterm getInst]]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers] || !$repeaters} continue
+  foreach register $registers {
+    lassign [[$register getInst] getLocation] x y
+    set nearest ""
+    foreach item $leaves {
+      lassign $item leaf buffer
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $leaf $distance] }
+    }
+    $register disconnect
+    if {$nearest ne ""} {
+      set target [lindex $nearest 0]
+    } else {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] "trunk_register_buffer$moved"]
+      set target [odb::dbNet_create $block "trunk_register_clock$moved"]
+      $target setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $target
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    $register connect $target
+    puts $trunk_report "[[$register getInst] getName]: from [$net getName] to [$target getName]"
+    incr moved
+  }
+}
+puts $trunk_report "registers moved off trunk nets: $moved"
+close $trunk_report
+puts "moved $moved registers off trunk nets"
 global_connect
 detailed_placement
 
@@ -320,15 +384,6 @@ foreach gate $gates {
 close $gate_report
 global_connect
 detailed_placement
-estimate_parasitics -placement
-report_corners 5_2_cts_before_repair
-
-# repair
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
 estimate_parasitics -placement
 report_cts -out_file $reports/5_2_cts_tree.txt
 report_clocks 5_2_cts

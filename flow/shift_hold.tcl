@@ -11,16 +11,28 @@
 source flow/setup.tcl
 source flow/route_settings.tcl
 source flow/cts_settings.tcl
+source flow/eco_settings.tcl
 source flow/post_place.tcl
 
 set ::env(SCE_SDC) constraints/shift.sdc
 load_clocked $build/6_1_grt.odb global_routing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
+# the case analysis goes on the scan flops' SE pins alone and the gates
+# pass the clock, as they do while the chains shift. The ECO after the
+# detailed route does the same.
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 $scan_enables
 report_corners 6_1_shift_hold_before_repair
 
+# delay cells are allowed here, as in the ECO
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $shift_hold_margin
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_shift_hold_congestion.rpt
 check_placement -verbose
