@@ -9,7 +9,7 @@ set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : ""}]
 if {$step ni {global detail}} { fail "ROUTE_STEP must be global or detail" }
 
 if {$step ne "detail"} {
-  load_clocked $build/5_2_cts.odb placement
+  load_clocked $build/5_3_restitch.odb placement
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
   dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
