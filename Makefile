@@ -97,7 +97,7 @@ flow-ci: place check-modes check-floorplan early
 # scan stitching, clock tree, routing and finish
 $(eval $(call openroad_stage,stitch,5_1_stitch.odb,stitch,4_place.odb,flow/stitch_settings.tcl flow/registers.tcl))
 $(eval $(call openroad_stage,cts,5_2_cts.odb,cts,5_1_stitch.odb,flow/cts_settings.tcl flow/registers.tcl flow/post_place.tcl))
-$(eval $(call openroad_stage,restitch,5_3_restitch.odb,restitch,5_2_cts.odb,flow/stitch_settings.tcl flow/registers.tcl flow/post_place.tcl))
+$(eval $(call openroad_stage,restitch,5_3_restitch.odb,restitch,5_2_cts.odb,flow/restitch_settings.tcl flow/stitch_settings.tcl flow/registers.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,grt,6_1_grt.odb,route,5_3_restitch.odb,flow/route_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,shift_hold,6_1_shift_hold.odb,shift_hold,6_1_grt.odb,flow/route_settings.tcl flow/cts_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,route,6_2_route.odb,route,6_1_shift_hold.odb,flow/route_settings.tcl flow/post_place.tcl))

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/stitch_settings.tcl
+source flow/restitch_settings.tcl
 source flow/registers.tcl
 source flow/post_place.tcl
 
@@ -78,10 +79,12 @@ proc trace_chain {chain} {
   return [list $segments $repeaters]
 }
 
-# Links that change leaf clock net, scan wire between the cells of each
-# link, and the half perimeter of the nets that carry the scan inputs
+# Links that change leaf clock net, links into a later clocked flop, scan
+# wire between the cells of each link, and the half perimeter of the nets
+# that carry the scan inputs
 proc chain_figures {segments} {
   set crossings 0
+  set late 0
   set links 0
   set wire 0
   set nets {}
@@ -93,6 +96,7 @@ proc chain_figures {segments} {
       if {[is_register $previous] && [is_register $inst]} {
         incr links
         if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr crossings }
+        if {[dict get $::arrival_of $inst] - [dict get $::arrival_of $previous] > $::lateness_allowance} { incr late }
       }
       set pin [expr {[is_register $inst] ? "SI" : ([string match DLL* [[$inst getMaster] getName]] ? "D" : "A")}]
       dict set nets [[$inst findITerm $pin] getNet] 1
@@ -116,43 +120,84 @@ proc chain_figures {segments} {
     }
     incr hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   }
-  list $links $crossings $wire $hpwl
+  list $links $crossings $late $wire $hpwl
+}
+
+# clock arrival at FF
+proc clock_arrival {flop} {
+  set vertex [lindex [[sta::find_pin "[$flop getName]/CLK"] vertices] 0]
+  set iterator [$vertex path_iterator rise max]
+  set latest ""
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {[regexp {^\d+ ff \^max \S+ \^ \(clock prop} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+  }
+  $iterator finish
+  if {$latest eq ""} { fail "no propagated clock arrival at [$flop getName]/CLK" }
+  return $latest
+}
+
+# A link into a leaf that is clocked later than the leaf it leaves needs
+# hold delay, so each ps beyond the allowance costs as much as
+# lateness_weight um of wire.
+proc link_cost {from to} {
+  lassign $from - from_point from_arrival
+  lassign $to - to_point to_arrival
+  set cost [gap $from_point $to_point]
+  if {$from_arrival ne "" && $to_arrival ne ""} {
+    set late [expr {$to_arrival - $from_arrival - $::lateness_allowance}]
+    if {$late > 0} { set cost [expr {$cost + $late * $::lateness_weight * $::dbu}] }
+  }
+  return $cost
 }
 
 # path ordering
-# Nearest neighbour from the start, then 2-opt with both ends held.
-proc short_path {items points start end} {
+# Nearest neighbour from the start, then 2-opt with both ends held. The
+# cost of a link may depend on its direction, so a reversed stretch is
+# priced by its links taken backwards.
+proc short_path {items points start end {arrivals {}}} {
+  if {![llength $arrivals]} { set arrivals [lrepeat [llength $items] {}] }
+  set left [lmap item $items point $points arrival $arrivals {list $item $point $arrival}]
+  set here [list {} $start {}]
   set order {}
-  set left [lmap item $items point $points {list $item $point}]
-  set here $start
   while {[llength $left]} {
     set best 0
-    set best_gap [gap $here [lindex $left 0 1]]
+    set best_cost [link_cost $here [lindex $left 0]]
     for {set index 1} {$index < [llength $left]} {incr index} {
-      set candidate [gap $here [lindex $left $index 1]]
-      if {$candidate < $best_gap} {
+      set candidate [link_cost $here [lindex $left $index]]
+      if {$candidate < $best_cost} {
         set best $index
-        set best_gap $candidate
+        set best_cost $candidate
       }
     }
-    lappend order [lindex $left $best]
-    set here [lindex $left $best 1]
+    set here [lindex $left $best]
+    lappend order $here
     set left [lreplace $left $best $best]
   }
 
   set count [llength $order]
-  set path [concat [list [list {} $start]] $order [list [list {} $end]]]
+  set path [concat [list [list {} $start {}]] $order [list [list {} $end {}]]]
   for {set pass 0} {$pass < 50} {incr pass} {
     set improved 0
     for {set first 1} {$first < $count} {incr first} {
+      set forward {0}
+      set backward {0}
+      for {set index 0} {$index <= $count} {incr index} {
+        lappend forward [expr {[lindex $forward end] + [link_cost [lindex $path $index] [lindex $path $index+1]]}]
+        lappend backward [expr {[lindex $backward end] + [link_cost [lindex $path $index+1] [lindex $path $index]]}]
+      }
       for {set last [expr {$first + 1}]} {$last <= $count} {incr last} {
-        set before [lindex $path $first-1 1]
-        set after [lindex $path $last+1 1]
-        set head [lindex $path $first 1]
-        set tail [lindex $path $last 1]
-        if {[gap $before $tail] + [gap $head $after] < [gap $before $head] + [gap $tail $after]} {
+        set old [expr {[lindex $forward $last+1] - [lindex $forward $first-1]}]
+        set new [expr {[link_cost [lindex $path $first-1] [lindex $path $last]] +
+                       [lindex $backward $last] - [lindex $backward $first] +
+                       [link_cost [lindex $path $first] [lindex $path $last+1]]}]
+        if {$new < $old} {
           set path [lreplace $path $first $last {*}[lreverse [lrange $path $first $last]]]
           set improved 1
+          break
         }
       }
     }
@@ -171,19 +216,23 @@ proc order_segment {flops from to} {
     dict lappend groups [[$flop findITerm CLK] getNet] $flop
   }
   set centres {}
+  set arrivals {}
   dict for {net members} $groups {
     set x 0
     set y 0
+    set arrival 0.0
     foreach flop $members {
       lassign [centre $flop] flop_x flop_y
       incr x $flop_x
       incr y $flop_y
+      set arrival [expr {$arrival + [dict get $::arrival_of $flop]}]
     }
     lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    lappend arrivals [expr {$arrival / [llength $members]}]
   }
   set start [centre $from]
   set end [centre $to]
-  set nets [short_path [dict keys $groups] $centres $start $end]
+  set nets [short_path [dict keys $groups] $centres $start $end $arrivals]
   set centre_of [dict create {*}[concat {*}[lmap net [dict keys $groups] point $centres {list $net $point}]]]
 
   set order {}
@@ -217,6 +266,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # new order and links
+worst_slack -max
+set arrival_of {}
+dict for {chain segments} $traced {
+  foreach segment $segments {
+    foreach flop [lindex $segment 0] { dict set arrival_of $flop [clock_arrival $flop] }
+  }
+}
 set before {}
 set plans {}
 dict for {chain segments} $traced {
@@ -278,8 +334,8 @@ while {$changed} {
 # The chains are traced again from their ports and held to the same
 # membership, length and end rules.
 set report [open $reports/5_3_restitch.txt w]
-puts $report [format "%-6s %6s  %-21s  %-21s  %-21s" chain flops "leaf crossings" "flop to flop (um)" "SI net HPWL (um)"]
-set totals {0 0 0 0 0 0}
+puts $report [format "%-6s %6s  %-21s  %-15s  %-19s  %-19s" chain flops "leaf crossings" "later clocked" "flop to flop (um)" "SI net HPWL (um)"]
+set totals {0 0 0 0 0 0 0 0}
 dict for {chain segments} $traced {
   lassign [trace_chain $chain] new_segments repeaters
   if {[llength $repeaters]} { fail "chain $chain still passes [llength $repeaters] repeaters" }
@@ -294,18 +350,19 @@ dict for {chain segments} $traced {
       fail "[[lindex $new_flops end] getName] drives [$new_to getName]"
     }
   }
-  lassign [dict get $before $chain] links crossings wire hpwl
-  lassign [chain_figures $new_segments] new_links new_crossings new_wire new_hpwl
+  lassign [dict get $before $chain] links crossings late wire hpwl
+  lassign [chain_figures $new_segments] new_links new_crossings new_late new_wire new_hpwl
   set flops [tcl::mathop::+ {*}[lmap segment $new_segments {llength [lindex $segment 0]}]]
-  puts $report [format "%-6d %6d  %5d -> %5d of %4d  %7.0f -> %7.0f    %7.0f -> %7.0f" $chain $flops \
-    $crossings $new_crossings $links [expr {double($wire) / $dbu}] [expr {double($new_wire) / $dbu}] \
+  puts $report [format "%-6d %6d  %5d -> %5d of %4d  %5d -> %5d  %7.0f -> %7.0f  %7.0f -> %7.0f" $chain $flops \
+    $crossings $new_crossings $links $late $new_late [expr {double($wire) / $dbu}] [expr {double($new_wire) / $dbu}] \
     [expr {double($hpwl) / $dbu}] [expr {double($new_hpwl) / $dbu}]]
-  set totals [lmap total $totals value [list $crossings $new_crossings $wire $new_wire $hpwl $new_hpwl] {expr {$total + $value}}]
+  set totals [lmap total $totals value [list $crossings $new_crossings $late $new_late $wire $new_wire $hpwl $new_hpwl] {expr {$total + $value}}]
 }
-lassign $totals crossings new_crossings wire new_wire hpwl new_hpwl
-puts $report [format "%-6s %6s  %5d -> %5d          %7.0f -> %7.0f    %7.0f -> %7.0f" all "" \
-  $crossings $new_crossings [expr {double($wire) / $dbu}] [expr {double($new_wire) / $dbu}] \
+lassign $totals crossings new_crossings late new_late wire new_wire hpwl new_hpwl
+puts $report [format "%-6s %6s  %5d -> %5d          %5d -> %5d  %7.0f -> %7.0f  %7.0f -> %7.0f" all "" \
+  $crossings $new_crossings $late $new_late [expr {double($wire) / $dbu}] [expr {double($new_wire) / $dbu}] \
   [expr {double($hpwl) / $dbu}] [expr {double($new_hpwl) / $dbu}]]
+puts $report "\nlater clocked: links into a flop clocked more than $lateness_allowance ps after the one before it, at FF"
 puts $report "\nbuffers removed from the old links:"
 foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $removed] {
   puts $report [format "  %5d %s" $count $kind]
