@@ -54,6 +54,10 @@ Stages
      - ``flow/cts.tcl``, ``cts_settings.tcl``
      - ``5_2_cts.odb``
      - clock tree, SRAM and clock-gate taps, leaf splitting, setup and hold repair
+   * - ``restitch``
+     - ``flow/restitch.tcl``, ``restitch_settings.tcl``
+     - ``5_3_restitch.odb``
+     - scan links reordered by leaf clock net
    * - ``grt``
      - ``flow/route.tcl`` (global step), ``route_settings.tcl``
      - ``6_1_grt.odb``
@@ -462,6 +466,26 @@ Three things are changed after the tree builder, each because the stock tree fai
 - A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the present placement the gates of three lanes were 33 to 35 ps late and are now within 7 ps.
 
 The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival, and setup and hold are repaired with propagated clocks (hold with a margin of 15 ps at FF).
+
+Scan chains on the tree
+-----------------------
+
+The chains are stitched before the tree exists, so consecutive flops along the curve often hang on different leaf nets.
+The SI pin's hold check in the Liberty holds whatever ``scan_en`` is, so the hold repair of the tree stage put delay cells on those links (in run 7a, 6,696 of its 7,988 hold buffers sat on links between two leaves).
+``flow/restitch.tcl`` therefore orders every chain again on the built tree.
+
+Each chain keeps its flops, its ports and its length, and chain 0 keeps its ``ring_clk`` flops ahead of the lockup latch.
+Within a chain (in chain 0 on either side of the latch) the flops are grouped by the net at their clock pin, so a flop behind a clock gate goes with the others on its gated leaf.
+The groups are put on a path from the ``scan_in`` buffer (or the latch) to the latch (or the ``scan_out`` buffer) by nearest neighbour and 2-opt on their centres.
+A link into a leaf that is clocked more than 5 ps later at FF than the leaf it leaves costs 2 um of wire for each ps beyond that, because such a link needs hold delay.
+The flops of each group follow the same way from the link into the group towards the next group.
+A synchronizer's first stage is never the last flop in front of the latch or the ``scan_out`` buffer, as in the stitch stage.
+
+The SI pins are moved by odb onto the QN net of their new predecessor, so the chains invert exactly as before.
+The buffers left on the old links then drive nothing and are removed, and a buffer that still feeds a functional load is kept.
+No cell moves, so the stage needs no legalization.
+The chains are traced again from their ports and held to their old flops, ends and latch, and ``reports/5_3_restitch.txt`` lists, per chain, the links that change leaf net, the links into a later clocked flop and the wire between the flops, before and after.
+The new links get their hold delay from the repair on the global route.
 
 Routing
 -------

@@ -264,3 +264,14 @@ The final row uses parasitics extracted from the routed layout.
      - 64,975
      - 8,180
      - sign-off: one clock pin 63.4 ps at TT; rtl and sdc open
+   * - 7h
+     - ``dfe6ac0``
+     - scan chains reordered on the 7a tree, global route and shift-mode hold
+     - 5.0
+     - 0
+     - 10.0
+     - 0
+     - -
+     - 59,688
+     - 7,779
+     - hold buffers 8,144 to 3,559 (scan restitch record)

@@ -1,0 +1,94 @@
+# Register clock arrival at SS per branch of each tree and per leaf net, on a clocked database (SCE_BRANCH_DB)
+
+source flow/setup.tcl
+source flow/registers.tcl
+source flow/post_place.tcl
+
+set database [expr {[info exists ::env(SCE_BRANCH_DB)] ? $::env(SCE_BRANCH_DB) : ""}]
+if {![file exists $database]} { fail "no database '$database' in SCE_BRANCH_DB" }
+load_clocked $database placement
+set block [ord::get_db_block]
+worst_slack -max
+
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set iterator [$vertex path_iterator rise max]
+  set latest ""
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {[regexp {^\d+ ss \^max \S+ \^ \(clock prop} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+  }
+  $iterator finish
+  if {$latest eq ""} { fail "no propagated clock arrival at [get_full_name $pin]" }
+  return $latest
+}
+
+# Nets from the clock port down to a register, through repeaters and clock gates
+proc tree_path {net} {
+  set path [list $net]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+    set path [linsert $path 0 $net]
+  }
+  return $path
+}
+
+set arrivals {}
+set paths {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set iterm [$inst findITerm CLK]
+  set path [tree_path [$iterm getNet]]
+  set root [[lindex [[lindex $path 0] getBTerms] 0] getName]
+  dict lappend paths $root [list $path [clock_arrival [sta::find_pin "[$inst getName]/CLK"]]]
+}
+
+proc spread {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  list [llength $values] [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+# A branch is the net below the first level of the tree that splits the
+# registers of its clock four ways or more.
+dict for {root items} $paths {
+  set depth 0
+  while 1 {
+    set nets {}
+    foreach item $items {
+      dict set nets [lindex [lindex $item 0] [expr {min($depth, [llength [lindex $item 0]] - 1)}]] 1
+    }
+    if {[dict size $nets] >= 4} break
+    incr depth
+  }
+  set branches {}
+  set leaves {}
+  foreach item $items {
+    lassign $item path arrival
+    dict lappend branches [[lindex $path [expr {min($depth, [llength $path] - 1)}]] getName] $arrival
+    dict lappend leaves [[lindex $path end] getName] $arrival
+  }
+  puts [format "%s: %d registers, branches at depth %d" $root [llength $items] $depth]
+  puts [format "  %-34s %9s %8s %8s %8s %8s" branch registers min mean max spread]
+  dict for {branch values} $branches {
+    lassign [spread $values] count low mean high
+    puts [format "  %-34s %9d %8.1f %8.1f %8.1f %8.1f" $branch $count $low $mean $high [expr {$high - $low}]]
+  }
+  lassign [spread [lmap item $items {lindex $item 1}]] count low mean high
+  puts [format "  %-34s %9d %8.1f %8.1f %8.1f %8.1f" all $count $low $mean $high [expr {$high - $low}]]
+  set inside {}
+  set means {}
+  dict for {leaf values} $leaves {
+    lassign [spread $values] count low mean high
+    lappend inside [expr {$high - $low}]
+    lappend means $mean
+  }
+  lassign [spread $inside] count low mean high
+  puts [format "  %d leaf nets, spread inside a leaf %.1f mean, %.1f worst, leaf means %.1f to %.1f ps" \
+    $count $mean $high [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
