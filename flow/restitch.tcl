@@ -303,8 +303,8 @@ dict for {chain plan} $plans {
   }
 }
 
-# Buffers left on the old links now drive nothing. They go, inner ones
-# first, and a buffer that still feeds a functional load stays.
+# Buffers left on the old links now drive nothing. They are removed from
+# the SI end back, and a buffer that still feeds a functional load stays.
 proc has_loads {net} {
   if {[llength [$net getBTerms]]} { return 1 }
   foreach iterm [$net getITerms] {
