@@ -275,3 +275,25 @@ The final row uses parasitics extracted from the routed layout.
      - 59,688
      - 7,779
      - hold buffers 8,144 to 3,559 (scan restitch record)
+   * - 8
+     - ``dfe6ac0``
+     - placed (guides, trial, not adopted)
+     - 47.2
+     - 0
+     - -14.9
+     - 0 (estimate)
+     - -
+     - 54,436
+     - 7,218
+     - placement guides; HPWL 349.2k um against 356.2k in run 7
+   * - 9
+     - ``dfe6ac0``
+     - placed (guided pass to overflow 0.3, not kept)
+     - 22.5
+     - 0
+     - -14.9
+     - 0 (estimate)
+     - -
+     - 54,532
+     - 7,231
+     - register-to-register 22.5 ps against 48.2 in run 7
