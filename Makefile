@@ -203,6 +203,6 @@ ci: model-test lane-equiv reset-xsim-rtl bench-ci flow-ci
 # the whole sign-off from a clean checkout; its failures are the next work
 signoff: gds views power-sources
 	@status=0; \
-	signoff run signoff/sce.toml --out build/signoff_full || status=1; \
+	signoff run signoff/sce.toml --record --out build/signoff_full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -24,7 +24,7 @@ Stages
    * - ``floorplan``
      - ``flow/floorplan.tcl``, ``floorplan_settings.tcl``
      - ``2_floorplan.odb``
-     - die and core from the synthesized area, macro band, rows and taps, pins
+     - fixed die and core, macro band, rows and taps, pins
    * - ``pdn``
      - ``flow/pdn.tcl``, ``pdn_settings.tcl``
      - ``3_pdn.odb``
@@ -53,11 +53,15 @@ Stages
    * - ``cts``
      - ``flow/cts.tcl``, ``cts_settings.tcl``
      - ``5_2_cts.odb``
-     - clock tree, SRAM and clock-gate taps, leaf splitting, setup and hold repair
+     - clock tree, SRAM and clock-gate taps, registers off trunk nets, leaf splitting
    * - ``restitch``
      - ``flow/restitch.tcl``, ``restitch_settings.tcl``
      - ``5_3_restitch.odb``
      - scan links reordered by leaf clock net
+   * - ``cts_repair``
+     - ``flow/cts_repair.tcl``, ``cts_settings.tcl``
+     - ``5_4_cts_repair.odb``
+     - setup and hold repair with propagated clocks
    * - ``grt``
      - ``flow/route.tcl`` (global step), ``route_settings.tcl``
      - ``6_1_grt.odb``
@@ -301,26 +305,26 @@ The cell counts go to ``reports/synth_cells.txt``.
 Floorplan
 ---------
 
-The core is sized from the synthesized area.
-With 6,613 um2 of cells, 11,236 um2 of macros and about 208 um2 of taps, 54% utilization needs a core of 33,440 um2.
-The core height is then chosen in whole rows (0.27 um) near sqrt(33,440 / 1.6) = 144.6 um.
-Two conditions fix it.
+The outline is fixed at the RTL freeze and given in ``floorplan_settings.tcl``, so a later change of the RTL leaves it as it is.
+It was sized from the frozen netlist: 6,613 um2 of cells, 11,236 um2 of macros and about 208 um2 of taps at 54% utilization needed a core of 33,440 um2.
+The core height is a whole number of rows (0.27 um) that meets two conditions.
 The 84 um macros must end within one row of the north core edge, and their M4 pins, which lie at 0.06 + k x 0.288 um inside the macro, must sit on the M4 tracks (0.012 + k x 0.048 um).
 Both hold when the bottom of the macro band lies on a multiple of 0.048 um, that is for one row count in every eight.
-For the present netlist this gives 540 rows (145.8 um) and a core width of 33,440 / 145.8 = 229.338 um, in whole sites.
-The die is then made 1.6 times as wide as it is high, with four rows of margin at the south and north and 3.5 and 3.9 um at the west and east.
+This gave 540 rows (145.8 um) and a core width of 33,440 / 145.8 = 229.338 um, in whole sites.
+The die is 1.6 times as wide as it is high, with four rows of margin at the south and north and 3.5 and 3.9 um at the west and east.
+The stage still stops if the macro pins would leave the tracks, and reports the utilization that the present netlist gives.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Floorplan (present netlist)
+   * - Floorplan
      - Value
    * - die
-     - 236.736 x 147.960 um (1.600:1)
+     - 236.736 x 147.960 um (1.600:1, 35,027 um2)
    * - core
-     - 229.338 x 145.800 um, 540 rows
-   * - utilization at the floorplan
+     - 229.338 x 145.800 um at (3.456, 1.080) um, 540 rows
+   * - utilization at the floorplan, RTL freeze
      - 53.9% (cells, taps and macros over the core)
    * - macro band
      - y = 62.64 to 146.64 um
@@ -463,20 +467,22 @@ Clock tree
 ----------
 
 The tree is built by ``clock_tree_synthesis`` from the ``clk`` and ``ring_clk`` ports with ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT) and sink clustering.
-Three things are changed after the tree builder, each because the stock tree failed a check.
+Four things are changed after the tree builder, each because the stock tree failed a check.
 
 - The SRAM clock pins are taken off the tree before it is built, because the builder would give the macros a tree of their own, clocked far from their port registers. Each macro then gets a ``BUFx8`` at its clock pin, fed two levels above the leaf that clocks most of its input registers. The macro is clocked a little ahead of those registers, which covers much of its 50 ps hold time.
+- The builder can leave a register on a trunk net among the leaf buffers, at the end of a long wire. One such register in run 7 read 63.4 ps of clock-pin slew at TT after routing, against the limit of 60 ps. Each register on a net that also drives leaf buffers is moved to the nearest leaf net under it, at the depth of its neighbours, or gets a ``BUFx4`` of its own where there is no such leaf (``reports/5_2_cts_trunk_registers.txt``).
 - Leaf nets whose sinks spread over more than 25 um (half perimeter) are cut into compact groups of at most eight sinks, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer. The builder had left the ``ring_clk`` registers and the gated settings on long leaf wires, with clock-pin slews of 150 to 330 ps.
 - A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the present placement the gates of three lanes were 33 to 35 ps late and are now within 7 ps.
 
-The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival, and setup and hold are repaired with propagated clocks (hold with a margin of 15 ps at FF).
+The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival.
+Setup and hold are repaired in a stage of their own (``cts_repair``, hold with a margin of 15 ps at FF), after the scan links have been ordered on the tree.
 
 Scan chains on the tree
 -----------------------
 
 The chains are stitched before the tree exists, so consecutive flops along the curve often hang on different leaf nets.
-The SI pin's hold check in the Liberty holds whatever ``scan_en`` is, so the hold repair of the tree stage put delay cells on those links (in run 7a, 6,696 of its 7,988 hold buffers sat on links between two leaves).
-``flow/restitch.tcl`` therefore orders every chain again on the built tree.
+The SI pin's hold check in the Liberty holds whatever ``scan_en`` is, so the hold repair after the tree put delay cells on those links (in run 7a, 6,696 of its 7,988 hold buffers sat on links between two leaves).
+``flow/restitch.tcl`` therefore orders every chain again on the built tree, before that repair.
 
 Each chain keeps its flops, its ports and its length, and chain 0 keeps its ``ring_clk`` flops ahead of the lockup latch.
 Within a chain (in chain 0 on either side of the latch) the flops are grouped by the net at their clock pin, so a flop behind a clock gate goes with the others on its gated leaf.
@@ -489,7 +495,7 @@ The SI pins are moved by odb onto the QN net of their new predecessor, so the ch
 The buffers left on the old links then drive nothing and are removed, and a buffer that still feeds a functional load is kept.
 No cell moves, so the stage needs no legalization.
 The chains are traced again from their ports and held to their old flops, ends and latch, and ``reports/5_3_restitch.txt`` lists, per chain, the links that change leaf net, the links into a later clocked flop and the wire between the flops, before and after.
-The new links get their hold delay from the repair on the global route.
+The new links get their hold delay from the repair that follows.
 
 Routing
 -------
@@ -502,6 +508,7 @@ Repair on global-route parasitics follows (slew, capacitance, setup, then hold w
 Shift-mode hold is repaired after that, on the same parasitics.
 In shift mode the tester drives ``clk`` and ``ring_clk`` in phase, so the shadow-to-holding paths of the settings ring, which the functional constraints leave without a hold check, are timed, and the ``ring_clk`` tree is about 160 ps shallower than the ``clk`` tree.
 On the placement estimate this repair saw a tenth of the misses that the extracted layout gave, so it waits for the global route.
+As in the ECO below, the case analysis is put on the scan flops' SE pins rather than on ``scan_en``, so the clock gates pass the clock and the registers behind them are timed, and the kit's delay cells are allowed.
 
 The detailed router starts only when setup at SS is no worse than -30 ps on the global route, and stops the stage if a net is left unrouted.
 
