@@ -1,14 +1,15 @@
 #!/bin/sh
-# Proves the lane of the working tree equivalent to the lane of the RTL freeze
-# (commit dfe6ac0), whose stage P registers were wider. Usage: lane_equiv.sh [LANE.sv]
+# Proves the lane equivalent to the lane of the RTL freeze, whose stage P
+# registers were wider. Usage: lane_equiv.sh [LANE.sv]
+# tests/cases/lane_frozen.sv is that lane as git show dfe6ac0:rtl/sce_lane.sv gives it.
 set -e
 
-freeze=dfe6ac0
+frozen=tests/cases/lane_frozen.sv
 lane=${1:-rtl/sce_lane.sv}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-git show "$freeze:rtl/sce_lane.sv" > "$work/frozen_lane.sv"
+test -f "$frozen"
 test -f "$lane"
 
 # The kit's clock gate has no model that the SAT solver can read. Both
@@ -21,7 +22,7 @@ MODEL
 
 cat > "$work/equiv.ys" <<SCRIPT
 read_verilog $work/gate.v
-read_slang $work/frozen_lane.sv rtl/sce_clock_gate.sv --top sce_lane -D SYNTHESIS --ignore-assertions
+read_slang $frozen rtl/sce_clock_gate.sv --top sce_lane -D SYNTHESIS --ignore-assertions
 hierarchy -top sce_lane
 flatten
 rename sce_lane gold
@@ -46,9 +47,9 @@ equiv_status -assert
 SCRIPT
 
 if yosys -q -s "$work/equiv.ys" > "$work/equiv.log" 2>&1; then
-  echo "PASS lane_equiv: $lane is equivalent to the lane of $freeze"
+  echo "PASS lane_equiv: $lane is equivalent to the frozen lane"
 else
   tail -n 5 "$work/equiv.log"
-  echo "FAIL lane_equiv: $lane differs from the lane of $freeze, or the proof did not finish"
+  echo "FAIL lane_equiv: $lane differs from the frozen lane, or the proof did not finish"
   exit 1
 fi
