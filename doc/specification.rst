@@ -4,10 +4,9 @@ Silistra-SCE specification
 Silistra-SCE is the spiking convolution engine of the event-vision processor.
 The chip runs nine of them in a row along the event router, one per network layer.
 Each engine computes one convolution layer (3 x 3 kernel, stride 1, zero padding of one) one timestep at a time, and is delivered as one flat ASAP7 hard macro, ``sce``, clocked at 1.125 GHz (889 ps).
-It contains ten fakeram SRAM macros and, by our estimate, about 50,000 placed cells.
+It contains ten fakeram SRAM macros and about 65,000 standard cells once routed (64,975 in run 7g).
 
 What is seen at the ports (timing, data formats, the settings ring, the start/done handshake, resets and colliding requests) is specified in the interface specification, which is the reference for verification.
-This document explains how the engine is built and why it is sized and placed as it is.
 
 Operation
 ---------
@@ -81,7 +80,7 @@ Units
    * - Module
      - Contents
    * - ``sce``
-     - top level, port registers, instances
+     - top level, reset synchronizers and the first stage of each reset tree, instances
    * - ``sce_seq``
      - start/done, tile, channel and group loops, pass counter, replicated advance, prefetch and credit control
    * - ``sce_lane`` (16)
@@ -116,9 +115,9 @@ Pipeline
    * - Stage
      - Work
    * - P
-     - Field register to lowest-set one-hot, AND-OR with the broadcast filter, and the first carry-save levels of the nine selected weights. The field register clears its picked bit, or loads the next field at the advance.
+     - Field register to lowest-set one-hot, AND-OR with the broadcast filter, and two levels of carry-save compression that take the nine selected weights to four vectors. The field register clears its picked bit, or loads the next field at the advance.
    * - A
-     - The rest of the compression into the accumulator, and the 18-bit carry-propagate add. The first pass of a tile-channel starts from zero.
+     - Three more carry-save levels, the last of which takes in the accumulator, and the 18-bit carry-propagate add. The first pass of a tile-channel starts from zero.
    * - M1
      - The prefetched membrane is leaked by subtraction toward zero and added to the accumulator with 16-bit saturation.
    * - M2
@@ -132,6 +131,52 @@ The membrane row is read in the cycle of the last pick and leaked in the next cy
 If M1 and M2 are reordered for timing, the result must stay bit-exact after saturation.
 For example, subtracting the threshold before the clamp must choose 32,767 minus the threshold on overflow, or a membrane of 30,000 with a sum of 5,000 and a threshold of 10,000 would keep 25,000 instead of 22,767.
 
+Lane datapath
+~~~~~~~~~~~~~
+
+Each lane holds 130 registers, 2,080 over the sixteen lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Register
+     - Bits
+     - Use
+   * - ``field``
+     - 9 x 8
+     - tap fields, loaded at the advance and cleared one bit per pick, reset
+   * - ``advance``
+     - 3
+     - one copy of the advance for each row of three taps, reset
+   * - ``partial_sum``
+     - 2 x 9 (bits 8 to 0)
+     - sum vectors at the end of P
+   * - ``partial_carry``
+     - 2 x 9 (bits 9 to 1)
+     - carry vectors at the end of P
+   * - ``first_acc``
+     - 1
+     - first pick of a tile-channel, selects zero in place of the accumulator, reset
+   * - ``sum``
+     - 18
+     - accumulator, the lane's output to M1
+
+The weights enter P as INT8 values sign-extended to 18 bits, so bits 7 to 17 of each are copies of its sign.
+A 3:2 compressor forms each sum bit as the XOR of three input bits and each carry bit as their majority, shifted up one place.
+Where all three inputs repeat their top bit, the outputs repeat it too.
+After the first level the sums therefore repeat bit 7 and the carries bit 8.
+After the second level the sums repeat bit 8 and the carries bit 9.
+The shift leaves bit 0 of every carry at zero.
+We register only bits 8 to 0 of each sum and bits 9 to 1 of each carry, and stage A widens them again (sum bit 8 and carry bit 9 copied upwards, a zero below the carry).
+
+Until run 7g these registers were 18 bits wide.
+Synthesis merged the upper copies (544 registers over the sixteen lanes) and removed the constant carry bits, so the RTL held registers that the netlist did not.
+Sign-off's comparison of the netlist with the RTL then found no partner for them, and with the scan chains stitched it reported every register that they reach as differing.
+The narrowed RTL matches what synthesis builds and does not change the logic.
+``make lane-equiv`` (in CI) proves the lane equivalent to the lane of the RTL freeze, and it was seen to fail on a copy with a wrong sign bit.
+Whether the narrowing settles the comparison is for the next full sign-off to show.
+
 Latency
 ~~~~~~~
 
@@ -140,18 +185,47 @@ The last pick of a tile-channel is registered at the end of P, and the accumulat
 M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
 Because M2 ends at the port register, no short register-to-register stage follows it on the path.
-The stage-balance and latency script checks the count.
+The stage-balance and latency script checks the count, and measured four cycles in run 7g.
 
-Stage balance
+Stage budgets
 ~~~~~~~~~~~~~
 
-The stages on this path are P, A, M1 and M2, and each must lie within 20% of the period (178 ps) of the slowest.
+A register-to-register stage has the period less the setup uncertainty, 889 - 27 = 862 ps, for clock-to-output, logic, wire and setup at SS.
+Cells and wires are derated 5% late, so a path of 820 ps at nominal delay just fits (820 x 1.05 = 861 ps), and clock skew between its two ends adds to or takes from that.
+
+The stages on the path from the pick to the port are P, A, M1 and M2, and each must lie within 20% of the period (178 ps) of the slowest.
 We measure a stage's delay as the clock period minus the worst setup slack at its end registers, at SS with extracted parasitics.
 If A is 820 ps, every other stage must be 642 ps or more.
 
 A plain pick stage is about 300 ps at SS and a plain accumulate stage about 700 ps, 400 ps apart.
 This is why the first carry-save levels move from A into P.
-The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays, which are kept in the runs record.
+The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays:
+
+.. list-table:: Stage delays at SS, run 7g
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+     - Slack to 889 ps
+     - Below the slowest (at most 178 ps)
+   * - P
+     - 572.8 ps
+     - 316.2 ps
+     - 93.9 ps
+   * - A
+     - 580.3 ps
+     - 308.7 ps
+     - 86.4 ps
+   * - M1
+     - 666.7 ps
+     - 222.3 ps
+     - 0
+   * - M2
+     - 566.9 ps
+     - 322.1 ps
+     - 99.8 ps
+
+The internal stages leave over 200 ps of slack, and the block's worst setup path is at a port (see Port budgets).
 
 Memories
 --------
@@ -255,7 +329,20 @@ That leaves about 34% of the 5,000-cycle target (3,440 cycles with the Poisson f
 For this layer everything else fits inside the passes: a tile lasts about 51 cycles against 18 window reads, a weight record takes three cycles against a pass of at least three, a membrane row is read every two passes, and 512 spike words leave in about 3,300 cycles.
 Zeroing uses the read cycles left over, and the last words are zeroed during the last tile.
 Layers with fewer than four output channels are paced by the window reads instead, and the advance waits for the window.
-The measured figure comes from the testbench's workload run and is kept in the runs record.
+
+The testbench's workload run measures the worst of four timesteps of the benchmark layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles per timestep
+   * - estimate above
+     - about 3,280
+   * - run 7g
+     - 3,294
+   * - RTL with the narrowed lane registers (CI)
+     - 3,294
 
 Lane count
 ~~~~~~~~~~
@@ -264,7 +351,7 @@ The requirements plan 16 lanes and accept 12 to 20 after trial synthesis.
 The formats fix the count at 16.
 Twelve lanes (3 x 4 tiles) would need 11 tile rows for a 32-row map, so 88 tiles x 8 channels = 704 tile-channels against 512 bank rows, and the 33rd row would fire into the next engine's padding.
 Twenty lanes would need 20 fire bits in a 16-bit spike word and 20 membranes in a 256-bit bank row.
-If 16 lanes lands far from 50,000 placed cells at trial synthesis, the planned size is corrected, and nothing is padded or cut.
+Placed, the sixteen lanes came to 54,647 cells in run 7, 9% above the planned 50,000, so the count and the plan stood.
 
 Clocks, resets and modes
 ------------------------
@@ -281,6 +368,10 @@ func       ``clk`` 0.889 ns, ``ring_clk`` 10 ns,    ``scan_en`` = 0
 shift      ``clk`` and ``ring_clk`` 10 ns, in       ``scan_en`` = 1, resets inactive
            phase from the tester
 =========  =======================================  ============================================
+
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode every register behind a clock gate would look unclocked.
+The flow's shift-mode hold repairs (before the detailed route and in the ECO) therefore put the case analysis on the scan flops' SE pins instead of ``scan_en``.
+The gates then pass the clock as they do while the chains shift, and the gated registers are timed.
 
 Each reset is asynchronous at its pin and goes through a two-flop synchronizer of its own clock into a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 From the synchronizer, the reset reaches its registers through a register tree, and the synchronizer stages themselves are never cloned.
@@ -303,14 +394,18 @@ Ports                                          Outside    Period       Left insi
 ``spk_*`` out, ``spk_ready`` in                445 ps     889 ps       417 ps
 ``seq_*``                                      320 ps     889 ps       542 ps
 ring ports (``ring_clk``)                      4 ns       10 ns        5.97 ns
+scan ports (functional mode, ``clk``)          0 (1 ps)   889 ps       861 ps
 scan ports (shift mode)                        4 ns       10 ns        5.97 ns
 =============================================  =========  ===========  ===============
 
 Inside, that time covers the wire from the pin, the setup of the first register (or the clock-to-output of the last one) and the 5% derate.
 Every output is driven straight from a register, and every input goes to a register through little more than its load enable.
 The tightest is the weight load at 377 ps, whose registers sit in the weight pair's channel, straight below its pins.
+In run 7g it held the block's worst setup slack, +6.6 ps at SS from ``wload_valid``, and the integration notes give the margin of every interface.
 ``spk_ready`` is the one input that steers logic in the same cycle (the FIFO pop), and it has 417 ps for a few gates.
-The slack at each port is taken from the runs record.
+
+In functional operation ``scan_in`` reaches only SI pins that ``scan_en`` deselects, and ``scan_out`` carries no meaning, so the scan ports have no outside budget there and are timed over the whole period.
+The constraints give them a maximum delay of 1 ps rather than 0, because the reference pin of the mean arrival lies a fraction of a picosecond from the mean, and sign-off read an exact 0 as outside the budget.
 
 Scan, clock gates and fanout
 ----------------------------
@@ -320,17 +415,45 @@ Scan
 
 The design has full scan in eight chains whose lengths differ by at most ten flops.
 Flops are synthesized as DFFHQN and swapped to SDFH cells by an OpenDB script, because the flow's own scan insertion fails on ASAP7.
-The chains are stitched by placement after global placement.
-The chain that crosses from ``ring_clk`` flops to ``clk`` flops has a lockup latch.
-The SRAM wrappers hold chip enable low while ``scan_en`` is high.
-The flop count, and so the chain length, comes from the runs record; at about 7,000 flops a chain holds about 875.
-The shift simulation script shifts a pattern through every chain.
+The SRAM wrappers hold chip enable low while ``scan_en`` is high, so a shift leaves the memories as they were.
+
+The chains are stitched by placement once the cells are placed, before the clock tree exists.
+The scan flops are ordered along a Hilbert curve over the core, and the order is cut into eight chains.
+Chain 0 starts with the ``ring_clk`` flops, which are followed by a lockup latch and then by ``clk`` flops.
+The latch is a ``DLLx1`` on ``ring_clk`` that is transparent while that clock is low, so in shift mode a bit launched at a rising ``ring_clk`` edge reaches the first ``clk`` flop half a period (5 ns) later, whichever tree is faster.
+The first stage of a synchronizer never sits in front of the latch or at the end of a chain, because it may feed only its second stage and scan inputs of its own clock.
+
+Consecutive flops along the curve often hang on different leaves of the clock tree built afterwards.
+The SI pin's hold check in the Liberty applies whatever ``scan_en`` holds, so each such link needs hold delay in the functional mode as well.
+Once the tree is built, and before setup and hold are repaired on it, every chain is therefore ordered again.
+Each chain keeps its flops, its ports and its length, and chain 0 keeps its ``ring_clk`` flops ahead of the latch.
+Within a chain the flops are grouped by the net at their clock pin, so a flop behind a clock gate goes with the others on its gated leaf.
+The groups are put on a short path from the ``scan_in`` buffer to the ``scan_out`` buffer (in chain 0 on either side of the latch), and a link into a leaf clocked more than 5 ps later at FF costs 2 um of wire for each ps beyond that.
+The SI pins are moved onto their new predecessors, and the buffers left on the old links are removed.
+In run 7h, on the placement and tree of run 7, this took the links between two leaf nets from 5,447 to 1,622 and the hold buffers before the detailed route from 8,144 to 3,559.
+
+.. list-table:: Scan chains of run 7g
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+   * - 0
+     - 953 (158 ``ring_clk`` flops, the lockup latch, 795 ``clk`` flops)
+   * - 1 to 3
+     - 953
+   * - 4 to 7
+     - 952
+   * - all
+     - 7,620 (7,325 synthesized registers and 295 clones)
+
+The shift simulation script shifts a pattern through every chain of the final netlist.
 
 Clock gates
 ~~~~~~~~~~~
 
 Clock gates are ICG cells with their test enable on ``scan_en``.
-They sit on the window cache slots, both filter registers, the settings, the FIFO head and entries, and the lane array, which is clocked only while a timestep runs.
+They sit on the window cache slots, both filter registers, the settings in the ring and in the sequencer, the FIFO head and entries, and the lane array, which is clocked only while a timestep runs.
+Each gate hangs on a leaf of the clock tree and drives a branch of its own, so the clock tree stage feeds a gate that comes out late from higher in the tree (see Clock tree).
 
 Fanout
 ~~~~~~
@@ -338,7 +461,8 @@ Fanout
 After placement, no register may drive more than 24 loads through its buffers.
 The advance, the filter broadcast, the settings, the group select, the accumulator start and the tile-channel-end token all exceed that.
 A flow stage after global placement clones each of these registers from placed timing, groups its loads by location, and leaves the clones in the scan chains.
-The fanout script checks the limit after placement.
+In run 7 it cloned 124 registers into 295 clones.
+The fanout script checks the limit after placement, and found no register output over 24 in run 7g.
 
 Floorplan
 ---------
@@ -346,49 +470,76 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 1.6:1 (width to height), because the engines sit in a row along the router, at a starting utilization of 54% counting cells and macros over the core.
+The outline is 1.6:1 (width to height), because the engines sit in a row along the router, at a starting utilization of 54% counting cells, taps and macros over the core.
+It was sized from the synthesized netlist of the RTL freeze and is now fixed in the floorplan settings, so a later change of the RTL (such as the narrowed lane registers) leaves it as it is.
 
-=========================================  ===================================
-Item                                       Area
-=========================================  ===================================
-4 x fakeram_256x64 (16.72 x 42 um)         4 x 702.2 = 2,809 um2
-6 x fakeram_256x128 (16.72 x 84 um)        6 x 1,404.5 = 8,427 um2
-macros (estimate)                          11,236 um2
-standard cells (estimate)                  about 6,500 um2
-core at 54% (estimate)                     (11,236 + 6,500) / 0.54 = 32,840 um2
-core at 1.6:1 (estimate)                   about 230 x 144 um
-=========================================  ===================================
+.. list-table:: Core size at the RTL freeze
+   :header-rows: 1
+   :widths: 55 45
 
-The cell estimate takes about 7,000 flops (field registers 1,152, filter registers 1,152, window cache 2,304, lane pipeline and accumulators about 1,100, membrane datapath about 800, the rest about 500) as SDFH cells of 0.36 um2, or about 2,500 um2, and about 43,000 other cells at an average of 0.09 um2, or about 3,900 um2.
-The flow derives the core from the synthesized cell area, in whole rows, and adds a margin of a few rows around it for the die, which keeps the 1.6:1 ratio.
-The exact outline, cell count and utilization therefore come from the runs record.
+   * - Item
+     - Area
+   * - 4 x fakeram_256x64 (16.72 x 42 um)
+     - 4 x 702.2 = 2,809 um2
+   * - 6 x fakeram_256x128 (16.72 x 84 um)
+     - 6 x 1,404.5 = 8,427 um2
+   * - standard cells after synthesis
+     - 6,613 um2
+   * - taps
+     - about 208 um2
+   * - core at 54%
+     - (11,236 + 6,613 + 208) / 0.54 = 33,440 um2
+
+The core height is a whole number of rows (0.27 um) near sqrt(33,440 / 1.6) = 144.6 um.
+The 84 um macros must end within one row of the north core edge, and their M4 pins, which lie at 0.06 + k x 0.288 um inside the macro, must sit on the M4 tracks (0.012 + k x 0.048 um).
+Both hold when the bottom of the macro band lies on a multiple of 0.048 um, which is true for one row count in every eight.
+That gives 540 rows (145.8 um) and a core width of 33,440 / 145.8 = 229.338 um in whole sites (0.054 um).
+The die adds four rows at the south and north and 3.456 and 3.942 um at the west and east, which makes it 1.6 times as wide as it is high.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - die
+     - 236.736 x 147.960 um (1.600:1), 35,027 um2 against the goal of 35,028 um2
+   * - core
+     - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
+   * - utilization at the floorplan, run 7g
+     - 53.9%
+   * - utilization routed, run 7g
+     - 58.6%
+
+The floorplan stage still stops if the macro pins would leave the M4 tracks, and reports the utilization that the present netlist gives.
 
 Macro band
 ~~~~~~~~~~
 
-The ten macros form one band along the north edge, 84 um deep, under the pins of the ports that they serve.
+The ten macros form one band along the north edge, 312 rows deep from y = 62.64 um to the north edge of the core, under the pins of the ports that they serve.
 The bitmap group (two columns of two 256x64) is at the west, under the spike-map write pins.
 The weight pair is in the middle, under the weight-load pins.
 The membrane group (four 256x128) is at the east, under the spike output pins.
+The two 256x64 macros of a column stand 0.192 um apart, because abutting left the lowest pin of the upper macro 0.048 um above the metal of the lower one, where the router left spacing markers.
 
 A macro's signal pins lie on one vertical edge, on M4.
-The macros are therefore mirrored in pairs so that each pair faces a channel of about 16 um, where its port registers and read logic sit, and the pinless edges abut.
-A pair with a 16.4 um channel is 2 x 16.72 + 16.4 = 49.8 um wide, so the four pairs (bitmap, weights and two membrane pairs) take about 199 um of the 230 um width.
+The macros are therefore mirrored in pairs (MY with pins east, R0 with pins west), so that each pair faces a channel of 16.4 um, where its port registers and read logic sit, and the pinless edges abut.
+A keep-out of 1.08 um around every macro leaves rows of 14.2 um in each channel.
+With the columns on the site grid, a pair is 49.9 um wide, so the bitmap pair, the weight pair and the two membrane pairs take 199.5 um of the 229.3 um core width.
 The bitmap group is flush with the west edge of the core and the membrane group with the east edge.
-A weight pair midway between them would overlap the membrane group, so the pair abuts the membrane group's pinless edge, as near the middle as the band allows.
-The one gap that is left, about 30 um between the bitmap group and the weight pair, and the macro channels carry the wide buses south to the lane array.
-Macros are placed flush with the core's north edge and on the placement grid, with their M4 pins on the M4 tracks.
-Rows shorter than 14 um beside a macro get no tap cells, so every gap beside a macro is either closed or at least 14 um wide.
+A weight pair centred on the core would overlap the membrane group, so the pair abuts the membrane group's pinless edge, as near the middle as the band allows.
+That leaves one gap of 29.8 um between the bitmap group and the weight pair, and the gap and the macro channels carry the wide buses south to the lane array.
+A gap beside a macro is either closed or wide enough for rows of 14 um, like the channels.
+The tap cell tool counts its 25 um from the west end of each row segment, so the short segments of the band would get no tap, and the floorplan adds one at the middle of each.
 
 Lane array
 ~~~~~~~~~~
 
 The south band, about 60 um deep, holds the lane array.
 The plan puts the lanes in two rows of eight, with the active filter register and the sequencer at the centre, the window cache at the west end under the bitmap group and the membrane datapath at the east end under the membrane macros.
-No fence enforces this: the timing-driven placer arranges the lane logic itself, and the placed picture shows the result, with the east end of the south band left nearly empty.
-The data flow of a pass thus runs west to east: bitmap, window, lanes, membrane update, spike out.
-
-The clock enters at the middle of the south edge, closest to the lane array, which holds most of the flops.
+No fence enforces this.
+The timing-driven placer arranges the lane logic itself, and the placed picture shows the result, with the east end of the south band left nearly empty.
+The data flow of a pass thus runs west to east, from the bitmap through the window and the lanes to the membrane update and the spike output.
 
 Pins
 ~~~~
@@ -397,32 +548,182 @@ The three wide ports share the north edge in the router's order, west to east: s
 The spike-map and weight pins are grouped above the channels of the bitmap and weight macros, so their wires run straight down to the port registers.
 The spike output pins are grouped above the middle of the membrane group.
 The macros obstruct M1 to M4 only, so the spike output wires cross them on M5 to M7 from the spike FIFO beside the membrane datapath.
-The south edge holds the clocks, resets, ring, handshake and scan pins, with ``clk`` at its middle.
-The pin order and layers are listed in the integration notes.
-There are 183 north pins on about 230 um, so pin spacing is not a constraint.
+There are 183 north pins at a pitch of 0.192 um, so pin spacing is not a constraint.
+The south edge holds the clocks, resets, ring, handshake and scan pins at a pitch of 1.92 um, with ``clk`` at its middle, closest to the lane array, which holds most of the flops.
+Every pin is on M5, and the integration notes list their positions.
+
+Clock tree
+----------
+
+Structure
+~~~~~~~~~
+
+The tree is built by the clock tree tool from the ``clk`` and ``ring_clk`` pins with LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells (a ``BUFx12`` at the root) and sink clustering.
+Four changes follow the tool, each because the stock tree failed a check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Change
+     - What is done
+     - Reason
+   * - SRAM clock taps
+     - The macro clock pins are taken off the net before the tree is built. Each macro then gets a ``BUFx8`` at its clock pin, fed two levels above the leaf that clocks most of its input registers.
+     - The tool gave the macros a tree of their own, clocked far from their port registers, and a 25 fF macro pin would slow a shared leaf by about 200 ps. Clocked a little ahead of its input registers, a macro has much of its 50 ps hold time covered.
+   * - Registers on trunk nets
+     - A register on a net that also drives leaf buffers moves to the nearest leaf net under that net, at the depth of its neighbours, or gets a ``BUFx4`` of its own where there is no such leaf.
+     - The tool can leave a register among the leaf buffers, at the end of a long wire. One such register read 63.4 ps of clock-pin slew at TT in run 7g, against the limit of 60 ps.
+   * - Leaf splits
+     - The sinks of a leaf net that spread over more than 25 um (half perimeter) are cut into compact groups of at most eight, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer.
+     - The ``ring_clk`` registers and the gated settings are sparse, and the tool left them on long leaf wires with clock-pin slews of 150 to 330 ps. Taking the place of the leaf buffer keeps every sink at its depth.
+   * - Clock gate taps
+     - A clock gate whose registers arrive more than 25 ps after the free-running registers of their clock (mean at SS) is fed through a ``BUFx4`` next to it, from whichever of the four nets above its leaf leaves its mean nearest the free-running mean.
+     - A gate hangs on a leaf and drives a branch of its own, so its registers are clocked one gate and one branch late. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths.
+
+The scan chains are then ordered again on the built tree (see Scan), and setup and hold are repaired with propagated clocks in a stage of their own.
+From the tree on, the port delays count from the register nearest the mean clock arrival.
+
+.. list-table:: Clock tree at sign-off, run 7g
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run 7g
+     - Limit
+   * - ``clk`` mean arrival at the registers, SS
+     - 340 ps
+     -
+   * - ``clk`` skew, SS
+     - 108 ps
+     -
+   * - port registers against the mean arrival, SS
+     - 41 ps
+     - 44 ps (5% of the period)
+   * - ``ring_clk`` mean arrival, SS
+     - 195 ps
+     -
+   * - worst clock-pin slew, TT
+     - 63.4 ps (one pin, on a trunk net)
+     - 60 ps
+
+In run 7g the ``ring_clk`` tree was 145 ps shallower than the ``clk`` tree at SS.
+In functional mode the two clocks meet only through synchronizers, but in shift mode the tester drives them in phase, so the paths from the ring's shadow into the core's settings are timed there and need hold delay.
+
+Hold margins
+~~~~~~~~~~~~
+
+The specification's hold uncertainty is 8 ps, and hold is judged at FF.
+Each repair keeps a margin over that, because the wires change after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 15 35
+
+   * - Repair
+     - Mode and parasitics
+     - Margin
+     - What follows it
+   * - after the tree
+     - functional, placement estimate
+     - 15 ps
+     - global route
+   * - on the global route
+     - functional, global route
+     - 10 ps
+     - shift-mode repair, detailed route
+   * - before the detailed route
+     - shift, global route
+     - 15 ps
+     - detailed route
+   * - ECO
+     - shift on the extracted layout, then functional on the placement estimate
+     - 15 ps
+     - every net routed again
+
+The ECO routes every net again after its repair, which moved hold by up to 9 ps in the first pass, so it keeps 15 ps.
+In run 7g sign-off found +9.3 ps of hold slack at FF in both modes, so the second route and extraction took 5.7 ps of that margin, and the block kept 9.3 ps beyond the uncertainty, 17.3 ps in all.
+At TT and SS the hold slack was +18.1 ps and +23.1 ps.
 
 Power grid
 ----------
 
 Signals use M1 to M7, and M8 and M9 belong to the chip grid.
-The block's grid has M1 and M2 rails, M5 and M6 straps with macro grids down to the macros' M4 supply pins, and M7 straps that carry the block's supply pins.
-The chip grid's M8 straps cross our M7 straps, and static IR drop is analyzed with sources at those crossings, for an assumed M8 pitch that the integration notes give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - straps over the core, joined to the M2 rails
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - straps over the core and the macros
+   * - M5 over the macros
+     - 0.12 um
+     - 2.16 um
+     - macro grids down to the macros' M4 supply pins
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - straps over the whole block, 21 a net, the block's supply pins
+
+The chip grid's M8 straps are assumed to cross the block at a pitch of 21.6 um for each net, which gives 7 x 21 = 147 crossings with our M7 straps for each net.
+Static IR drop is analyzed with sources at those crossings, each held at the ideal supply, and the integration notes give the pitch and offset that the chip must match.
+
+IR-drop budget
+~~~~~~~~~~~~~~
 
 The limit is 3% of 0.63 V (18.9 mV) on each rail at SS, counting 4 mW for each 256x64 and 6 mW for each 256x128 macro.
-The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 W/mm2 over the estimated core before any logic.
+It is the block's own figure, measured from the M8 crossings.
+The block is one level, so the whole 3% belongs to its own grid.
+The chip grid's own drop, down to the crossings, lies outside it and adds to it at every cell.
+That drop is the chip team's to budget, and at this power density we expect it to be 1.3 to 2.7% (8.2 to 17.0 mV) on each rail.
+
+The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 W/mm2 over the 33,437 um2 core before any logic.
 Their current is drawn in the north band, so the straps there carry most of it.
-We design the grid for 2% (12.6 mV), to leave room for the logic power of the final workload, which comes from the runs record.
-The figure counts from the M8 crossings, and the chip grid's own drop lies outside it.
+We design the grid for 2% (12.6 mV), to leave room for the logic power of the workload.
+
+.. list-table:: Workload power and static IR drop at SS, run 7g
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Run 7g
+   * - power of the ``workload`` testbench run
+     - 104.8 mW (83.8 mW in the macros, 2.0 mW leakage)
+   * - current on each rail, and over the core
+     - 166 mA, 3.1 W/mm2
+   * - mean current through one M8 crossing
+     - 1.13 mA
+   * - drop on VDD from the crossings (limit 18.9 mV)
+     - 6.77 mV (1.07%)
+   * - drop on VSS from the crossings (limit 18.9 mV)
+     - 12.7 mV (2.01%)
+
+Both rails are within the limit, and VSS lies 0.01 points over the 2% that the grid was designed for.
+The macros' 83.8 mW is what their typical-only Liberty gives for the run (31.8 mW) plus the 52 mW that the specification counts for them, so these figures are estimates.
 
 Threshold voltage
 -----------------
 
 Synthesis and repair draw from the LVT and SLVT libraries, and RVT is used only for the clock gates that the RTL instantiates.
 SLVT may make up at most 32% of the cells, for the chip's leakage budget, and LVT is unrestricted.
-The project's SLVT script counts the share on the final netlist, and the share comes from the runs record.
+The project's SLVT script counts the share on the final netlist, which was 0.07% (47 of 64,975 cells) in run 7g.
 
 Results
 -------
 
-The figures that runs produce (cell count and area, utilization, slack at each corner, stage delays, fanout, SLVT share, IR drop and timestep cycles) are kept in the runs record and summarized in the README.
-They are not repeated here.
+The README's table of targets gives the sign-off figures of the latest full run against every target, and the runs record keeps each run.
+Figures quoted above name the run that produced them.
