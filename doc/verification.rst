@@ -96,37 +96,91 @@ All ten runs together take about 1 s of simulation on the RTL.
      - The monitor rules above, on the project's plain-write memory models.
      - DR-9
 
+Results
+-------
+
+.. list-table:: Sign-off's simulation checks
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Run 7g (RTL ``dfe6ac0``)
+     - CI after the lane narrowing (RTL ``833acdb``)
+   * - bench runs
+     - 10 of 10 pass
+     - 10 of 10 pass
+   * - gate-level runs (synthesized and final netlists)
+     - 10 of 10 pass on each
+     - not run
+   * - line coverage (at least 90%)
+     - 470 of 470
+     - 470 of 470
+   * - branch coverage (at least 90%)
+     - 231 of 231
+     - 231 of 231
+   * - mutants, all modules (at least 85%)
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control logic (at least 70%)
+     - 20 of 20
+     - 20 of 20
+   * - ``workload`` timestep (at most 5,000)
+     - 3,294 cycles
+     - 3,294 cycles
+
 Known misses
 ------------
 
 These are not checked, or checked only in part:
 
 - The last-pick-to-port latency and the FIFO depth of four words cannot be seen at the ports. The latency script covers the first.
-- After a ring reset in mid-transfer, the specification allows the core to keep either the old or the new settings, and the bench does not check which. It checks only that the next update arrives.
+- After a ring reset in mid-transfer, the interface specification allows the core to keep either the old or the new settings, and the bench does not check which. It checks only that the next update arrives.
 - The words of an abandoned timestep and of the one-tile layer from a cleared ring register are checked by address only. The first ran with a weight that the bench had spoiled on purpose, and the second has no case file.
 - When a load and a start are accepted at one edge, ``wload_ready`` cannot tell the bench whether the start was taken at that edge or the next. Only the timestep's words show that the load belonged to it.
 - The start-cycle tests rely on the chosen weight word (a centre tap, set to +127 or -128 against the case's firing) and map word (the densest) changing the output of ``full_density``.
-- A weight load in the last three cycles before a core reset, whose loss the specification allows, is never made.
 - Membranes after a core reset are undefined and not read, since every timestep after a reset runs with ``seq_clear``.
 - Scan is not exercised (``scan_en`` is held low). The shift simulation covers the chains.
-- The release of each reset is bounded by the bench (five edges), not by the specification.
-- State that never reaches a port is not checked: the lane clock gates while the engine is idle, the reset value of the tap fields and the bitmap half that is written first after a reset. The mutant survivors below fall here.
+- The release of each reset is bounded by the bench (five edges), not by the interface specification.
+- State that never reaches a port is not checked. This covers the lane clock gates while the engine is idle, the reset value of the tap fields and the bitmap half that is written first after a reset, and the mutant survivors below fall here.
+
+These cases of the interface specification are never driven:
+
+- a spike-map write outside the map of the timestep that reads it, which stays until a core reset
+- a weight load accepted at edge 2 of a core reset, the edge before the reset takes effect, whose loss the interface specification states
+- a settings transfer that completes at the edge that accepts a start, where the start applies the earlier settings
+- ``seq_start`` dropped before ``seq_done`` rises, where the timestep runs to its end and ``seq_done`` is high for one cycle
+- a ring reset while a timestep runs, which must let the timestep finish with its active settings
 
 Mutant survivors
 ----------------
 
-``signoff run --only mutants`` passes its bars. The draw at commit ``7497c3a`` catches 27 of 30 mutants over all modules (one more was set aside by rule, without proof) and 20 of 20 in control logic (two more were proved equivalent).
-The same draw before that commit caught 26 of 30 and 20 of 20.
+``signoff run --only mutants`` passes its bars.
+The draw on the present RTL, with the narrowed lane registers, catches 27 of 30 mutants over all modules (one more was set aside by rule, without proof) and 20 of 20 in control logic (two more were proved equivalent).
+The same draw before commit ``7497c3a`` caught 26 of 30 and 20 of 20.
 
 The ring's core-ready synchronizer inverted (``rtl/sce_sync.sv`` in ``u_ring``) survived the earlier draws and is now caught by the third core reset of ``core_reset``.
 With this mutant the ring sends its shadow as the core reset begins, the core takes it as it leaves reset, and the start is taken 1 cycle after ``smap_ready`` rises, where the design takes 39.
 The mutants run shows it as mutant 10, caught by ``test=core_reset`` with ``start taken 1 cycles after smap_ready rose, before the ring could send the settings again``.
 
-Three survivors remain. As far as we can tell none of them changes a port, so no port test can catch them:
+Three survivors remain, the same three as in run 7g, where they were numbered 22, 23 and 28.
+As far as we can tell none of them changes a port, so no port test can catch them.
 
-- The lane's reset stuck at 1 in its clock-gate enable (``rtl/sce_lane.sv``). The lane clock then runs while the engine is idle, but every lane register reloads its own value there (empty fields, zero carry-save vectors, an accumulator that adds zero), so only power changes.
-- The core reset stuck at 0 in the bitmap's ``write_half`` reset (``rtl/sce_bitmap.sv``). Both halves are cleared after a reset and are used alike, so the half that is written first is not seen at the ports.
-- Bit 4 of a tap field's reset value in lane 2 (``rtl/sce_lane.sv``). The stray bit is picked in the first lane clock cycle of the next timestep, and the accumulator starts from zero at the first real pick of the tile-channel, well after it, so the stray weight never reaches a membrane.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why the ports do not show it
+   * - 23
+     - The lane's reset stuck at 1 in its clock-gate enable (``rtl/sce_lane.sv``).
+     - The lane clock then runs while the engine is idle, but every lane register reloads its own value there (empty fields, zero carry-save vectors, an accumulator that adds zero), so only power changes.
+   * - 24
+     - The core reset stuck at 0 in the bitmap's ``write_half`` reset (``rtl/sce_bitmap.sv``).
+     - Both halves are cleared after a reset and are used alike, so the half that is written first is not seen at the ports.
+   * - 29
+     - Bit 4 of a tap field's reset value in lane 2 (``rtl/sce_lane.sv``).
+     - The stray bit is picked in the first lane clock cycle of the next timestep, and the accumulator starts from zero at the first real pick of the tile-channel, well after it, so the stray weight never reaches a membrane.
 
 We wrote register checks for these three as a second testbench that runs the port bench's ``core_reset``, ``ring_reset`` and ``small`` runs and reads the design by hierarchical name.
 It requires that no lane clock edge occurs while ``seq_start`` is low or ``seq_done`` is high, that every tap field is zero while the core reset is in effect and while the engine is idle, and that ``write_half`` is 0 while the core reset is in effect.
