@@ -3,8 +3,7 @@ Silistra-SCE physical flow
 
 The ``sce`` block is built by our own scripts: Yosys for synthesis and OpenROAD for everything after it, one Tcl script per stage, driven by make.
 Each stage reads the checkpoint of the stage before it from ``build/sce`` and writes its own, so a run can start again from any stage.
-This document covers the constraints and every stage, with the reasons behind their settings.
-The floorplan itself, its outline and the order of the pins are explained in the specification (section Floorplan) and in the integration notes (section Pins), and are not repeated here.
+The outline, the macro band and the pin order are derived in the specification (section Floorplan), and the pin positions are listed in the integration notes (section Pins).
 
 Stages
 ------
@@ -246,8 +245,8 @@ Every input and output has a minimum delay of 0.
      - 10 fF
    * - ``scan_in``, ``scan_out``
      - ``clk``
-     - 0
-     - 0
+     - 1 ps
+     - 1 ps
      - 10 fF
 
 In shift mode every port takes 4 ns in and out (the ring ports on ``ring_clk``, all others on ``clk``) and every output a load of 10 fF.
@@ -268,7 +267,9 @@ There are no full false paths.
    * - ``clk`` to ``ring_clk``
      - the acknowledge and the core-ready level are single bits into ``ring_clk`` synchronizers
 
-The reset pins also get a zero input delay, which gives them a clock, and the scan ports a zero delay against ``clk``, because in functional operation ``scan_in`` reaches only deselected SI pins and ``scan_out`` carries no meaning.
+In functional operation ``scan_in`` reaches only deselected SI pins and ``scan_out`` carries no meaning, so the scan ports have no outside budget and are timed against ``clk`` over the whole period.
+Their maximum delay is 1 ps rather than 0, because the reference pin lies a fraction of a picosecond from the mean arrival, and sign-off read an exact 0 as outside the budget.
+The reset pins get a zero input delay, which gives them a clock.
 In shift mode the exceptions are left out, so the scan link from the ``ring_clk`` flops to the ``clk`` flops keeps its hold check.
 
 Synthesis
@@ -289,7 +290,7 @@ The cell counts go to ``reports/synth_cells.txt``.
    :header-rows: 1
    :widths: 60 40
 
-   * - Synthesized netlist (present RTL)
+   * - Synthesized netlist, RTL freeze (``dfe6ac0``)
      - Count
    * - cells
      - 55,137
@@ -334,7 +335,7 @@ Within a group the columns alternate MY (pins east) and R0 (pins west), each on 
 A keep-out of 1.08 um (four rows) surrounds every macro, which leaves rows of 14.2 um in each channel.
 The bitmap group is flush with the west edge of the core and the membrane group with the east edge.
 The weight pair goes as near the middle of the core as the band allows, but a gap beside it that could not hold rows of 14 um is closed.
-For the present core the space between the bitmap and membrane groups is 79.7 um wide.
+For this core the space between the bitmap and membrane groups is 79.7 um wide.
 Centred on the core, the weight pair would reach into the membrane group, so it abuts that group, and the single gap of 29.8 um lies between the bitmap group and the weight pair.
 
 The rows are cut around the macros with the same keep-out, and ``tapcell`` puts a tap every 25 um along each row, in alternate positions from row to row.
@@ -417,7 +418,7 @@ The ``place`` stage repairs slew and capacitance, spreads tie cells, legalizes, 
 Results
 -------
 
-The present RTL placed with ideal clocks at SS:
+Run 6 (RTL ``dfe6ac0``) placed with ideal clocks at SS:
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +473,7 @@ Four things are changed after the tree builder, each because the stock tree fail
 - The SRAM clock pins are taken off the tree before it is built, because the builder would give the macros a tree of their own, clocked far from their port registers. Each macro then gets a ``BUFx8`` at its clock pin, fed two levels above the leaf that clocks most of its input registers. The macro is clocked a little ahead of those registers, which covers much of its 50 ps hold time.
 - The builder can leave a register on a trunk net among the leaf buffers, at the end of a long wire. One such register in run 7 read 63.4 ps of clock-pin slew at TT after routing, against the limit of 60 ps. Each register on a net that also drives leaf buffers is moved to the nearest leaf net under it, at the depth of its neighbours, or gets a ``BUFx4`` of its own where there is no such leaf (``reports/5_2_cts_trunk_registers.txt``).
 - Leaf nets whose sinks spread over more than 25 um (half perimeter) are cut into compact groups of at most eight sinks, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer. The builder had left the ``ring_clk`` registers and the gated settings on long leaf wires, with clock-pin slews of 150 to 330 ps.
-- A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the present placement the gates of three lanes were 33 to 35 ps late and are now within 7 ps.
+- A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the placement of run 7 the gates of three lanes were 33 to 35 ps late and came within 7 ps.
 
 The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival.
 Setup and hold are repaired in a stage of their own (``cts_repair``, hold with a margin of 15 ps at FF), after the scan links have been ordered on the tree.
