@@ -224,6 +224,31 @@ At SS the ``clk`` tree has a skew of 108 ps, and the registers that drive or tak
 Interface timing
 ----------------
 
+The Liberty models give the setup and hold time of every input and the clock-to-output delay of every output, each against the rising edge of ``clk`` or ``ring_clk`` at the block's clock pin.
+They therefore contain the block's clock tree.
+The specification's port budgets count instead from the mean clock arrival at the block's registers, so we take that arrival from the delivered netlist, SPEF and SDC (``scripts/port_timing.tcl``) and compare at each edge:
+
+* input setup margin: T - 27 ps - setup - A - budget
+* input hold margin: A - hold - 8 ps
+* output setup margin: A + T - 27 ps - budget - latest clock-to-output
+* output hold margin: earliest clock-to-output - A - 8 ps
+
+T is the clock period, A the mean arrival and the budget the specification's outside delay of the port, whose minimum is 0 for every port.
+Outputs are read at the specification's load of the port (5 fF on the north edge, 10 fF on the south edge).
+For example, in the views of run 7g the weight-load inputs at SS need at most 8.5 ps of setup, so with A = 303.7 ps they leave 889 - 27 - 8.5 - 303.7 - 485 = 64.8 ps to the 485 ps budget.
+Each figure is the worst over the interface's bits and over rising and falling data.
+
+Note that the models carry no on-chip variation.
+For one arc, the setup of ``wload_valid``, the SS model gives 8.5 ps, the netlist timed without the derate also gives 8.5 ps, and the netlist with the derate gives 33.8 ps.
+The last table therefore gives the slack of the same ports timed flat from the delivered netlist, SPEF and SDC, with the derate and the budgets, as sign-off judges them but without its input drivers.
+The chip's timing run should derate the block's arcs by 5% as well, or keep the difference between the two tables in hand.
+
+``scan_en`` has no arcs in the functional models, because the mode holds it at 0.
+``scan_in[0]`` leads into the chain of ``ring_clk`` registers, so the model times it against ``ring_clk``.
+The scan ports have no outside budget in the functional mode and are timed over the whole period.
+The resets have recovery arcs only and are left out of the tables.
+``make interface-timing VIEWS_RUN='run N'`` writes the tables again from the views in ``build/sce/views``.
+
 .. include:: interface_timing.rst
 
 Resets
@@ -404,33 +429,3 @@ The LEF, the netlist and both Liberty models must list the same ports with the s
 A missing or unreadable view, or one without ports, stops the target.
 
 The sign-off state of the delivered views is given in the README.
-
-Interface timing
-----------------
-
-The Liberty models give the setup and hold time of every input and the clock-to-output delay of every output, each against the rising edge of ``clk`` or ``ring_clk`` at the block's clock pin.
-They therefore contain the block's clock tree.
-The specification's port budgets count instead from the mean clock arrival at the block's registers, so we take that arrival from the delivered netlist, SPEF and SDC (``scripts/port_timing.tcl``) and compare at each edge:
-
-* input setup margin: T - 27 ps - setup - A - budget
-* input hold margin: A - hold - 8 ps
-* output setup margin: A + T - 27 ps - budget - latest clock-to-output
-* output hold margin: earliest clock-to-output - A - 8 ps
-
-T is the clock period, A the mean arrival and the budget the specification's outside delay of the port, whose minimum is 0 for every port.
-Outputs are read at the specification's load of the port (5 fF on the north edge, 10 fF on the south edge).
-For example, in the views of run 7g the weight-load inputs at SS need at most 8.5 ps of setup, so with A = 303.7 ps they leave 889 - 27 - 8.5 - 303.7 - 485 = 64.8 ps to the 485 ps budget.
-Each figure is the worst over the interface's bits and over rising and falling data.
-
-Note that the models carry no on-chip variation.
-We compared one arc: the setup of ``wload_valid`` is 8.5 ps in the SS model, 8.5 ps in the netlist timed without the derate and 33.8 ps with it.
-The last table therefore gives the slack of the same ports timed flat from the delivered netlist, SPEF and SDC, with the derate and the budgets, as sign-off judges them but without its input drivers.
-The chip's timing run should derate the block's arcs by 5% as well, or keep the difference between the two tables in hand.
-
-``scan_en`` has no arcs in the functional models, because the mode holds it at 0.
-``scan_in[0]`` leads into the chain of ``ring_clk`` registers, so the model times it against ``ring_clk``.
-The scan ports have no outside budget in the functional mode and are timed over the whole period.
-The resets have recovery arcs only and are left out of the tables.
-``make interface-timing VIEWS_RUN='run N'`` writes the tables again from the views in ``build/sce/views``.
-
-.. include:: interface_timing.rst

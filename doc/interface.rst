@@ -99,7 +99,7 @@ The engine computes, for every output channel ``oc`` and position ``(y, x)``,
    sum[oc][y][x] = sum over c, dy, dx of W[oc][c][dy][dx] * in[c][y + dy - 1][x + dx - 1]
 
 where ``in`` is one bit per input position and channel, read as zero outside the map, and ``W`` is a signed 8-bit weight.
-The sum is exact in 18 bits: its magnitude is at most 4 x 72 x 128 = 36,864.
+The sum is exact in 18 bits, because its magnitude is at most 32 channels x 9 taps x 128 = 36,864.
 
 The layer limits follow from the memory sizes:
 
@@ -184,7 +184,7 @@ Weights are kept through a core reset, except for a load accepted in the cycle b
 Spike output
 ------------
 
-For every tile and output channel (a tile-channel) the engine sends exactly one word, zero words included, in the order of the loop nest: tiles in raster order, and within a tile the output channels from 0 upwards.
+For every tile and output channel (a tile-channel) the engine sends exactly one word, zero words included, in the order of the loop nest, with the tiles in raster order and the output channels of a tile from 0 upwards.
 
 .. list-table::
    :header-rows: 1

@@ -44,8 +44,9 @@ These rules hold in every run:
    * - ``ring_out``
      - While the bench shifts a word in, ``ring_out`` shows the register's previous contents bit by bit.
 
-The bench reads the specification's reset timing as follows: the pin is seen at the edge where the first synchronizer flop takes it, the reset acts at the third edge after that, and outputs are judged from the next sample.
-The specification gives no edge count for the release, so the bench allows up to five edges for it.
+The bench counts a reset from the edge at which the first synchronizer flop takes the pin, as the interface specification does.
+The reset acts at the third edge after that, and outputs are judged from the next sample.
+The interface specification delays the release by the same three edges, but the bench allows up to five.
 
 The settings are shifted in 48 ``ring_clk`` cycles and updated at the next edge.
 The bench raises ``seq_start`` six ring periods after the update edge, so a transfer that takes longer than the specification's bound shows up as a start with the old settings.
@@ -140,7 +141,7 @@ These are not checked, or checked only in part:
 - The start-cycle tests rely on the chosen weight word (a centre tap, set to +127 or -128 against the case's firing) and map word (the densest) changing the output of ``full_density``.
 - Membranes after a core reset are undefined and not read, since every timestep after a reset runs with ``seq_clear``.
 - Scan is not exercised (``scan_en`` is held low). The shift simulation covers the chains.
-- The release of each reset is bounded by the bench (five edges), not by the interface specification.
+- The release of each reset is checked to within five edges, not to the three that the interface specification gives.
 - State that never reaches a port is not checked. This covers the lane clock gates while the engine is idle, the reset value of the tap fields and the bitmap half that is written first after a reset, and the mutant survivors below fall here.
 
 These cases of the interface specification are never driven:
