@@ -417,7 +417,7 @@ The design has full scan in eight chains whose lengths differ by at most ten flo
 Flops are synthesized as DFFHQN and swapped to SDFH cells by an OpenDB script, because the flow's own scan insertion fails on ASAP7.
 The SRAM wrappers hold chip enable low while ``scan_en`` is high, so a shift leaves the memories as they were.
 
-The chains are stitched by placement once the cells are placed, before the clock tree exists.
+The chains are stitched after placement, in placement order, before the clock tree exists.
 The scan flops are ordered along a Hilbert curve over the core, and the order is cut into eight chains.
 Chain 0 starts with the ``ring_clk`` flops, which are followed by a lockup latch and then by ``clk`` flops.
 The latch is a ``DLLx1`` on ``ring_clk`` that is transparent while that clock is low, so in shift mode a bit launched at a rising ``ring_clk`` edge reaches the first ``clk`` flop half a period (5 ns) later, whichever tree is faster.
@@ -461,7 +461,7 @@ Fanout
 After placement, no register may drive more than 24 loads through its buffers.
 The advance, the filter broadcast, the settings, the group select, the accumulator start and the tile-channel-end token all exceed that.
 A flow stage after global placement clones each of these registers from placed timing, groups its loads by location, and leaves the clones in the scan chains.
-In run 7 it cloned 124 registers into 295 clones.
+In run 7 it added 295 clones.
 The fanout script checks the limit after placement, and found no register output over 24 in run 7g.
 
 Floorplan
