@@ -208,7 +208,7 @@ foreach item $wide_nets {
   set driver [[$net getFirstOutput] getInst]
   set replaced [expr {[is_repeater $driver] && [[$driver findITerm A] getNet] ne "NULL"}]
   set feed [expr {$replaced ? [[$driver findITerm A] getNet] : $net}]
-  set count [expr {max(int(ceil($span / $leaf_span)), int(ceil(double([llength $sinks]) / $leaf_group)))}]
+  set count [expr {min([llength $sinks], max(int(ceil($span / $leaf_span)), int(ceil(double([llength $sinks]) / $leaf_group))))}]
   set index 0
   foreach group [split_sinks $sinks $count] {
     set name "[$net getName]_split$index"
