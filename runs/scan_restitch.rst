@@ -183,3 +183,9 @@ With a fault put in on purpose (a flop of chain 2 moved onto the QN net of chain
 
 Not run: the detailed route, the ECO stages and sign-off on the new order, so its effect on the routed and extracted timing is not known.
 The new links are repaired to 10 ps at the global route instead of 15 ps at the tree stage, which accounts for part of the saving.
+
+Later change
+------------
+
+The runs above reorder the chains after the tree stage's hold repair, so the buffers of the old links had to be removed again.
+The tree's repair is now a stage of its own (``cts_repair``) that follows ``restitch``, and in run 10 it placed 4,080 hold buffers instead of 7,992, with 4,521 in ``6_1_shift_hold.odb`` (``runs/closure.rst``).

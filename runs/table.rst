@@ -297,3 +297,14 @@ The final row uses parasitics extracted from the routed layout.
      - 54,532
      - 7,231
      - register-to-register 22.5 ps against 48.2 in run 7
+   * - 10
+     - ``833acdb``
+     - global route and shift-mode hold (flow ``f548df7``, trial of the closing configuration)
+     - 0.8
+     - 0
+     - 9.9
+     - 0
+     - -
+     - 61,014
+     - 7,867
+     - chains ordered on the tree before its repair; 4,521 hold buffers at ``shift_hold`` (closure record)

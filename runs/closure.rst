@@ -1,0 +1,141 @@
+Closure
+=======
+
+Run 7g (RTL ``dfe6ac0``, flow ``523a524``) ended SIGNOFF OPEN with three rows in ``signoff/pending``: the comparison with the RTL, the scan ports' budget in ``func`` mode, and one clock pin over the slew limit.
+This record takes each miss to its cause, lists the fixes that went into the flow, and compares the closing run with run 7g.
+Run 10 is the trial of the closing configuration up to the shift-mode hold stage, and run 11 the closing run, one uninterrupted ``make signoff`` from a fresh clone.
+
+Limits
+------
+
+The locked limits changed before the work began.
+The scan ports now have a budget of their own in ``func`` mode, ``[0.0, 0.0]`` ns for input and output, and the die area has a goal of at most 35,028 um2, the outline of the frozen RTL.
+The floorplan stage now takes that outline as a setting (die 236.736 x 147.960 um, core at 3.456, 1.080 to 232.794, 146.880 um) instead of sizing it from the synthesized area.
+It still stops if the macro pins would leave the M4 tracks, and it reports the utilization that the netlist gives.
+``scripts/check_floorplan.tcl`` holds die and core to the setting and the die to the goal.
+
+Comparison with the RTL
+-----------------------
+
+Sign-off's line in run 7g::
+
+    OPEN  rtl          4 of 6 items passed, 411 s
+      fail registers: 4605 of 8039 registers' next states differ from the RTL: begun, g_lane[0].u_lane.run, spk_addr[0], ...
+      fail macros: 432 of 1134 macro inputs differ from the RTL: u_weights.g_macro[1].u_sram.u_ram/ce_in, ...
+      note: 578 registers of the RTL have no partner: g_lane[15].u_lane.partial[3][16], ...
+      note: 269 registers of the final netlist have no partner: core_reset$_DFF_P__clone0, ...
+
+``points.txt`` listed 32 registers as differing and 4,573 as unmatched.
+The equivalence of the final netlist with the synthesized one and the gate-level simulation of every bench run had passed, so we looked for the step at which the comparison first fails.
+The same check was run on the databases of each stage of run 7, each with a scratch configuration that names the stage's database as the final one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist compared with the RTL
+     - Result
+   * - synthesized netlist
+     - pass
+   * - ``4_1_scan`` (scan flops, SI tied to the flop's own output)
+     - pass
+   * - ``4_3_fanout`` (register clones)
+     - pass
+   * - ``5_1_stitch`` (chains stitched)
+     - the 4,605 registers of run 7g
+   * - ``5_1_stitch`` with every SI pin back on its own flop
+     - pass
+   * - ``5_1_stitch`` with the clones renamed, the lockup latch removed, ``scan_en`` tied low in the netlist, the clones' SI on their original's SI, or the clones taken out of the chains
+     - the 4,605 registers, each time
+
+So the comparison fails only once the chains are stitched, and not because of the clones, the latch or the scan enable.
+The registers without partner were the lane's upper partial-sum bits.
+Each stage P vector is the sum or carry of 3:2 compressors on sign-extended weights, so above bit 8 of a sum and above bit 9 of a carry every bit repeats the top one, and bit 0 of a carry is zero.
+Synthesis merged those copies into one flop (``opt_merge``), and the check pairs such merged registers while the netlist has no chains but not once the chains join every flop to another.
+Every register fed from the lanes then read as differing.
+
+The RTL no longer carries those copies: ``partial_sum`` keeps bits 8 to 0 of the two sums and ``partial_carry`` bits 9 to 1 of the two carries, and the lane sign-extends them where it reads them.
+This is an RTL change after the freeze, made for the reason above.
+``scripts/lane_equiv.sh`` (``make lane-equiv``, in CI) proves the new lane equivalent to the lane of the freeze with Yosys's ``equiv_simple`` and ``equiv_induct``, and fails on a copy whose sums extend bit 7 instead of bit 8 (``Found 17 unproven $equiv cells``).
+The narrowed RTL, synthesized and taken through the flow to ``5_1_stitch``, passed the comparison.
+The bench, coverage and mutants ran again on it: all ten runs pass, 470 of 470 lines and 231 of 231 branches are covered, and 27 of 30 mutants (20 of 20 in the control logic) are caught, the same three survivors as before.
+Synthesis names each narrowed flop after the wire that it drives, so they appear as ``u_lane.partial[N]`` in the netlist, which the stage-balance script already matches.
+
+Scan ports in ``func`` mode
+---------------------------
+
+With the new budget, the sign-off of run 7g's database still failed::
+
+    fail input_delay/func: scan_in[1], scan_in[2], scan_in[3] and 4 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
+    fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
+
+The SDC set 0 ps against the register nearest the mean arrival (``at_mean_arrival``), whose arrival differs from the mean by a fraction of a picosecond.
+Two trial SDCs were checked on the same database.
+Delays of 0 against the ideal clock edge failed as expected (``[-0.3403, -0.3403] ns ... (min at most 0, max at least 0)``), and 1 ps against the reference pin passed.
+``constraints/func.sdc`` now gives the scan ports ``-max 1`` and ``-min 0`` ps against the mean arrival, with that reason beside it.
+
+Clock-pin slew
+--------------
+
+The pin over the limit, ``u_membrane.g_neuron[8].saturated[2]`` at 63.4 ps at TT, was the only register in the database on a net that also drives leaf buffers: the tree builder had left it on the trunk net ``clknet_5_22_0_clk_regs``, whose driver stood 90 um away.
+The tree stage now moves each register on such a net to the nearest leaf net under the same trunk, at the depth of its neighbours, or gives it a ``BUFx4`` of its own where there is none.
+On the run 10 tree two registers were moved::
+
+    u_bitmap.stride\[7\]$_DFF_P_: from clknet_5_7_0_clk_regs to clknet_leaf_228_clk_regs
+    u_window.g_slot\[5\].positions\[9\]$_DFFE_PP_: from clknet_2_2_0_u_window.g_slot\[5\].gclk to clknet_leaf_21_u_window.g_slot\[5\].gclk
+
+The first of these leaves was more than 25 um wide with two sinks, and the leaf split then asked for more groups than it had sinks and stopped on an empty group.
+The split now makes at most one group for each sink.
+
+Shift-mode hold before the route
+--------------------------------
+
+The shift-mode hold stage on the global route held ``scan_en`` at 1, so the clock gates passed no clock in OpenSTA and the registers behind them were left out, and only the ECO repaired them.
+It now puts the case analysis on the scan flops' SE pins alone, as the ECO does, and allows the kit's delay cells.
+In run 10 it found 249 endpoints (-151.9 ps at SS, -107.0 ps at FF, against -94.0 and -65.1 ps with ``scan_en`` held), inserted 328 hold buffers and left +31.9 ps at SS and +11.0 ps at FF.
+
+Hold buffers and skew
+---------------------
+
+The SI pin's hold check holds whatever ``scan_en`` is, so the tree stage's hold repair buffered the scan links between flops on different leaves (6,696 of its 7,988 hold buffers in run 7a, ``runs/scan_restitch.rst``).
+The tree stage is now split in two.
+``cts`` builds and adjusts the tree, ``restitch`` orders each chain by leaf clock net on the built tree, and ``cts_repair`` repairs setup and hold afterwards, so no buffer is spent on a link that is about to change.
+The restitch record measured the stage after the repair, on run 7's tree, and the table below gives the flow as it now runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chains as stitched
+     - Run 10
+   * - links between different leaf nets
+     - 5,447 of 7,611 (run 7)
+     - 1,633 of 7,615
+   * - hold buffers after the tree's repair
+     - 7,992 at 5,451 endpoints
+     - 4,080 at 2,288 endpoints
+   * - flops with a hold buffer at SI, after the tree's repair
+     - 4,371
+     - 1,204
+   * - hold buffers in ``6_1_shift_hold.odb``
+     - 8,144 (run 7)
+     - 4,521
+   * - setup WNS at ``grt``, SS
+     - +0.9 ps (run 7)
+     - +0.8 ps
+   * - hold WNS at ``grt``, FF
+     - +9.8 ps (run 7)
+     - +9.9 ps
+   * - cells / area at ``grt``
+     - 64,329 / 8,118 um2 (run 7)
+     - 61,014 / 7,867 um2
+
+The tree-repair figures of the first column come from a scratch run that repaired run 7's placement with the present tree stage and no reordering (7,988 hold buffers in run 7's own tree stage).
+In run 10 the tree's hold repair stopped at +0.8 ps at FF against its margin of 15 ps (RSZ-0064), on links from the ring's gated settings into free-running flops, and the repair on the global route took hold to its margin of 10 ps with 113 more buffers.
+The arrival spread per branch of the tree is in the restitch record (71.2 ps over the free-running ``clk`` registers at SS, 0.3 ps on average within a leaf).
+
+Placement
+---------
+
+The guided placement trial is recorded in ``runs/placement_guides.rst``.
+It was better at placement, but only through the placer's fall-back after a divergence, and a guided pass that converged gained 1% of wire length and no slack.
+It was not adopted.
