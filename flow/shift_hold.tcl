@@ -33,10 +33,24 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $shift_hold_margin
 set_dont_use [get_lib_cells */HB*]
+
+# functional mode over the shift constraints
+# Shift-mode hold repair sees no functional setup, and in the first run
+# with the gated registers timed here it put a delay cell on a membrane
+# write-data input that then missed setup by 89.7 ps. The functional SDC
+# is read over the shift one, as in the ECO, and setup and hold repaired.
+unset_case_analysis $scan_enables
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_corners 6_1_shift_hold_func_before_repair
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_shift_hold_congestion.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
 report_corners 6_1_shift_hold
+report_stage 6_1_shift_hold
 save_checkpoint 6_1_shift_hold
