@@ -3,7 +3,7 @@ Closure
 
 Run 7g (RTL ``dfe6ac0``, flow ``523a524``) ended SIGNOFF OPEN with three rows in ``signoff/pending``: the comparison with the RTL, the scan ports' budget in ``func`` mode, and one clock pin over the slew limit.
 This record takes each miss to its cause, lists the fixes that went into the flow, and compares the closing run with run 7g.
-Run 10 is the trial of the closing configuration up to the shift-mode hold stage, and run 11 the closing run, one uninterrupted ``make signoff`` from a fresh clone.
+Run 10 is the trial of the closing configuration up to the shift-mode hold stage, run 11a a closing run that stopped before the detailed route, and run 11 the closing run, one uninterrupted ``make signoff`` from a fresh clone.
 
 Limits
 ------
@@ -92,6 +92,15 @@ Shift-mode hold before the route
 The shift-mode hold stage on the global route held ``scan_en`` at 1, so the clock gates passed no clock in OpenSTA and the registers behind them were left out, and only the ECO repaired them.
 It now puts the case analysis on the scan flops' SE pins alone, as the ECO does, and allows the kit's delay cells.
 In run 10 it found 249 endpoints (-151.9 ps at SS, -107.0 ps at FF, against -94.0 and -65.1 ps with ``scan_en`` held), inserted 328 hold buffers and left +31.9 ps at SS and +11.0 ps at FF.
+
+The first closing run (11a, commit ``cbfb147``) stopped at the detailed route's gate::
+
+    ERROR: setup at global route is -89.7 ps, below -30 ps
+
+Setup had been +0.8 ps after the global route.
+The shift-mode repair sees only the shift constraints, and it had put a delay cell (``HB4xp67``, 112.6 ps) in front of ``u_membrane.g_bank[0].g_macro[0].u_sram.wdata[50]`` on a functional path.
+The stage now reads the functional constraints over the shift ones afterwards and repairs setup (5 ps margin) and hold (15 ps at FF) on them, as the ECO does.
+On run 11a's global route it then ended at +6.5 ps setup at SS and +11.0 ps hold at FF.
 
 Hold buffers and skew
 ---------------------
