@@ -510,6 +510,7 @@ Shift-mode hold is repaired after that, on the same parasitics.
 In shift mode the tester drives ``clk`` and ``ring_clk`` in phase, so the shadow-to-holding paths of the settings ring, which the functional constraints leave without a hold check, are timed, and the ``ring_clk`` tree is about 160 ps shallower than the ``clk`` tree.
 On the placement estimate this repair saw a tenth of the misses that the extracted layout gave, so it waits for the global route.
 As in the ECO below, the case analysis is put on the scan flops' SE pins rather than on ``scan_en``, so the clock gates pass the clock and the registers behind them are timed, and the kit's delay cells are allowed.
+That repair sees no functional setup, so the functional constraints are then read over the shift ones and setup and hold are repaired again (run 11a had stopped at the route gate after a delay cell landed on a functional path).
 
 The detailed router starts only when setup at SS is no worse than -30 ps on the global route, and stops the stage if a net is left unrouted.
 

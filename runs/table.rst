@@ -308,3 +308,14 @@ The final row uses parasitics extracted from the routed layout.
      - 61,014
      - 7,867
      - chains ordered on the tree before its repair; 4,521 hold buffers at ``shift_hold`` (closure record)
+   * - 11a
+     - ``833acdb``
+     - shift-mode hold; stopped at the route gate (flow ``cbfb147``)
+     - -89.7
+     - -89.7
+     - 11.0
+     - 0
+     - -
+     - 61,342
+     - 7,901
+     - a shift-mode delay cell on a functional path (closure record)
