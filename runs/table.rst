@@ -313,7 +313,7 @@ The final row uses parasitics extracted from the routed layout.
      - shift-mode hold; stopped at the route gate (flow ``cbfb147``)
      - -89.7
      - -89.7
-     - 11.0
+     - 9.4
      - 0
      - -
      - 61,342
