@@ -59,6 +59,34 @@ dict for {inst worst} $drivers {
 }
 puts "swap: $swapped drivers swapped"
 
+# setup paths short of the margin
+# The second route can leave a few endpoints short of setup at SS (run 11:
+# -10.5 ps on nine paths from a membrane macro's read data). The cells of
+# each such path go to their SLVT twins, worst endpoint first, round by
+# round until the margin holds or no LVT cell is left on those paths. A
+# faster cell also shortens the hold paths through it, so the stage reports
+# hold at both corners afterwards.
+set setup_swapped 0
+for {set round 0} {$round < $swap_rounds} {incr round} {
+  set short [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_setup_margin]
+  if {![llength $short]} break
+  set changed 0
+  foreach path_end $short {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $name]} continue
+      $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $name]]
+      incr changed
+    }
+  }
+  puts [format "swap: setup round %d, %d endpoints under %.1f ps, %d cells to SLVT" $round [llength $short] $swap_setup_margin $changed]
+  incr setup_swapped $changed
+  if {!$changed} break
+}
+puts "swap: $setup_swapped cells on setup paths swapped, worst setup at SS [format %.1f [worst_slack -corner ss -max]] ps"
+
 report_corners 6_4_swap
 report_stage 6_4_swap
 save_checkpoint 6_4_swap

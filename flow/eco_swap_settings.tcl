@@ -5,3 +5,8 @@
 # to 60 ps at TT by sign-off.
 set swap_data_slew 300
 set swap_clock_slew 60
+
+# Cells on paths with less setup slack than this at SS (ps) go to SLVT, in
+# at most swap_rounds rounds.
+set swap_setup_margin 5
+set swap_rounds 4
