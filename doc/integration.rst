@@ -6,7 +6,7 @@ Each copy sits with its long north edge against the router, which writes its spi
 The layer sequencer, the settings ring, the clocks, the resets and the scan pins reach it on the south edge.
 The behaviour at the ports is specified in the interface specification, and the sizes and budgets behind this note are derived in the specification.
 
-Measured figures come from run 7g of the run table (RTL ``dfe6ac0``, flow ``523a524``), the finished block that sign-off judged, unless a table says otherwise.
+Measured figures come from run 11 of the run table (RTL ``833acdb``, flow ``beae42a``), the finished block that sign-off judged, unless a table says otherwise.
 They will change with the next full run, and the LEF, Liberty and netlist delivered with a run rule over the figures here.
 
 Pins
@@ -16,7 +16,7 @@ Every signal pin is a 0.024 x 0.192 um rectangle on M5 that touches the die boun
 The die is 236.736 x 147.960 um, with its origin at the south-west corner.
 The floorplan stage places the pins (``flow/floorplan.tcl``), and ``flow/floorplan_settings.tcl`` holds their layer, pitches and order.
 
-.. list-table:: Pins in the LEF of run 7g, with the centre x of the first and the last pin of each group
+.. list-table:: Pins in the LEF of run 11, with the centre x of the first and the last pin of each group
    :header-rows: 1
    :widths: 8 62 18 12
 
@@ -55,7 +55,7 @@ The block routes its signals and its own grid on M1 to M7, and M8 and M9 belong 
 The chip may route over the block on M8 and M9 only.
 The LEF abstract is written with ``write_abstract_lef -bloat_occupied_layers``, so it obstructs each used layer as a whole.
 
-.. list-table:: Obstructions in the LEF of run 7g
+.. list-table:: Obstructions in the LEF of run 11
    :header-rows: 1
    :widths: 35 65
 
@@ -76,7 +76,7 @@ Power grid connection
 The block's supply pins are its vertical M7 straps, and the chip grid feeds them from M8.
 The straps are built by ``flow/pdn.tcl`` with the sizes in ``flow/pdn_settings.tcl``, and they move only when the floorplan changes.
 
-.. list-table:: M7 supply straps in the LEF of run 7g
+.. list-table:: M7 supply straps in the LEF of run 11
    :header-rows: 1
 
    * - Net
@@ -127,7 +127,7 @@ If the chip's M8 straps fall elsewhere or lie further apart, the block's drop mu
 Supply current
 ~~~~~~~~~~~~~~
 
-.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 7g, functional mode at SS)
+.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 11, functional mode at SS)
    :header-rows: 1
    :widths: 60 40
 
@@ -155,25 +155,25 @@ The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each rai
 It is the block's own figure, measured from the assumed M8 crossings above, which the block's analysis holds at the ideal supply.
 The chip grid's own drop, from the chip's supply down to those crossings, lies outside that figure and adds to it at every cell.
 It is the chip team's to budget.
-At the block's power density (3.1 W/mm2 over the core in run 7g) we expect the chip grid to add 1.3 to 2.7% of 0.63 V (8.2 to 17.0 mV) on each rail.
+At the block's power density (3.1 W/mm2 over the core in run 11) we expect the chip grid to add 1.3 to 2.7% of 0.63 V (8.2 to 17.0 mV) on each rail.
 
-.. list-table:: Static IR drop of the block from the M8 crossings (sign-off ``ir`` of run 7g, 104.8 mW at SS, 0.63 V)
+.. list-table:: Static IR drop of the block from the M8 crossings (sign-off ``ir`` of run 11, 104.8 mW at SS, 0.63 V)
    :header-rows: 1
 
    * - Rail
      - Block's limit
-     - Block, run 7g
+     - Block, run 11
      - Worst point
    * - VDD
      - 18.9 mV (3%)
-     - 6.77 mV (1.07%)
-     - clock buffer at x = 151.4, y = 118.0 um
+     - 6.61 mV (1.05%)
+     - SRAM macro ``u_bitmap.g_macro[1]`` at x = 11.8, y = 126.0 um
    * - VSS
      - 18.9 mV (3%)
-     - 12.7 mV (2.01%)
-     - clock buffer at x = 129.0, y = 61.6 um
+     - 12.6 mV (2.00%)
+     - clock buffer at x = 91.2, y = 61.6 um
 
-The block's grid was designed for 2% of its own, and VSS lies 0.01 points over that in run 7g.
+The block's grid was designed for 2% of its own, and VSS reaches that in run 11 (2.003%).
 Because every crossing is held at the ideal supply, the chip grid's drop adds at its worst crossing of each net, not at the mean.
 
 Clocks
@@ -186,7 +186,7 @@ The chip need not relate the two clocks in functional operation, because every c
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree should therefore balance ``clk`` at the block's pin against its own registers at the router and the sequencer, with the mean arrival below as the block's insertion delay.
 
-.. list-table:: Clock insertion delay in ps, run 7g
+.. list-table:: Clock insertion delay in ps, run 11
    :header-rows: 1
 
    * - Clock
@@ -195,31 +195,32 @@ The chip's tree should therefore balance ``clk`` at the block's pin against its 
      - Liberty min and max clock tree path (rise)
    * - ``clk``
      - SS
-     - 340
-     - 247 and 368
+     - 341
+     - 263 and 376
    * - ``clk``
      - TT
-     - 250
+     - 251
      - no model delivered
    * - ``clk``
      - FF
-     - 199
-     - 154 and 226
+     - 201
+     - 163 and 252
    * - ``ring_clk``
      - SS
-     - 195
-     - 133 and 199
+     - 180
+     - 130 and 191
    * - ``ring_clk``
      - TT
-     - 148
+     - 134
      - no model delivered
    * - ``ring_clk``
      - FF
-     - 122
-     - 85 and 133
+     - 108
+     - 83 and 127
 
-The mean arrivals come from sign-off's ``clocks`` check on the extracted layout, and the minimum and maximum paths from the delivered Liberty models at SS and FF.
-At SS the ``clk`` tree has a skew of 108 ps, and the registers that drive or take the ports lie within 41 ps of the mean.
+The mean arrivals come from sign-off's ``clocks`` check on the extracted layout (its figures ``clock_arrival_*`` in the report of run 11), and the minimum and maximum paths from the delivered Liberty models at SS and FF.
+At SS the ``clk`` tree has a skew of 104 ps.
+The registers that drive or take the ports should lie within 44 ps (5% of the period) of the mean, but in run 11 ten of the 293 lie further out at SS, up to 67 ps late (a clone of ``u_spike_out.read_index[0]``), so sign-off's ``clocks`` check fails there.
 
 Interface timing
 ----------------
@@ -235,7 +236,7 @@ The specification's port budgets count instead from the mean clock arrival at th
 
 T is the clock period, A the mean arrival and the budget the specification's outside delay of the port, whose minimum is 0 for every port.
 Outputs are read at the specification's load of the port (5 fF on the north edge, 10 fF on the south edge).
-For example, in the views of run 7g the weight-load inputs at SS need at most 8.5 ps of setup, so with A = 303.7 ps they leave 889 - 27 - 8.5 - 303.7 - 485 = 64.8 ps to the 485 ps budget.
+For example, in the views of run 11 the weight-load inputs at SS need at most 21.9 ps of setup, so with A = 305.1 ps they leave 889 - 27 - 21.9 - 305.1 - 485 = 50.0 ps to the 485 ps budget.
 Each figure is the worst over the interface's bits and over rising and falling data.
 
 Note that the models carry no on-chip variation.
@@ -359,7 +360,7 @@ Scan
 The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
 Each flop's inverted output feeds the next scan input, so a chain with an odd number of flops returns its data inverted.
 
-.. list-table:: Scan chains of run 7g, traced on the final netlist by the scan shift simulation
+.. list-table:: Scan chains of run 11, traced on the final netlist by the scan shift simulation
    :header-rows: 1
    :widths: 12 58 30
 
@@ -369,12 +370,9 @@ Each flop's inverted output feeds the next scan input, so a chain with an odd nu
    * - 0
      - 953 (158 ``ring_clk`` flops, the lockup latch ``scan_lockup0``, then 795 ``clk`` flops)
      - inverted
-   * - 1 to 3
+   * - 1 to 7
      - 953
      - inverted
-   * - 4 to 7
-     - 952
-     - not inverted
 
 The shift simulation sent a random pattern through every chain of that netlist and saw each bit leave after exactly the chain's length.
 A shift must follow the shift mode of the constraints:
