@@ -240,7 +240,7 @@ For example, in the views of run 11 the weight-load inputs at SS need at most 21
 Each figure is the worst over the interface's bits and over rising and falling data.
 
 Note that the models carry no on-chip variation.
-For one arc, the setup of ``wload_valid``, the SS model gives 8.5 ps, the netlist timed without the derate also gives 8.5 ps, and the netlist with the derate gives 33.8 ps.
+For one arc, the setup of ``wload_valid`` in run 11, the SS model gives 21.9 ps, the netlist timed without the derate gives 21.8 ps, and the netlist with the derate gives 49.0 ps.
 The last table therefore gives the slack of the same ports timed flat from the delivered netlist, SPEF and SDC, with the derate and the budgets, as sign-off judges them but without its input drivers.
 The chip's timing run should derate the block's arcs by 5% as well, or keep the difference between the two tables in hand.
 
