@@ -319,3 +319,14 @@ The final row uses parasitics extracted from the routed layout.
      - 61,342
      - 7,901
      - a shift-mode delay cell on a functional path (closure record)
+   * - 11
+     - ``833acdb``
+     - finished, sign-off, one ``make signoff`` from a fresh clone of ``beae42a``
+     - -10.5
+     - -60.3
+     - 1.0
+     - 0
+     - 0
+     - 61,886
+     - 7,954
+     - sign-off FAIL: setup on 9 endpoints, port skew 67.1 ps, rtl (closure record)
