@@ -65,7 +65,9 @@ puts "swap: $swapped drivers swapped"
 # each such path go to their SLVT twins, worst endpoint first, round by
 # round until the margin holds or no LVT cell is left on those paths. A
 # faster cell also shortens the hold paths through it, so the stage reports
-# hold at both corners afterwards.
+# hold at both corners afterwards. Clock buffers on the paths stay as they
+# are: run 11b swapped the root buffers too, which moved the reference pin
+# of the port delays and left scan_in[6] 0.3 ps short of hold at SS.
 set setup_swapped 0
 for {set round 0} {$round < $swap_rounds} {incr round} {
   set short [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_setup_margin]
@@ -77,6 +79,8 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
       if {$inst eq "NULL"} continue
       set name [[$inst getMaster] getName]
       if {![string match *_ASAP7_75t_L $name]} continue
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
       $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $name]]
       incr changed
     }
