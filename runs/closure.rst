@@ -148,3 +148,116 @@ Placement
 The guided placement trial is recorded in ``runs/placement_guides.rst``.
 It was better at placement, but only through the placer's fall-back after a divergence, and a guided pass that converged gained 1% of wire length and no slack.
 It was not adopted.
+
+The closing run
+---------------
+
+Run 11 was one uninterrupted ``make signoff THREADS=12`` from a fresh clone of commit ``beae42a`` with an empty build folder, from 15:14 to 17:44 (8,984 s).
+The thread count stayed at 12 for every stage, and the tree stage gave the same result as run 10 on 8 threads.
+The detailed route ended clean after 43 minutes, and the full route of the ECO after 48.
+The sign-off (``--record``) ended::
+
+    FAIL  slack        35 of 36 items passed, 403 s
+      fail setup/func/SS: -0.010527 ns (at least 0), u_membrane.g_bank[1].g_macro[0].u_sram.u_ram/rd_out[95] to u_membrane.g_neuron[5].zero$_DFF_P__clone0/D; 9 of 16404 endpoints miss, by 0.06032 ns in all
+    FAIL  rtl          4 of 6 items passed, 545 s
+      fail registers: 4054 of 7522 registers' next states differ from the RTL: begun, g_lane[0].u_lane.run, seq_done, spk_addr[0], spk_addr[10] and 4049 more
+    FAIL  clocks       13 of 16 items passed, 760 s
+      fail port_skew/func/SS/clk: 0.067107 ns (at most 0.04445), u_spike_out.read_index[0]$_SDFFE_PP0P__clone0/CLK at 0.4076, mean 0.3405; 10 of 293 port registers over
+    SIGNOFF FAIL sce (not signed off): 25 passed; failed: rtl, slack, clocks
+
+Every project script passed: both four-state reset simulations, the shift simulation (8 chains of 953 flops), fanout, SLVT share (0.07%), stage balance (119.1 ps, 4 cycles) and the floorplan check (18 checks).
+CI (``.ci/run``) passed in a fresh clone of ``cbfb147`` in 715 s.
+
+The three fixed items of run 7g stay fixed: the scan ports meet their budget (``sdc`` passes 21 of 21), and the worst clock-pin slew is 43.8 ps at TT against 63.4 ps.
+The comparison with the RTL passed on run 11's ``5_2_cts.odb`` but failed on ``5_3_restitch.odb`` with the lines above, so the restitch stage brings the failure back.
+That stage changes only SI connections, which ``scan_en = 0`` deselects, and removes 13 buffers that drive nothing, while ``equiv`` and ``gatesim`` pass on the final netlist.
+The check now lists 31 RTL registers without partner, among them ``load_places[4]`` to ``[17]``, ``select_slot`` and ``u_membrane.end_token``, which synthesis merged or renamed, and 267 clones.
+As with the partial sums, it pairs such registers while the chains follow the stitch order, and not once the chains have been reordered.
+We have not shown this on a small case, so the row stays open as a miss of the design and not of the tool.
+
+The port skew is new.
+Ten spike-out port registers sit on a leaf that the tree clocks 67 ps after the mean at SS.
+The tree stage balances clock gates against the free-running registers, but not the port registers against the mean, and the run 7g tree happened to keep them within 41 ps.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7g
+     - Run 11
+   * - verdict
+     - SIGNOFF OPEN, 25 passed, 3 pending
+     - SIGNOFF FAIL, 25 passed, 3 failed
+   * - setup at SS
+     - +6.6 ps
+     - -10.5 ps (9 endpoints)
+   * - hold at FF, both modes
+     - +9.3 ps
+     - +1.0 ps
+   * - clock latency / skew at SS
+     - 340 / 108 ps
+     - 341 / 104 ps
+   * - worst clock-pin slew at TT
+     - 63.4 ps
+     - 43.8 ps
+   * - port register skew at SS
+     - within 41 ps
+     - 67.1 ps (10 of 293 over 44.45)
+   * - scan ports in ``func``
+     - open
+     - pass
+   * - comparison with the RTL
+     - 4,605 of 8,039 registers differ
+     - 4,054 of 7,522 registers differ
+   * - cells / cell area
+     - 64,975 / 8,180 um2
+     - 61,886 / 7,954 um2
+   * - power / IR drop VDD, VSS
+     - 104.8 mW / 1.07%, 2.01%
+     - 104.8 mW / 1.05%, 2.00%
+   * - router markers, DRC
+     - 0, pass
+     - 0, pass
+   * - stage spread, latency
+     - 99.8 ps, 4 cycles
+     - 119.1 ps, 4 cycles
+   * - time of ``make signoff`` from a fresh clone
+     - not run in one piece
+     - 2 h 30 min on 12 threads
+   * - setup at SS after the setup swaps (run 11c)
+     -
+     - +15.6 ps, SIGNOFF OPEN with ``rtl`` and ``clocks`` open
+
+Setup by ECO on the routed database
+-----------------------------------
+
+The nine setup misses of run 11 start at the read data of the two membrane macros of bank 1 or at ``wload_valid``, and they end 10.5 ps short after the ECO's full second route, where the ECO's own repair had left +6.3 ps on placement estimates.
+The Vt-swap stage now also swaps the LVT cells of every path with less than 5 ps of setup slack at SS to their SLVT twins, which keeps footprints and wires.
+Runs 11b and 11c continue run 11's build from that stage (``make signoff THREADS=12`` in the same clone after pulling the change), so they are not fresh-clone runs.
+
+In run 11b one round swapped 93 cells, and sign-off passed setup but found one hold miss::
+
+    fail hold/func/SS: -0.000303 ns (at least 0), scan_in[6] to u_window.g_slot[0].positions[170]$_DFFE_PP_/SI; 1 of 16349 endpoints miss, by 0.000303 ns in all
+
+The swap had taken in the root buffers of the ``clk`` tree (``clkbuf_0_clk``, ``clkbuf_1_1__f_clk``), which lie on the clock paths of the failing endpoints.
+That moved the reference register of the port delays, and with it the arrival of ``scan_in[6]``.
+Run 11b was stopped after this line.
+Clock buffers are now left out, and in the flow's timing 76 cells then gave +15.6 ps of setup with hold unchanged (+4.5 ps at SS, +1.0 ps at FF).
+
+Run 11c, with that change, ended::
+
+    PASS  slack        36 of 36 items passed, 329 s
+    SIGNOFF OPEN sce (not signed off): 26 passed; open: rtl, clocks
+
+Setup is +15.6 ps at SS (+116.8 ps at TT, +156.7 ps at FF), and hold is as in run 11 (+1.0 ps at FF, +5.0 ps at SS, both modes).
+The cell count and area are unchanged, since a swap keeps the footprint.
+
+Next work
+---------
+
+- Port-register skew: the tree stage should tap the leaves of the port registers, as it taps the late clock gates, so that every port register lies within 44 ps of the mean arrival; that needs a new tree and route.
+- Comparison with the RTL: show on a small case whether the check loses merged registers once scan links are reordered. If it does, the row becomes a fault of the tool with that case; if not, the restitch stage must keep whatever order the check needs, or give way, which would bring back about 3,500 hold buffers.
+- Hold at FF came out at +1.0 ps after the ECO's second route, against +9.3 ps in run 7g, so the ECO's hold margin of 15 ps on placement estimates is not enough on the reordered chains.

@@ -1,15 +1,15 @@
 name,figure,value
 sce,bench_timestep_cycles,3294
-sce,cell_area_um2,8180.31
+sce,cell_area_um2,7953.91
 sce,core_area_um2,33437.5
 sce,die_area_um2,35027.5
 sce,excepted_endpoints,110
 sce,exceptions,10
-sce,hold_slack_ns,0.009299
+sce,hold_slack_ns,0.001014
 sce,max_delays_ns,0.889
 sce,period_ns,0.889
-sce,power_mw,104.824
-sce,setup_slack_ns,0.006642
-sce,synth_cells,55127
-sce,timed_endpoints,32866
-sce,wire_length_um,465043
+sce,power_mw,104.796
+sce,setup_slack_ns,0.015586
+sce,synth_cells,55597
+sce,timed_endpoints,32882
+sce,wire_length_um,480551

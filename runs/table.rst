@@ -330,3 +330,25 @@ The final row uses parasitics extracted from the routed layout.
      - 61,886
      - 7,954
      - sign-off FAIL: setup on 9 endpoints, port skew 67.1 ps, rtl (closure record)
+   * - 11b
+     - ``833acdb``
+     - run 11 from the Vt-swap stage (``3a35569``), sign-off stopped after ``slack``
+     - setup met
+     - 0
+     - -0.3 (SS)
+     - 0
+     - 0
+     - 61,886
+     - 7,954
+     - 93 cells to SLVT, root clock buffers among them; ``scan_in[6]`` 0.3 ps short of hold at SS
+   * - 11c
+     - ``833acdb``
+     - run 11 from the Vt-swap stage (``6ecf4b2``), sign-off
+     - 15.6
+     - 0
+     - 1.0
+     - 0
+     - 0
+     - 61,886
+     - 7,954
+     - SIGNOFF OPEN: ``clocks`` (port skew 67.1 ps) and ``rtl`` open; 76 cells to SLVT

@@ -8,47 +8,63 @@ It is built as one flat ASAP7 hard macro, `sce`, at 1.125 GHz (889 ps) with ten 
 
 The picture is the routed block (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
 
-**Status: not signed off.** `make signoff` has run on the routed full design in both modes at SS, TT and FF (run 7g in `runs/table.rst`, record `runs/first_full_pass.rst`), and ends SIGNOFF OPEN: every check passes except the items in `signoff/pending`, which stand open with their figures.
-No run has given SIGNOFF PASS.
-That build was made by make from an empty build folder, at 8 threads up to the clock tree and 12 after it, and the ECO and Vt-swap stages were run again each time their scripts changed. Every stage's inputs match the committed files, but one uninterrupted `make signoff` from a fresh clone has not been run.
+**Status: not signed off.** The closing run (run 11 in `runs/table.rst`, record `runs/closure.rst`) was one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `beae42a` with an empty build folder, and took 2 h 30 min.
+Its sign-off ended SIGNOFF FAIL: 25 checks passed and three failed (`slack`, `clocks`, `rtl`), and every project script passed.
+The setup miss was then fixed by the Vt-swap stage on the routed database: run 11c continued run 11's build from that stage at commit `6ecf4b2` (`make signoff THREADS=12` in the same clone, not a fresh clone) and ended SIGNOFF OPEN, with 26 checks passed and `clocks` and `rtl` open.
+What stays open is listed in `signoff/pending` with its figures.
+No run has given SIGNOFF PASS, so release 1.0 has not been made.
 
 ## Targets and results
 
-Figures come from the sign-off of run 7g in `runs/table.rst`, the finished block (RTL `dfe6ac0`, flow `523a524`), and from the project's scripts run by `make signoff` on it, unless the row says otherwise.
+Figures come from the sign-off of run 11c (RTL `833acdb`, flow `6ecf4b2`, the build of run 11 from the Vt-swap stage on) and from the project's scripts run by `make signoff` on run 11, unless the row says otherwise. `runs/signoff.csv` holds run 11c's recorded figures.
 Power and IR drop are estimates, because the fakeram views are typical only.
 
 | Target (specification) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +6.6 ps at SS (+111 ps at TT, +168 ps at FF) | sign-off `slack` | met |
-| Hold met at FF with 8 ps uncertainty | hold slack +9.3 ps at FF, +18.1 ps at TT, +23.1 ps at SS, both modes | sign-off `slack` | met |
-| Clock tree | latency 340 ps, skew 108 ps, port registers within 41 ps of the mean; one clock pin at 63.4 ps of slew at TT (limit 60) | sign-off `clocks` | open (`signoff/pending`) |
+| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +15.6 ps at SS (+116.8 ps at TT, +156.7 ps at FF); run 11 before the setup swaps: -10.5 ps on 9 endpoints | sign-off `slack` | met |
+| Hold met at FF with 8 ps uncertainty | hold slack +1.0 ps at FF, +6.9 ps at TT, +5.0 ps at SS, both modes | sign-off `slack` | met |
+| Clock tree | latency 341 ps, skew 104 ps, worst clock-pin slew 43.8 ps at TT (limit 60); 10 of 293 port registers up to 67 ps from the mean arrival at SS (limit 44.45 ps) | sign-off `clocks` | open (`signoff/pending`) |
 | Ring clock 10 ns, asynchronous | crossings through two-flop synchronizers and a qualified holding register, all listed | sign-off `crossings`, `exceptions` | met |
-| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +9.3 ps at FF | sign-off `slack` | met |
-| Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns | held in the SDC through `at_mean_arrival`; scan ports in `func` have no budget | sign-off `sdc` | open (`signoff/pending`) |
+| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +1.0 ps at FF | sign-off `slack` | met |
+| Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns, scan ports in `func` 0 | held in the SDC through `at_mean_arrival` | sign-off `sdc` | met |
 | Throughput: 32 x 32 x 8 from 16 channels at 10% within 5,000 cycles | 3,294 cycles, worst of four timesteps | bench run `workload` | met |
-| Outline 1.6:1 at 54% starting utilization | die 236.736 x 147.960 um (1.600:1), 53.9% at the floorplan, 58.6% routed | `make check-floorplan`, sign-off `size` | met |
+| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan, 57.9% routed | `make check-floorplan`, sign-off `size` | met |
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
-| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.07% VDD, 2.01% VSS at 104.8 mW of workload power | sign-off `ir`, `power` | met |
-| SLVT at most 32% of cells | 0.07% (47 of 64,975 cells) | `scripts/check_vt.tcl` | met |
+| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 2.00% VSS at 104.8 mW of workload power | sign-off `ir`, `power` | met |
+| SLVT at most 32% of cells | 0.07% (43 of 61,886 cells) in run 11, 119 cells after the setup swaps of run 11c | `scripts/check_vt.tcl` | met |
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles | `scripts/stage_balance.tcl` | met |
-| Stage balance: within 178 ps of the slowest stage | P 572.8, A 580.3, M1 666.7, M2 566.9 ps (spread 99.8 ps) | `scripts/stage_balance.tcl` | met |
-| Register fanout at most 24 after placement, clones in scan | at most 24 (7,620 register outputs) | `scripts/check_fanout.tcl` | met |
-| Full scan, eight chains within ten flops | 952 to 953 flops; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,127 synthesized, 54,647 placed (+9%), 64,975 routed with the tree, repair and scan | runs 7 to 7g | reported |
+| Stage balance: within 178 ps of the slowest stage | P 568.7, A 571.6, M1 687.8, M2 606.7 ps (spread 119.1 ps) | `scripts/stage_balance.tcl` | met |
+| Register fanout at most 24 after placement, clones in scan | at most 24 (7,624 register outputs) | `scripts/check_fanout.tcl` | met |
+| Full scan, eight chains within ten flops | 953 flops in each chain; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
+| About 50,000 placed cells | 55,597 synthesized, 61,886 routed with the tree, repair and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
-| Final netlist equal to the RTL | equal to the synthesized netlist; the comparison with the RTL reports differences | sign-off `equiv`, `rtl` | open (`signoff/pending`) |
+| Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`); the comparison with the RTL reports 4,054 of 7,522 registers as differing once the chains are reordered on the tree | sign-off `equiv`, `rtl` | open (`signoff/pending`) |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
 | Flat timing across a hierarchy | nothing to judge: the design is one level | | not applicable |
-| GDS, LEF, netlist, SPEF, SDC, SS and FF timing models | built by `make gds views`, one corner a session; ports agree in LEF, netlist and both models; interface margins to the budgets at least 64.8 ps setup (SS) and 40.6 ps hold (FF) in the models, 18.0 and 16.1 ps timed flat | `build/sce/views`, `scripts/check_views.tcl`, `doc/interface_timing.rst` | built |
+| GDS, LEF, netlist, SPEF, SDC, SS and FF timing models | built by `make views`, one corner a session, and read back; ports agree in LEF, netlist and both models | `build/sce/views`, `scripts/check_views.tcl`, `doc/interface_timing.rst` | built |
+
+## Hand-off views
+
+`make views` writes the views of the finished block into `build/sce/views` and reads them back in a fresh session (`scripts/check_views.tcl`).
+The integration notes (`doc/integration.rst`) give the pins, the grid, the clocks, the interface timing and the test protocol for the chip team.
+
+| File | Contents |
+|---|---|
+| `sce.gds` | layout of the block, without the macros' layout |
+| `sce.lef` | outline, pins on M5, obstructions on M1 to M7, supply straps on M7 |
+| `sce_ss.lib`, `sce_ff.lib` | timing models at SS and at FF, one corner a session, from the `func` constraints without a driving cell |
+| `sce.v` | final netlist, scan inserted |
+| `sce.spef` | parasitics extracted from the routed layout |
+| `sce.sdc` | constraints of the `func` mode |
 
 ## RTL freeze
 
-The RTL is frozen at commit `dfe6ac0`.
-The first full pass called for no RTL change: every miss that it found was fixed in the flow, the constraints or the sign-off configuration. The open comparison with the RTL (`signoff/pending`) may still give a reason for one, since it names the lanes' upper partial-sum bits, which synthesis leaves out.
-Placed, the standard cells cover 7,233 um2 (54,647 cells); routed, 8,180 um2 (64,975 cells, taps and fill aside), beside 11,236 um2 of macros.
-The die is 236.736 x 147.960 um (35,027 um2), the size that 54% starting utilization at 1.6:1 gives for the synthesized area.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit `dfe6ac0`.
+One change followed, in commit `833acdb`: the lane's stage P registers keep only their significant bits (sums 8 to 0, carries 9 to 1), because run 7g's comparison with the RTL found no partner for the 544 copies of the top bit that synthesis had merged.
+`make lane-equiv` proves the new lane equivalent to the frozen one.
+The outline stays that of the freeze: the die is 236.736 x 147.960 um (35,027 um2), given to the floorplan as a setting.
+Routed, the standard cells cover 7,954 um2 (61,886 cells, taps and fill aside), beside 11,236 um2 of macros.
 
 ## Building and testing
 
@@ -56,10 +72,10 @@ The project needs the installed `signoff` command (the sign-off), Yosys with `re
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants`, and the flow to the placed database with the mode, floorplan and early sign-off checks |
+| `make ci` | the test command: model checks, the lane proof, four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants`, and the flow to the placed database with the mode, floorplan and early sign-off checks |
 | `make place`, `make route`, `make gds`, `make views` | the flow to a stage; each stage is redone only when the content of its inputs changes; `views` ends by reading the views back |
 | `make interface-timing VIEWS_RUN='run N'` | port timing of the views against the budgets, for the integration notes |
-| `make signoff` | the whole flow, the views, `signoff run signoff/sce.toml` (every check, both modes, SS, TT and FF) and the project's own scripts: scan shift simulation, four-state reset simulation, fanout, SLVT share, stage balance and the floorplan check |
+| `make signoff THREADS=12` | the whole flow, the views, `signoff run signoff/sce.toml --record` (every check, both modes, SS, TT and FF) and the project's own scripts: scan shift simulation, four-state reset simulation, fanout, SLVT share, stage balance and the floorplan check; the closing run pinned 12 threads for every stage |
 
 `build/` is best made a link to a folder outside the checkout; the flow writes about 1 GB there.
 
