@@ -229,6 +229,7 @@ The split is tuned from placed and routed timing, and the stage-balance and late
 
 The internal stages leave over 200 ps of slack.
 In run 11 the block's worst setup paths lay elsewhere, in two membrane macro reads (-10.5 ps at SS) and at the weight-load port (see Port budgets).
+The Vt-swap stage now takes the cells of such paths to SLVT, and run 11c ended at +15.6 ps at SS.
 
 Memories
 --------
@@ -404,7 +405,7 @@ scan ports (shift mode)                        4 ns       10 ns        5.97 ns
 Inside, that time covers the wire from the pin, the setup of the first register (or the clock-to-output of the last one) and the 5% derate.
 Every output is driven straight from a register, and every input goes to a register through little more than its load enable.
 The tightest is the weight load at 377 ps, whose registers sit in the weight pair's channel, straight below its pins.
-In run 11 it came to -7.4 ps at SS from ``wload_valid``, behind only two membrane macro read paths (-10.5 ps), and the integration notes give the margin of every interface.
+In run 11 it came to -7.4 ps at SS from ``wload_valid``, behind only two membrane macro read paths (-10.5 ps), before the setup swaps of run 11c, and the integration notes give the margin of every interface.
 ``spk_ready`` is the one input that steers logic in the same cycle (the FIFO pop), and it has 417 ps for a few gates.
 
 In functional operation ``scan_in`` reaches only SI pins that ``scan_en`` deselects, and ``scan_out`` carries no meaning, so the scan ports have no outside budget there and are timed over the whole period.
