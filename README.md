@@ -10,13 +10,13 @@ The picture is the routed block (`make doc/layout.png`): the ten macros along th
 
 **Status: not signed off.** The closing run (run 11 in `runs/table.rst`, record `runs/closure.rst`) was one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `beae42a` with an empty build folder, and took 2 h 30 min.
 Its sign-off ended SIGNOFF FAIL: 25 checks passed and three failed (`slack`, `clocks`, `rtl`), and every project script passed.
-The setup miss was then fixed by the Vt-swap stage on the routed database: run 11c continued run 11's build from that stage at commit `6ecf4b2` (`make signoff THREADS=12` in the same clone, not a fresh clone) and ended SIGNOFF OPEN, with 26 checks passed and `clocks` and `rtl` open.
+The setup miss was then fixed by the Vt-swap stage on the routed database: run 11c continued run 11's build from that stage at commit `6ecf4b2` (`make signoff THREADS=12` in the same clone, not a fresh clone) and ended SIGNOFF OPEN, with 26 checks passed and `clocks` and `rtl` open, and every project script passed again (24 min).
 What stays open is listed in `signoff/pending` with its figures.
 No run has given SIGNOFF PASS, so release 1.0 has not been made.
 
 ## Targets and results
 
-Figures come from the sign-off of run 11c (RTL `833acdb`, flow `6ecf4b2`, the build of run 11 from the Vt-swap stage on) and from the project's scripts run by `make signoff` on run 11, unless the row says otherwise. `runs/signoff.csv` holds run 11c's recorded figures.
+Figures come from the sign-off of run 11c (RTL `833acdb`, flow `6ecf4b2`, the build of run 11 from the Vt-swap stage on) and from the project's scripts, which `make signoff` ran and passed on run 11 and again on run 11c, unless the row says otherwise. `runs/signoff.csv` holds run 11c's recorded figures.
 Power and IR drop are estimates, because the fakeram views are typical only.
 
 | Target (specification) | Measured | Where from | State |
@@ -32,7 +32,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
 | Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 2.00% VSS at 104.8 mW of workload power | sign-off `ir`, `power` | met |
-| SLVT at most 32% of cells | 0.07% (43 of 61,886 cells) in run 11, 119 cells after the setup swaps of run 11c | `scripts/check_vt.tcl` | met |
+| SLVT at most 32% of cells | 0.19% (119 of 61,886 cells) after the setup swaps of run 11c, 0.07% in run 11 | `scripts/check_vt.tcl` | met |
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles | `scripts/stage_balance.tcl` | met |
 | Stage balance: within 178 ps of the slowest stage | P 568.7, A 571.6, M1 687.8, M2 606.7 ps (spread 119.1 ps) | `scripts/stage_balance.tcl` | met |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,624 register outputs) | `scripts/check_fanout.tcl` | met |
