@@ -36,7 +36,7 @@ Stages
    * - ``global``
      - ``flow/global.tcl``, ``place_settings.tcl``
      - ``4_2_global.odb``
-     - port buffers, timing-driven global placement
+     - port buffers, untimed placement in the placement guides, timing-driven global placement from it
    * - ``fanout``
      - ``flow/fanout.tcl``, ``place_settings.tcl``
      - ``4_3_fanout.odb``
@@ -392,6 +392,12 @@ Every input and output then gets a port buffer.
 Without that, the unbuffered ``scan_en`` net (over 7,000 loads and tens of ns of slew) made the worst slack of the block, through the SRAM wrappers' chip enables.
 The placement density is 0.6, because the cells cover only about 38% of the free core and would otherwise spread far apart.
 Global placement runs timing-driven and routability-driven.
+
+Before it, an untimed global placement puts the window cache, the lanes and the membrane datapath into their parts of the south band (the placement guides in ``place_settings.tcl``).
+Each guide is an odb region and group whose box edges come from the macro columns.
+The netlist is flat, so a guide takes the unit's registers by name and every combinational cell that feeds only those registers.
+The placer fences a group both ways, whatever the region type, so the groups are removed after this pass and the timing-driven placement starts from its result with no fence.
+On the present netlist the guided pass diverges late and falls back to its best snapshot (GPL-0998), which is still a good start.
 
 No register may drive more than 24 loads, counted through buffers and inverters, with its own SI pin and any output port among them.
 ``flow/fanout.tcl`` finds every register over that limit, splits its loads into groups of at most 23 by cutting the longer side of their bounding box, and gives every group but one a clone at the centre of its loads.

@@ -385,7 +385,8 @@ Lane array
 
 The south band, about 60 um deep, holds the lane array.
 The plan puts the lanes in two rows of eight, with the active filter register and the sequencer at the centre, the window cache at the west end under the bitmap group and the membrane datapath at the east end under the membrane macros.
-No fence enforces this: the timing-driven placer arranges the lane logic itself, and the placed picture shows the result, with the east end of the south band left nearly empty.
+The flow guides the window cache, the lanes with the active filter register, and the membrane datapath into these parts of the band for a first, untimed global placement.
+The timing-driven placement then starts from that result with no fence, so the guides set the arrangement only roughly.
 The data flow of a pass thus runs west to east: bitmap, window, lanes, membrane update, spike out.
 
 The clock enters at the middle of the south edge, closest to the lane array, which holds most of the flops.
