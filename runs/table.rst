@@ -264,3 +264,25 @@ The final row uses parasitics extracted from the routed layout.
      - 64,975
      - 8,180
      - sign-off: one clock pin 63.4 ps at TT; rtl and sdc open
+   * - 8
+     - ``dfe6ac0``
+     - placed (guides ``f456009``)
+     - 47.2
+     - 0
+     - -14.9
+     - 0 (estimate)
+     - -
+     - 54,436
+     - 7,218
+     - placement guides; HPWL 349.2k um against 356.2k in run 7
+   * - 9
+     - ``dfe6ac0``
+     - placed (guided pass to overflow 0.3, not kept)
+     - 22.5
+     - 0
+     - -14.9
+     - 0 (estimate)
+     - -
+     - 54,532
+     - 7,231
+     - register-to-register 22.5 ps against 48.2 in run 7
