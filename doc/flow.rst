@@ -533,7 +533,8 @@ Routing everything again moves setup and hold by a few ps, which the margins abo
 Routing everything again leaves a few pins over the slew limits.
 ``flow/eco_swap.tcl`` then swaps the driver of each net with a data pin over 300 ps at SS (Liberty's limit is 320 ps), or a clock pin over 60 ps, to its SLVT twin, which has the same footprint and pins, so the wires stay as they are.
 A clock pin whose slew comes from its leaf wire is not helped by this, and needs a buffer of its own in the tree stage.
-The same stage then swaps the LVT cells of every path with less than 5 ps of setup slack at SS to their SLVT twins, round by round, because the second route can leave a few endpoints short (run 11: -10.5 ps on nine paths from a membrane macro's read data, which one round of 93 cells took to +8.2 ps in the flow's timing).
+The same stage then swaps the LVT cells of every path with less than 5 ps of setup slack at SS to their SLVT twins, round by round, because the second route can leave a few endpoints short (run 11: -10.5 ps on nine paths from the membrane macros of bank 1 and from ``wload_valid``).
+Clock buffers on those paths are left alone, because a faster root buffer moves the reference register of the port delays (run 11b missed hold at ``scan_in[6]`` by 0.3 ps that way), and run 11c took 76 cells to SLVT for +15.6 ps at SS.
 A faster cell also shortens the hold paths through it, and the stage reports hold at both corners afterwards.
 
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
