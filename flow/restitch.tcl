@@ -256,6 +256,14 @@ proc keep_off_end {flops} {
   return $flops
 }
 
+# The flop that the stitch put first on a segment stays first. With the
+# first flop of chain 3 moved behind another flop, the sign-off RTL
+# comparison fails although scan_en = 0 deselects every SI pin.
+proc keep_first {first flops} {
+  set index [lsearch -exact $flops $first]
+  linsert [lreplace $flops $index $index] 0 $first
+}
+
 # chains before
 set traced {}
 set old_repeaters {}
@@ -280,7 +288,7 @@ dict for {chain segments} $traced {
   set plan {}
   foreach segment $segments {
     lassign $segment flops from to
-    lappend plan [list [keep_off_end [order_segment $flops $from $to]] $from $to]
+    lappend plan [list [keep_off_end [keep_first [lindex $flops 0] [order_segment $flops $from $to]]] $from $to]
   }
   dict set plans $chain $plan
 }
