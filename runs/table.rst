@@ -352,3 +352,14 @@ The final row uses parasitics extracted from the routed layout.
      - 61,886
      - 7,954
      - SIGNOFF OPEN: ``clocks`` (port skew 67.1 ps) and ``rtl`` open; 76 cells to SLVT
+   * - 11d
+     - ``833acdb``
+     - run 11's ``5_2_cts.odb`` through ``restitch`` only, first flop of each segment kept
+     - -94.8
+     - -375.4
+     - -53.9
+     - n/a
+     - n/a
+     - 56,793
+     - 7,557
+     - tree before its repair; comparison with the RTL passes on ``5_3_restitch.odb`` (restitch RTL record)
