@@ -40,10 +40,12 @@ We moved the stage's new ``SI`` connections onto copies of ``5_2_cts.odb`` in pa
      - fail
    * - ``5_3_restitch.odb`` with only that SI put back on ``scan_in[3]``'s buffer
      - pass
+   * - the restitch of run 11d with a ``BUFx2`` put between ``scan_in[3]``'s buffer and that SI
+     - pass
 
 Each failing copy failed with exactly the same counts and names.
 ``u_window.g_slot[7].positions[233]`` is the flop that the stitch stage put first on chain 3, next to the ``scan_in[3]`` buffer.
-The comparison passes while that flop's SI is on the ``scan_in[3]`` net and fails as soon as it is on any other net, another scan input included.
+The comparison passes while that flop's SI is fed from ``scan_in[3]``, directly or through a buffer, and fails as soon as it is fed from any other net, another scan input included.
 The first flops of the other seven chains moved in the restitch as well, and that did not change the result.
 We did not find what sets this flop apart, and we have not reproduced the effect on a small design, so the fault is not shown to be the check's.
 
@@ -85,6 +87,8 @@ The comparison on the new ``5_3_restitch.odb``::
     macros pass 1134 of 1134 macro inputs proved equal to the RTL
 
 The hold figures come before the tree's repair, which follows this stage and repairs the scan links.
+The ``cts_repair`` stage, run next on the same copy, put a hold buffer (``hold6796``) between the ``scan_in[3]`` buffer and the first flop of chain 3 and ended at +0.2 ps setup at SS and +0.8 ps hold at FF with 60,869 cells, against 60,874 in run 11.
+The comparison passed on its ``5_4_cts_repair.odb`` as well (8,574 of 8,574 registers, 1,134 of 1,134 macro inputs).
 
-Not run: the stages after ``restitch`` and the full sign-off on the new order.
+Not run: the stages after ``cts_repair`` and the full sign-off on the new order, so the row in ``signoff/pending`` stays until a full run shows the comparison passing on the final netlist.
 The shift simulation was not run on the new chains, and the stage's own trace checks are its only check of them here.
