@@ -46,7 +46,7 @@ We moved the stage's new ``SI`` connections onto copies of ``5_2_cts.odb`` in pa
 Each failing copy failed with exactly the same counts and names.
 ``u_window.g_slot[7].positions[233]`` is the flop that the stitch stage put first on chain 3, next to the ``scan_in[3]`` buffer.
 The comparison passes while that flop's SI is fed from ``scan_in[3]``, directly or through a buffer, and fails as soon as it is fed from any other net, another scan input included.
-The first flops of the other seven chains moved in the restitch as well, and that did not change the result.
+The first flops of chains 1, 2 and 4 to 7 moved in the restitch as well, and that did not change the result.
 We did not find what sets this flop apart, and we have not reproduced the effect on a small design, so the fault is not shown to be the check's.
 
 Fix
