@@ -385,6 +385,167 @@ close $gate_report
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# port register taps
+# Port budgets count from the mean clock arrival, and the registers on port
+# paths must lie within 5% of the period of it. In the first closing run, the
+# spike FIFO's index registers sat on leaves some 50 ps late at this stage
+# and 67 ps late after the route. The port registers of a leaf whose mean is
+# late by more than port_late_limit get a buffer of their own at their
+# centre, fed from the net above the leaf that brings them nearest the mean.
+# Arrivals here are taken midway between early and late, as sign-off takes them.
+proc mid_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set iterator [$vertex path_iterator rise $side]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[regexp "^\\d+ ss \\^$side clk \\^ \\(clock prop" [$path tag]]} { lappend times [expr {[$path arrival] * 1e12}] }
+    }
+    $iterator finish
+  }
+  if {![llength $times]} { fail "no propagated clk arrival at [get_full_name $pin]" }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+proc port_offset {iterms mean} {
+  worst_slack -max
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [mid_arrival [sta::find_pin "[[$iterm getInst] getName]/CLK"]]}]
+  }
+  expr {$sum / [llength $iterms] - $mean}
+}
+
+set port_registers {}
+set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set inst [[$path pin] instance]
+  if {$inst ne "NULL"} { dict set port_registers [sta::sta_to_db_inst $inst] 1 }
+}
+foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+  dict set port_registers [sta::sta_to_db_inst $inst] 1
+}
+set by_leaf {}
+foreach inst [dict keys $port_registers] {
+  if {$inst eq "NULL" || ![is_register $inst]} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  set root [clock_root [free_running_leaf $inst]]
+  if {$root eq "" || [$root getName] ne "clk"} continue
+  dict lappend by_leaf $leaf [$inst findITerm CLK]
+}
+
+set port_report [open $reports/5_2_cts_port_taps.txt w]
+set mean [mean_clock_arrival clk ss]
+puts $port_report [format "port registers of clk: %d on %d leaves, mean arrival at SS %.1f ps" \
+  [tcl::mathop::+ {*}[lmap pins [dict values $by_leaf] {llength $pins}]] [dict size $by_leaf] $mean]
+# Every late leaf gets its tap first; the trials (feed level and buffer)
+# then run for all taps side by side, with one timing update a round.
+set taps {}
+set index 0
+dict for {leaf sinks} $by_leaf {
+  set late [port_offset $sinks $mean]
+  if {$late <= $port_late_limit} continue
+  set feeds {}
+  set net $leaf
+  while {[llength $feeds] < $port_tap_levels && [set driver [$net getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend feeds [list $net [$driver getInst]]
+  }
+  if {![llength $feeds]} {
+    puts $port_report [format "%s: late %.1f ps, no net above it" [$leaf getName] $late]
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_tap_buffers 0]] "port_clock_buffer$index"]
+  set tap [odb::dbNet_create $block "port_clock$index"]
+  $tap setSigType CLOCK
+  [$buffer findITerm Y] connect $tap
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $tap
+  }
+  lappend taps [dict create leaf $leaf name [$leaf getName] sinks $sinks late $late feeds $feeds buffer $buffer \
+    master 0 level 0 best {} done 0]
+  incr index
+}
+
+# The tree's upper buffers sit near the core's centre and drive long
+# wires, so a tap is placed beside the buffer that it bypasses: the shared
+# net gains only a short stub, and the long wire hangs on the tap. A
+# stronger buffer is tried where the first one leaves the registers late
+# by more than half the limit.
+proc apply_trial {tap master level} {
+  set buffer [dict get $tap buffer]
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $::port_tap_buffers $master]]
+  lassign [lindex [dict get $tap feeds] $level] feed bypassed
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $feed
+  $buffer setLocation {*}[$bypassed getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+while 1 {
+  set active 0
+  set next {}
+  foreach tap $taps {
+    if {![dict get $tap done]} {
+      apply_trial $tap [dict get $tap master] [dict get $tap level]
+      incr active
+    }
+    lappend next $tap
+  }
+  if {!$active} break
+  estimate_parasitics -placement
+  worst_slack -max
+  set taps {}
+  foreach tap $next {
+    if {[dict get $tap done]} { lappend taps $tap; continue }
+    set offset [port_offset [dict get $tap sinks] $mean]
+    set best [dict get $tap best]
+    if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+      dict set tap best [list $offset [dict get $tap master] [dict get $tap level]]
+    }
+    set level [expr {[dict get $tap level] + 1}]
+    set master [dict get $tap master]
+    if {$offset < 0 || $level >= [llength [dict get $tap feeds]]} {
+      set level 0
+      incr master
+      if {$master >= [llength $port_tap_buffers] || [lindex [dict get $tap best] 0] <= $port_late_limit / 2.0} { dict set tap done 1 }
+    }
+    dict set tap level $level
+    dict set tap master $master
+    lappend taps $tap
+  }
+}
+
+foreach tap $taps {
+  lassign [dict get $tap best] offset master level
+  apply_trial $tap $master $level
+  set leaf [dict get $tap leaf]
+  if {![llength [$leaf getITerms]] || [llength [$leaf getITerms]] == 1 && [$leaf getFirstOutput] ne "NULL"} {
+    set driver [$leaf getFirstOutput]
+    if {$driver ne "NULL"} { odb::dbInst_destroy [$driver getInst] }
+    odb::dbNet_destroy $leaf
+  }
+}
+estimate_parasitics -placement
+worst_slack -max
+foreach tap $taps {
+  lassign [dict get $tap best] - master level
+  set buffer [dict get $tap buffer]
+  puts $port_report [format "%s: %d port registers late %.1f ps, fed %d levels higher from %s through %s (%s), now %+.1f ps" \
+    [dict get $tap name] [llength [dict get $tap sinks]] [dict get $tap late] [expr {$level + 1}] \
+    [[[$buffer findITerm A] getNet] getName] [$buffer getName] [regsub {_ASAP7.*} [[$buffer getMaster] getName] {}] \
+    [port_offset [dict get $tap sinks] $mean]]
+}
+puts $port_report "port taps: $index"
+close $port_report
+puts [read [set channel [open $reports/5_2_cts_port_taps.txt]]][close $channel]
+global_connect
+detailed_placement
+estimate_parasitics -placement
 report_cts -out_file $reports/5_2_cts_tree.txt
 report_clocks 5_2_cts
 report_corners 5_2_cts

@@ -23,3 +23,10 @@ set leaf_buffer BUFx4_ASAP7_75t_L
 set gate_late_limit 25
 set gate_tap_levels 4
 set gate_tap_buffer BUFx4_ASAP7_75t_L
+
+# Leaves whose port registers are clocked later than the mean clk arrival
+# by more than this (ps, mean at SS) give them a tap of their own, fed from
+# up to port_tap_levels nets higher in the tree.
+set port_late_limit 20
+set port_tap_levels 4
+set port_tap_buffers {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
