@@ -490,6 +490,7 @@ Each chain keeps its flops, its ports and its length, and chain 0 keeps its ``ri
 Within a chain (in chain 0 on either side of the latch) the flops are grouped by the net at their clock pin, so a flop behind a clock gate goes with the others on its gated leaf.
 The groups are put on a path from the ``scan_in`` buffer (or the latch) to the latch (or the ``scan_out`` buffer) by nearest neighbour and 2-opt on their centres.
 The flop that the stitch stage put first after the ``scan_in`` buffer or the latch stays first, because the sign-off comparison with the RTL failed in run 11 once the first flop of chain 3 was fed from another flop (``runs/restitch_rtl.rst``).
+The last flop of each segment stays last as well, since a chain's last flop drives its ``scan_out`` port and the tree stage has already tapped it if it was late.
 A link into a leaf that is clocked more than 5 ps later at FF than the leaf it leaves costs 2 um of wire for each ps beyond that, because such a link needs hold delay.
 The flops of each group follow the same way from the link into the group towards the next group.
 A synchronizer's first stage is never the last flop in front of the latch or the ``scan_out`` buffer, as in the stitch stage.

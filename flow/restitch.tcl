@@ -264,6 +264,14 @@ proc keep_first {first flops} {
   linsert [lreplace $flops $index $index] 0 $first
 }
 
+# The last flop stays last too. It drives scan_out, so it is a port
+# register, and the tree stage has already brought it near the mean
+# arrival; in run 11 a restitched chain ended on a late leaf instead.
+proc keep_last {last flops} {
+  set index [lsearch -exact $flops $last]
+  concat [lreplace $flops $index $index] [list $last]
+}
+
 # chains before
 set traced {}
 set old_repeaters {}
@@ -288,7 +296,7 @@ dict for {chain segments} $traced {
   set plan {}
   foreach segment $segments {
     lassign $segment flops from to
-    lappend plan [list [keep_off_end [keep_first [lindex $flops 0] [order_segment $flops $from $to]]] $from $to]
+    lappend plan [list [keep_off_end [keep_last [lindex $flops end] [keep_first [lindex $flops 0] [order_segment $flops $from $to]]]] $from $to]
   }
   dict set plans $chain $plan
 }
