@@ -540,6 +540,42 @@ foreach tap $taps {
     [[[$buffer findITerm A] getNet] getName] [$buffer getName] [regsub {_ASAP7.*} [[$buffer getMaster] getName] {}] \
     [port_offset [dict get $tap sinks] $mean]]
 }
+
+# Port registers of a leaf that is early by more than the same limit (the
+# registers behind the filter's gates, some 38 ps early in run 11) are
+# moved behind one more buffer at their centre, fed from their leaf.
+set early_taps {}
+set tapped [lmap tap $taps {dict get $tap name}]
+dict for {leaf sinks} $by_leaf {
+  if {[$leaf getName] in $tapped} continue
+  set early [port_offset $sinks $mean]
+  if {$early >= -$port_late_limit} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_tap_buffers 0]] "port_clock_buffer$index"]
+  set tap [odb::dbNet_create $block "port_clock$index"]
+  $tap setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $tap
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [pin_location $sink] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    $sink disconnect
+    $sink connect $tap
+  }
+  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  lappend early_taps [list [$leaf getName] $sinks $early $buffer]
+  incr index
+}
+estimate_parasitics -placement
+worst_slack -max
+foreach item $early_taps {
+  lassign $item name sinks early buffer
+  puts $port_report [format "%s: %d port registers early %.1f ps, behind %s (%s) on their leaf, now %+.1f ps" \
+    $name [llength $sinks] $early [$buffer getName] [regsub {_ASAP7.*} [[$buffer getMaster] getName] {}] [port_offset $sinks $mean]]
+}
 puts $port_report "port taps: $index"
 close $port_report
 puts [read [set channel [open $reports/5_2_cts_port_taps.txt]]][close $channel]
