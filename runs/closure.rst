@@ -149,8 +149,70 @@ The guided placement trial is recorded in ``runs/placement_guides.rst``.
 It was better at placement, but only through the placer's fall-back after a divergence, and a guided pass that converged gained 1% of wire length and no slack.
 It was not adopted.
 
-The closing run
----------------
+Port-register skew
+------------------
+
+Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival, at each corner.
+Run 11 failed it with ten registers of the spike FIFO and one chain end (67.1 ps at SS, see the closing run below).
+The miss was already there on the placement estimate of run 11's tree: the same registers read +50.6 to +57.8 ps at SS in ``5_2_cts.odb``.
+The tree builder puts its upper buffers near the middle of the core and lets them drive long wires: ``clkbuf_5_30_0_clk_regs`` at (114, 83) um feeds leaf buffers 40 to 50 um away, near (152 to 163, 122 to 131) um, where the spike FIFO sits.
+The tree stage balanced the clock gates against the free-running registers, but nothing held the port registers to the mean.
+
+The tree stage now taps them (``flow/cts.tcl``, report ``5_2_cts_port_taps.txt``).
+Port registers are found from the timing paths of the inputs (``scan_en`` and the clocks aside) and the fan-in of the outputs, and grouped by leaf net.
+A leaf whose port registers are more than 20 ps late at SS, by their mean, gives them a buffer of their own, fed from one of the four nets above the leaf, whichever brings them nearest the mean.
+The buffer stands beside the tree buffer that it bypasses, so the shared net gains a short stub and the long wire hangs on the tap.
+A first version placed the tap among the registers instead.
+Each tap then lengthened an upper net, and the leaves under it grew later as taps were added (``clknet_leaf_84_clk_regs`` went from 20.5 to 34.1 ps late before its own turn), so that version was dropped.
+A ``BUFx4`` is tried first and a ``BUFx12`` where that leaves the registers more than 10 ps late, and all taps are tried side by side with one timing update per round.
+A leaf whose port registers are more than 20 ps early puts them behind one more ``BUFx4`` on that leaf.
+This applied to the filter's chain ends and next-filter inputs behind their clock gates, up to 37.9 ps early.
+
+The restitch stage then had to keep each chain's last flop last, besides its first (see below).
+The last flop drives ``scan_out``, so it is a port register, and on run 11's placement a reordered chain ended on ``u_membrane.g_bank[0].g_macro[0].u_sram.wdata[56]``, 45.7 ps late after the tree's repair.
+
+The stages from the tree to its repair were run again on run 11's stitched placement (``5_1_stitch.odb``) at commit ``47f7da4``, with the figures on placement estimates at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11 (``5_2_cts``)
+     - With the taps (``5_4_cts_repair``)
+   * - port registers of ``clk``
+     - 293
+     - 293
+   * - earliest, latest against the mean
+     - -37.9, +57.8 ps
+     - -21.5, +23.7 ps
+   * - over 44.45 ps
+     - 12
+     - 0
+   * - leaves tapped
+     -
+     - 16 late, 4 early
+   * - setup at SS, hold at FF after the tree's repair
+     - +0.2, +0.8 ps
+     - +0.9, +14.8 ps
+   * - cells after the tree's repair
+     - 60,874
+     - 61,033
+
+Routing moved the port registers of run 11 by up to 15 ps from the tree stage's estimate, so the margin of about 20 ps is meant to cover that.
+
+Comparison with the RTL after the restitch
+------------------------------------------
+
+A bisection of the restitch on run 11's tree is recorded in ``runs/restitch_rtl.rst``.
+Each trial database took some of the new SI links, and the comparison was run on it.
+Every failing trial failed with the same 4,054 registers, and a single link decided it: the first flop of chain 3 (``u_window.g_slot[7].positions[233]``) taken off ``scan_in[3]`` and fed from another flop.
+Moving that one flop back onto ``scan_in[3]`` in the restitched database made the comparison pass, and a buffer between the port and the flop did no harm.
+We do not know why the check depends on a link that ``scan_en = 0`` deselects, and we have not built a small case that shows it, so this is recorded as a weakness found on our design and not as a fault of the tool.
+The restitch now keeps the stitch stage's first flop at the head of every segment, at a cost of 7 leaf crossings (1,640 of 7,615 links against 1,633).
+With that change the comparison passed on run 11's restitched tree (8,574 of 8,574 registers, 1,134 of 1,134 macro inputs), after the tree's repair, and again with the port taps and the last flops kept (at ``e39bf9f``).
+
+First closing run (run 11)
+--------------------------
 
 Run 11 was one uninterrupted ``make signoff THREADS=12`` from a fresh clone of commit ``beae42a`` with an empty build folder, from 15:14 to 17:44 (8,984 s).
 The thread count stayed at 12 for every stage, and the tree stage gave the same result as run 10 on 8 threads.
