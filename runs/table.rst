@@ -363,3 +363,14 @@ The final row uses parasitics extracted from the routed layout.
      - 56,793
      - 7,557
      - tree before its repair; comparison with the RTL passes on ``5_3_restitch.odb`` (restitch RTL record)
+   * - 11e
+     - ``833acdb``
+     - run 11's ``5_1_stitch.odb`` through ``cts``, ``restitch`` and ``cts_repair`` at ``47f7da4``
+     - 0.9
+     - 0
+     - 14.8
+     - n/a
+     - n/a
+     - 61,033
+     - 7,868
+     - port-register taps, first and last flops kept: port registers -21.5 to +23.7 ps of the mean at SS (run 11's tree: -37.9 to +57.8 ps)
