@@ -474,7 +474,7 @@ Five things are changed after the tree builder, each because the stock tree fail
 - The builder can leave a register on a trunk net among the leaf buffers, at the end of a long wire. One such register in run 7 read 63.4 ps of clock-pin slew at TT after routing, against the limit of 60 ps. Each register on a net that also drives leaf buffers is moved to the nearest leaf net under it, at the depth of its neighbours, or gets a ``BUFx4`` of its own where there is no such leaf (``reports/5_2_cts_trunk_registers.txt``).
 - Leaf nets whose sinks spread over more than 25 um (half perimeter) are cut into compact groups of at most eight sinks, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer. The builder had left the ``ring_clk`` registers and the gated settings on long leaf wires, with clock-pin slews of 150 to 330 ps.
 - A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the placement of run 7 the gates of three lanes were 33 to 35 ps late and came within 7 ps.
-- Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival at each corner. In run 11 the spike FIFO's index registers sat on one late branch and read 67.1 ps at SS after routing, and some 50 ps already on the placement estimate of the tree. The port registers of each leaf whose mean is more than 20 ps late at SS are moved to a buffer of their own at their centre, fed from one of the four nets above the leaf, whichever brings them nearest the mean. A ``BUFx4`` is tried first and a ``BUFx12`` where that leaves them more than 10 ps late. Port registers on a leaf more than 20 ps early (the filter's chain ends behind its clock gates, 38 ps early) go behind one more ``BUFx4`` on their own leaf (``reports/5_2_cts_port_taps.txt``).
+- Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival at each corner. In run 11 the spike FIFO's index registers sat on one late branch and read 67.1 ps at SS after routing, and some 50 ps already on the placement estimate of the tree. The port registers of each leaf whose mean is more than 20 ps late at SS are moved to a buffer of their own at their centre, fed from one of the four nets above the leaf, whichever brings them nearest the mean. Every feed level is tried with a ``BUFx4``, a ``BUFx8`` and a ``BUFx12``, and with a ``BUFx12`` beside the bypassed buffer that drives one ``BUFx4`` at the registers, and the trial nearest the mean whose registers stay under 45 ps of clock slew at SS is kept. In run 12 the taps were single ``BUFx4`` or ``BUFx12`` cells that drove up to 151 um of wire, and their registers read up to 174 ps of clock slew at SS after the route. Port registers on a leaf more than 20 ps early (the filter's chain ends behind its clock gates, 38 ps early) go behind one more ``BUFx4`` on their own leaf (``reports/5_2_cts_port_taps.txt``).
 
 The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival.
 Setup and hold are repaired in a stage of their own (``cts_repair``, hold with a margin of 15 ps at FF), after the scan links have been ordered on the tree.
@@ -538,6 +538,7 @@ Routing everything again leaves a few pins over the slew limits.
 A clock pin whose slew comes from its leaf wire is not helped by this, and needs a buffer of its own in the tree stage.
 The same stage then swaps the LVT cells of every path with less than 5 ps of setup slack at SS to their SLVT twins, round by round, because the second route can leave a few endpoints short (run 11: -10.5 ps on nine paths from the membrane macros of bank 1 and from ``wload_valid``).
 Clock buffers on those paths are left alone, because a faster root buffer moves the reference register of the port delays (run 11b missed hold at ``scan_in[6]`` by 0.3 ps that way), and run 11c took 76 cells to SLVT for +15.6 ps at SS.
+Last, the taps of the port registers change Vt where their registers lie more than 30 ps from the mean ``clk`` arrival at SS, RVT when early and SLVT when late, because routing moved the long taps of run 12 some 20 ps earlier than the tree stage had estimated. On run 12's routed database, before its ECO, the RVT twins moved three such taps from -42.1 to -28.6 ps and from -40.2 to -24.8 ps.
 A faster cell also shortens the hold paths through it, and the stage reports hold at both corners afterwards.
 
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.

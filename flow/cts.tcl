@@ -458,71 +458,106 @@ dict for {leaf sinks} $by_leaf {
     continue
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_tap_buffers 0]] "port_clock_buffer$index"]
+  set far [odb::dbInst_create $block [[ord::get_db] findMaster $port_far_buffer] "port_clock_far_buffer$index"]
   set tap [odb::dbNet_create $block "port_clock$index"]
+  set long [odb::dbNet_create $block "port_clock_long$index"]
   $tap setSigType CLOCK
-  [$buffer findITerm Y] connect $tap
+  $long setSigType CLOCK
+  set x 0
+  set y 0
   foreach sink $sinks {
+    lassign [pin_location $sink] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
     $sink disconnect
     $sink connect $tap
   }
+  $far setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $far setPlacementStatus PLACED
+  set trials {}
+  foreach kind [concat $port_tap_buffers far] {
+    for {set level 0} {$level < [llength $feeds]} {incr level} { lappend trials [list $kind $level] }
+  }
   lappend taps [dict create leaf $leaf name [$leaf getName] sinks $sinks late $late feeds $feeds buffer $buffer \
-    master 0 level 0 best {} done 0]
+    far $far tap $tap long $long trials $trials next 0 best {}]
   incr index
 }
 
 # The tree's upper buffers sit near the core's centre and drive long
 # wires, so a tap is placed beside the buffer that it bypasses: the shared
-# net gains only a short stub, and the long wire hangs on the tap. A
-# stronger buffer is tried where the first one leaves the registers late
-# by more than half the limit.
-proc apply_trial {tap master level} {
+# net gains only a short stub, and the long wire hangs on the tap. In run
+# 12 such taps drove up to 151 um with a BUFx4, and their registers read up
+# to 174 ps of clock slew at SS after the route. Each tap therefore tries
+# every feed level with each buffer size, and with a BUFx12 at the bypassed
+# buffer driving one BUFx4 at the registers (kind far), and keeps the
+# trial nearest the mean whose registers stay under port_tap_slew at SS.
+proc apply_trial {tap kind level} {
   set buffer [dict get $tap buffer]
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $::port_tap_buffers $master]]
+  set far [dict get $tap far]
+  foreach iterm [list [$buffer findITerm A] [$buffer findITerm Y] [$far findITerm A] [$far findITerm Y]] {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  }
   lassign [lindex [dict get $tap feeds] $level] feed bypassed
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} { $input disconnect }
-  $input connect $feed
+  [$buffer findITerm A] connect $feed
   $buffer setLocation {*}[$bypassed getLocation]
   $buffer setPlacementStatus PLACED
+  if {$kind eq "far"} {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $::port_tap_buffers end]]
+    [$buffer findITerm Y] connect [dict get $tap long]
+    [$far findITerm A] connect [dict get $tap long]
+    [$far findITerm Y] connect [dict get $tap tap]
+  } else {
+    $buffer swapMaster [[ord::get_db] findMaster $kind]
+    [$buffer findITerm Y] connect [dict get $tap tap]
+  }
+}
+
+proc sink_slew {sinks} {
+  set worst 0.0
+  foreach sink $sinks {
+    set vertex [lindex [[sta::find_pin "[[$sink getInst] getName]/CLK"] vertices] 0]
+    set worst [expr {max($worst, [$vertex slew rise max] * 1e12, [$vertex slew fall max] * 1e12)}]
+  }
+  return $worst
 }
 
 while 1 {
   set active 0
-  set next {}
   foreach tap $taps {
-    if {![dict get $tap done]} {
-      apply_trial $tap [dict get $tap master] [dict get $tap level]
+    if {[dict get $tap next] < [llength [dict get $tap trials]]} {
+      apply_trial $tap {*}[lindex [dict get $tap trials] [dict get $tap next]]
       incr active
     }
-    lappend next $tap
   }
   if {!$active} break
   estimate_parasitics -placement
   worst_slack -max
-  set taps {}
-  foreach tap $next {
-    if {[dict get $tap done]} { lappend taps $tap; continue }
-    set offset [port_offset [dict get $tap sinks] $mean]
-    set best [dict get $tap best]
-    if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
-      dict set tap best [list $offset [dict get $tap master] [dict get $tap level]]
+  set updated {}
+  foreach tap $taps {
+    set next [dict get $tap next]
+    if {$next < [llength [dict get $tap trials]]} {
+      set offset [port_offset [dict get $tap sinks] $mean]
+      set slew [sink_slew [dict get $tap sinks]]
+      set fits [expr {$slew <= $port_tap_slew}]
+      set best [dict get $tap best]
+      lassign $best best_offset best_slew best_fits
+      if {$best eq "" || ($fits && !$best_fits) || ($fits == $best_fits && ($fits ? abs($offset) < abs($best_offset) : $slew < $best_slew))} {
+        dict set tap best [list $offset $slew $fits {*}[lindex [dict get $tap trials] $next]]
+      }
+      dict set tap next [expr {$next + 1}]
     }
-    set level [expr {[dict get $tap level] + 1}]
-    set master [dict get $tap master]
-    if {$offset < 0 || $level >= [llength [dict get $tap feeds]]} {
-      set level 0
-      incr master
-      if {$master >= [llength $port_tap_buffers] || [lindex [dict get $tap best] 0] <= $port_late_limit / 2.0} { dict set tap done 1 }
-    }
-    dict set tap level $level
-    dict set tap master $master
-    lappend taps $tap
+    lappend updated $tap
   }
+  set taps $updated
 }
 
 foreach tap $taps {
-  lassign [dict get $tap best] offset master level
-  apply_trial $tap $master $level
+  lassign [dict get $tap best] - - - kind level
+  apply_trial $tap $kind $level
+  if {$kind ne "far"} {
+    odb::dbInst_destroy [dict get $tap far]
+    odb::dbNet_destroy [dict get $tap long]
+  }
   set leaf [dict get $tap leaf]
   if {![llength [$leaf getITerms]] || [llength [$leaf getITerms]] == 1 && [$leaf getFirstOutput] ne "NULL"} {
     set driver [$leaf getFirstOutput]
@@ -533,12 +568,12 @@ foreach tap $taps {
 estimate_parasitics -placement
 worst_slack -max
 foreach tap $taps {
-  lassign [dict get $tap best] - master level
+  lassign [dict get $tap best] - - fits kind level
   set buffer [dict get $tap buffer]
-  puts $port_report [format "%s: %d port registers late %.1f ps, fed %d levels higher from %s through %s (%s), now %+.1f ps" \
+  puts $port_report [format "%s: %d port registers late %.1f ps, fed %d levels higher from %s through %s (%s), now %+.1f ps, clock slew %.1f ps%s" \
     [dict get $tap name] [llength [dict get $tap sinks]] [dict get $tap late] [expr {$level + 1}] \
-    [[[$buffer findITerm A] getNet] getName] [$buffer getName] [regsub {_ASAP7.*} [[$buffer getMaster] getName] {}] \
-    [port_offset [dict get $tap sinks] $mean]]
+    [[[$buffer findITerm A] getNet] getName] [$buffer getName] [expr {$kind eq "far" ? "BUFx12 and BUFx4 at the registers" : [regsub {_ASAP7.*} $kind {}]}] \
+    [port_offset [dict get $tap sinks] $mean] [sink_slew [dict get $tap sinks]] [expr {$fits ? "" : ", over the slew limit"}]]
 }
 
 # Port registers of a leaf that is early by more than the same limit (the

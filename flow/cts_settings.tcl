@@ -29,4 +29,10 @@ set gate_tap_buffer BUFx4_ASAP7_75t_L
 # up to port_tap_levels nets higher in the tree.
 set port_late_limit 20
 set port_tap_levels 4
-set port_tap_buffers {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_far_buffer BUFx4_ASAP7_75t_L
+
+# Clock-pin slew at SS (ps, placement estimate) that a port tap may leave.
+# Sign-off allows 60 ps at TT, and the routed taps of run 12 read close to
+# their estimate.
+set port_tap_slew 45

@@ -91,6 +91,62 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
 }
 puts "swap: $setup_swapped cells on setup paths swapped, worst setup at SS [format %.1f [worst_slack -corner ss -max]] ps"
 
+# port register trim
+# The routed taps of the tree stage's port registers come out some 20 ps
+# earlier than their placement estimate (the spike FIFO's index registers
+# read -21 ps at the tree's repair and -42 ps after the route in run 12,
+# against a limit of 44.45 ps). A tap whose registers lie more than
+# port_trim_limit from the mean arrival at SS goes to the slower RVT twin
+# when early, or to SLVT when late; each keeps its footprint.
+proc mid_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set iterator [$vertex path_iterator rise $side]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[regexp "^\\d+ ss \\^$side clk \\^ \\(clock prop" [$path tag]]} { lappend times [expr {[$path arrival] * 1e12}] }
+    }
+    $iterator finish
+  }
+  if {![llength $times]} { fail "no propagated clk arrival at [get_full_name $pin]" }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+proc tap_offset {buffer mean} {
+  worst_slack -max
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
+    set sum [expr {$sum + [mid_arrival [sta::find_pin "[[$iterm getInst] getName]/CLK"]]}]
+    incr count
+  }
+  if {!$count} { return "" }
+  expr {$sum / $count - $mean}
+}
+
+worst_slack -max
+set mean [mean_clock_arrival clk ss]
+set trimmed 0
+foreach inst [$block getInsts] {
+  if {![string match port_clock_*buffer* [$inst getName]]} continue
+  set offset [tap_offset $inst $mean]
+  if {$offset eq ""} continue
+  set name [[$inst getMaster] getName]
+  if {$offset < -$port_trim_limit && [string match *_75t_L $name]} {
+    set twin [string map {_75t_L _75t_R} $name]
+  } elseif {$offset > $port_trim_limit && [string match *_75t_L $name]} {
+    set twin [string map {_75t_L _75t_SL} $name]
+  } else {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  puts [format "swap: port tap %s %s to %s at %+.1f ps, now %+.1f ps" [$inst getName] $name $twin $offset [tap_offset $inst $mean]]
+  incr trimmed
+}
+puts "swap: $trimmed port taps trimmed, worst setup at SS [format %.1f [worst_slack -corner ss -max]] ps, hold at FF [format %.1f [worst_slack -corner ff -min]] ps"
+
 report_corners 6_4_swap
 report_stage 6_4_swap
 save_checkpoint 6_4_swap

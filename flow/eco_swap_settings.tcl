@@ -10,3 +10,7 @@ set swap_clock_slew 60
 # at most swap_rounds rounds.
 set swap_setup_margin 5
 set swap_rounds 4
+
+# Taps of port registers whose mean clock arrival lies further than this
+# from the mean of all clk registers at SS (ps) change Vt.
+set port_trim_limit 30
