@@ -538,8 +538,8 @@ Routing everything again leaves a few pins over the slew limits.
 A clock pin whose slew comes from its leaf wire is not helped by this, and needs a buffer of its own in the tree stage.
 The same stage then swaps the LVT cells of every path with less than 5 ps of setup slack at SS to their SLVT twins, round by round, because the second route can leave a few endpoints short (run 11: -10.5 ps on nine paths from the membrane macros of bank 1 and from ``wload_valid``).
 Clock buffers on those paths are left alone, because a faster root buffer moves the reference register of the port delays (run 11b missed hold at ``scan_in[6]`` by 0.3 ps that way), and run 11c took 76 cells to SLVT for +15.6 ps at SS.
-Last, the taps of the port registers change Vt where their registers lie more than 30 ps from the mean ``clk`` arrival at SS, RVT when early and SLVT when late, because routing moved the long taps of run 12 some 20 ps earlier than the tree stage had estimated. On run 12's routed database, before its ECO, the RVT twins moved three such taps from -42.1 to -28.6 ps and from -40.2 to -24.8 ps.
 A faster cell also shortens the hold paths through it, and the stage reports hold at both corners afterwards.
+Last, the taps of the port registers change Vt where their registers lie more than 30 ps from the mean ``clk`` arrival at SS, RVT when early and SLVT when late, because routing moved the long taps of run 12 some 20 ps earlier than the tree stage had estimated. On run 12's routed database, before its ECO, the RVT twins moved three such taps from -42.1 to -28.6 ps and from -40.2 to -24.8 ps.
 
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
 ASAP7 has one set of extraction rules, so one SPEF serves both corners.
