@@ -3,7 +3,8 @@ Closure
 
 Run 7g (RTL ``dfe6ac0``, flow ``523a524``) ended SIGNOFF OPEN with three rows in ``signoff/pending``: the comparison with the RTL, the scan ports' budget in ``func`` mode, and one clock pin over the slew limit.
 This record takes each miss to its cause, lists the fixes that went into the flow, and compares the closing run with run 7g.
-Run 10 is the trial of the closing configuration up to the shift-mode hold stage, run 11a a closing run that stopped before the detailed route, and run 11 the closing run, one uninterrupted ``make signoff`` from a fresh clone.
+Run 10 is the trial of the closing configuration up to the shift-mode hold stage, run 11a a closing run that stopped before the detailed route, and runs 11 and 12 the two closing runs, each one uninterrupted ``make signoff`` from a fresh clone.
+Neither has ended SIGNOFF PASS.
 
 Limits
 ------
@@ -241,6 +242,49 @@ The port skew is new.
 Ten spike-out port registers sit on a leaf that the tree clocks 67 ps after the mean at SS.
 The tree stage balances clock gates against the free-running registers, but not the port registers against the mean, and the run 7g tree happened to keep them within 41 ps.
 
+The closing run (run 12)
+------------------------
+
+Run 12 was one uninterrupted ``make signoff THREADS=12`` from a fresh clone of commit ``47f7da4`` with an empty build folder, from 20:42 to 23:18 (9,310 s), with the port taps, the kept first and last flops and the setup swaps in the flow.
+The tree stage gave the same taps as the trial on run 11's placement (run 11e), and the tree's repair ended at +0.9 ps setup and +14.8 ps hold at FF.
+The sign-off (``--record``) ended::
+
+    FAIL  slack        34 of 36 items passed, 348 s
+      fail hold/func/FF: -0.005106 ns (at least 0), threshold[14]$_DFF_P__clone0/QN to u_membrane.g_bank[0].g_macro[1].u_sram.wdata[126]$_DFF_P_/D; 2 of 16349 endpoints miss, by 0.005406 ns in all
+    FAIL  clocks       13 of 16 items passed, 658 s
+      fail port_skew/func/SS/clk: 0.055604 ns (at most 0.04445), u_spike_out.read_index[0]$_SDFFE_PP0P__clone0/CLK at 0.2857, mean 0.3413; 5 of 293 port registers over
+      fail slew/func/TT: 136.69 ps (at most 60), u_membrane.g_neuron[8].leaked[2]$_DFF_P_/CLK; 7 of 7625 pins over
+    FAIL  electrical   7 of 13 items passed, 345 s
+      fail slew/func/SS: 23 pins over; worst g_lane[4].u_lane.field[0][1]$_DFFE_PP_/SE 0.3402 ns (at most 0.32), ...
+    PASS  rtl          6 of 6 items passed, 584 s
+    SIGNOFF FAIL sce (not signed off): 25 passed; failed: slack, clocks, electrical
+
+The comparison with the RTL passes for the first time on a routed database, so the restitch's kept first flop holds through the route and the ECO.
+Setup is +9.4 ps at SS after 80 cells went to SLVT.
+The project scripts passed (both four-state reset simulations, the shift simulation with 8 chains of 953 flops, the view read-back, fanout, and SLVT at 0.21%), except the stage balance::
+
+    M1        809.0     809.0  g_lane[0].u_lane.sum[2]$_DFF_P_/QN -> u_membrane.g_neuron[0].saturated[3]$_SDFF_PN1_/D
+    STAGE BALANCE FAIL: stages P, A, M2 more than 178.0 ps shorter than the slowest
+
+M1 read 687.8 ps in run 11 and 809.0 ps here, with P at 568.7 ps in both.
+The path still meets setup, and we have not yet found why this run left it 121 ps longer.
+Make stopped the project scripts there, so the floorplan check ran afterwards in the same clone on the same databases, and passed its 18 checks.
+
+Three misses remain, and the first two share a cause.
+Each single-buffer port tap stood beside the tree buffer that it bypasses, up to 151 um from its registers, and the placement estimate at the tree stage already read up to 186 ps of clock slew at SS on those pins, which the tap trials did not look at.
+The ECO then upsized seven such taps one step for their slew (``port_clock_buffer14`` read 173.5 ps), and the Vt-swap stage took four of them to SLVT.
+Each step made the spike FIFO's index registers earlier, from -21.5 ps at the tree's repair to -42.1 ps after the first route and -55.6 ps at sign-off, while the worst tap still read 136.7 ps at TT.
+The tree stage now tries every feed level with a ``BUFx4``, a ``BUFx8`` and a ``BUFx12``, and with a ``BUFx12`` at the bypassed buffer driving one ``BUFx4`` at the registers, and keeps the trial nearest the mean whose registers stay under 45 ps of clock slew at SS (``d1cc98e``).
+On run 11's stitched placement all 16 late taps then land within -17.2 to +3.8 ps of the mean at 12.8 to 35.2 ps of slew.
+The Vt-swap stage also trims a tap whose registers remain more than 30 ps off the mean, RVT when early and SLVT when late; on run 12's routed database, before its ECO, the RVT twins moved the three worst taps from -42.1 to -28.6 ps and from -40.2 to -24.8 ps.
+Neither change has been through a route.
+
+The hold miss is the path that ended run 11 at +1.0 ps.
+The gated threshold registers are clocked early through their gate tap, and the membrane write-data registers of bank 0 sit under ``clkbuf_5_30_0_clk_regs``, whose leaf buffers it drives over 40 to 50 um of wire.
+The ECO repaired hold to +15.0 ps at FF on its own parasitics, and its full second route left -5.0 ps.
+The scan-enable slew is the same kind of miss: the ECO repairs the ``scan_en`` tree on placement estimates with a 10% margin, and the second route left one net at 362 ps at SS, which the swap to SLVT brought only to 340 ps.
+Both need the tree stage to balance the late branch and the ECO to keep more margin than its second route takes, and neither has been changed yet.
+
 Before and after
 ----------------
 
@@ -250,48 +294,65 @@ Before and after
    * - Figure
      - Run 7g
      - Run 11
+     - Run 12
    * - verdict
      - SIGNOFF OPEN, 25 passed, 3 pending
      - SIGNOFF FAIL, 25 passed, 3 failed
+     - SIGNOFF FAIL, 25 passed, 3 failed
    * - setup at SS
      - +6.6 ps
-     - -10.5 ps (9 endpoints)
+     - -10.5 ps (9 endpoints); +15.6 ps after the setup swaps (run 11c)
+     - +9.4 ps
    * - hold at FF, both modes
      - +9.3 ps
      - +1.0 ps
+     - -5.1 ps (2 endpoints)
    * - clock latency / skew at SS
      - 340 / 108 ps
      - 341 / 104 ps
+     - 341 / 127 ps
    * - worst clock-pin slew at TT
      - 63.4 ps
      - 43.8 ps
+     - 136.7 ps (7 pins behind port taps)
    * - port register skew at SS
      - within 41 ps
      - 67.1 ps (10 of 293 over 44.45)
+     - 55.6 ps (5 of 293 over)
    * - scan ports in ``func``
      - open
+     - pass
      - pass
    * - comparison with the RTL
      - 4,605 of 8,039 registers differ
      - 4,054 of 7,522 registers differ
+     - pass
+   * - electrical
+     - pass
+     - pass
+     - 23 scan-enable pins up to 340.2 ps at SS (limit 320)
    * - cells / cell area
      - 64,975 / 8,180 um2
      - 61,886 / 7,954 um2
+     - 62,127 / 7,978 um2
    * - power / IR drop VDD, VSS
      - 104.8 mW / 1.07%, 2.01%
      - 104.8 mW / 1.05%, 2.00%
+     - 105.0 mW / 1.05%, 1.94%
    * - router markers, DRC
+     - 0, pass
      - 0, pass
      - 0, pass
    * - stage spread, latency
      - 99.8 ps, 4 cycles
      - 119.1 ps, 4 cycles
+     - 240.3 ps, 4 cycles (fails, limit 178)
    * - time of ``make signoff`` from a fresh clone
      - not run in one piece
      - 2 h 30 min on 12 threads
-   * - setup at SS after the setup swaps (run 11c)
-     -
-     - +15.6 ps, SIGNOFF OPEN with ``rtl`` and ``clocks`` open
+     - 2 h 35 min on 12 threads
+
+The run 11 section below follows that run, and the setup swaps that it led to are part of run 12.
 
 Setup by ECO on the routed database
 -----------------------------------
@@ -320,6 +381,6 @@ The cell count and area are unchanged, since a swap keeps the footprint.
 Next work
 ---------
 
-- Port-register skew: the tree stage should tap the leaves of the port registers, as it taps the late clock gates, so that every port register lies within 44 ps of the mean arrival; that needs a new tree and route.
-- Comparison with the RTL: show on a small case whether the check loses merged registers once scan links are reordered. If it does, the row becomes a fault of the tool with that case; if not, the restitch stage must keep whatever order the check needs, or give way, which would bring back about 3,500 hold buffers.
-- Hold at FF came out at +1.0 ps after the ECO's second route, against +9.3 ps in run 7g, so the ECO's hold margin of 15 ps on placement estimates is not enough on the reordered chains.
+- Port taps: the slew-limited taps and the Vt trim (``d1cc98e``) need a new tree and route, then the port skew and the clock-pin slew can be judged again.
+- Late branch: the leaves under ``clkbuf_5_30_0_clk_regs`` hang on 40 to 50 um wires from a buffer near the core's middle, and the membrane write-data registers there are where hold fails at FF. The tree stage should feed such leaves through a buffer at the bypassed tree buffer, as it now does for the port registers, instead of leaving hold to the ECO.
+- ECO margins: the ECO's full second route moved hold at FF from +15.0 to -5.0 ps and setup at SS from +6.2 to -25.7 ps in run 12, and left a scan-enable net 6% over the slew limit. Its hold and slew margins should cover what that route takes, or the repair should run on the second route's parasitics in one more round.
