@@ -374,3 +374,14 @@ The final row uses parasitics extracted from the routed layout.
      - 61,033
      - 7,868
      - port-register taps, first and last flops kept: port registers -21.5 to +23.7 ps of the mean at SS (run 11's tree: -37.9 to +57.8 ps)
+   * - 12
+     - ``833acdb``
+     - signed off (``make signoff`` from a fresh clone of ``47f7da4``, 12 threads, 2 h 35 min)
+     - 9.4
+     - 0
+     - -5.1
+     - 0
+     - 0
+     - 62,127
+     - 7,978
+     - SIGNOFF FAIL: hold at FF (2 endpoints), port skew 55.6 ps and clock-pin slew 136.7 ps at single-buffer port taps, 23 scan-enable pins over 320 ps; ``rtl`` passes; stage balance fails at M1 809.0 ps (closure record)
