@@ -6,41 +6,44 @@ It is built as one flat ASAP7 hard macro, `sce`, at 1.125 GHz (889 ps) with ten 
 
 ![Routed sce block](doc/layout.png)
 
-The picture is the routed block (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
+The picture is the routed block of run 12 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
 
-**Status: not signed off.** The closing run (run 11 in `runs/table.rst`, record `runs/closure.rst`) was one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `beae42a` with an empty build folder, and took 2 h 30 min.
-Its sign-off ended SIGNOFF FAIL: 25 checks passed and three failed (`slack`, `clocks`, `rtl`), and every project script passed.
-The setup miss was then fixed by the Vt-swap stage on the routed database: run 11c continued run 11's build from that stage at commit `6ecf4b2` (`make signoff THREADS=12` in the same clone, not a fresh clone) and ended SIGNOFF OPEN, with 26 checks passed and `clocks` and `rtl` open, and every project script passed again (24 min).
-What stays open is listed in `signoff/pending` with its figures.
+**Status: not signed off.** The latest closing run (run 12 in `runs/table.rst`, record `runs/closure.rst`) was one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `47f7da4` with an empty build folder, and took 2 h 35 min.
+Its sign-off ended SIGNOFF FAIL: 25 checks passed and three failed, `slack` (hold -5.1 ps at FF on two endpoints), `clocks` (port-register skew 55.6 ps against 44.45, clock-pin slew 136.7 ps against 60 on seven pins behind port taps) and `electrical` (23 scan-enable pins up to 340.2 ps against 320).
+The comparison with the RTL (`rtl`), which failed in run 11, passes.
+Of the project's scripts, the stage balance failed (M1 809.0 ps against P 568.7 ps, limit 178 ps of spread) and the others passed.
+The open items are listed in `signoff/pending` with their figures.
+The tree stage has since been changed to build port taps under a clock-slew limit and the Vt-swap stage to trim them (commit `d1cc98e`); that change has been checked at the tree stage only, not through a route.
 No run has given SIGNOFF PASS, so release 1.0 has not been made.
 
 ## Targets and results
 
-Figures come from the sign-off of run 11c (RTL `833acdb`, flow `6ecf4b2`, the build of run 11 from the Vt-swap stage on) and from the project's scripts, which `make signoff` ran and passed on run 11 and again on run 11c, unless the row says otherwise. `runs/signoff.csv` holds run 11c's recorded figures.
+Figures come from the sign-off of run 12 (RTL `833acdb`, flow `47f7da4`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 12's recorded figures. `make signoff` stopped its own scripts at the failed stage balance, so the floorplan check was run afterwards in the same clone on the same databases.
 Power and IR drop are estimates, because the fakeram views are typical only.
 
 | Target (specification) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +15.6 ps at SS (+116.8 ps at TT, +156.7 ps at FF); run 11 before the setup swaps: -10.5 ps on 9 endpoints | sign-off `slack` | met |
-| Hold met at FF with 8 ps uncertainty | hold slack +1.0 ps at FF, +6.9 ps at TT, +5.0 ps at SS, both modes | sign-off `slack` | met |
-| Clock tree | latency 341 ps, skew 104 ps, worst clock-pin slew 43.8 ps at TT (limit 60); 10 of 293 port registers up to 67 ps from the mean arrival at SS (limit 44.45 ps) | sign-off `clocks` | open (`signoff/pending`) |
+| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +9.4 ps at SS (+115.7 ps at TT, +164.9 ps at FF) | sign-off `slack` | met |
+| Hold met at FF with 8 ps uncertainty | hold slack -5.1 ps at FF on 2 endpoints (gated threshold registers to membrane write data), +7.3 ps at TT, +14.6 ps at SS, both modes | sign-off `slack` | open (`signoff/pending`) |
+| Clock tree | latency 341 ps, skew 127 ps at SS; worst clock-pin slew 136.7 ps at TT on 7 pins behind port taps (limit 60); 5 of 293 port registers up to 55.6 ps from the mean arrival at SS (limit 44.45 ps) | sign-off `clocks` | open (`signoff/pending`) |
 | Ring clock 10 ns, asynchronous | crossings through two-flop synchronizers and a qualified holding register, all listed | sign-off `crossings`, `exceptions` | met |
-| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +1.0 ps at FF | sign-off `slack` | met |
+| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold -5.1 ps at FF on the same functional path | sign-off `slack` | open |
 | Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns, scan ports in `func` 0 | held in the SDC through `at_mean_arrival` | sign-off `sdc` | met |
 | Throughput: 32 x 32 x 8 from 16 channels at 10% within 5,000 cycles | 3,294 cycles, worst of four timesteps | bench run `workload` | met |
-| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan, 57.9% routed | `make check-floorplan`, sign-off `size` | met |
+| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan, 58.0% routed | `make check-floorplan`, sign-off `size` | met |
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
-| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 2.00% VSS at 104.8 mW of workload power | sign-off `ir`, `power` | met |
-| SLVT at most 32% of cells | 0.19% (119 of 61,886 cells) after the setup swaps of run 11c, 0.07% in run 11 | `scripts/check_vt.tcl` | met |
+| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 1.94% VSS at 105.0 mW of workload power | sign-off `ir`, `power` | met |
+| SLVT at most 32% of cells | 0.21% (130 of 62,127 cells) | `scripts/check_vt.tcl` | met |
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles | `scripts/stage_balance.tcl` | met |
-| Stage balance: within 178 ps of the slowest stage | P 568.7, A 571.6, M1 687.8, M2 606.7 ps (spread 119.1 ps) | `scripts/stage_balance.tcl` | met |
+| Stage balance: within 178 ps of the slowest stage | P 568.7, A 571.6, M1 809.0, M2 612.3 ps (spread 240.3 ps) | `scripts/stage_balance.tcl` | open |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,624 register outputs) | `scripts/check_fanout.tcl` | met |
 | Full scan, eight chains within ten flops | 953 flops in each chain; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,597 synthesized, 61,886 routed with the tree, repair and scan | sign-off `size` | reported |
+| About 50,000 placed cells | 55,597 synthesized, 62,127 routed with the tree, repair and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
-| Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`); the comparison with the RTL reports 4,054 of 7,522 registers as differing once the chains are reordered on the tree | sign-off `equiv`, `rtl` | open (`signoff/pending`) |
+| Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`, 6 of 6 items) | sign-off `equiv`, `rtl` | met |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
+| Liberty and SDC slew, capacitance and fanout | 23 scan-enable pins of `g_lane[4]` up to 340.2 ps at SS (limit 320) after the ECO's second route | sign-off `electrical` | open (`signoff/pending`) |
 | Flat timing across a hierarchy | nothing to judge: the design is one level | | not applicable |
 | GDS, LEF, netlist, SPEF, SDC, SS and FF timing models | built by `make views`, one corner a session, and read back; ports agree in LEF, netlist and both models | `build/sce/views`, `scripts/check_views.tcl`, `doc/interface_timing.rst` | built |
 
@@ -64,7 +67,7 @@ The RTL was frozen at commit `dfe6ac0`.
 One change followed, in commit `833acdb`: the lane's stage P registers keep only their significant bits (sums 8 to 0, carries 9 to 1), because run 7g's comparison with the RTL found no partner for the 544 copies of the top bit that synthesis had merged.
 `make lane-equiv` proves the new lane equivalent to the frozen one.
 The outline stays that of the freeze: the die is 236.736 x 147.960 um (35,027 um2), given to the floorplan as a setting.
-Routed, the standard cells cover 7,954 um2 (61,886 cells, taps and fill aside), beside 11,236 um2 of macros.
+Routed in run 12, the standard cells cover 7,978 um2 (62,127 cells, taps and fill aside), beside 11,236 um2 of macros.
 
 ## Building and testing
 
@@ -75,7 +78,7 @@ The project needs the installed `signoff` command (the sign-off), Yosys with `re
 | `make ci` | the test command: model checks, the lane proof, four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants`, and the flow to the placed database with the mode, floorplan and early sign-off checks |
 | `make place`, `make route`, `make gds`, `make views` | the flow to a stage; each stage is redone only when the content of its inputs changes; `views` ends by reading the views back |
 | `make interface-timing VIEWS_RUN='run N'` | port timing of the views against the budgets, for the integration notes |
-| `make signoff THREADS=12` | the whole flow, the views, `signoff run signoff/sce.toml --record` (every check, both modes, SS, TT and FF) and the project's own scripts: scan shift simulation, four-state reset simulation, fanout, SLVT share, stage balance and the floorplan check; the closing run pinned 12 threads for every stage |
+| `make signoff THREADS=12` | the whole flow, the views, `signoff run signoff/sce.toml --record` (every check, both modes, SS, TT and FF) and the project's own scripts: scan shift simulation, four-state reset simulation, fanout, SLVT share, stage balance and the floorplan check; the closing runs pinned 12 threads for every stage |
 
 `build/` is best made a link to a folder outside the checkout; the flow writes about 1 GB there.
 
