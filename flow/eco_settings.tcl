@@ -1,9 +1,10 @@
 # Routed-database ECO settings
 
 # margins (ps, and percent of the Liberty limits for slew and capacitance)
-# The whole block is routed again after the repair, which moved setup and
-# hold by up to 9 ps in the first pass, so the margins cover that.
-set hold_margin 15
+# The whole block is routed again after the repair. That route moved hold
+# at FF by 14 ps in run 11 and by 20 ps in run 12 (+15.0 to -5.0 ps), so
+# the hold margin covers that.
+set hold_margin 25
 set shift_hold_margin 15
 set setup_margin 5
 set slew_margin 10
