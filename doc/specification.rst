@@ -4,7 +4,7 @@ Silistra-SCE specification
 Silistra-SCE is the spiking convolution engine of the event-vision processor.
 The chip runs nine of them in a row along the event router, one per network layer.
 Each engine computes one convolution layer (3 x 3 kernel, stride 1, zero padding of one) one timestep at a time, and is delivered as one flat ASAP7 hard macro, ``sce``, clocked at 1.125 GHz (889 ps).
-It contains ten fakeram SRAM macros and about 62,000 standard cells once routed (61,886 in run 11).
+It contains ten fakeram SRAM macros and about 62,000 standard cells once routed (62,127 in run 12).
 
 What is seen at the ports (timing, data formats, the settings ring, the start/done handshake, resets and colliding requests) is specified in the interface specification, which is the reference for verification.
 
@@ -175,9 +175,9 @@ Synthesis merged the upper copies (544 registers over the sixteen lanes) and rem
 Sign-off's comparison of the netlist with the RTL then found no partner for them, and with the scan chains stitched it reported every register that they reach as differing.
 The narrowed RTL matches what synthesis builds and does not change the logic.
 ``make lane-equiv`` (in CI) proves the lane equivalent to the lane of the RTL freeze, and it was seen to fail on a copy with a wrong sign bit.
-The narrowing did not settle the comparison, and sign-off's ``rtl`` check of run 11 still failed.
-It proved all 35 outputs and the clocks and resets of all 7,455 paired registers equal to the RTL, but found the next states of 4,054 of 7,522 registers and 432 of 1,134 macro inputs differing.
-It found no partner for 31 registers of the RTL (``u_membrane.end_token`` and ``load_places`` among them) and for 267 registers of the netlist, the first of them clones of ``core_reset``.
+The narrowing alone did not settle the comparison, which still failed in run 11.
+In run 12 sign-off's ``rtl`` check passed, with ``scan_en`` held at 0.
+It proved all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
 
 Latency
 ~~~~~~~
@@ -187,7 +187,7 @@ The last pick of a tile-channel is registered at the end of P, and the accumulat
 M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
 Because M2 ends at the port register, no short register-to-register stage follows it on the path.
-The stage-balance and latency script checks the count, and measured four cycles in run 11.
+The stage-balance and latency script checks the count, and measured four cycles in run 12.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ A plain pick stage is about 300 ps at SS and a plain accumulate stage about 700 
 This is why the first carry-save levels move from A into P.
 The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays:
 
-.. list-table:: Stage delays at SS, run 11
+.. list-table:: Stage delays at SS, run 12
    :header-rows: 1
 
    * - Stage
@@ -213,23 +213,24 @@ The split is tuned from placed and routed timing, and the stage-balance and late
    * - P
      - 568.7 ps
      - 320.3 ps
-     - 119.1 ps
+     - 240.3 ps
    * - A
      - 571.6 ps
      - 317.4 ps
-     - 116.2 ps
+     - 237.4 ps
    * - M1
-     - 687.8 ps
-     - 201.2 ps
+     - 809.0 ps
+     - 80.0 ps
      - 0
    * - M2
-     - 606.7 ps
-     - 282.3 ps
-     - 81.1 ps
+     - 612.3 ps
+     - 276.7 ps
+     - 196.7 ps
 
-The internal stages leave over 200 ps of slack.
-In run 11 the block's worst setup paths lay elsewhere, in two membrane macro reads (-10.5 ps at SS) and at the weight-load port (see Port budgets).
-The Vt-swap stage now takes the cells of such paths to SLVT, and run 11c ended at +15.6 ps at SS.
+In run 12 the script failed the balance, because M1 came to 809.0 ps (from ``g_lane[0].u_lane.sum[2]`` to ``u_membrane.g_neuron[0].saturated[3]``) and P, A and M2 lie more than 178 ps below it.
+Every stage still leaves at least 80 ps of slack.
+In run 12 the block's worst setup paths lay elsewhere, in a membrane macro read (+9.4 ps at SS) and at the weight-load port (+14.6 ps, see Port budgets).
+The Vt-swap stage takes the cells of such paths to SLVT.
 
 Memories
 --------
@@ -343,7 +344,7 @@ The testbench's workload run measures the worst of four timesteps of the benchma
      - Cycles per timestep
    * - estimate above
      - about 3,280
-   * - run 11
+   * - run 12
      - 3,294
    * - RTL with the narrowed lane registers (CI)
      - 3,294
@@ -405,7 +406,7 @@ scan ports (shift mode)                        4 ns       10 ns        5.97 ns
 Inside, that time covers the wire from the pin, the setup of the first register (or the clock-to-output of the last one) and the 5% derate.
 Every output is driven straight from a register, and every input goes to a register through little more than its load enable.
 The tightest is the weight load at 377 ps, whose registers sit in the weight pair's channel, straight below its pins.
-In run 11 it came to -7.4 ps at SS from ``wload_valid``, behind only two membrane macro read paths (-10.5 ps), before the setup swaps of run 11c, and the integration notes give the margin of every interface.
+In run 12 sign-off found +14.6 ps at SS from ``wload_valid``, behind only a membrane macro read path (+9.4 ps), and the integration notes give the margin of every interface.
 ``spk_ready`` is the one input that steers logic in the same cycle (the FIFO pop), and it has 417 ps for a few gates.
 
 In functional operation ``scan_in`` reaches only SI pins that ``scan_en`` deselects, and ``scan_out`` carries no meaning, so the scan ports have no outside budget there and are timed over the whole period.
@@ -436,7 +437,7 @@ The groups are put on a short path from the ``scan_in`` buffer to the ``scan_out
 The SI pins are moved onto their new predecessors, and the buffers left on the old links are removed.
 In run 7h, on the placement and tree of run 7, this took the links between two leaf nets from 5,447 to 1,622 and the hold buffers before the detailed route from 8,144 to 3,559.
 
-.. list-table:: Scan chains of run 11
+.. list-table:: Scan chains of run 12
    :header-rows: 1
 
    * - Chain
@@ -448,7 +449,7 @@ In run 7h, on the placement and tree of run 7, this took the links between two l
    * - all
      - 7,624 (7,325 synthesized registers and 299 clones)
 
-The shift simulation script shifts a pattern through every chain of the final netlist.
+The shift simulation script shifts a pattern through every chain of the final netlist, and in run 12 it found the eight chains of 953 flops above.
 
 Clock gates
 ~~~~~~~~~~~
@@ -464,7 +465,7 @@ After placement, no register may drive more than 24 loads through its buffers.
 The advance, the filter broadcast, the settings, the group select, the accumulator start and the tile-channel-end token all exceed that.
 A flow stage after global placement clones each of these registers from placed timing, groups its loads by location, and leaves the clones in the scan chains.
 In run 7 it added 295 clones.
-The fanout script checks the limit after placement, and found no register output over 24 in run 11.
+The fanout script checks the limit after placement, and found no register output over 24 in run 12.
 
 Floorplan
 ---------
@@ -510,8 +511,8 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
    * - utilization at the floorplan, run 11
      - 54.0%
-   * - utilization routed, run 11
-     - 57.9%
+   * - utilization routed, run 12
+     - 58.0%
 
 The floorplan stage still stops if the macro pins would leave the M4 tracks, and reports the utilization that the present netlist gives.
 
@@ -586,31 +587,32 @@ Four changes follow the tool, each because the stock tree failed a check:
 The scan chains are then ordered again on the built tree (see Scan), and setup and hold are repaired with propagated clocks in a stage of their own.
 From the tree on, the port delays count from the register nearest the mean clock arrival.
 
-.. list-table:: Clock tree at sign-off, run 11
+.. list-table:: Clock tree at sign-off, run 12
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Run 11
+     - Run 12
      - Limit
    * - ``clk`` mean arrival at the registers, SS
      - 341 ps
      -
    * - ``clk`` skew, SS
-     - 104 ps
+     - 127 ps
      -
    * - port registers against the mean arrival, SS
-     - 67 ps (10 of 293 registers over the limit)
+     - 55.6 ps early (5 of 293 registers over the limit)
      - 44 ps (5% of the period)
    * - ``ring_clk`` mean arrival, SS
      - 180 ps
      -
    * - worst clock-pin slew, TT
-     - 43.8 ps
+     - 136.7 ps (7 of 7,625 pins over the limit)
      - 60 ps
 
-In run 11 the ``ring_clk`` tree was 161 ps shallower than the ``clk`` tree at SS.
-The port registers are the one clock figure over its limit in that run, with a clone of ``u_spike_out.read_index[0]`` the latest.
+In run 12 the ``ring_clk`` tree was 161 ps shallower than the ``clk`` tree at SS.
+Two clock figures are over their limits in that run.
+A clone of ``u_spike_out.read_index[0]`` is clocked 55.6 ps ahead of the mean at SS, and seven clock pins read more than 60 ps of slew at TT, up to 136.7 ps at ``u_membrane.g_neuron[8].leaked[2]``, which hangs on a port tap buffer.
 In functional mode the two clocks meet only through synchronizers, but in shift mode the tester drives them in phase, so the paths from the ring's shadow into the core's settings are timed there and need hold delay.
 
 Hold margins
@@ -645,8 +647,8 @@ Each repair keeps a margin over that, because the wires change after it:
      - every net routed again
 
 The ECO routes every net again after its repair, which moved hold by up to 9 ps in the first pass, so it keeps 15 ps.
-In run 11 sign-off found +1.0 ps of hold slack at FF in both modes, from a threshold register to a membrane write-data register, so the block kept 1.0 ps beyond the uncertainty, 9.0 ps in all.
-At TT and SS the hold slack was +6.9 ps and +5.0 ps, both at an SI pin fed from ``scan_in[6]``.
+In run 12 sign-off found -5.1 ps of hold slack at FF in both modes, from a threshold register to a membrane write-data register whose clock arrives 71 ps after the FF mean of 201 ps, and two endpoints miss.
+At TT and SS the hold slack was +7.3 ps and +14.6 ps, both at an SI pin fed from ``scan_in[2]``.
 
 Power grid
 ----------
@@ -698,24 +700,24 @@ The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 
 Their current is drawn in the north band, so the straps there carry most of it.
 We design the grid for 2% (12.6 mV), to leave room for the logic power of the workload.
 
-.. list-table:: Workload power and static IR drop at SS, run 11
+.. list-table:: Workload power and static IR drop at SS, run 12
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Run 11
+     - Run 12
    * - power of the ``workload`` testbench run
-     - 104.8 mW (83.8 mW in the macros, 2.0 mW leakage)
+     - 105.0 mW (83.8 mW in the macros, 2.0 mW leakage)
    * - current on each rail, and over the core
-     - 166 mA, 3.1 W/mm2
+     - 167 mA, 3.1 W/mm2
    * - mean current through one M8 crossing
      - 1.13 mA
    * - drop on VDD from the crossings (limit 18.9 mV)
      - 6.61 mV (1.05%)
    * - drop on VSS from the crossings (limit 18.9 mV)
-     - 12.6 mV (2.00%)
+     - 12.2 mV (1.94%)
 
-Both rails are within the limit, and VSS reaches the 2% that the grid was designed for (2.003%).
+Both rails are within the limit, and VSS comes close to the 2% that the grid was designed for (1.94%).
 The macros' 83.8 mW is what their typical-only Liberty gives for the run (31.8 mW) plus the 52 mW that the specification counts for them, so these figures are estimates.
 
 Threshold voltage
@@ -723,7 +725,7 @@ Threshold voltage
 
 Synthesis and repair draw from the LVT and SLVT libraries, and RVT is used only for the clock gates that the RTL instantiates.
 SLVT may make up at most 32% of the cells, for the chip's leakage budget, and LVT is unrestricted.
-The project's SLVT script counts the share on the final netlist, which was 0.07% (43 of 61,886 cells) in run 11.
+The project's SLVT script counts the share on the final netlist, which was 0.21% (130 of 62,127 cells) in run 12.
 
 Results
 -------
