@@ -6,7 +6,9 @@ Each copy sits with its long north edge against the router, which writes its spi
 The layer sequencer, the settings ring, the clocks, the resets and the scan pins reach it on the south edge.
 The behaviour at the ports is specified in the interface specification, and the sizes and budgets behind this note are derived in the specification.
 
-Measured figures come from run 11 of the run table (RTL ``833acdb``, flow ``beae42a``), the finished block that sign-off judged, unless a table says otherwise.
+Measured figures come from run 12 of the run table (RTL ``833acdb``, flow ``47f7da4``), unless a table says otherwise.
+Run 12 is not signed off.
+Its sign-off failed the ``slack`` check (hold slack of -5.1 ps at FF), the ``clocks`` check (port-register skew at SS and clock-pin slew at TT) and the ``electrical`` check (data slew of up to 0.36 ns against 0.32 ns at 23 to 29 SE pins), and the figures below include those misses.
 They will change with the next full run, and the LEF, Liberty and netlist delivered with a run rule over the figures here.
 
 Pins
@@ -16,7 +18,7 @@ Every signal pin is a 0.024 x 0.192 um rectangle on M5 that touches the die boun
 The die is 236.736 x 147.960 um, with its origin at the south-west corner.
 The floorplan stage places the pins (``flow/floorplan.tcl``), and ``flow/floorplan_settings.tcl`` holds their layer, pitches and order.
 
-.. list-table:: Pins in the LEF of run 11, with the centre x of the first and the last pin of each group
+.. list-table:: Pins in the LEF of run 12, with the centre x of the first and the last pin of each group
    :header-rows: 1
    :widths: 8 62 18 12
 
@@ -55,7 +57,7 @@ The block routes its signals and its own grid on M1 to M7, and M8 and M9 belong 
 The chip may route over the block on M8 and M9 only.
 The LEF abstract is written with ``write_abstract_lef -bloat_occupied_layers``, so it obstructs each used layer as a whole.
 
-.. list-table:: Obstructions in the LEF of run 11
+.. list-table:: Obstructions in the LEF of run 12
    :header-rows: 1
    :widths: 35 65
 
@@ -64,7 +66,7 @@ The LEF abstract is written with ``write_abstract_lef -bloat_occupied_layers``, 
    * - M1 to M7, and the Vt implant layers
      - x = 3.456 to 232.794 um (the width of the core), over the full height of the die
    * - M8, M9
-     - none, and the block has no shape on them (sign-off ``routing`` found no wire above M7)
+     - none, and the block has no shape on them (sign-off ``routing`` of run 12 found no wire above M7)
 
 The strips west and east of the obstruction, 3.456 and 3.942 um wide, hold no geometry of the block.
 Note that the M5 obstruction also covers the pin shapes, so the chip's router must reach each pin along M5 from outside the die edge.
@@ -76,7 +78,7 @@ Power grid connection
 The block's supply pins are its vertical M7 straps, and the chip grid feeds them from M8.
 The straps are built by ``flow/pdn.tcl`` with the sizes in ``flow/pdn_settings.tcl``, and they move only when the floorplan changes.
 
-.. list-table:: M7 supply straps in the LEF of run 11
+.. list-table:: M7 supply straps in the LEF of run 12
    :header-rows: 1
 
    * - Net
@@ -127,20 +129,20 @@ If the chip's M8 straps fall elsewhere or lie further apart, the block's drop mu
 Supply current
 ~~~~~~~~~~~~~~
 
-.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 11, functional mode at SS)
+.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 12, functional mode at SS)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Power (benchmark layer at 10% spike density, ``clk`` at 889 ps)
-     - 104.8 mW
+     - 105.0 mW
    * - Macros, of that
      - 83.8 mW
    * - Leakage, of that
      - 2.0 mW
    * - Current on each rail at 0.63 V
-     - 166 mA
+     - 167 mA
    * - Mean current through one M8 crossing
      - 1.13 mA
 
@@ -155,14 +157,14 @@ The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each rai
 It is the block's own figure, measured from the assumed M8 crossings above, which the block's analysis holds at the ideal supply.
 The chip grid's own drop, from the chip's supply down to those crossings, lies outside that figure and adds to it at every cell.
 It is the chip team's to budget.
-At the block's power density (3.1 W/mm2 over the core in run 11) we expect the chip grid to add 1.3 to 2.7% of 0.63 V (8.2 to 17.0 mV) on each rail.
+At the block's power density (3.1 W/mm2 over the core in run 12) we expect the chip grid to add 1.3 to 2.7% of 0.63 V (8.2 to 17.0 mV) on each rail.
 
-.. list-table:: Static IR drop of the block from the M8 crossings (sign-off ``ir`` of run 11, 104.8 mW at SS, 0.63 V)
+.. list-table:: Static IR drop of the block from the M8 crossings (sign-off ``ir`` of run 12, 105.0 mW at SS, 0.63 V)
    :header-rows: 1
 
    * - Rail
      - Block's limit
-     - Block, run 11
+     - Block, run 12
      - Worst point
    * - VDD
      - 18.9 mV (3%)
@@ -170,10 +172,10 @@ At the block's power density (3.1 W/mm2 over the core in run 11) we expect the c
      - SRAM macro ``u_bitmap.g_macro[1]`` at x = 11.8, y = 126.0 um
    * - VSS
      - 18.9 mV (3%)
-     - 12.6 mV (2.00%)
+     - 12.2 mV (1.94%)
      - clock buffer at x = 91.2, y = 61.6 um
 
-The block's grid was designed for 2% of its own, and VSS reaches that in run 11 (2.003%).
+The block's grid was designed for 2% of its own, and VSS comes close to that in run 12 (1.94%).
 Because every crossing is held at the ideal supply, the chip grid's drop adds at its worst crossing of each net, not at the mean.
 
 Clocks
@@ -186,7 +188,7 @@ The chip need not relate the two clocks in functional operation, because every c
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree should therefore balance ``clk`` at the block's pin against its own registers at the router and the sequencer, with the mean arrival below as the block's insertion delay.
 
-.. list-table:: Clock insertion delay in ps, run 11
+.. list-table:: Clock insertion delay in ps, run 12
    :header-rows: 1
 
    * - Clock
@@ -196,7 +198,7 @@ The chip's tree should therefore balance ``clk`` at the block's pin against its 
    * - ``clk``
      - SS
      - 341
-     - 263 and 376
+     - 244 and 381
    * - ``clk``
      - TT
      - 251
@@ -204,23 +206,24 @@ The chip's tree should therefore balance ``clk`` at the block's pin against its 
    * - ``clk``
      - FF
      - 201
-     - 163 and 252
+     - 159 and 256
    * - ``ring_clk``
      - SS
      - 180
-     - 130 and 191
+     - 130 and 197
    * - ``ring_clk``
      - TT
-     - 134
+     - 135
      - no model delivered
    * - ``ring_clk``
      - FF
-     - 108
-     - 83 and 127
+     - 109
+     - 83 and 131
 
-The mean arrivals come from sign-off's ``clocks`` check on the extracted layout (its figures ``clock_arrival_*`` in the report of run 11), and the minimum and maximum paths from the delivered Liberty models at SS and FF.
-At SS the ``clk`` tree has a skew of 104 ps.
-The registers that drive or take the ports should lie within 44 ps (5% of the period) of the mean, but in run 11 ten of the 293 lie further out at SS, up to 67 ps late (a clone of ``u_spike_out.read_index[0]``), so sign-off's ``clocks`` check fails there.
+The mean arrivals come from sign-off's ``clocks`` check on the extracted layout (its figures ``clock_arrival_*`` in the report of run 12), and the minimum and maximum paths from the delivered Liberty models at SS and FF.
+At SS the ``clk`` tree has a skew of 127 ps.
+The registers that drive or take the ports should lie within 44 ps (5% of the period) of the mean, but in run 12 five of the 293 lie further out at SS, up to 55.6 ps early (a clone of ``u_spike_out.read_index[0]``), so sign-off's ``clocks`` check fails there.
+The same check found seven clock pins over the 60 ps slew limit at TT, the worst at 136.7 ps on ``u_membrane.g_neuron[8].leaked[2]``, a register fed by one of the port tap buffers.
 
 Interface timing
 ----------------
@@ -236,11 +239,11 @@ The specification's port budgets count instead from the mean clock arrival at th
 
 T is the clock period, A the mean arrival and the budget the specification's outside delay of the port, whose minimum is 0 for every port.
 Outputs are read at the specification's load of the port (5 fF on the north edge, 10 fF on the south edge).
-For example, in the views of run 11 the weight-load inputs at SS need at most 21.9 ps of setup, so with A = 305.1 ps they leave 889 - 27 - 21.9 - 305.1 - 485 = 50.0 ps to the 485 ps budget.
+For example, in the views of run 12 the weight-load inputs at SS need at most -1.4 ps of setup, so with A = 306.0 ps they leave 889 - 27 + 1.4 - 306.0 - 485 = 72.4 ps to the 485 ps budget.
 Each figure is the worst over the interface's bits and over rising and falling data.
 
 Note that the models carry no on-chip variation.
-For one arc, the setup of ``wload_valid`` in run 11, the SS model gives 21.9 ps, the netlist timed without the derate gives 21.8 ps, and the netlist with the derate gives 49.0 ps.
+For one arc, the setup of ``wload_valid`` in run 12, the SS model gives -1.4 ps, the netlist timed without the derate gives 5.1 ps, and the netlist with the derate gives 47.1 ps.
 The last table therefore gives the slack of the same ports timed flat from the delivered netlist, SPEF and SDC, with the derate and the budgets, as sign-off judges them but without its input drivers.
 The chip's timing run should derate the block's arcs by 5% as well, or keep the difference between the two tables in hand.
 
@@ -360,7 +363,7 @@ Scan
 The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
 Each flop's inverted output feeds the next scan input, so a chain with an odd number of flops returns its data inverted.
 
-.. list-table:: Scan chains of run 11, traced on the final netlist by the scan shift simulation
+.. list-table:: Scan chains of run 12, traced on the final netlist by the scan shift simulation
    :header-rows: 1
    :widths: 12 58 30
 
@@ -394,7 +397,7 @@ The kit's fakeram macros come with an abstract LEF and a Liberty view at the typ
 These results rest on those views and are estimates:
 
 - The slack of the internal paths that start or end at a macro. Our analysis derates the macros by 10% instead of 5%.
-- The power, the supply current and the IR drop above. The macros make up 83.8 of the 104.8 mW.
+- The power, the supply current and the IR drop above. The macros make up 83.8 of the 105.0 mW in run 12.
 - The macro sizes, and with them the outline and the macro band.
 
 No port reaches a macro without a register between them, so the port arcs of the delivered Liberty models do not pass through a macro's timing view.
