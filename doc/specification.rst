@@ -509,7 +509,7 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
      - 236.736 x 147.960 um (1.600:1), 35,027 um2 against the goal of 35,028 um2
    * - core
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
-   * - utilization at the floorplan, run 11
+   * - utilization at the floorplan, run 12
      - 54.0%
    * - utilization routed, run 12
      - 58.0%
