@@ -246,6 +246,8 @@ Note that the models carry no on-chip variation.
 For one arc, the setup of ``wload_valid`` in run 12, the SS model gives -1.4 ps, the netlist timed without the derate gives 5.1 ps, and the netlist with the derate gives 47.1 ps.
 The last table therefore gives the slack of the same ports timed flat from the delivered netlist, SPEF and SDC, with the derate and the budgets, as sign-off judges them but without its input drivers.
 The chip's timing run should derate the block's arcs by 5% as well, or keep the difference between the two tables in hand.
+In run 12 the models give ``scan_in[0]`` a hold margin of -27.0 ps at SS and -28.4 ps at FF against the ``ring_clk`` mean arrival, while the flat slack of the same input is +12.8 ps and +0.1 ps.
+We have not yet examined that difference, so the chip's timing run should time this input flat.
 
 ``scan_en`` has no arcs in the functional models, because the mode holds it at 0.
 ``scan_in[0]`` leads into the chain of ``ring_clk`` registers, so the model times it against ``ring_clk``.
