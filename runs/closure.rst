@@ -267,7 +267,8 @@ The project scripts passed (both four-state reset simulations, the shift simulat
     STAGE BALANCE FAIL: stages P, A, M2 more than 178.0 ps shorter than the slowest
 
 M1 read 687.8 ps in run 11 and 809.0 ps here, with P at 568.7 ps in both.
-The path still meets setup, and we have not yet found why this run left it 121 ps longer.
+The path carries three ``HB4xp67`` delay cells from the hold repairs (``hold11602``, ``hold11258``, ``hold11603``, 113.0 to 122.8 ps each at SS), and its capture register is clocked 26.2 ps after its launch register at SS, so the hold repair lengthened a path that the stage balance counts.
+It still meets setup (+23.2 ps), and the same late membrane leaves are the next work below.
 Make stopped the project scripts there, so the floorplan check ran afterwards in the same clone on the same databases, and passed its 18 checks.
 
 Three misses remain, and the first two share a cause.
@@ -383,4 +384,5 @@ Next work
 
 - Port taps: the slew-limited taps and the Vt trim (``d1cc98e``) need a new tree and route, then the port skew and the clock-pin slew can be judged again.
 - Late branch: the leaves under ``clkbuf_5_30_0_clk_regs`` hang on 40 to 50 um wires from a buffer near the core's middle, and the membrane write-data registers there are where hold fails at FF. The tree stage should feed such leaves through a buffer at the bypassed tree buffer, as it now does for the port registers, instead of leaving hold to the ECO.
-- ECO margins: the ECO's full second route moved hold at FF from +15.0 to -5.0 ps and setup at SS from +6.2 to -25.7 ps in run 12, and left a scan-enable net 6% over the slew limit. Its hold and slew margins should cover what that route takes, or the repair should run on the second route's parasitics in one more round.
+- ECO margins: the ECO's full second route moved hold at FF from +15.0 to -5.0 ps and setup at SS from +6.2 to -25.7 ps in run 12, and left a scan-enable net 6% over the slew limit. Its hold margin is now 25 ps at FF (``1854a3b``, not yet through a route). The scan-enable tree needs a wider slew margin than the rest, which ``repair_design`` cannot give to one tree alone, or a repair on the second route's parasitics in one more round.
+- Stage balance: the hold delay cells on the lane-to-membrane paths come from the same clock offset between lane and membrane leaves, so balancing the late leaves should shorten M1 again; the stage-balance script should then be read on the next routed run.
