@@ -383,6 +383,6 @@ Next work
 ---------
 
 - Port taps: the slew-limited taps and the Vt trim (``d1cc98e``) need a new tree and route, then the port skew and the clock-pin slew can be judged again.
-- Late branch: the leaves under ``clkbuf_5_30_0_clk_regs`` hang on 40 to 50 um wires from a buffer near the core's middle, and the membrane write-data registers there are where hold fails at FF. The tree stage should feed such leaves through a buffer at the bypassed tree buffer, as it now does for the port registers, instead of leaving hold to the ECO.
+- Late branch: the leaves under ``clkbuf_5_30_0_clk_regs`` hang on 40 to 50 um wires from a buffer near the core's middle, and the membrane write-data registers there are where hold fails at FF. The tree stage should feed such leaves through a buffer at the bypassed tree buffer, as it now does for the port registers, instead of leaving hold to the ECO. A first trial of that on run 12's stitched placement (not committed) tapped 85 of the 86 free-running leaves that were more than 25 ps late, each through a ``BUFx12`` beside a tree buffer up to three levels up. Most came within 18 ps, but all hung on the same few upper nets, which made others later: 12 leaves were still over 25 ps, one untapped leaf went from +44.9 to +114.0 ps, and another from +25.3 to +47.0 ps. Whole leaves need a branch-by-branch balance, with the upper nets' load counted, rather than one tap each.
 - ECO margins: the ECO's full second route moved hold at FF from +15.0 to -5.0 ps and setup at SS from +6.2 to -25.7 ps in run 12, and left a scan-enable net 6% over the slew limit. Its hold margin is now 25 ps at FF (``1854a3b``, not yet through a route). The scan-enable tree needs a wider slew margin than the rest, which ``repair_design`` cannot give to one tree alone, or a repair on the second route's parasitics in one more round.
 - Stage balance: the hold delay cells on the lane-to-membrane paths come from the same clock offset between lane and membrane leaves, so balancing the late leaves should shorten M1 again; the stage-balance script should then be read on the next routed run.
