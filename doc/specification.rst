@@ -176,7 +176,7 @@ Sign-off's comparison of the netlist with the RTL then found no partner for them
 The narrowed RTL matches what synthesis builds and does not change the logic.
 ``make lane-equiv`` (in CI) proves the lane equivalent to the lane of the RTL freeze, and it was seen to fail on a copy with a wrong sign bit.
 The narrowing alone did not settle the comparison, which still failed in run 11.
-In run 12 sign-off's ``rtl`` check passed, with ``scan_en`` held at 0.
+In run 12, with the restitch stage keeping the first flop of every chain segment in place, sign-off's ``rtl`` check passed, with ``scan_en`` held at 0.
 It proved all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
 
 Latency
