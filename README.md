@@ -13,7 +13,7 @@ Its sign-off ended SIGNOFF FAIL: 25 checks passed and three failed, `slack` (hol
 The comparison with the RTL (`rtl`), which failed in run 11, passes.
 Of the project's scripts, the stage balance failed (M1 809.0 ps against P 568.7 ps, limit 178 ps of spread) and the others passed.
 The open items are listed in `signoff/pending` with their figures.
-The tree stage has since been changed to build port taps under a clock-slew limit and the Vt-swap stage to trim them (commit `d1cc98e`); that change has been checked at the tree stage only, not through a route.
+Since run 12 the tree stage builds port taps under a clock-slew limit and the Vt-swap stage trims them (commit `d1cc98e`), and the ECO keeps 25 ps of hold margin at FF instead of 15 (commit `1854a3b`); the first change has been checked at the tree stage only and the second not at all, since neither has been through a route.
 No run has given SIGNOFF PASS, so release 1.0 has not been made.
 
 ## Targets and results
