@@ -136,6 +136,82 @@ foreach net [$block getNets] {
 }
 puts "eco: $upsized clock drivers upsized"
 
+# scan enable nets on the routed parasitics
+# Placement estimates read the scan_en nets far below their routed slew. In
+# run 12 the port buffer's net (56 SE pins within 40 um) read 337 ps at SS
+# after the first route, and the repair below, which works on estimates,
+# left it alone. The pins of each scan_en net whose worst load reads over
+# scan_enable_slew here are cut into compact groups, each under a buffer of
+# its own at its centre.
+proc compact_groups {iterms count} {
+  if {$count <= 1} { return [list $iterms] }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $iterms]) * $first / $count)}]
+  concat [compact_groups [lrange $sorted 0 $cut-1] $first] [compact_groups [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+unset_case_analysis [get_ports scan_en]
+set split_nets {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set pins {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [pin_slew $iterm])}]
+    if {[is_repeater [$iterm getInst]]} {
+      lappend queue [[[$iterm getInst] getFirstOutput] getNet]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  if {$worst > $scan_enable_slew && [llength $pins] > 1} { lappend split_nets [list $net $pins $worst] }
+}
+set_case_analysis 0 [get_ports scan_en]
+
+set scan_buffers 0
+foreach item $split_nets {
+  lassign $item net pins worst
+  set count [expr {int(ceil(double([llength $pins]) / $scan_enable_group))}]
+  set index 0
+  foreach group [compact_groups $pins $count] {
+    set name "[$net getName]_group$index"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] "${name}_buffer"]
+    set group_net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr scan_buffers
+  }
+  puts "eco: scan enable net [$net getName] read [format %.1f $worst] ps on [llength $pins] pins, now $count groups"
+}
+global_connect
+puts "eco: [llength $split_nets] scan enable nets split under $scan_buffers buffers"
+
 # The resizer builds the parasitics of a repaired net from the routing
 # guides that the database keeps, and stopped on a net whose guides reach
 # one of its seven pins (RSZ-0074). The functional repairs therefore run on

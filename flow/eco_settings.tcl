@@ -19,3 +19,10 @@ set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_
 # get one delay cell at their pin in each round.
 set delay_cell HB4xp67_ASAP7_75t_L
 set delay_rounds 4
+
+# Scan enable nets whose worst load reads over this slew at SS (ps) on the
+# routed parasitics are split into groups of at most scan_enable_group pins,
+# so that the second route keeps them well under the 320 ps limit.
+set scan_enable_slew 200
+set scan_enable_group 12
+set scan_enable_buffer BUFx4_ASAP7_75t_L
