@@ -22,10 +22,19 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# With its blockage-aware buffer placement the tree builder moved the upper
+# buffers of the east half off the macros to the centre of the core (x near
+# 114 um), so that in run 12 they drove 90 to 137 um of wire to leaves
+# between the membrane macros, which were then clocked some 25 ps late at
+# FF. Placed at their branch points and legalized, with a buffer at least
+# every tree_buffer_distance, the tree leaves 12 clock nets over 60 um
+# instead of 30 and the membrane leaves within 10 ps of the lanes.
 clock_tree_synthesis \
   -root_buf $root_buffer \
   -buf_list $tree_buffers \
   -sink_clustering_enable \
+  -no_obstruction_aware \
+  -distance_between_buffers $tree_buffer_distance \
   -dont_use_dummy_load \
   -repair_clock_nets
 

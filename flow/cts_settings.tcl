@@ -3,6 +3,9 @@
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set root_buffer BUFx12_ASAP7_75t_L
 
+# longest tree wire (um) between buffers
+set tree_buffer_distance 60
+
 # margins (ps)
 set hold_margin 15
 set setup_margin 0
