@@ -379,6 +379,63 @@ Run 11c, with that change, ended::
 Setup is +15.6 ps at SS (+116.8 ps at TT, +156.7 ps at FF), and hold is as in run 11 (+1.0 ps at FF, +5.0 ps at SS, both modes).
 The cell count and area are unchanged, since a swap keeps the footprint.
 
+Changes after run 12
+--------------------
+
+Three causes behind run 12's misses were changed before the next closing run.
+
+The east half of the ``clk`` register tree hung on long wires.
+The tree builder moves a buffer whose branch point falls on a macro, and it moved the upper buffers of the east half to the centre of the core, near x = 114 um, just west of the weight macros.
+``clkbuf_5_21_0_clk_regs`` at (114, 103) um drove eleven leaf buffers at x = 204 to 213 um between the membrane macros, over 34 fF of wire, and ``clkbuf_leaf_177_clk_regs`` under it clocked ``u_membrane.g_neuron[0].saturated[3]`` 98 ps after the lane registers that feed it, at FF.
+That offset is why hold repair put three delay cells on the M1 path, and the same branches carry the write-data registers that missed hold.
+The tree is now built with ``-no_obstruction_aware`` and ``-distance_between_buffers 60``, so the builder places its buffers at their branch points, puts one at least every 60 um, and leaves the legalizer to move those on a macro into the nearest row.
+The four trials ran the stages from the tree to its repair on run 12's stitched placement (``5_1_stitch.odb``), with the committed tree stage otherwise, on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As run 12 (A)
+     - No blockage moves (B)
+     - Both (C, adopted)
+     - Buffer distance only (D)
+   * - clock nets over 60 um
+     - 30 (longest 137 um)
+     - stopped
+     - 12 (92 um)
+     - 28 (138 um)
+   * - mean ``clk`` arrival at SS
+     - 355.8 ps
+     - not reached
+     - 325.5 ps
+     - 340.5 ps
+   * - latest port-register leaf before its tap
+     - +57.8 ps
+     - not reached
+     - +21.9 ps
+     - +67.4 ps
+   * - setup at SS / hold at FF after the repair
+     - +0.4 / +12.9 ps
+     - not reached
+     - +2.4 / +14.9 ps
+     - +3.6 / +14.6 ps
+   * - hold buffers / cells
+     - 4,303 / 61,126
+     - not reached
+     - 4,791 / 61,557
+     - 4,588 / 61,388
+
+In trial C the neuron registers are clocked a median 8 ps after the lane sums at FF (24 ps in A), and the gated thresholds 24 ps before the membrane write data (46 ps in A).
+Trial B stopped in our tree stage at a port register with no propagated ``clk`` arrival (``u_core_reset_sync.stage1``); we have not examined why, and trial C does not show it.
+C costs 488 more hold buffers at this stage.
+
+The scan-enable nets are split on the routed parasitics.
+The port buffer's net of 56 SE pins read 337 ps at SS after run 12's first route, while the placement estimates that the ECO repairs on kept it under its limit.
+The ECO now reads every net of the ``scan_en`` tree on the first route's parasitics, and cuts the pins of each net over 200 ps into compact groups of at most 12, each under a ``BUFx4`` at its centre (``119a222``).
+On run 12's routed database that split 64 nets under 280 buffers, and the global-route estimate after the ECO's repairs read 153 ps at worst on the tree.
+
+The ECO's hold margin is 25 ps (``1854a3b``), and the port taps are slew-limited (``d1cc98e``), as described in the run 12 section.
+
 Next work
 ---------
 
