@@ -468,6 +468,9 @@ Clock tree
 ----------
 
 The tree is built by ``clock_tree_synthesis`` from the ``clk`` and ``ring_clk`` ports with ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT) and sink clustering.
+The builder places its buffers at their branch points without its own blockage moves (``-no_obstruction_aware``), and puts a buffer at least every 60 um of tree wire.
+With those moves it had shifted the upper buffers of the east half off the macros to the centre of the core, so in run 12 they drove 90 to 137 um of wire to leaves between the membrane macros, and those leaves were clocked up to 98 ps after the lanes at FF.
+The legalizer now moves a buffer that lands on a macro into the nearest row, and on run 12's placement the tree has 12 clock nets over 60 um instead of 30 (``runs/closure.rst``).
 Five things are changed after the tree builder, each because the stock tree failed a check.
 
 - The SRAM clock pins are taken off the tree before it is built, because the builder would give the macros a tree of their own, clocked far from their port registers. Each macro then gets a ``BUFx8`` at its clock pin, fed two levels above the leaf that clocks most of its input registers. The macro is clocked a little ahead of those registers, which covers much of its 50 ps hold time.
@@ -525,7 +528,8 @@ ECO on the routed database
 #. Hold is repaired in shift mode first, on the extracted parasitics. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with ``scan_en`` at 1 every register behind a clock gate would look unclocked. The case analysis is therefore put on the scan flops' SE pins alone, so the gates pass the clock as they do while the chains shift. The ``ring_clk`` flops are then clocked about 100 ps before the registers behind the ring's settings gate, and the 48 paths from the shadow register to ``pending_settings`` need that much delay. The kit's delay cells (``HB*``, barred elsewhere) are allowed for this repair.
 #. The functional constraints are read over the shift ones. ``read_sdc`` adds to what is already read, so the shift mode goes first, because the functional false paths between the clocks would hide the paths above.
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
-#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 15 ps. These repairs run on placement estimates, because the resizer builds a repaired net's parasitics from the routing guides that the database keeps and stopped on one whose guides reach one of its seven pins (RSZ-0074).
+#. Each net of the ``scan_en`` tree whose worst pin reads over 200 ps of slew at SS on the routed parasitics has its pins cut into compact groups of at most 12, each under a ``BUFx4`` at its centre. Placement estimates read these nets far below their routed slew, and in run 12 the port buffer's net of 56 SE pins read 337 ps after the first route (the limit is 320 ps).
+#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 25 ps, because the second route moved hold at FF by 14 ps in run 11 and by 20 ps in run 12. These repairs run on placement estimates, because the resizer builds a repaired net's parasitics from the routing guides that the database keeps and stopped on one whose guides reach one of its seven pins (RSZ-0074).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
 #. The block is routed again globally, every signal wire is destroyed, and the detailed router routes it all from the new guides.
 
