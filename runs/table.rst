@@ -385,3 +385,47 @@ The final row uses parasitics extracted from the routed layout.
      - 62,127
      - 7,978
      - SIGNOFF FAIL: hold at FF (2 endpoints), port skew 55.6 ps and clock-pin slew 136.7 ps at single-buffer port taps, 23 scan-enable pins over 320 ps; ``rtl`` passes; stage balance fails at M1 809.0 ps (closure record)
+   * - 12a
+     - ``833acdb``
+     - run 12's ``5_1_stitch.odb`` through ``cts``, ``restitch`` and ``cts_repair`` at ``119a222``, tree as in run 12
+     - 0.4
+     - 0
+     - 12.9
+     - n/a
+     - n/a
+     - 61,126
+     - 7,876
+     - slew-limited port taps; 30 clock nets over 60 um; latest port leaf +57.8 ps before its tap (closure record)
+   * - 12b
+     - ``833acdb``
+     - as 12a with ``-no_obstruction_aware``; stopped in ``cts``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - our tree stage found no propagated ``clk`` arrival at ``u_core_reset_sync.stage1``; not examined
+   * - 12c
+     - ``833acdb``
+     - as 12a with ``-no_obstruction_aware`` and ``-distance_between_buffers 60``, ``cts_repair``
+     - 2.4
+     - 0
+     - 14.9
+     - n/a
+     - n/a
+     - 61,557
+     - 7,906
+     - adopted (``ea443c3``): 12 clock nets over 60 um, mean ``clk`` arrival 325.5 ps at SS (355.8), latest port leaf +21.9 ps before its tap
+   * - 12d
+     - ``833acdb``
+     - as 12a with ``-distance_between_buffers 60``, ``cts_repair``
+     - 3.6
+     - 0
+     - 14.6
+     - n/a
+     - n/a
+     - 61,388
+     - 7,894
+     - 28 clock nets over 60 um; latest port leaf +67.4 ps before its tap
