@@ -387,7 +387,7 @@ The final row uses parasitics extracted from the routed layout.
      - SIGNOFF FAIL: hold at FF (2 endpoints), port skew 55.6 ps and clock-pin slew 136.7 ps at single-buffer port taps, 23 scan-enable pins over 320 ps; ``rtl`` passes; stage balance fails at M1 809.0 ps (closure record)
    * - 12a
      - ``833acdb``
-     - run 12's ``5_1_stitch.odb`` through ``cts``, ``restitch`` and ``cts_repair`` at ``119a222``, tree as in run 12
+     - run 12's ``5_1_stitch.odb`` through ``cts``, ``restitch`` and ``cts_repair`` at ``77a9e8e``, tree as in run 12
      - 0.4
      - 0
      - 12.9
