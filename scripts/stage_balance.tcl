@@ -49,8 +49,14 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+  # The timer takes extracted parasitics only through SPEF: without the
+  # round trip it timed every wire as free, and read M1 of run 13 at 618 ps
+  # where the extracted wires give 882 ps.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $::env(SCE_BUILD) stage_balance.spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
