@@ -545,9 +545,11 @@ Clock buffers on those paths are left alone, because a faster root buffer moves 
 A faster cell also shortens the hold paths through it, and the stage reports hold at both corners afterwards.
 Last, the taps of the port registers change Vt where their registers lie more than 30 ps from the mean ``clk`` arrival at SS, RVT when early and SLVT when late, because routing moved the long taps of run 12 some 20 ps earlier than the tree stage had estimated. On run 12's routed database, before its ECO, the RVT twins moved three such taps from -42.1 to -28.6 ps and from -40.2 to -24.8 ps.
 
-The last stage before the finish (``flow/eco_clock.tcl``) gives a register whose clock pin still reads over 55 ps of slew at SS on the routed parasitics a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree.
+A stage between the ECO and the Vt swaps (``flow/eco_clock.tcl``) gives a register whose clock pin still reads over 55 ps of slew at SS on the routed parasitics a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree.
 The leaf split groups sinks by position, and in run 13 a group of the ring's settings branch straddled a membrane macro: the legalizer put its buffer on the west side, 41 um from its second register, which read 62.1 ps at TT against the limit of 60.
-Only the nets that change are routed again, with ``global_route -start_incremental`` and ``-end_incremental`` around the edit and a detailed route of the new wires.
+The changed nets, the nets of the cells around the new buffer and the scan-enable nets are routed again, with ``global_route -start_incremental`` and ``-end_incremental`` around the edit.
+With only the changed nets unrouted, the detailed router stopped on an SE pin far from the edit that it found without access point (DRT-1231).
+If it still stops, the stage routes the whole block again as the ECO does, and the Vt swaps that follow take back any setup the new route costs.
 
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
 ASAP7 has one set of extraction rules, so one SPEF serves both corners.

@@ -6,17 +6,19 @@
 # register 41 um away, 62.1 ps of slew at TT against the limit of 60. A
 # register whose clock pin reads over clock_pin_slew at SS here gets a buffer
 # of its own beside it, fed from the net above its driver, so it keeps its
-# depth in the tree. Only the nets that change are routed again.
+# depth in the tree. The changed nets, those of the cells around the new
+# buffers and the scan-enable nets are routed again.
 
 source flow/setup.tcl
 source flow/route_settings.tcl
+source flow/finish_settings.tcl
 source flow/eco_clock_settings.tcl
 source flow/post_place.tcl
 source flow/registers.tcl
 
-load_clocked $build/6_4_swap.odb $build/6_3_eco.spef
+load_clocked $build/6_3_eco.odb $build/6_3_eco.spef
 set block [ord::get_db_block]
-report_corners 6_5_clock_before
+report_corners 6_3_clock_before
 
 proc pin_slew {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -100,23 +102,44 @@ foreach buffer $new_buffers {
     }
   }
 }
-puts "eco_clock: [llength [lsort -unique $touched]] nets routed again"
 
-foreach net [lsort -unique $touched] {
+# The scan-enable nets are routed again too: in the first try the router,
+# with only the changed nets unrouted, stopped on an SE pin 190 um away that
+# it found without access point (DRT-1231).
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend touched $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} { lappend queue [[[$iterm getInst] getFirstOutput] getNet] }
+  }
+}
+set touched [lsort -unique $touched]
+puts "eco_clock: [llength $touched] nets routed again"
+foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $reports/6_5_clock_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/6_3_clock_congestion.rpt
 
-detailed_route \
-  -output_drc $reports/6_5_clock_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# If the router still stops on a pin, the block is routed again as in the
+# ECO, which has always completed.
+if {[catch {detailed_route -output_drc $reports/6_3_clock_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  puts "eco_clock: incremental route stopped ($message), routing the block again"
+  global_route -congestion_report_file $reports/6_3_clock_congestion_full.rpt
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $reports/6_3_clock_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
 if {![design_is_routed]} { fail "unrouted nets after the clock-pin ECO" }
 
 set violations 0
-if {[file exists $reports/6_5_clock_drc.rpt]} {
-  set channel [open $reports/6_5_clock_drc.rpt]
+if {[file exists $reports/6_3_clock_drc.rpt]} {
+  set channel [open $reports/6_3_clock_drc.rpt]
   while {[gets $channel line] >= 0} {
     if {[string match violation* $line]} { incr violations }
   }
@@ -124,4 +147,9 @@ if {[file exists $reports/6_5_clock_drc.rpt]} {
 }
 puts "eco_clock route violations $violations"
 
-save_checkpoint 6_5_clock
+save_checkpoint 6_3_clock
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/6_3_clock.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/6_3_clock.spef }
+report_corners 6_3_clock

@@ -4,7 +4,7 @@ source flow/setup.tcl
 source flow/finish_settings.tcl
 source flow/post_place.tcl
 
-read_db $build/6_5_clock.odb
+read_db $build/6_4_swap.odb
 set block [ord::get_db_block]
 
 filler_placement -prefix FILLER_ $filler_masters
