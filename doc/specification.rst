@@ -177,7 +177,7 @@ The narrowed RTL matches what synthesis builds and does not change the logic.
 ``make lane-equiv`` (in CI) proves the lane equivalent to the lane of the RTL freeze, and it was seen to fail on a copy with a wrong sign bit.
 The narrowing alone did not settle the comparison, which still failed in run 11.
 In run 12, with the restitch stage keeping the first flop of every chain segment in place, sign-off's ``rtl`` check passed, with ``scan_en`` held at 0.
-It proved all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
+It passed again in run 13 with the same counts, proving all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
 
 Latency
 ~~~~~~~
@@ -344,7 +344,7 @@ The testbench's workload run measures the worst of four timesteps of the benchma
      - Cycles per timestep
    * - estimate above
      - about 3,280
-   * - run 12
+   * - run 13
      - 3,294
    * - RTL with the narrowed lane registers (CI)
      - 3,294
@@ -406,7 +406,7 @@ scan ports (shift mode)                        4 ns       10 ns        5.97 ns
 Inside, that time covers the wire from the pin, the setup of the first register (or the clock-to-output of the last one) and the 5% derate.
 Every output is driven straight from a register, and every input goes to a register through little more than its load enable.
 The tightest is the weight load at 377 ps, whose registers sit in the weight pair's channel, straight below its pins.
-In run 12 sign-off found +14.6 ps at SS from ``wload_valid``, behind only a membrane macro read path (+9.4 ps), and the integration notes give the margin of every interface.
+In run 13 sign-off found +24.4 ps at SS from ``spk_ready`` and +25.7 ps from ``wload_valid``, against +5.3 ps for the block's worst path, a membrane macro read, and the integration notes give the margin of every interface.
 ``spk_ready`` is the one input that steers logic in the same cycle (the FIFO pop), and it has 417 ps for a few gates.
 
 In functional operation ``scan_in`` reaches only SI pins that ``scan_en`` deselects, and ``scan_out`` carries no meaning, so the scan ports have no outside budget there and are timed over the whole period.
@@ -511,8 +511,8 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
    * - utilization at the floorplan, run 12
      - 54.0%
-   * - utilization routed, run 12
-     - 58.0%
+   * - utilization routed, run 13
+     - 59.6%
 
 The floorplan stage still stops if the macro pins would leave the M4 tracks, and reports the utilization that the present netlist gives.
 
@@ -587,32 +587,31 @@ Four changes follow the tool, each because the stock tree failed a check:
 The scan chains are then ordered again on the built tree (see Scan), and setup and hold are repaired with propagated clocks in a stage of their own.
 From the tree on, the port delays count from the register nearest the mean clock arrival.
 
-.. list-table:: Clock tree at sign-off, run 12
+.. list-table:: Clock tree at sign-off, run 13
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Run 12
+     - Run 13
      - Limit
    * - ``clk`` mean arrival at the registers, SS
-     - 341 ps
+     - 305.4 ps
      -
    * - ``clk`` skew, SS
-     - 127 ps
+     - 82.6 ps
      -
-   * - port registers against the mean arrival, SS
-     - 55.6 ps early (5 of 293 registers over the limit)
+   * - port registers against the mean arrival
+     - 30.0 ps
      - 44 ps (5% of the period)
    * - ``ring_clk`` mean arrival, SS
-     - 180 ps
+     - 169.1 ps
      -
    * - worst clock-pin slew, TT
-     - 136.7 ps (7 of 7,625 pins over the limit)
+     - 62.1 ps (1 of 7,625 pins over the limit)
      - 60 ps
 
-In run 12 the ``ring_clk`` tree was 161 ps shallower than the ``clk`` tree at SS.
-Two clock figures are over their limits in that run.
-A clone of ``u_spike_out.read_index[0]`` is clocked 55.6 ps ahead of the mean at SS, and seven clock pins read more than 60 ps of slew at TT, up to 136.7 ps at ``u_membrane.g_neuron[8].leaked[2]``, which hangs on a port tap buffer.
+In run 13 the ``ring_clk`` tree was 136 ps shallower than the ``clk`` tree at SS.
+Every port register lies within the limit in that run, and one clock pin is over the slew limit at TT, the clock pin of ``pending_settings[31]`` at 62.1 ps.
 In functional mode the two clocks meet only through synchronizers, but in shift mode the tester drives them in phase, so the paths from the ring's shadow into the core's settings are timed there and need hold delay.
 
 Hold margins
@@ -647,8 +646,8 @@ Each repair keeps a margin over that, because the wires change after it:
      - every net routed again
 
 The ECO routes every net again after its repair, which moved hold by up to 9 ps in the first pass, so it keeps 15 ps.
-In run 12 sign-off found -5.1 ps of hold slack at FF in both modes, from a threshold register to a membrane write-data register whose clock arrives 71 ps after the FF mean of 201 ps, and two endpoints miss.
-At TT and SS the hold slack was +7.3 ps and +14.6 ps, both at an SI pin fed from ``scan_in[2]``.
+In run 13 sign-off found no hold miss, with a worst hold slack of +18.2 ps at FF, +21.0 ps at TT and +22.3 ps at SS in both modes.
+Each is the path from the ``seq_clear`` port to its register ``clear``.
 
 Power grid
 ----------
@@ -700,24 +699,24 @@ The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 
 Their current is drawn in the north band, so the straps there carry most of it.
 We design the grid for 2% (12.6 mV), to leave room for the logic power of the workload.
 
-.. list-table:: Workload power and static IR drop at SS, run 12
+.. list-table:: Workload power and static IR drop at SS, run 13
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Run 12
+     - Run 13
    * - power of the ``workload`` testbench run
-     - 105.0 mW (83.8 mW in the macros, 2.0 mW leakage)
+     - 105.4 mW (83.8 mW in the macros, 2.1 mW leakage)
    * - current on each rail, and over the core
-     - 167 mA, 3.1 W/mm2
+     - 167 mA, 3.2 W/mm2
    * - mean current through one M8 crossing
-     - 1.13 mA
+     - 1.14 mA
    * - drop on VDD from the crossings (limit 18.9 mV)
-     - 6.61 mV (1.05%)
+     - 6.67 mV (1.06%)
    * - drop on VSS from the crossings (limit 18.9 mV)
-     - 12.2 mV (1.94%)
+     - 11.0 mV (1.75%)
 
-Both rails are within the limit, and VSS comes close to the 2% that the grid was designed for (1.94%).
+Both rails are within the limit, and VSS stays below the 2% that the grid was designed for (1.75%).
 The macros' 83.8 mW is what their typical-only Liberty gives for the run (31.8 mW) plus the 52 mW that the specification counts for them, so these figures are estimates.
 
 Threshold voltage
