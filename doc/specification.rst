@@ -4,7 +4,7 @@ Silistra-SCE specification
 Silistra-SCE is the spiking convolution engine of the event-vision processor.
 The chip runs nine of them in a row along the event router, one per network layer.
 Each engine computes one convolution layer (3 x 3 kernel, stride 1, zero padding of one) one timestep at a time, and is delivered as one flat ASAP7 hard macro, ``sce``, clocked at 1.125 GHz (889 ps).
-It contains ten fakeram SRAM macros and about 62,000 standard cells once routed (62,127 in run 12).
+It contains ten fakeram SRAM macros and about 70,000 standard cells once routed (69,509 in run 13).
 
 What is seen at the ports (timing, data formats, the settings ring, the start/done handshake, resets and colliding requests) is specified in the interface specification, which is the reference for verification.
 
@@ -187,7 +187,7 @@ The last pick of a tile-channel is registered at the end of P, and the accumulat
 M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
 Because M2 ends at the port register, no short register-to-register stage follows it on the path.
-The stage-balance and latency script checks the count, and measured four cycles in run 12.
+The stage-balance and latency script checks the count, and measured four cycles in run 13.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ A plain pick stage is about 300 ps at SS and a plain accumulate stage about 700 
 This is why the first carry-save levels move from A into P.
 The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays:
 
-.. list-table:: Stage delays at SS, run 12
+.. list-table:: Stage delays at SS, run 13
    :header-rows: 1
 
    * - Stage
@@ -211,25 +211,25 @@ The split is tuned from placed and routed timing, and the stage-balance and late
      - Slack to 889 ps
      - Below the slowest (at most 178 ps)
    * - P
-     - 568.7 ps
-     - 320.3 ps
-     - 240.3 ps
+     - 570.2 ps
+     - 318.8 ps
+     - 48.1 ps
    * - A
-     - 571.6 ps
-     - 317.4 ps
-     - 237.4 ps
+     - 574.2 ps
+     - 314.8 ps
+     - 44.1 ps
    * - M1
-     - 809.0 ps
-     - 80.0 ps
+     - 618.3 ps
+     - 270.7 ps
      - 0
    * - M2
-     - 612.3 ps
-     - 276.7 ps
-     - 196.7 ps
+     - 525.6 ps
+     - 363.4 ps
+     - 92.7 ps
 
-In run 12 the script failed the balance, because M1 came to 809.0 ps (from ``g_lane[0].u_lane.sum[2]`` to ``u_membrane.g_neuron[0].saturated[3]``) and P, A and M2 lie more than 178 ps below it.
-Every stage still leaves at least 80 ps of slack.
-In run 12 the block's worst setup paths lay elsewhere, in a membrane macro read (+9.4 ps at SS) and at the weight-load port (+14.6 ps, see Port budgets).
+In run 13 the script passed the balance, with the four stages within 92.7 ps of each other and M1 the slowest (from a clone of ``u_membrane.g_neuron[7].zero`` to ``u_membrane.g_neuron[7].saturated[14]``).
+Sign-off's timing of the same run does not agree for M1.
+Its worst setup paths at SS are a membrane macro read (+5.3 ps) and an M1 path from ``g_lane[11].u_lane.sum[2]`` to ``u_membrane.g_neuron[11].saturated[4]`` (+6.7 ps, a stage delay of 882 ps), and that difference has not been examined.
 The Vt-swap stage takes the cells of such paths to SLVT.
 
 Memories
@@ -437,7 +437,7 @@ The groups are put on a short path from the ``scan_in`` buffer to the ``scan_out
 The SI pins are moved onto their new predecessors, and the buffers left on the old links are removed.
 In run 7h, on the placement and tree of run 7, this took the links between two leaf nets from 5,447 to 1,622 and the hold buffers before the detailed route from 8,144 to 3,559.
 
-.. list-table:: Scan chains of run 12
+.. list-table:: Scan chains of run 13
    :header-rows: 1
 
    * - Chain
@@ -449,7 +449,7 @@ In run 7h, on the placement and tree of run 7, this took the links between two l
    * - all
      - 7,624 (7,325 synthesized registers and 299 clones)
 
-The shift simulation script shifts a pattern through every chain of the final netlist, and in run 12 it found the eight chains of 953 flops above.
+The shift simulation script shifts a pattern through every chain of the final netlist, and in run 13 it found the eight chains of 953 flops above.
 
 Clock gates
 ~~~~~~~~~~~
@@ -465,7 +465,7 @@ After placement, no register may drive more than 24 loads through its buffers.
 The advance, the filter broadcast, the settings, the group select, the accumulator start and the tile-channel-end token all exceed that.
 A flow stage after global placement clones each of these registers from placed timing, groups its loads by location, and leaves the clones in the scan chains.
 In run 7 it added 295 clones.
-The fanout script checks the limit after placement, and found no register output over 24 in run 12.
+The fanout script checks the limit after placement, and found no register output over 24 in run 13.
 
 Floorplan
 ---------
@@ -509,7 +509,7 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
      - 236.736 x 147.960 um (1.600:1), 35,027 um2 against the goal of 35,028 um2
    * - core
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
-   * - utilization at the floorplan, run 12
+   * - utilization at the floorplan, run 13
      - 54.0%
    * - utilization routed, run 13
      - 59.6%
@@ -724,7 +724,7 @@ Threshold voltage
 
 Synthesis and repair draw from the LVT and SLVT libraries, and RVT is used only for the clock gates that the RTL instantiates.
 SLVT may make up at most 32% of the cells, for the chip's leakage budget, and LVT is unrestricted.
-The project's SLVT script counts the share on the final netlist, which was 0.21% (130 of 62,127 cells) in run 12.
+The project's SLVT script counts the share on the final netlist, which was 0.10% (71 of 69,509 cells) in run 13.
 
 Results
 -------
