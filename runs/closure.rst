@@ -296,51 +296,64 @@ Before and after
      - Run 7g
      - Run 11
      - Run 12
+     - Run 13
    * - verdict
      - SIGNOFF OPEN, 25 passed, 3 pending
      - SIGNOFF FAIL, 25 passed, 3 failed
      - SIGNOFF FAIL, 25 passed, 3 failed
+     - SIGNOFF FAIL, 27 passed, 1 failed (one clock pin)
    * - setup at SS
      - +6.6 ps
      - -10.5 ps (9 endpoints); +15.6 ps after the setup swaps (run 11c)
      - +9.4 ps
+     - +5.3 ps
    * - hold at FF, both modes
      - +9.3 ps
      - +1.0 ps
      - -5.1 ps (2 endpoints)
+     - +18.2 ps
    * - clock latency / skew at SS
      - 340 / 108 ps
      - 341 / 104 ps
      - 341 / 127 ps
+     - 305 / 83 ps
    * - worst clock-pin slew at TT
      - 63.4 ps
      - 43.8 ps
      - 136.7 ps (7 pins behind port taps)
+     - 62.1 ps (``pending_settings[31]``)
    * - port register skew at SS
      - within 41 ps
      - 67.1 ps (10 of 293 over 44.45)
      - 55.6 ps (5 of 293 over)
+     - 30.0 ps
    * - scan ports in ``func``
      - open
+     - pass
      - pass
      - pass
    * - comparison with the RTL
      - 4,605 of 8,039 registers differ
      - 4,054 of 7,522 registers differ
      - pass
+     - pass
    * - electrical
      - pass
      - pass
      - 23 scan-enable pins up to 340.2 ps at SS (limit 320)
+     - pass
    * - cells / cell area
      - 64,975 / 8,180 um2
      - 61,886 / 7,954 um2
      - 62,127 / 7,978 um2
+     - 69,509 / 8,508 um2 (12,358 hold buffers)
    * - power / IR drop VDD, VSS
      - 104.8 mW / 1.07%, 2.01%
      - 104.8 mW / 1.05%, 2.00%
      - 105.0 mW / 1.05%, 1.94%
+     - 105.4 mW / 1.06%, 1.75%
    * - router markers, DRC
+     - 0, pass
      - 0, pass
      - 0, pass
      - 0, pass
@@ -348,10 +361,12 @@ Before and after
      - 99.8 ps, 4 cycles
      - 119.1 ps, 4 cycles
      - 240.3 ps, 4 cycles (fails, limit 178)
+     - 156.6 ps, 4 cycles (with wires; 92.7 ps without)
    * - time of ``make signoff`` from a fresh clone
      - not run in one piece
      - 2 h 30 min on 12 threads
      - 2 h 35 min on 12 threads
+     - 3 h 7 min on 12 threads
 
 The run 11 section below follows that run, and the setup swaps that it led to are part of run 12.
 
@@ -435,6 +450,46 @@ The ECO now reads every net of the ``scan_en`` tree on the first route's parasit
 On run 12's routed database that split 64 nets under 280 buffers, and the global-route estimate after the ECO's repairs read 153 ps at worst on the tree.
 
 The ECO's hold margin is 25 ps (``1854a3b``), and the port taps are slew-limited (``d1cc98e``), as described in the run 12 section.
+
+The closing run (run 13)
+------------------------
+
+Run 13 was one uninterrupted ``make signoff THREADS=12`` from a fresh clone of commit ``ea443c3`` with an empty build folder, from 00:43 to 03:50 (11,221 s), with the changes above.
+The tree stage gave the same tree and taps as trial 12c.
+The sign-off (``--record``) ended::
+
+    PASS  slack        36 of 36 items passed, 351 s
+    PASS  electrical   13 of 13 items passed, 347 s
+    PASS  rtl          6 of 6 items passed, 545 s
+    FAIL  clocks       14 of 16 items passed, 623 s
+      fail slew/func/TT: 62.113 ps (at most 60), pending_settings[31]$_DFF_P_/CLK; 1 of 7625 pins over
+      fail slew/shift/TT: 62.113 ps (at most 60), pending_settings[31]$_DFF_P_/CLK; 1 of 7625 pins over
+    SIGNOFF FAIL sce (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold, port skew and the scan-enable slew, three of run 12's four misses, are closed.
+Hold is +18.2 ps at FF, the port registers lie within 30.0 ps of the mean arrival (limit 44.45), and the ECO split 64 scan-enable nets under 282 buffers.
+Setup is +5.3 ps at SS after 20 cells went to SLVT (the ECO's second route had left -18.0 ps).
+The clock latency at SS fell from 341 to 305 ps and the skew from 127 to 83 ps.
+Every project script passed, the stage balance among them.
+
+The one miss is a register of the ring's settings branch.
+The tree stage cut that wide leaf into groups by position, and one group of two registers straddled the membrane macro of bank 0: the legalizer put its buffer at x = 160.6 um, west of the macro, 41 um from ``pending_settings[31]`` at x = 201.4 um.
+The pin read 69.1 ps at SS on the routed parasitics, and the Vt-swap stage had already taken the buffer to SLVT, which cannot shorten the wire.
+A new stage between the ECO and the Vt swaps (``flow/eco_clock.tcl``) gives each register whose clock pin reads over 55 ps at SS a ``BUFx4`` of its own beside it, fed from the net above its driver, and routes again only what changed.
+Its first version (``e019651``, after the swaps, with only the three changed nets unrouted) stopped the router ten minutes in with::
+
+    [ERROR DRT-1231] Pin u_window.g_slot\[5\].positions\[190\]$_DFFE_PP_/SE does not have access point
+
+on an SE pin 190 um from the edit, and so did a second try with two free sites beside the buffer and the nets of the cells around it unrouted.
+The stage now also routes the scan-enable nets again, falls back to routing the whole block as the ECO does if the router still stops, and runs ahead of the Vt swaps, so that their setup swaps cover whatever the new route costs (``699fee8``).
+
+Two further findings came out of run 13.
+The stage-balance script had timed routed databases without their wires, because ``extract_parasitics`` alone does not hand the extracted parasitics to the timer.
+With a SPEF round trip (``87dbc47``) it reads run 13 at P 814.1, A 730.2, M1 882.3 and M2 725.7 ps (spread 156.6 ps, limit 178), against P 570.2, A 574.2, M1 618.3 and M2 525.6 ps before, and M1's worst path is the one that sign-off times at +6.7 ps of setup slack at SS.
+Run 12's stage figures, and the failure of that check, came from the same flawed timing.
+The shift-mode hold stage also reads the ECO's settings, so when the ECO's hold margin went from 15 to 25 ps (``1854a3b``) the functional hold repair of that stage padded 7,007 endpoints to 25 ps at FF with 6,521 buffers.
+Run 13 therefore routed 12,358 hold buffers of 69,509 cells, and its cell area is 8,508 um2 against 7,978 um2 in run 12.
+Timing is no worse for it, but the area and the buffer count are, and the stage should get a hold margin of its own (next work).
 
 Next work
 ---------
