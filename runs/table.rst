@@ -429,3 +429,14 @@ The final row uses parasitics extracted from the routed layout.
      - 61,388
      - 7,894
      - 28 clock nets over 60 um; latest port leaf +67.4 ps before its tap
+   * - 13
+     - ``833acdb``
+     - signed off (``make signoff`` from a fresh clone of ``ea443c3``, 12 threads, 3 h 7 min)
+     - 5.3
+     - 0
+     - 18.2
+     - 0
+     - 0
+     - 69,509
+     - 8,508
+     - SIGNOFF FAIL on one clock pin (``pending_settings[31]``, 62.1 ps at TT); hold, port skew (30.0 ps) and scan-enable slew closed; 12,358 hold buffers (closure record)
