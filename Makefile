@@ -103,8 +103,7 @@ $(eval $(call openroad_stage,grt,6_1_grt.odb,route,5_4_cts_repair.odb,flow/route
 $(eval $(call openroad_stage,shift_hold,6_1_shift_hold.odb,shift_hold,6_1_grt.odb,flow/route_settings.tcl flow/cts_settings.tcl flow/eco_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,route,6_2_route.odb,route,6_1_shift_hold.odb,flow/route_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,eco,6_3_eco.odb,eco,6_2_route.odb,flow/eco_settings.tcl flow/registers.tcl flow/route_settings.tcl flow/finish_settings.tcl flow/post_place.tcl))
-$(eval $(call openroad_stage,eco_clock,6_3_clock.odb,eco_clock,6_3_eco.odb,flow/eco_clock_settings.tcl flow/route_settings.tcl flow/finish_settings.tcl flow/registers.tcl flow/post_place.tcl))
-$(eval $(call openroad_stage,eco_swap,6_4_swap.odb,eco_swap,6_3_clock.odb,flow/eco_swap_settings.tcl flow/registers.tcl flow/post_place.tcl))
+$(eval $(call openroad_stage,eco_swap,6_4_swap.odb,eco_swap,6_3_eco.odb,flow/eco_swap_settings.tcl flow/registers.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,finish,6_final.odb,finish,6_4_swap.odb,flow/finish_settings.tcl flow/post_place.tcl))
 $(BUILD)/6_1_grt.odb: export ROUTE_STEP := global
 $(BUILD)/6_2_route.odb: export ROUTE_STEP := detail

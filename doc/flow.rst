@@ -528,6 +528,7 @@ ECO on the routed database
 #. Hold is repaired in shift mode first, on the extracted parasitics. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with ``scan_en`` at 1 every register behind a clock gate would look unclocked. The case analysis is therefore put on the scan flops' SE pins alone, so the gates pass the clock as they do while the chains shift. The ``ring_clk`` flops are then clocked about 100 ps before the registers behind the ring's settings gate, and the 48 paths from the shadow register to ``pending_settings`` need that much delay. The kit's delay cells (``HB*``, barred elsewhere) are allowed for this repair.
 #. The functional constraints are read over the shift ones. ``read_sdc`` adds to what is already read, so the shift mode goes first, because the functional false paths between the clocks would hide the paths above.
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
+#. A register whose clock pin still reads over 55 ps of slew at SS gets a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree. The tree stage cuts a wide leaf into groups by position, and in run 13 a group of the ring's settings branch straddled a membrane macro. The legalizer put its buffer on the west side, 41 um from its second register, which read 62.1 ps at TT at sign-off against the limit of 60.
 #. Each net of the ``scan_en`` tree whose worst pin reads over 200 ps of slew at SS on the routed parasitics has its pins cut into compact groups of at most 12, each under a ``BUFx4`` at its centre. Placement estimates read these nets far below their routed slew, and in run 12 the port buffer's net of 56 SE pins read 337 ps after the first route (the limit is 320 ps).
 #. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 25 ps, because the second route moved hold at FF by 14 ps in run 11 and by 20 ps in run 12. These repairs run on placement estimates, because the resizer builds a repaired net's parasitics from the routing guides that the database keeps and stopped on one whose guides reach one of its seven pins (RSZ-0074).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
@@ -544,12 +545,6 @@ The same stage then swaps the LVT cells of every path with less than 5 ps of set
 Clock buffers on those paths are left alone, because a faster root buffer moves the reference register of the port delays (run 11b missed hold at ``scan_in[6]`` by 0.3 ps that way), and run 11c took 76 cells to SLVT for +15.6 ps at SS.
 A faster cell also shortens the hold paths through it, and the stage reports hold at both corners afterwards.
 Last, the taps of the port registers change Vt where their registers lie more than 30 ps from the mean ``clk`` arrival at SS, RVT when early and SLVT when late, because routing moved the long taps of run 12 some 20 ps earlier than the tree stage had estimated. On run 12's routed database, before its ECO, the RVT twins moved three such taps from -42.1 to -28.6 ps and from -40.2 to -24.8 ps.
-
-A stage between the ECO and the Vt swaps (``flow/eco_clock.tcl``) gives a register whose clock pin still reads over 55 ps of slew at SS on the routed parasitics a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree.
-The leaf split groups sinks by position, and in run 13 a group of the ring's settings branch straddled a membrane macro: the legalizer put its buffer on the west side, 41 um from its second register, which read 62.1 ps at TT against the limit of 60.
-The changed nets, the nets of the cells around the new buffer and the scan-enable nets are routed again, with ``global_route -start_incremental`` and ``-end_incremental`` around the edit.
-With only the changed nets unrouted, the detailed router stopped on an SE pin far from the edit that it found without access point (DRT-1231).
-If it still stops, the stage routes the whole block again as the ECO does, and the Vt swaps that follow take back any setup the new route costs.
 
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
 ASAP7 has one set of extraction rules, so one SPEF serves both corners.

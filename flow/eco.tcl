@@ -136,6 +136,42 @@ foreach net [$block getNets] {
 }
 puts "eco: $upsized clock drivers upsized"
 
+# clock pins far from their leaf buffer
+# The tree stage cuts a wide leaf into groups by position, and a group can
+# straddle a macro. In run 13 the legalizer put one group buffer of the ring's
+# settings branch west of a membrane macro, 41 um from its second register,
+# which read 62.1 ps of slew at TT at sign-off (limit 60) after the driver
+# had been upsized and taken to SLVT. A register whose clock pin still reads
+# over clock_pin_slew at SS gets a buffer of its own beside it, fed from the
+# net above its driver, so it keeps its depth in the tree.
+set far_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  if {![is_repeater [$driver getInst]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_repeater [$iterm getInst]]} continue
+    set slew [pin_slew $iterm]
+    if {$slew > $clock_pin_slew} { lappend far_pins [list $iterm [[[$driver getInst] findITerm A] getNet] $slew] }
+  }
+}
+set index 0
+foreach item $far_pins {
+  lassign $item iterm feed slew
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_buffer] "clock_pin_buffer$index"]
+  set pin_net [odb::dbNet_create $block "clock_pin$index"]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $pin_net
+  $iterm disconnect
+  $iterm connect $pin_net
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: clock pin of %s read %.1f ps, now behind %s" [[$iterm getInst] getName] $slew [$buffer getName]]
+  incr index
+}
+puts "eco: $index clock pins given a buffer of their own"
+
 # scan enable nets on the routed parasitics
 # Placement estimates read the scan_en nets far below their routed slew. In
 # run 12 the port buffer's net (56 SE pins within 40 um) read 337 ps at SS

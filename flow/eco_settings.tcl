@@ -26,3 +26,10 @@ set delay_rounds 4
 set scan_enable_slew 200
 set scan_enable_group 12
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Registers whose clock pin reads over this slew at SS (ps) on the routed
+# parasitics, after the clock drivers are upsized, get a clock buffer of
+# their own. Sign-off allows 60 ps at TT, and the pin that run 13 missed
+# read 69.1 ps at SS for 62.1 ps at TT.
+set clock_pin_slew 55
+set clock_pin_buffer BUFx4_ASAP7_75t_L

@@ -10,13 +10,13 @@ source flow/eco_swap_settings.tcl
 source flow/post_place.tcl
 source flow/registers.tcl
 
-read_db $build/6_3_clock.odb
+read_db $build/6_3_eco.odb
 set block [ord::get_db_block]
 read_corner_libraries
 apply_dont_use
 set_parasitic_layers
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/6_3_clock.spef
+  read_spef -corner $corner $build/6_3_eco.spef
 }
 set ::clock_tree_built 1
 read_constraints $::env(SCE_SDC)

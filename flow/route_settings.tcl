@@ -16,3 +16,9 @@ set routing_setup_limit -30
 
 set hold_margin 10
 set setup_margin 0
+
+# Functional hold margin of the shift-mode hold stage before the detailed
+# route (ps at FF). That stage read the ECO's margin until run 13, when the
+# ECO's rose to 25 ps and the stage padded 7,007 endpoints with 6,521
+# buffers; 15 ps is what it used before, and the ECO repairs the rest.
+set pre_route_hold_margin 15

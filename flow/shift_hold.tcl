@@ -45,7 +45,7 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 report_corners 6_1_shift_hold_func_before_repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $pre_route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_shift_hold_congestion.rpt
 check_placement -verbose

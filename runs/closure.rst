@@ -475,13 +475,18 @@ Every project script passed, the stage balance among them.
 The one miss is a register of the ring's settings branch.
 The tree stage cut that wide leaf into groups by position, and one group of two registers straddled the membrane macro of bank 0: the legalizer put its buffer at x = 160.6 um, west of the macro, 41 um from ``pending_settings[31]`` at x = 201.4 um.
 The pin read 69.1 ps at SS on the routed parasitics, and the Vt-swap stage had already taken the buffer to SLVT, which cannot shorten the wire.
-A new stage between the ECO and the Vt swaps (``flow/eco_clock.tcl``) gives each register whose clock pin reads over 55 ps at SS a ``BUFx4`` of its own beside it, fed from the net above its driver, and routes again only what changed.
-Its first version (``e019651``, after the swaps, with only the three changed nets unrouted) stopped the router ten minutes in with::
+We first gave the fix a stage of its own after the ECO (``e019651``, ``699fee8``): each register whose clock pin reads over 55 ps at SS gets a ``BUFx4`` beside it, fed from the net above its driver, and only the changed nets are routed again.
+It was run three times in run 13's clone, on its routed database.
+Each time the detailed router stopped with::
 
     [ERROR DRT-1231] Pin u_window.g_slot\[5\].positions\[190\]$_DFFE_PP_/SE does not have access point
 
-on an SE pin 190 um from the edit, and so did a second try with two free sites beside the buffer and the nets of the cells around it unrouted.
-The stage now also routes the scan-enable nets again, falls back to routing the whole block as the ECO does if the router still stops, and runs ahead of the Vt swaps, so that their setup swaps cover whatever the new route costs (``699fee8``).
+on an SE pin 190 um from the edit: with only the three changed nets unrouted, with two free sites beside the buffer and the nets of the cells around it unrouted as well, and with every scan-enable net unrouted (after 40 minutes, in the router's second pass).
+The last try then fell back to routing the whole block, and was stopped there, since the run could not have finished in the time left.
+The rule now sits in the ECO itself (``flow/eco.tcl``), after the clock drivers are upsized and before the ECO routes the whole block again, so it costs no route of its own.
+On run 13's first route it finds the same register, and only that one, at 68.0 ps at SS after its driver was upsized.
+That change has not been through a route, and the separate stage was removed.
+The tree stage is where such a group should be caught, by checking each group buffer's distance to its sinks after legalization, and that is next work.
 
 Two further findings came out of run 13.
 The stage-balance script had timed routed databases without their wires, because ``extract_parasitics`` alone does not hand the extracted parasitics to the timer.
@@ -494,7 +499,8 @@ Timing is no worse for it, but the area and the buffer count are, and the stage 
 Next work
 ---------
 
-- Port taps: the slew-limited taps and the Vt trim (``d1cc98e``) need a new tree and route, then the port skew and the clock-pin slew can be judged again.
-- Late branch: the leaves under ``clkbuf_5_30_0_clk_regs`` hang on 40 to 50 um wires from a buffer near the core's middle, and the membrane write-data registers there are where hold fails at FF. The tree stage should feed such leaves through a buffer at the bypassed tree buffer, as it now does for the port registers, instead of leaving hold to the ECO. A first trial of that on run 12's stitched placement (not committed) tapped 85 of the 86 free-running leaves that were more than 25 ps late, each through a ``BUFx12`` beside a tree buffer up to three levels up. Most came within 18 ps, but all hung on the same few upper nets, which made others later: 12 leaves were still over 25 ps, one untapped leaf went from +44.9 to +114.0 ps, and another from +25.3 to +47.0 ps. Whole leaves need a branch-by-branch balance, with the upper nets' load counted, rather than one tap each.
-- ECO margins: the ECO's full second route moved hold at FF from +15.0 to -5.0 ps and setup at SS from +6.2 to -25.7 ps in run 12, and left a scan-enable net 6% over the slew limit. Its hold margin is now 25 ps at FF (``1854a3b``, not yet through a route). The scan-enable tree needs a wider slew margin than the rest, which ``repair_design`` cannot give to one tree alone, or a repair on the second route's parasitics in one more round.
-- Stage balance: the hold delay cells on the lane-to-membrane paths come from the same clock offset between lane and membrane leaves, so balancing the late leaves should shorten M1 again; the stage-balance script should then be read on the next routed run.
+- One closing run from a fresh clone with the clock-pin rule in the ECO (``make signoff THREADS=12``, about 3 h 10 min at run 13's size). Nothing else in run 13's sign-off failed.
+- Hold buffers: the shift-mode hold stage now has a functional hold margin of its own, 15 ps as in run 12, instead of the ECO's 25 ps, which padded 7,007 endpoints with 6,521 buffers in run 13 (``flow/route_settings.tcl``). This has not been through a route either.
+- Leaf split: a group whose buffer the legalizer moves away from its sinks, as around the membrane macros, should be split again at the tree stage, so that the ECO rule above is only a guard.
+- Stage balance: timed with its wires, M1 is the slowest stage at 882.3 ps and meets setup by 6.7 ps at SS, while P, A and M2 are within 156.6 ps of it.
+- Not examined: why our tree stage found no ``clk`` arrival at ``u_core_reset_sync.stage1`` in trial 12b, and why the detailed router found no access point for an untouched SE pin in the incremental routes of the clock-pin stage.
