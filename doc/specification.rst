@@ -211,25 +211,25 @@ The split is tuned from placed and routed timing, and the stage-balance and late
      - Slack to 889 ps
      - Below the slowest (at most 178 ps)
    * - P
-     - 570.2 ps
-     - 318.8 ps
-     - 48.1 ps
+     - 814.1 ps
+     - 74.9 ps
+     - 68.2 ps
    * - A
-     - 574.2 ps
-     - 314.8 ps
-     - 44.1 ps
+     - 730.2 ps
+     - 158.8 ps
+     - 152.1 ps
    * - M1
-     - 618.3 ps
-     - 270.7 ps
+     - 882.3 ps
+     - 6.7 ps
      - 0
    * - M2
-     - 525.6 ps
-     - 363.4 ps
-     - 92.7 ps
+     - 725.7 ps
+     - 163.3 ps
+     - 156.6 ps
 
-In run 13 the script passed the balance, with the four stages within 92.7 ps of each other and M1 the slowest (from a clone of ``u_membrane.g_neuron[7].zero`` to ``u_membrane.g_neuron[7].saturated[14]``).
-Sign-off's timing of the same run does not agree for M1.
-Its worst setup paths at SS are a membrane macro read (+5.3 ps) and an M1 path from ``g_lane[11].u_lane.sum[2]`` to ``u_membrane.g_neuron[11].saturated[4]`` (+6.7 ps, a stage delay of 882 ps), and that difference has not been examined.
+These figures come from the script as it stands, run on run 13's final database.
+M1 is the slowest stage, on the path from ``g_lane[11].u_lane.sum[2]`` to ``u_membrane.g_neuron[11].saturated[4]``, which sign-off also times at +6.7 ps of setup slack at SS.
+Up to run 13 the script timed routed databases without their wires, because the extracted parasitics reach the timer only through a SPEF file, and it then read the same run at P 570.2, A 574.2, M1 618.3 and M2 525.6 ps.
 The Vt-swap stage takes the cells of such paths to SLVT.
 
 Memories
