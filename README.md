@@ -6,44 +6,44 @@ It is built as one flat ASAP7 hard macro, `sce`, at 1.125 GHz (889 ps) with ten 
 
 ![Routed sce block](doc/layout.png)
 
-The picture is the routed block of run 12 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
+The picture is the routed block of run 13 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
 
-**Status: not signed off.** The latest closing run (run 12 in `runs/table.rst`, record `runs/closure.rst`) was one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `47f7da4` with an empty build folder, and took 2 h 35 min.
-Its sign-off ended SIGNOFF FAIL: 25 checks passed and three failed, `slack` (hold -5.1 ps at FF on two endpoints), `clocks` (port-register skew 55.6 ps against 44.45, clock-pin slew 136.7 ps against 60 on seven pins behind port taps) and `electrical` (23 scan-enable pins up to 340.2 ps against 320).
-The comparison with the RTL (`rtl`), which failed in run 11, passes.
-Of the project's scripts, the stage balance failed (M1 809.0 ps against P 568.7 ps, limit 178 ps of spread) and the others passed.
-The open items are listed in `signoff/pending` with their figures.
-Since run 12 the tree stage builds port taps under a clock-slew limit and the Vt-swap stage trims them (commit `d1cc98e`), and the ECO keeps 25 ps of hold margin at FF instead of 15 (commit `1854a3b`); the first change has been checked at the tree stage only and the second not at all, since neither has been through a route.
+**Status: not signed off.** The latest closing run (run 13 in `runs/table.rst`, record `runs/closure.rst`) was one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `ea443c3` with an empty build folder, and took 3 h 7 min.
+Its sign-off ended SIGNOFF FAIL with 27 checks passed and one failed: `clocks`, on one clock pin of 7,625 (`pending_settings[31]`, 62.1 ps of slew at TT against 60).
+Setup, hold, port skew, electrical rules and the comparison with the RTL all pass, and so do every one of the project's scripts.
+The open item is listed in `signoff/pending`.
+Since run 13 the ECO gives a register whose clock pin reads over 55 ps at SS a clock buffer of its own before it routes the block again, and the shift-mode hold stage keeps a hold margin of 15 ps instead of the ECO's 25 (commit `323543a`). Both were checked on run 13's routed database up to the ECO's legalization, and neither has been through a route.
 No run has given SIGNOFF PASS, so release 1.0 has not been made.
 
 ## Targets and results
 
-Figures come from the sign-off of run 12 (RTL `833acdb`, flow `47f7da4`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 12's recorded figures. `make signoff` stopped its own scripts at the failed stage balance, so the floorplan check was run afterwards in the same clone on the same databases.
+Figures come from the sign-off of run 13 (RTL `833acdb`, flow `ea443c3`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 13's recorded figures.
+The stage delays come from the stage-balance script as it stands (commit `87dbc47`), run afterwards on run 13's final database. The script that ran inside run 13 timed the wires as free, and passed it at a spread of 92.7 ps.
 Power and IR drop are estimates, because the fakeram views are typical only.
 
 | Target (specification) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +9.4 ps at SS (+115.7 ps at TT, +164.9 ps at FF) | sign-off `slack` | met |
-| Hold met at FF with 8 ps uncertainty | hold slack -5.1 ps at FF on 2 endpoints (gated threshold registers to membrane write data), +7.3 ps at TT, +14.6 ps at SS, both modes | sign-off `slack` | open (`signoff/pending`) |
-| Clock tree | latency 341 ps, skew 127 ps at SS; worst clock-pin slew 136.7 ps at TT on 7 pins behind port taps (limit 60); 5 of 293 port registers up to 55.6 ps from the mean arrival at SS (limit 44.45 ps) | sign-off `clocks` | open (`signoff/pending`) |
+| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +5.3 ps at SS (+126.3 ps at TT, +169.9 ps at FF) | sign-off `slack` | met |
+| Hold met at FF with 8 ps uncertainty | hold slack +18.2 ps at FF, +21.0 ps at TT, +22.3 ps at SS, both modes | sign-off `slack` | met |
+| Clock tree | latency 305 ps, skew 83 ps at SS; port registers within 30.0 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 62.1 ps at TT on one pin (limit 60) | sign-off `clocks` | open (`signoff/pending`) |
 | Ring clock 10 ns, asynchronous | crossings through two-flop synchronizers and a qualified holding register, all listed | sign-off `crossings`, `exceptions` | met |
-| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold -5.1 ps at FF on the same functional path | sign-off `slack` | open |
+| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +18.2 ps at FF | sign-off `slack` | met |
 | Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns, scan ports in `func` 0 | held in the SDC through `at_mean_arrival` | sign-off `sdc` | met |
 | Throughput: 32 x 32 x 8 from 16 channels at 10% within 5,000 cycles | 3,294 cycles, worst of four timesteps | bench run `workload` | met |
-| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan, 58.0% routed | `make check-floorplan`, sign-off `size` | met |
+| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan, 59.6% routed | `make check-floorplan`, sign-off `size` | met |
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
-| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 1.94% VSS at 105.0 mW of workload power | sign-off `ir`, `power` | met |
-| SLVT at most 32% of cells | 0.21% (130 of 62,127 cells) | `scripts/check_vt.tcl` | met |
+| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.06% VDD, 1.75% VSS at 105.4 mW of workload power | sign-off `ir`, `power` | met |
+| SLVT at most 32% of cells | 0.10% (71 of 69,509 cells) | `scripts/check_vt.tcl` | met |
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles | `scripts/stage_balance.tcl` | met |
-| Stage balance: within 178 ps of the slowest stage | P 568.7, A 571.6, M1 809.0, M2 612.3 ps (spread 240.3 ps) | `scripts/stage_balance.tcl` | open |
+| Stage balance: within 178 ps of the slowest stage | P 814.1, A 730.2, M1 882.3, M2 725.7 ps (spread 156.6 ps) | `scripts/stage_balance.tcl` | met |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,624 register outputs) | `scripts/check_fanout.tcl` | met |
 | Full scan, eight chains within ten flops | 953 flops in each chain; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,597 synthesized, 62,127 routed with the tree, repair and scan | sign-off `size` | reported |
+| About 50,000 placed cells | 55,597 synthesized, 69,509 routed with the tree, repair, 12,358 hold buffers and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
 | Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`, 6 of 6 items) | sign-off `equiv`, `rtl` | met |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
-| Liberty and SDC slew, capacitance and fanout | 23 scan-enable pins of `g_lane[4]` up to 340.2 ps at SS (limit 320) after the ECO's second route | sign-off `electrical` | open (`signoff/pending`) |
+| Liberty and SDC slew, capacitance and fanout | within the limits, the scan-enable tree too | sign-off `electrical` | met |
 | Flat timing across a hierarchy | nothing to judge: the design is one level | | not applicable |
 | GDS, LEF, netlist, SPEF, SDC, SS and FF timing models | built by `make views`, one corner a session, and read back; ports agree in LEF, netlist and both models | `build/sce/views`, `scripts/check_views.tcl`, `doc/interface_timing.rst` | built |
 
@@ -67,7 +67,7 @@ The RTL was frozen at commit `dfe6ac0`.
 One change followed, in commit `833acdb`: the lane's stage P registers keep only their significant bits (sums 8 to 0, carries 9 to 1), because run 7g's comparison with the RTL found no partner for the 544 copies of the top bit that synthesis had merged.
 `make lane-equiv` proves the new lane equivalent to the frozen one.
 The outline stays that of the freeze: the die is 236.736 x 147.960 um (35,027 um2), given to the floorplan as a setting.
-Routed in run 12, the standard cells cover 7,978 um2 (62,127 cells, taps and fill aside), beside 11,236 um2 of macros.
+Routed in run 13, the standard cells cover 8,508 um2 (69,509 cells, taps and fill aside), beside 11,236 um2 of macros.
 
 ## Building and testing
 
