@@ -190,6 +190,29 @@ proc split_sinks {sinks count} {
   concat [split_sinks [lrange $sorted 0 $cut-1] $first] [split_sinks [lrange $sorted $cut end] [expr {$count - $first}]]
 }
 
+# The count of groups follows the span of the whole net, so where its
+# sinks are unevenly spread a group can still span a macro. In run 13 a
+# group of two settings registers 42 um apart, on both sides of the
+# membrane macros, left one of them at 62 ps clock-pin slew after the
+# route. Any group wider than leaf_span is halved again until it fits.
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex [pin_location $sink] 0}]
+  set ys [lmap sink $sinks {lindex [pin_location $sink] 1}]
+  expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}
+}
+
+proc fit_groups {groups} {
+  set fitted {}
+  foreach group $groups {
+    if {[llength $group] > 1 && [sink_span $group] > $::leaf_span} {
+      lappend fitted {*}[fit_groups [split_sinks $group 2]]
+    } else {
+      lappend fitted $group
+    }
+  }
+  return $fitted
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
 set wide_nets {}
@@ -219,7 +242,7 @@ foreach item $wide_nets {
   set feed [expr {$replaced ? [[$driver findITerm A] getNet] : $net}]
   set count [expr {min([llength $sinks], max(int(ceil($span / $leaf_span)), int(ceil(double([llength $sinks]) / $leaf_group))))}]
   set index 0
-  foreach group [split_sinks $sinks $count] {
+  foreach group [fit_groups [split_sinks $sinks $count]] {
     set name "[$net getName]_split$index"
     set buffer [odb::dbInst_create $block $leaf_master "${name}_buffer"]
     set group_net [odb::dbNet_create $block $name]
