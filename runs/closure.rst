@@ -486,7 +486,7 @@ The last try then fell back to routing the whole block, and was stopped there, s
 The rule now sits in the ECO itself (``flow/eco.tcl``), after the clock drivers are upsized and before the ECO routes the whole block again, so it costs no route of its own.
 On run 13's first route it finds the same register, and only that one, at 68.0 ps at SS after its driver was upsized.
 That change has not been through a route, and the separate stage was removed.
-The tree stage is where such a group should be caught, by checking each group buffer's distance to its sinks after legalization, and that is next work.
+The tree stage is where such a group should be caught; see the next section.
 
 Two further findings came out of run 13.
 The stage-balance script had timed routed databases without their wires, because ``extract_parasitics`` alone does not hand the extracted parasitics to the timer.
@@ -496,11 +496,52 @@ The shift-mode hold stage also reads the ECO's settings, so when the ECO's hold 
 Run 13 therefore routed 12,358 hold buffers of 69,509 cells, and its cell area is 8,508 um2 against 7,978 um2 in run 12.
 Timing is no worse for it, but the area and the buffer count are, and the stage should get a hold margin of its own (next work).
 
+After run 13
+------------
+
+The tree stage now catches the group that run 13 missed (``cf07fc4``).
+The number of groups into which it cuts a wide leaf follows the span of the whole net, so where the sinks are unevenly spread one group can still span a macro.
+Each group wider than ``leaf_span`` (25 um, half perimeter of its sinks) is now halved again, by position along its longer side, until it fits.
+Trial 13a ran run 13's stitched placement through ``cts``, ``restitch`` and ``cts_repair`` with this change, at 12 threads.
+The worst clock-pin slew was read at SS on placement estimates after ``cts_repair``, over every register and macro clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after ``cts_repair``
+     - Run 13
+     - Trial 13a
+   * - leaf-split buffers
+     - 247 on 110 nets
+     - 297 on 110 nets
+   * - worst clock-pin slew at SS
+     - 46.1 ps (``u_membrane.g_neuron[1].saturated[15]``)
+     - 38.0 ps (a membrane macro's clock pin)
+   * - clock pins over 45 ps
+     - 2
+     - 0
+   * - ``pending_settings[31]``
+     - 41 um from its group buffer
+     - in a group of its own
+   * - setup at SS
+     - +2.4 ps
+     - +0.7 ps
+   * - hold at FF
+     - +14.9 ps
+     - +6.3 ps
+   * - cells, area
+     - 61,557, 7,906 um2
+     - 61,606, 7,911 um2
+
+The hold figure of trial 13a is a scan-input path (``u_membrane.g_bank[0].g_macro[0].u_sram.wdata[105]`` to the ``SI`` pin of a ``threshold[6]`` clone) that the repair left at +6.3 ps against its 15 ps margin.
+The shift-mode hold stage and the ECO repair hold again after it, so it was not treated here.
+Setup at this stage moved by less than 2 ps, as it does when a few cells more change the legalized placement.
+The change was adopted, and the ECO's clock-pin rule stays as a guard behind it.
+
 Next work
 ---------
 
-- One closing run from a fresh clone with the clock-pin rule in the ECO (``make signoff THREADS=12``, about 3 h 10 min at run 13's size). Nothing else in run 13's sign-off failed.
-- Hold buffers: the shift-mode hold stage now has a functional hold margin of its own, 15 ps as in run 12, instead of the ECO's 25 ps, which padded 7,007 endpoints with 6,521 buffers in run 13 (``flow/route_settings.tcl``). This has not been through a route either.
-- Leaf split: a group whose buffer the legalizer moves away from its sinks, as around the membrane macros, should be split again at the tree stage, so that the ECO rule above is only a guard.
+- One closing run from a fresh clone with the tree-stage split, the clock-pin rule in the ECO and the shift-mode hold stage's own hold margin (``make signoff THREADS=12``, about 3 h 10 min at run 13's size). Nothing else in run 13's sign-off failed.
+- Hold buffers: the shift-mode hold stage now has a functional hold margin of its own, 15 ps as in run 12, instead of the ECO's 25 ps, which padded 7,007 endpoints with 6,521 buffers in run 13 (``flow/route_settings.tcl``). This has not been through a route.
 - Stage balance: timed with its wires, M1 is the slowest stage at 882.3 ps and meets setup by 6.7 ps at SS, while P, A and M2 are within 156.6 ps of it.
 - Not examined: why our tree stage found no ``clk`` arrival at ``u_core_reset_sync.stage1`` in trial 12b, and why the detailed router found no access point for an untouched SE pin in the incremental routes of the clock-pin stage.

@@ -440,3 +440,14 @@ The final row uses parasitics extracted from the routed layout.
      - 69,509
      - 8,508
      - SIGNOFF FAIL on one clock pin (``pending_settings[31]``, 62.1 ps at TT); hold, port skew (30.0 ps) and scan-enable slew closed; 12,358 hold buffers (closure record)
+   * - 13a
+     - ``833acdb``
+     - run 13's ``5_1_stitch.odb`` through ``cts``, ``restitch`` and ``cts_repair`` at ``cf07fc4``
+     - 0.7
+     - 0
+     - 6.3
+     - n/a
+     - n/a
+     - 61,606
+     - 7,911
+     - adopted (``cf07fc4``): leaf-split groups halved until each spans at most 25 um, 297 split buffers instead of 247; worst register or macro clock-pin slew 38.0 ps at SS on estimates (46.1 in run 13); the hold figure is a scan-input path left for the later hold stages
