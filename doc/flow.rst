@@ -475,7 +475,7 @@ Five things are changed after the tree builder, each because the stock tree fail
 
 - The SRAM clock pins are taken off the tree before it is built, because the builder would give the macros a tree of their own, clocked far from their port registers. Each macro then gets a ``BUFx8`` at its clock pin, fed two levels above the leaf that clocks most of its input registers. The macro is clocked a little ahead of those registers, which covers much of its 50 ps hold time.
 - The builder can leave a register on a trunk net among the leaf buffers, at the end of a long wire. One such register in run 7 read 63.4 ps of clock-pin slew at TT after routing, against the limit of 60 ps. Each register on a net that also drives leaf buffers is moved to the nearest leaf net under it, at the depth of its neighbours, or gets a ``BUFx4`` of its own where there is no such leaf (``reports/5_2_cts_trunk_registers.txt``).
-- Leaf nets whose sinks spread over more than 25 um (half perimeter) are cut into compact groups of at most eight sinks, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer. The builder had left the ``ring_clk`` registers and the gated settings on long leaf wires, with clock-pin slews of 150 to 330 ps.
+- Leaf nets whose sinks spread over more than 25 um (half perimeter) are cut into compact groups of at most eight sinks, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer. The builder had left the ``ring_clk`` registers and the gated settings on long leaf wires, with clock-pin slews of 150 to 330 ps. The number of groups follows the span of the whole net, so a group of unevenly spread sinks can still span a macro, and each group wider than 25 um is halved again until it fits. In run 13 a group of two settings registers 42 um apart, on both sides of a membrane macro, left one of them at 62.1 ps of clock-pin slew at TT.
 - A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the placement of run 7 the gates of three lanes were 33 to 35 ps late and came within 7 ps.
 - Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival at each corner. In run 11 the spike FIFO's index registers sat on one late branch and read 67.1 ps at SS after routing, and some 50 ps already on the placement estimate of the tree. The port registers of each leaf whose mean is more than 20 ps late at SS are moved to a buffer of their own at their centre, fed from one of the four nets above the leaf, whichever brings them nearest the mean. Every feed level is tried with a ``BUFx4``, a ``BUFx8`` and a ``BUFx12``, and with a ``BUFx12`` beside the bypassed buffer that drives one ``BUFx4`` at the registers, and the trial nearest the mean whose registers stay under 45 ps of clock slew at SS is kept. In run 12 the taps were single ``BUFx4`` or ``BUFx12`` cells that drove up to 151 um of wire, and their registers read up to 174 ps of clock slew at SS after the route. Port registers on a leaf more than 20 ps early (the filter's chain ends behind its clock gates, 38 ps early) go behind one more ``BUFx4`` on their own leaf (``reports/5_2_cts_port_taps.txt``).
 
@@ -528,7 +528,7 @@ ECO on the routed database
 #. Hold is repaired in shift mode first, on the extracted parasitics. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with ``scan_en`` at 1 every register behind a clock gate would look unclocked. The case analysis is therefore put on the scan flops' SE pins alone, so the gates pass the clock as they do while the chains shift. The ``ring_clk`` flops are then clocked about 100 ps before the registers behind the ring's settings gate, and the 48 paths from the shadow register to ``pending_settings`` need that much delay. The kit's delay cells (``HB*``, barred elsewhere) are allowed for this repair.
 #. The functional constraints are read over the shift ones. ``read_sdc`` adds to what is already read, so the shift mode goes first, because the functional false paths between the clocks would hide the paths above.
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
-#. A register whose clock pin still reads over 55 ps of slew at SS gets a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree. The tree stage cuts a wide leaf into groups by position, and in run 13 a group of the ring's settings branch straddled a membrane macro. The legalizer put its buffer on the west side, 41 um from its second register, which read 62.1 ps at TT at sign-off against the limit of 60.
+#. A register whose clock pin still reads over 55 ps of slew at SS gets a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree. This is a guard behind the tree stage's leaf groups, for a pin that the route makes slower than its estimate.
 #. Each net of the ``scan_en`` tree whose worst pin reads over 200 ps of slew at SS on the routed parasitics has its pins cut into compact groups of at most 12, each under a ``BUFx4`` at its centre. Placement estimates read these nets far below their routed slew, and in run 12 the port buffer's net of 56 SE pins read 337 ps after the first route (the limit is 320 ps).
 #. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 25 ps, because the second route moved hold at FF by 14 ps in run 11 and by 20 ps in run 12. These repairs run on placement estimates, because the resizer builds a repaired net's parasitics from the routing guides that the database keeps and stopped on one whose guides reach one of its seven pins (RSZ-0074).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
