@@ -4,7 +4,7 @@ Silistra-SCE specification
 Silistra-SCE is the spiking convolution engine of the event-vision processor.
 The chip runs nine of them in a row along the event router, one per network layer.
 Each engine computes one convolution layer (3 x 3 kernel, stride 1, zero padding of one) one timestep at a time, and is delivered as one flat ASAP7 hard macro, ``sce``, clocked at 1.125 GHz (889 ps).
-It contains ten fakeram SRAM macros and about 70,000 standard cells once routed (69,509 in run 13).
+It contains ten fakeram SRAM macros and about 70,000 standard cells once routed (69,430 in run 14).
 
 What is seen at the ports (timing, data formats, the settings ring, the start/done handshake, resets and colliding requests) is specified in the interface specification, which is the reference for verification.
 
@@ -177,7 +177,7 @@ The narrowed RTL matches what synthesis builds and does not change the logic.
 ``make lane-equiv`` (in CI) proves the lane equivalent to the lane of the RTL freeze, and it was seen to fail on a copy with a wrong sign bit.
 The narrowing alone did not settle the comparison, which still failed in run 11.
 In run 12, with the restitch stage keeping the first flop of every chain segment in place, sign-off's ``rtl`` check passed, with ``scan_en`` held at 0.
-It passed again in run 13 with the same counts, proving all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
+It passed again in run 13 and in run 14 with the same counts, proving all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
 
 Latency
 ~~~~~~~
@@ -187,7 +187,7 @@ The last pick of a tile-channel is registered at the end of P, and the accumulat
 M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
 Because M2 ends at the port register, no short register-to-register stage follows it on the path.
-The stage-balance and latency script checks the count, and measured four cycles in run 13.
+The stage-balance and latency script checks the count, and measured four cycles in run 14.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ A plain pick stage is about 300 ps at SS and a plain accumulate stage about 700 
 This is why the first carry-save levels move from A into P.
 The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays:
 
-.. list-table:: Stage delays at SS, run 13
+.. list-table:: Stage delays at SS, run 14
    :header-rows: 1
 
    * - Stage
@@ -211,24 +211,26 @@ The split is tuned from placed and routed timing, and the stage-balance and late
      - Slack to 889 ps
      - Below the slowest (at most 178 ps)
    * - P
-     - 814.1 ps
-     - 74.9 ps
-     - 68.2 ps
+     - 808.3 ps
+     - 80.7 ps
+     - 46.5 ps
    * - A
-     - 730.2 ps
-     - 158.8 ps
-     - 152.1 ps
+     - 715.9 ps
+     - 173.1 ps
+     - 138.9 ps
    * - M1
-     - 882.3 ps
-     - 6.7 ps
+     - 854.8 ps
+     - 34.2 ps
      - 0
    * - M2
-     - 725.7 ps
-     - 163.3 ps
-     - 156.6 ps
+     - 669.0 ps
+     - 220.0 ps
+     - 185.8 ps (over)
 
-These figures come from the script as it stands, run on run 13's final database.
-M1 is the slowest stage, on the path from ``g_lane[11].u_lane.sum[2]`` to ``u_membrane.g_neuron[11].saturated[4]``, which sign-off also times at +6.7 ps of setup slack at SS.
+These figures come from the script as it stands, run on run 14's final database.
+M1 is the slowest stage, on the path from ``g_lane[11].u_lane.sum[8]`` to ``u_membrane.g_neuron[11].saturated[4]``.
+M2 lies 185.8 ps below it, 7.8 ps over the limit, so the check failed in run 14, and this miss stands.
+Its end registers, the FIFO head ``spk_data``, are reached at 816.4 ps by their worst path from any start point, but the check counts only the paths from M1.
 Up to run 13 the script timed routed databases without their wires, because the extracted parasitics reach the timer only through a SPEF file, and it then read the same run at P 570.2, A 574.2, M1 618.3 and M2 525.6 ps.
 The Vt-swap stage takes the cells of such paths to SLVT.
 
@@ -344,7 +346,7 @@ The testbench's workload run measures the worst of four timesteps of the benchma
      - Cycles per timestep
    * - estimate above
      - about 3,280
-   * - run 13
+   * - run 14
      - 3,294
    * - RTL with the narrowed lane registers (CI)
      - 3,294
@@ -406,7 +408,7 @@ scan ports (shift mode)                        4 ns       10 ns        5.97 ns
 Inside, that time covers the wire from the pin, the setup of the first register (or the clock-to-output of the last one) and the 5% derate.
 Every output is driven straight from a register, and every input goes to a register through little more than its load enable.
 The tightest is the weight load at 377 ps, whose registers sit in the weight pair's channel, straight below its pins.
-In run 13 sign-off found +24.4 ps at SS from ``spk_ready`` and +25.7 ps from ``wload_valid``, against +5.3 ps for the block's worst path, a membrane macro read, and the integration notes give the margin of every interface.
+In run 14 sign-off found +28.9 ps at SS from ``spk_ready`` and +32.4 ps from ``wload_valid``, against +19.4 ps for the block's worst path, a membrane macro read, and the integration notes give the margin of every interface.
 ``spk_ready`` is the one input that steers logic in the same cycle (the FIFO pop), and it has 417 ps for a few gates.
 
 In functional operation ``scan_in`` reaches only SI pins that ``scan_en`` deselects, and ``scan_out`` carries no meaning, so the scan ports have no outside budget there and are timed over the whole period.
@@ -437,7 +439,7 @@ The groups are put on a short path from the ``scan_in`` buffer to the ``scan_out
 The SI pins are moved onto their new predecessors, and the buffers left on the old links are removed.
 In run 7h, on the placement and tree of run 7, this took the links between two leaf nets from 5,447 to 1,622 and the hold buffers before the detailed route from 8,144 to 3,559.
 
-.. list-table:: Scan chains of run 13
+.. list-table:: Scan chains of run 14
    :header-rows: 1
 
    * - Chain
@@ -449,7 +451,8 @@ In run 7h, on the placement and tree of run 7, this took the links between two l
    * - all
      - 7,624 (7,325 synthesized registers and 299 clones)
 
-The shift simulation script shifts a pattern through every chain of the final netlist, and in run 13 it found the eight chains of 953 flops above.
+The shift simulation script shifts a pattern through every chain of the final netlist, and in run 14 it found the eight chains of 953 flops above.
+It reports lengths only, and the split of chain 0 is the count of run 13, which was not repeated for run 14.
 
 Clock gates
 ~~~~~~~~~~~
@@ -465,7 +468,7 @@ After placement, no register may drive more than 24 loads through its buffers.
 The advance, the filter broadcast, the settings, the group select, the accumulator start and the tile-channel-end token all exceed that.
 A flow stage after global placement clones each of these registers from placed timing, groups its loads by location, and leaves the clones in the scan chains.
 In run 7 it added 295 clones.
-The fanout script checks the limit after placement, and found no register output over 24 in run 13.
+The fanout script checks the limit after placement, and found no register output over 24 in run 14.
 
 Floorplan
 ---------
@@ -509,9 +512,9 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
      - 236.736 x 147.960 um (1.600:1), 35,027 um2 against the goal of 35,028 um2
    * - core
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
-   * - utilization at the floorplan, run 13
+   * - utilization at the floorplan, run 14
      - 54.0%
-   * - utilization routed, run 13
+   * - utilization routed, run 14
      - 59.6%
 
 The floorplan stage still stops if the macro pins would leave the M4 tracks, and reports the utilization that the present netlist gives.
@@ -587,31 +590,32 @@ Four changes follow the tool, each because the stock tree failed a check:
 The scan chains are then ordered again on the built tree (see Scan), and setup and hold are repaired with propagated clocks in a stage of their own.
 From the tree on, the port delays count from the register nearest the mean clock arrival.
 
-.. list-table:: Clock tree at sign-off, run 13
+.. list-table:: Clock tree at sign-off, run 14
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Run 13
+     - Run 14
      - Limit
    * - ``clk`` mean arrival at the registers, SS
-     - 305.4 ps
+     - 304.9 ps
      -
    * - ``clk`` skew, SS
-     - 82.6 ps
+     - 83.3 ps
      -
-   * - port registers against the mean arrival
-     - 30.0 ps
+   * - ``clk`` port registers against the mean arrival, SS
+     - 19.9 ps
      - 44 ps (5% of the period)
    * - ``ring_clk`` mean arrival, SS
-     - 169.1 ps
+     - 168.4 ps
      -
    * - worst clock-pin slew, TT
-     - 62.1 ps (1 of 7,625 pins over the limit)
+     - 33.0 ps (0 of 7,625 pins over the limit)
      - 60 ps
 
-In run 13 the ``ring_clk`` tree was 136 ps shallower than the ``clk`` tree at SS.
-Every port register lies within the limit in that run, and one clock pin is over the slew limit at TT, the clock pin of ``pending_settings[31]`` at 62.1 ps.
+In run 14 the ``ring_clk`` tree was 136.5 ps shallower than the ``clk`` tree at SS.
+Run 13 had one clock pin over the slew limit, ``pending_settings[31]`` at 62.1 ps at TT.
+In run 14 no clock pin is over it and every ``clk`` port register lies within its limit, so the ``clocks`` check passed.
 In functional mode the two clocks meet only through synchronizers, but in shift mode the tester drives them in phase, so the paths from the ring's shadow into the core's settings are timed there and need hold delay.
 
 Hold margins
@@ -646,8 +650,8 @@ Each repair keeps a margin over that, because the wires change after it:
      - every net routed again
 
 The ECO routes every net again after its repair, which moved hold by up to 9 ps in the first pass, so it keeps 15 ps.
-In run 13 sign-off found no hold miss, with a worst hold slack of +18.2 ps at FF, +21.0 ps at TT and +22.3 ps at SS in both modes.
-Each is the path from the ``seq_clear`` port to its register ``clear``.
+In run 14 sign-off found no hold miss, with a worst hold slack of +14.0 ps at FF, +20.8 ps at TT and +23.2 ps at SS in both modes.
+Each is a scan link into an SI pin, from ``u_membrane.g_neuron[15].zero`` to ``g_lane[15].u_lane.sum[2]`` at SS and TT, and from ``u_filter.next_filter[563]`` to ``g_lane[5].u_lane.partial[41]`` at FF.
 
 Power grid
 ----------
@@ -699,12 +703,12 @@ The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 
 Their current is drawn in the north band, so the straps there carry most of it.
 We design the grid for 2% (12.6 mV), to leave room for the logic power of the workload.
 
-.. list-table:: Workload power and static IR drop at SS, run 13
+.. list-table:: Workload power and static IR drop at SS, run 14
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Run 13
+     - Run 14
    * - power of the ``workload`` testbench run
      - 105.4 mW (83.8 mW in the macros, 2.1 mW leakage)
    * - current on each rail, and over the core
@@ -712,11 +716,11 @@ We design the grid for 2% (12.6 mV), to leave room for the logic power of the wo
    * - mean current through one M8 crossing
      - 1.14 mA
    * - drop on VDD from the crossings (limit 18.9 mV)
-     - 6.67 mV (1.06%)
+     - 6.62 mV (1.05%)
    * - drop on VSS from the crossings (limit 18.9 mV)
-     - 11.0 mV (1.75%)
+     - 9.87 mV (1.57%)
 
-Both rails are within the limit, and VSS stays below the 2% that the grid was designed for (1.75%).
+Both rails are within the limit, and VSS stays below the 2% that the grid was designed for (1.57%).
 The macros' 83.8 mW is what their typical-only Liberty gives for the run (31.8 mW) plus the 52 mW that the specification counts for them, so these figures are estimates.
 
 Threshold voltage
@@ -724,7 +728,7 @@ Threshold voltage
 
 Synthesis and repair draw from the LVT and SLVT libraries, and RVT is used only for the clock gates that the RTL instantiates.
 SLVT may make up at most 32% of the cells, for the chip's leakage budget, and LVT is unrestricted.
-The project's SLVT script counts the share on the final netlist, which was 0.10% (71 of 69,509 cells) in run 13.
+The project's SLVT script counts the share on the final netlist, which was 0.11% (78 of 69,430 cells) in run 14.
 
 Results
 -------
