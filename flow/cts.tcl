@@ -402,7 +402,9 @@ foreach gate $gates {
   lassign $best feed offset level
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $feed
-  # A leaf buffer that clocked only this gate is removed.
+  # A leaf buffer that clocked only this gate is removed, so the leaf's
+  # name is read first.
+  set leaf_name [$leaf getName]
   set driver [$leaf getFirstOutput]
   if {$driver ne "NULL" && [llength [$leaf getITerms]] == 1 && ![llength [$leaf getBTerms]]} {
     odb::dbInst_destroy [$driver getInst]
@@ -410,7 +412,7 @@ foreach gate $gates {
   }
   estimate_parasitics -placement
   puts $gate_report [format "%s: late %.1f ps on %s, fed %d levels higher from %s through %s, now %+.1f ps (%d registers)" \
-    [$gate getName] $late [$leaf getName] $level [$feed getName] [$buffer getName] $offset [llength $sinks]]
+    [$gate getName] $late $leaf_name $level [$feed getName] [$buffer getName] $offset [llength $sinks]]
   incr index
 }
 close $gate_report
