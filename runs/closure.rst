@@ -297,38 +297,46 @@ Before and after
      - Run 11
      - Run 12
      - Run 13
+     - Run 14
    * - verdict
      - SIGNOFF OPEN, 25 passed, 3 pending
      - SIGNOFF FAIL, 25 passed, 3 failed
      - SIGNOFF FAIL, 25 passed, 3 failed
      - SIGNOFF FAIL, 27 passed, 1 failed (one clock pin)
+     - SIGNOFF PASS, 28 passed; ``--release`` PASS
    * - setup at SS
      - +6.6 ps
      - -10.5 ps (9 endpoints); +15.6 ps after the setup swaps (run 11c)
      - +9.4 ps
      - +5.3 ps
+     - +19.4 ps
    * - hold at FF, both modes
      - +9.3 ps
      - +1.0 ps
      - -5.1 ps (2 endpoints)
      - +18.2 ps
+     - +14.0 ps
    * - clock latency / skew at SS
      - 340 / 108 ps
      - 341 / 104 ps
      - 341 / 127 ps
+     - 305 / 83 ps
      - 305 / 83 ps
    * - worst clock-pin slew at TT
      - 63.4 ps
      - 43.8 ps
      - 136.7 ps (7 pins behind port taps)
      - 62.1 ps (``pending_settings[31]``)
+     - 33.0 ps
    * - port register skew at SS
      - within 41 ps
      - 67.1 ps (10 of 293 over 44.45)
      - 55.6 ps (5 of 293 over)
      - 30.0 ps
+     - 19.9 ps
    * - scan ports in ``func``
      - open
+     - pass
      - pass
      - pass
      - pass
@@ -337,22 +345,27 @@ Before and after
      - 4,054 of 7,522 registers differ
      - pass
      - pass
+     - pass
    * - electrical
      - pass
      - pass
      - 23 scan-enable pins up to 340.2 ps at SS (limit 320)
+     - pass
      - pass
    * - cells / cell area
      - 64,975 / 8,180 um2
      - 61,886 / 7,954 um2
      - 62,127 / 7,978 um2
      - 69,509 / 8,508 um2 (12,358 hold buffers)
+     - 69,430 / 8,507 um2 (12,001 hold buffers)
    * - power / IR drop VDD, VSS
      - 104.8 mW / 1.07%, 2.01%
      - 104.8 mW / 1.05%, 2.00%
      - 105.0 mW / 1.05%, 1.94%
      - 105.4 mW / 1.06%, 1.75%
+     - 105.4 mW / 1.05%, 1.57%
    * - router markers, DRC
+     - 0, pass
      - 0, pass
      - 0, pass
      - 0, pass
@@ -362,11 +375,13 @@ Before and after
      - 119.1 ps, 4 cycles
      - 240.3 ps, 4 cycles (fails, limit 178)
      - 156.6 ps, 4 cycles (with wires; 92.7 ps without)
+     - 185.8 ps, 4 cycles (fails, limit 178)
    * - time of ``make signoff`` from a fresh clone
      - not run in one piece
      - 2 h 30 min on 12 threads
      - 2 h 35 min on 12 threads
      - 3 h 7 min on 12 threads
+     - 2 h 45 min on 12 threads
 
 The run 11 section below follows that run, and the setup swaps that it led to are part of run 12.
 
@@ -538,10 +553,87 @@ The shift-mode hold stage and the ECO repair hold again after it, so it was not 
 Setup at this stage moved by less than 2 ps, as it does when a few cells more change the legalized placement.
 The change was adopted, and the ECO's clock-pin rule stays as a guard behind it.
 
+The closing run (run 14)
+------------------------
+
+Run 14 was one uninterrupted ``make signoff THREADS=12`` from a fresh clone of commit ``cf07fc4`` with an empty build folder, from 05:58 to 08:43 (9,899 s).
+The sign-off (``--record``) ended::
+
+    PASS  slack        36 of 36 items passed, 415 s
+    PASS  rtl          6 of 6 items passed, 551 s
+    PASS  clocks       16 of 16 items passed, 647 s
+    PASS  routing      6 of 6 items passed, 824 s
+    SIGNOFF PASS sce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The tree stage's group split closed run 13's miss.
+After the first route the ECO found no clock pin over 55 ps at SS (``eco: 0 clock pins given a buffer of their own``), and sign-off read the worst clock pin at 33.0 ps at TT (``g_lane[10].u_lane.sum[8]``).
+Setup is +19.4 ps at SS after 31 cells went to SLVT (the ECO's second route had left -5.5 ps), and hold is +14.0 ps at FF.
+The port registers of ``clk`` lie within 19.9 ps of the mean arrival at SS.
+
+The hold buffers hardly changed.
+The shift-mode hold stage, with its own 15 ps margin, added 258 buffers where run 13's added 6,521, but the ECO then padded 7,331 endpoints to its 25 ps margin with 6,952 buffers.
+With the 4,791 of ``cts_repair`` that makes 12,001 hold buffers, against 12,358 in run 13.
+The ECO's margin is what sets the count, and the second route of run 14 moved hold at FF by 11 ps (from the 25 ps repaired on estimates to +14.0 ps).
+
+The project's scripts then ran in turn.
+The reset and shift simulations, the fanout check and the SLVT share passed, and the stage-balance script failed::
+
+    stage  delay_ps    any_ps  worst path from the stage before
+    P         808.3     808.3  g_lane[0].u_lane.field[1][0]$_SDFFCE_PP0P_/QN -> g_lane[0].u_lane.partial[61]$_DFF_P_/D
+    A         715.9     715.9  g_lane[14].u_lane.partial[42]$_DFF_P_/QN -> g_lane[14].u_lane.sum[16]$_DFF_P_/D
+    M1        854.8     854.8  g_lane[11].u_lane.sum[8]$_DFF_P_/QN -> u_membrane.g_neuron[11].saturated[4]$_SDFF_PN1_/D
+    M2        669.0     816.4  u_membrane.g_neuron[10].saturated[1]$_SDFF_PN1_/QN -> spk_data[10]$_DFF_P_/D
+    STAGE BALANCE FAIL: stages M2 more than 178.0 ps shorter than the slowest
+
+``make`` stopped there with exit status 2, so the floorplan check, the last script, did not run inside it.
+It was run by hand afterwards in the same clone on the same build, and passed every item.
+
+A stage's delay is the period minus the worst setup slack at its end registers, so it contains the clock skew of its worst path.
+The worst M1 path starts at a lane 11 register clocked at 341.3 ps at SS, behind the lane's clock gate, and ends at a membrane register clocked at 265.9 ps, so 75.4 ps of M1's 854.8 ps is skew.
+The worst M2 path carries 34.4 ps (320.5 ps at ``saturated[1]``, 286.1 ps at ``spk_data[10]``), and its data path is 588.5 ps.
+Against run 13, M1 fell by 27.5 ps and M2 by 56.7 ps, and the spread went from 156.6 to 185.8 ps.
+Only lane 14's clock gate had been fed higher in the tree, because the tree stage taps a gate only when its registers are more than 25 ps late on average at SS.
+
+Trial 14a ran run 14's stitched placement through ``cts``, ``restitch`` and ``cts_repair`` with that limit at 10 ps, and the stage-balance script was run on both databases at that stage (placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after ``cts_repair``
+     - Run 14
+     - Trial 14a
+   * - clock gates fed higher in the tree
+     - 3 (lane 14 and the two settings gates)
+     - 8 (lanes 2, 4, 5, 7, 8 and 14, and the settings gates)
+   * - port taps
+     - 15
+     - 1
+   * - P, A, M1, M2 (ps)
+     - 774.2, 703.6, 822.0, 686.1
+     - 774.5, 704.3, 807.2, 687.3
+   * - stage spread
+     - 135.9 ps
+     - 119.9 ps
+   * - clk skew at FF
+     - 122.4 ps
+     - 110.5 ps
+   * - setup at SS, hold at FF
+     - +0.7 ps, +6.3 ps
+     - +2.8 ps, +14.8 ps
+   * - cells, area
+     - 61,606, 7,911 um2
+     - 61,238, 7,883 um2
+
+The estimates at this stage read the spread some 50 ps below the routed figure in run 14, so the trial shows the direction and not the routed result.
+The limit of 10 ps was adopted after release 1.0 and has not been through a route.
+Trial 14a also showed a fault in the tree stage's report: where a gate's tap left its old leaf buffer with nothing to drive, the buffer and its net were removed before the net's name was printed, and the report printed freed memory.
+The name is now read first.
+
+Release 1.0 was made from run 14 (``runs/release_1_0.rst``).
+
 Next work
 ---------
 
-- One closing run from a fresh clone with the tree-stage split, the clock-pin rule in the ECO and the shift-mode hold stage's own hold margin (``make signoff THREADS=12``, about 3 h 10 min at run 13's size). Nothing else in run 13's sign-off failed.
-- Hold buffers: the shift-mode hold stage now has a functional hold margin of its own, 15 ps as in run 12, instead of the ECO's 25 ps, which padded 7,007 endpoints with 6,521 buffers in run 13 (``flow/route_settings.tcl``). This has not been through a route.
-- Stage balance: timed with its wires, M1 is the slowest stage at 882.3 ps and meets setup by 6.7 ps at SS, while P, A and M2 are within 156.6 ps of it.
+- Stage balance: one closing run with the gate taps from 10 ps (trial 14a), judged by the stage-balance script on the routed database. This is the only target of the specification that run 14 missed.
+- Hold buffers: the ECO pads some 7,300 endpoints to 25 ps at FF, and run 14's second route moved hold by 11 ps. A margin of about 20 ps would still cover that, with fewer buffers.
 - Not examined: why our tree stage found no ``clk`` arrival at ``u_core_reset_sync.stage1`` in trial 12b, and why the detailed router found no access point for an untouched SE pin in the incremental routes of the clock-pin stage.

@@ -1,15 +1,15 @@
 name,figure,value
 sce,bench_timestep_cycles,3294
-sce,cell_area_um2,8507.68
+sce,cell_area_um2,8506.99
 sce,core_area_um2,33437.5
 sce,die_area_um2,35027.5
 sce,excepted_endpoints,110
 sce,exceptions,10
-sce,hold_slack_ns,0.018243
+sce,hold_slack_ns,0.013984
 sce,max_delays_ns,0.889
 sce,period_ns,0.889
-sce,power_mw,105.389
-sce,setup_slack_ns,0.005253
+sce,power_mw,105.356
+sce,setup_slack_ns,0.019374
 sce,synth_cells,55597
 sce,timed_endpoints,32882
-sce,wire_length_um,493179
+sce,wire_length_um,488036

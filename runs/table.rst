@@ -451,3 +451,25 @@ The final row uses parasitics extracted from the routed layout.
      - 61,606
      - 7,911
      - adopted (``cf07fc4``): leaf-split groups halved until each spans at most 25 um, 297 split buffers instead of 247; worst register or macro clock-pin slew 38.0 ps at SS on estimates (46.1 in run 13); the hold figure is a scan-input path left for the later hold stages
+   * - 14
+     - ``833acdb``
+     - signed off (``make signoff`` from a fresh clone of ``cf07fc4``, 12 threads, 2 h 45 min)
+     - 19.4
+     - 0
+     - 14.0
+     - 0
+     - 0
+     - 69,430
+     - 8,507
+     - SIGNOFF PASS (28 checks), then ``--release`` PASS (29 checks); release 1.0. The stage-balance script failed (M2 669.0 ps, 185.8 ps below M1; limit 178) (closure record, release record)
+   * - 14a
+     - ``833acdb``
+     - run 14's ``5_1_stitch.odb`` through ``cts``, ``restitch`` and ``cts_repair``, with clock gates tapped from 10 ps late instead of 25
+     - 2.8
+     - 0
+     - 14.8
+     - n/a
+     - n/a
+     - 61,238
+     - 7,883
+     - six lane gates tapped besides lane 14's; 1 port tap instead of 15; stage balance on estimates M1 807.2 and M2 687.3 ps (spread 119.9) against 822.0 and 686.1 ps (135.9) for run 14 at this stage; adopted after release 1.0, not through a route

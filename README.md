@@ -6,40 +6,53 @@ It is built as one flat ASAP7 hard macro, `sce`, at 1.125 GHz (889 ps) with ten 
 
 ![Routed sce block](doc/layout.png)
 
-The picture is the routed block of run 13 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
+The picture is the routed block of run 14, release 1.0 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
 
-**Status: not signed off.** The latest closing run (run 13 in `runs/table.rst`, record `runs/closure.rst`) was one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `ea443c3` with an empty build folder, and took 3 h 7 min.
-Its sign-off ended SIGNOFF FAIL with 27 checks passed and one failed: `clocks`, on one clock pin of 7,625 (`pending_settings[31]`, 62.1 ps of slew at TT against 60).
-Setup, hold, port skew, electrical rules and the comparison with the RTL all pass, and so do every one of the project's scripts.
-The open item is listed in `signoff/pending`.
-Since run 13 the ECO gives a register whose clock pin reads over 55 ps at SS a clock buffer of its own before it routes the block again, and the shift-mode hold stage keeps a hold margin of 15 ps instead of the ECO's 25 (commit `323543a`). Both were checked on run 13's routed database up to the ECO's legalization, and neither has been through a route.
-No run has given SIGNOFF PASS, so release 1.0 has not been made.
+**Release 1.0 is commit `cf07fc4` (tag `v1.0`).** It was built as run 14 (`runs/table.rst`), one uninterrupted `make signoff THREADS=12` from a fresh clone of that commit with an empty build folder, which took 2 h 45 min.
+Its sign-off ended SIGNOFF PASS with 28 checks passed, and `signoff run signoff/sce.toml --release` then passed with 29 on the same build (`runs/release_1_0.rst`).
+
+**One target of the specification is missed, so closure is not complete.**
+The project's stage-balance script failed after the sign-off: M2 measures 669.0 ps against M1's 854.8 ps at SS, 185.8 ps apart where the specification allows 178 ps.
+M1's worst path carries 75.4 ps of clock skew, from a lane register behind its clock gate to an early membrane register (`runs/closure.rst`, run 14).
+Because that script failed, `make signoff` ended with exit status 2, and the floorplan check after it was run by hand on the same build (pass).
+Every other project script passed inside the run, and nothing is listed in `signoff/pending`.
+
+After release 1.0 the tree stage feeds a clock gate higher in the tree from 10 ps of lateness instead of 25 (`flow/cts_settings.tcl`).
+At the tree stage on run 14's placement that brought the stage spread from 135.9 to 119.9 ps on estimates (trial 14a), but the change has not been through a route.
+
+Other points that stay open or unexamined:
+
+| Point | Where it is described |
+|---|---|
+| The timing models give `scan_in[0]` a hold margin of -31.7 ps at SS against the `ring_clk` mean arrival, and the flat timing has no path to compare it with; not examined | `doc/integration.rst`, Interface timing |
+| Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
+| 12,001 hold buffers, most of them from the ECO's 25 ps hold margin | `runs/closure.rst`, run 14 |
+| A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
 ## Targets and results
 
-Figures come from the sign-off of run 13 (RTL `833acdb`, flow `ea443c3`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 13's recorded figures.
-The stage delays come from the stage-balance script as it stands (commit `87dbc47`), run afterwards on run 13's final database. The script that ran inside run 13 timed the wires as free, and passed it at a spread of 92.7 ps.
+Figures come from the sign-off of run 14 (RTL `833acdb`, flow `cf07fc4`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 14's recorded figures.
 Power and IR drop are estimates, because the fakeram views are typical only.
 
 | Target (specification) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +5.3 ps at SS (+126.3 ps at TT, +169.9 ps at FF) | sign-off `slack` | met |
-| Hold met at FF with 8 ps uncertainty | hold slack +18.2 ps at FF, +21.0 ps at TT, +22.3 ps at SS, both modes | sign-off `slack` | met |
-| Clock tree | latency 305 ps, skew 83 ps at SS; port registers within 30.0 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 62.1 ps at TT on one pin (limit 60) | sign-off `clocks` | open (`signoff/pending`) |
+| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +19.4 ps at SS (+120.2 ps at TT, +156.6 ps at FF) | sign-off `slack` | met |
+| Hold met at FF with 8 ps uncertainty | hold slack +14.0 ps at FF, +20.8 ps at TT, +23.2 ps at SS, both modes | sign-off `slack` | met |
+| Clock tree | latency 305 ps, skew 83 ps at SS; `clk` port registers within 19.9 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 33.0 ps at TT (limit 60) | sign-off `clocks` | met |
 | Ring clock 10 ns, asynchronous | crossings through two-flop synchronizers and a qualified holding register, all listed | sign-off `crossings`, `exceptions` | met |
-| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +18.2 ps at FF | sign-off `slack` | met |
+| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +14.0 ps at FF | sign-off `slack` | met |
 | Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns, scan ports in `func` 0 | held in the SDC through `at_mean_arrival` | sign-off `sdc` | met |
 | Throughput: 32 x 32 x 8 from 16 channels at 10% within 5,000 cycles | 3,294 cycles, worst of four timesteps | bench run `workload` | met |
 | Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan, 59.6% routed | `make check-floorplan`, sign-off `size` | met |
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
-| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.06% VDD, 1.75% VSS at 105.4 mW of workload power | sign-off `ir`, `power` | met |
-| SLVT at most 32% of cells | 0.10% (71 of 69,509 cells) | `scripts/check_vt.tcl` | met |
+| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 1.57% VSS at 105.4 mW of workload power | sign-off `ir`, `power` | met |
+| SLVT at most 32% of cells | 0.11% (78 of 69,430 cells) | `scripts/check_vt.tcl` | met |
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles | `scripts/stage_balance.tcl` | met |
-| Stage balance: within 178 ps of the slowest stage | P 814.1, A 730.2, M1 882.3, M2 725.7 ps (spread 156.6 ps) | `scripts/stage_balance.tcl` | met |
+| Stage balance: within 178 ps of the slowest stage | P 808.3, A 715.9, M1 854.8, M2 669.0 ps (spread 185.8 ps) | `scripts/stage_balance.tcl` | missed by 7.8 ps |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,624 register outputs) | `scripts/check_fanout.tcl` | met |
 | Full scan, eight chains within ten flops | 953 flops in each chain; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,597 synthesized, 69,509 routed with the tree, repair, 12,358 hold buffers and scan | sign-off `size` | reported |
+| About 50,000 placed cells | 55,597 synthesized, 69,430 routed with the tree, repair, 12,001 hold buffers and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
 | Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`, 6 of 6 items) | sign-off `equiv`, `rtl` | met |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
@@ -67,7 +80,7 @@ The RTL was frozen at commit `dfe6ac0`.
 One change followed, in commit `833acdb`: the lane's stage P registers keep only their significant bits (sums 8 to 0, carries 9 to 1), because run 7g's comparison with the RTL found no partner for the 544 copies of the top bit that synthesis had merged.
 `make lane-equiv` proves the new lane equivalent to the frozen one.
 The outline stays that of the freeze: the die is 236.736 x 147.960 um (35,027 um2), given to the floorplan as a setting.
-Routed in run 13, the standard cells cover 8,508 um2 (69,509 cells, taps and fill aside), beside 11,236 um2 of macros.
+Routed in run 14, the standard cells cover 8,507 um2 (69,430 cells, taps and fill aside), beside 11,236 um2 of macros.
 
 ## Building and testing
 
