@@ -64,6 +64,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 
 `make views` writes the views of the finished block into `build/sce/views` and reads them back in a fresh session (`scripts/check_views.tcl`).
 The integration notes (`doc/integration.rst`) give the pins, the grid, the clocks, the interface timing and the test protocol for the chip team.
+The views of release 1.0 are those of run 14, and `runs/release_1_0.rst` lists their sizes and checksums.
 
 | File | Contents |
 |---|---|
