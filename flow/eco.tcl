@@ -69,6 +69,84 @@ set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 $scan_enables
 set_propagated_clock [all_clocks]
+
+# membrane stage boundary
+# A stage's delay counts the clock skew of its worst path. In run 14 M1's
+# worst path ran from a lane register clocked at 341.3 ps at SS to a
+# membrane register clocked at 265.9 ps, 39 ps before the mean, and M1 lay
+# 185.8 ps above M2 (limit 178). The tree stage reads that skew at about a
+# third on placement estimates, so it is mended here, on the routed
+# parasitics and ahead of every hold repair. The saturated registers end
+# M1 and start M2, which has some 200 ps to spare. Those of a leaf whose
+# mean arrival at SS lies more than stage_early_limit before the mean of
+# clk go behind a buffer of their own at their centre, and behind one
+# more while they stay that early, up to stage_tap_depth buffers.
+proc ss_clock_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
+  set latest ""
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {[regexp {^\d+ ss \^max clk \^ \(clock prop} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+  }
+  $iterator finish
+  if {$latest eq ""} { fail "no propagated clk arrival at [get_full_name $pin]" }
+  return $latest
+}
+
+proc group_offset {iterms mean} {
+  worst_slack -max
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [ss_clock_arrival $iterm]}] }
+  expr {$sum / [llength $iterms] - $mean}
+}
+
+set clock_mean [mean_clock_arrival clk ss]
+set boundary {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  if {![regexp {g_neuron\[\d+\]\.saturated\[} [string map {\\ ""} [$inst getName]]]} continue
+  set clock_pin [$inst findITerm CLK]
+  dict lappend boundary [[$clock_pin getNet] getName] $clock_pin
+}
+if {![dict size $boundary]} { fail "no saturated register of the membrane found" }
+set stage_buffers 0
+dict for {leaf sinks} $boundary {
+  set early [group_offset $sinks $clock_mean]
+  set offset $early
+  set feed [$block findNet $leaf]
+  set depth 0
+  while {$offset < -$stage_early_limit && $depth < $stage_tap_depth} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stage_tap_buffer] "stage_clock_buffer$stage_buffers"]
+    set tap [odb::dbNet_create $block "stage_clock$stage_buffers"]
+    $tap setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $tap
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      set box [[$sink getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $sink disconnect
+      $sink connect $tap
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set feed $tap
+    incr depth
+    incr stage_buffers
+    set offset [group_offset $sinks $clock_mean]
+  }
+  if {$depth} {
+    puts [format "eco: %d saturated registers on %s at %+.1f ps from the clk mean (%.1f ps), now %+.1f ps behind %d buffers" \
+      [llength $sinks] $leaf $early $clock_mean $offset $depth]
+  }
+}
+puts "eco: $stage_buffers stage-boundary clock buffers"
 report_corners 6_3_eco_shift_before_repair
 
 # The ring_clk flops are clocked about 100 ps before the clk registers

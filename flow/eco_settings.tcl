@@ -33,3 +33,10 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 # read 69.1 ps at SS for 62.1 ps at TT.
 set clock_pin_slew 55
 set clock_pin_buffer BUFx4_ASAP7_75t_L
+
+# Saturated registers of the membrane (M1 ends, M2 starts) clocked earlier
+# than the clk mean by more than this (ps, mean of a leaf at SS, routed)
+# are moved behind up to stage_tap_depth buffers of their own.
+set stage_early_limit 10
+set stage_tap_depth 2
+set stage_tap_buffer BUFx4_ASAP7_75t_L
