@@ -609,11 +609,11 @@ Trial 14a ran run 14's stitched placement through ``cts``, ``restitch`` and ``ct
      - 15
      - 1
    * - P, A, M1, M2 (ps)
-     - 774.2, 703.6, 822.0, 686.1
      - 774.5, 704.3, 807.2, 687.3
+     - 774.2, 703.6, 822.0, 686.1
    * - stage spread
-     - 135.9 ps
      - 119.9 ps
+     - 135.9 ps
    * - clk skew at FF
      - 122.4 ps
      - 110.5 ps
@@ -624,8 +624,8 @@ Trial 14a ran run 14's stitched placement through ``cts``, ``restitch`` and ``ct
      - 61,606, 7,911 um2
      - 61,238, 7,883 um2
 
-The estimates at this stage read the spread some 50 ps below the routed figure in run 14, so the trial shows the direction and not the routed result.
-The limit of 10 ps was adopted after release 1.0 and has not been through a route.
+The stage figures of this table were first written into each other's columns, and the limit of 10 ps was adopted after release 1.0 on that reading.
+Run 15 and trial 15a below found the mistake, and the table now gives them as they were measured: at 10 ps M1 is 14.8 ps longer at this stage.
 Trial 14a also showed a fault in the tree stage's report: where a gate's tap left its old leaf buffer with nothing to drive, the buffer and its net were removed before the net's name was printed, and the report printed freed memory.
 The name is now read first.
 

@@ -472,4 +472,26 @@ The final row uses parasitics extracted from the routed layout.
      - n/a
      - 61,238
      - 7,883
-     - six lane gates tapped besides lane 14's; 1 port tap instead of 15; stage balance on estimates M1 807.2 and M2 687.3 ps (spread 119.9) against 822.0 and 686.1 ps (135.9) for run 14 at this stage; adopted after release 1.0, not through a route
+     - six lane gates tapped besides lane 14's; 1 port tap instead of 15; adopted after release 1.0 on a stage-balance reading whose two columns had been exchanged: the trial reads M1 822.0 and M2 686.1 ps (spread 135.9) on estimates, run 14 807.2 and 687.3 ps (119.9) (closure record, after release 1.0)
+   * - 15
+     - ``833acdb``
+     - ``make signoff`` from a fresh clone of ``23d40c8`` (12 threads), stopped in the detailed route
+     - 2.8
+     - 0
+     - 14.8
+     - n/a
+     - n/a
+     - 61,238
+     - 7,883
+     - figures after ``cts_repair``; the same tree as trial 14a, and stage balance on estimates M1 822.0 and M2 686.1 ps (spread 135.9); stopped because the gate taps from 10 ps made M1 longer
+   * - 15a
+     - ``833acdb``
+     - run 15's ``5_1_stitch.odb`` through ``cts``, ``restitch`` and ``cts_repair`` with clock gates tapped from 25 ps late
+     - 0.7
+     - 0
+     - 6.3
+     - n/a
+     - n/a
+     - 61,606
+     - 7,911
+     - run 14's tree again (15 port taps); stage balance on estimates M1 807.2 and M2 687.3 ps (spread 119.9); the limit went back to 25 ps (``295b7a1``)

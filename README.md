@@ -17,8 +17,8 @@ M1's worst path carries 75.4 ps of clock skew, from a lane register behind its c
 Because that script failed, `make signoff` ended with exit status 2, and the floorplan check after it was run by hand on the same build (pass).
 Every other project script passed inside the run, and nothing is listed in `signoff/pending`.
 
-After release 1.0 the tree stage feeds a clock gate higher in the tree from 10 ps of lateness instead of 25 (`flow/cts_settings.tcl`).
-At the tree stage on run 14's placement that brought the stage spread from 135.9 to 119.9 ps on estimates (trial 14a), but the change has not been through a route.
+After release 1.0 the routed-database ECO moves the membrane registers that end M1 behind clock buffers of their own where the routed tree clocks them early (`flow/eco.tcl`), and this change has not yet been through a complete run.
+A tree-stage change tried for the same miss (clock gates fed higher in the tree from 10 ps of lateness) made M1 longer and was taken back (`runs/closure.rst`, trial 15a).
 
 Other points that stay open or unexamined:
 
