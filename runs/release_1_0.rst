@@ -58,9 +58,10 @@ What is open
 The stage-balance target is missed.
 M1 measures 854.8 ps and M2 669.0 ps at SS with the extracted wires, 185.8 ps apart, where the specification allows 178 ps (20% of the period).
 M1's worst path carries 75.4 ps of clock skew, from a lane register behind its clock gate to an early membrane register.
-The cause and a tree-stage change for it (trial 14a) are in the closure record.
-That change came after this release and has not been through a route.
-Nothing is listed in ``signoff/pending``.
+The cause is in the closure record.
+A tree-stage change made for it after this release (trial 14a) was later found to lengthen M1, and was taken back.
+Nothing was listed in ``signoff/pending``.
+The miss should have stood there as a row of the project's own, and because it did not, the release sign-off passed without seeing it.
 
 Comparison with the closure run before it
 -----------------------------------------
