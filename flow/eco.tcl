@@ -81,20 +81,20 @@ set_propagated_clock [all_clocks]
 # mean arrival at SS lies more than stage_early_limit before the mean of
 # clk go behind a buffer of their own at their centre, and behind one
 # more while they stay that early, up to stage_tap_depth buffers.
+# Arrivals are taken midway between early and late, as the clk mean is.
 proc ss_clock_arrival {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
-  set latest ""
-  while {[$iterator has_next]} {
-    set path [$iterator next]
-    if {[regexp {^\d+ ss \^max clk \^ \(clock prop} [$path tag]]} {
-      set arrival [expr {[$path arrival] * 1e12}]
-      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  set times {}
+  foreach side {min max} {
+    set iterator [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[regexp "^\\d+ ss \\^$side clk \\^ \\(clock prop" [$path tag]]} { lappend times [expr {[$path arrival] * 1e12}] }
     }
+    $iterator finish
   }
-  $iterator finish
-  if {$latest eq ""} { fail "no propagated clk arrival at [get_full_name $pin]" }
-  return $latest
+  if {![llength $times]} { fail "no propagated clk arrival at [get_full_name $pin]" }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
 }
 
 proc group_offset {iterms mean} {
