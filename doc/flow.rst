@@ -525,7 +525,7 @@ ECO on the routed database
 
 ``flow/eco.tcl`` extracts the routed layout and repairs what the detailed route changed.
 
-#. The membrane's ``saturated`` registers end M1 and start M2, and the specification holds every stage to within 178 ps of the slowest. A stage's delay contains the clock skew of its worst path, and the routed tree clocks some of these registers well before the mean (in run 14, 265.9 ps at SS against a mean of 305 ps), where the placement estimates of the tree stage saw only a few ps. The registers of each leaf whose mean arrival at SS lies more than 10 ps before the ``clk`` mean are moved behind a ``BUFx4`` of their own at their centre, and behind a second one if they are still that early. This shortens M1 and lengthens M2, which has some 200 ps to spare, and it comes first so that every hold repair below sees the later clock.
+#. The membrane's ``saturated`` registers end M1 and start M2, and the specification holds every stage to within 178 ps of the slowest. A stage's delay contains the clock skew of its worst path, and the routed tree clocks 150 of these registers 10 to 20 ps before the mean at SS (run 16's first route), where the placement estimates of the tree stage saw only a few ps. The registers of each leaf whose mean arrival at SS, taken midway between early and late as sign-off takes the ``clk`` mean, lies more than 10 ps before that mean are moved behind a ``BUFx4`` of their own at their centre, and behind a second one if they are still that early. This shortens M1 and lengthens M2, which has some 200 ps to spare, and it comes first so that every hold repair below sees the later clock. On run 16's first route it took M1 from 849.0 to 825.2 ps (trial 16a); no complete run has been made with it yet.
 #. Hold is repaired in shift mode, on the extracted parasitics. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with ``scan_en`` at 1 every register behind a clock gate would look unclocked. The case analysis is therefore put on the scan flops' SE pins alone, so the gates pass the clock as they do while the chains shift. The ``ring_clk`` flops are then clocked about 100 ps before the registers behind the ring's settings gate, and the 48 paths from the shadow register to ``pending_settings`` need that much delay. The kit's delay cells (``HB*``, barred elsewhere) are allowed for this repair.
 #. The functional constraints are read over the shift ones. ``read_sdc`` adds to what is already read, so the shift mode goes first, because the functional false paths between the clocks would hide the paths above.
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.

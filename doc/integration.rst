@@ -252,7 +252,9 @@ The chip's timing run should derate the block's arcs by 5% as well, or keep the 
 In run 14 the models give ``scan_in[0]`` a hold margin of -31.7 ps at SS and -33.3 ps at FF against the ``ring_clk`` mean arrival.
 The flat timing has no hold path from this input to compare with, because its input delay is set against ``clk`` and the functional constraints check no hold from ``clk`` to ``ring_clk``.
 The scan row of the flat table (27.1 ps at SS, 18.0 ps at FF) is the slack of ``scan_in[6]`` at SS and ``scan_in[7]`` at FF, and the +12.8 ps and +0.1 ps once quoted for run 12 were likewise those of ``scan_in[2]``.
-The difference has not been examined further, so the chip's timing run should check the hold of this input against ``ring_clk`` itself.
+The input is static in functional operation and only matters while the chains shift, where both clocks run in phase and the shift constraints launch the scan inputs at the mean ``clk`` arrival.
+A launch from the chip's own ``clk`` tree, balanced to the block's ``clk`` insertion delay, therefore comes 129.6 ps after the ``ring_clk`` mean at SS and 72.2 ps after it at FF (run 14's table of clock arrivals below), which leaves about +97.9 ps at SS and +38.9 ps at FF.
+These two figures are derived from the two tables and were not timed flat, so the chip's timing run should check the hold of this input against ``ring_clk`` in its shift mode.
 
 ``scan_en`` has no arcs in the functional models, because the mode holds it at 0.
 ``scan_in[0]`` leads into the chain of ``ring_clk`` registers, so the model times it against ``ring_clk``.

@@ -71,12 +71,12 @@ set_case_analysis 1 $scan_enables
 set_propagated_clock [all_clocks]
 
 # membrane stage boundary
-# A stage's delay counts the clock skew of its worst path. In run 14 M1's
-# worst path ran from a lane register clocked at 341.3 ps at SS to a
-# membrane register clocked at 265.9 ps, 39 ps before the mean, and M1 lay
-# 185.8 ps above M2 (limit 178). The tree stage reads that skew at about a
-# third on placement estimates, so it is mended here, on the routed
-# parasitics and ahead of every hold repair. The saturated registers end
+# A stage's delay counts the clock skew of its worst path. On run 14's
+# first route M1's worst path ran from a gated lane register some 20 ps
+# after the clk mean at SS to a membrane register some 20 ps before it,
+# and M1 lay 185.8 ps above M2 after sign-off (limit 178). The tree stage
+# saw only a few ps of this on placement estimates, so it is mended here,
+# on the routed parasitics and ahead of every hold repair. The saturated registers end
 # M1 and start M2, which has some 200 ps to spare. Those of a leaf whose
 # mean arrival at SS lies more than stage_early_limit before the mean of
 # clk go behind a buffer of their own at their centre, and behind one

@@ -631,9 +631,73 @@ The name is now read first.
 
 Release 1.0 was made from run 14 (``runs/release_1_0.rst``).
 
+After release 1.0
+-----------------
+
+Run 15 was started as the next closing run, from a fresh clone of ``23d40c8``, with clock gates tapped from 10 ps of lateness.
+Its tree stage tapped the same eight gates as trial 14a and read the same setup, hold and cell count after ``cts_repair``.
+The stage-balance script on that database read P 774.2, A 703.6, M1 822.0 and M2 686.1 ps (spread 135.9 ps), the figures that the trial 14a table had given for run 14.
+Trial 15a ran the same placement through the same stages with the limit back at 25 ps, and read M1 807.2 ps and a spread of 119.9 ps, with run 14's 15 port taps, +0.7 ps of setup and 61,606 cells.
+The two databases reproduce the two columns of the trial 14a table exactly, with its stage rows exchanged, so the extra gate taps made M1 14.8 ps longer.
+The limit went back to 25 ps (``295b7a1``), and run 15 was stopped in its detailed route.
+
+Run 16 started from a fresh clone of ``295b7a1``, which builds run 14's database again up to the first route, with a new first step in the ECO (``3865746``).
+Its first route reads as run 14's did, P 807.6, A 713.0, M1 849.0 and M2 669.5 ps (spread 179.5 ps).
+The worst M1 path on that route, at SS::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+         2   15.6   72.7   40.6   40.6 ^ clk (in)
+         2    8.1   21.8   45.1   85.7 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+         1    1.4   25.6   32.7  214.1 ^ g_lane[11].u_lane.u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                    18.1    1.6  340.0 ^ g_lane[11].u_lane.sum[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                1055.4   data arrival time
+         2   15.1   70.3   27.3  916.3 ^ clk (in)
+         1    4.7   16.9   37.0  953.3 ^ delaybuf_5_clk/Y (BUFx12_ASAP7_75t_L)
+                    14.9    0.4 1155.7 ^ u_membrane.g_neuron[11].saturated[2]$_SDFF_PN1_/CLK (SDFHx1_ASAP7_75t_L)
+                            0.0 1128.7   clock reconvergence pessimism
+                                  40.0   slack (MET)
+
+The launch runs through the lane's clock gate on the tree that the builder makes for the gates and macros, and the capture through the separate tree of the free-running registers.
+The two share only the ``clk`` port, so no reconvergence credit comes back.
+Of the 73.3 ps between launch (340.0 ps, late derate) and capture (266.7 ps, early derate), about 30 ps is the 5% derate on two unshared paths of some 300 ps, and about 43 ps is the nominal difference.
+The gated lane registers lie some 20 ps after the ``clk`` mean of 304.5 ps, and the membrane's ``saturated`` registers up to 20 ps before it.
+
+The ECO step puts the ``saturated`` registers of each leaf whose mean arrival lies more than 10 ps before the ``clk`` mean behind a ``BUFx4`` of their own, on the routed parasitics and ahead of the hold repairs.
+As first written it compared the late arrival with the mean, which sign-off takes midway between early and late, and in run 16 it moved nothing (``eco: 0 stage-boundary clock buffers``).
+Run 16 was stopped there, since the rest of it would only have built run 14 again.
+With the midway arrival (``cae076d``) the step moves 150 registers on 33 leaves, from 10.0 to 20.3 ps early to 4.3 to 16.2 ps late.
+Trial 16a applied it to run 16's first route and ran the stage-balance script on the result, with the 33 new clock nets unrouted and before any hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, first route
+     - Run 16 (as run 14)
+     - Trial 16a
+   * - P, A, M1, M2 (ps)
+     - 807.6, 713.0, 849.0, 669.5
+     - 807.6, 713.0, 825.2, 669.5
+   * - stage spread
+     - 179.5 ps (fails, limit 178)
+     - 155.7 ps
+   * - hold at FF at the 256 ``saturated`` inputs: worst, median, under 25 ps
+     - +17.4 ps, +52.8 ps, 4
+     - +17.4 ps, +42.8 ps, 4
+   * - worst hold at FF, worst setup at SS (whole block)
+     - +9.6 ps, -5.2 ps
+     - -3.7 ps, -5.2 ps
+
+M2 does not change, because its worst path starts at a ``saturated`` register that the step leaves where it is (neuron 10, 320.1 ps at SS).
+The step leaves the same four ``saturated`` inputs under the ECO's 25 ps hold margin as before, so few new hold buffers should land on M1 paths.
+The worst hold of the block falls to -3.7 ps at an endpoint that was not examined, which the ECO's hold repair would take up.
+Run 14 moved its spread by 6.3 ps from the first route to sign-off, so trial 16a shows the size of the gain and not the final figure.
+No complete run has been made with the step.
+The first detailed route of run 16 took 1 h 54 min on the day, where earlier runs took about 45 minutes, so a closing run would have taken more than five hours.
+
 Next work
 ---------
 
-- Stage balance: one closing run with the gate taps from 10 ps (trial 14a), judged by the stage-balance script on the routed database. This is the only target of the specification that run 14 missed.
+- Stage balance: one closing run with the ECO's stage-boundary step (``cae076d``), judged by the stage-balance script after sign-off. Trial 16a reads a spread of 155.7 ps at the first route, against 179.5 ps without the step.
+- The gated and free-running registers of ``clk`` hang on separate trees that meet only at the port, so every path between them carries the full 5% derate on both sides. A common trunk for both trees would give reconvergence credit on the shared part, for M1 and for every other path between a lane and the membrane.
 - Hold buffers: the ECO pads some 7,300 endpoints to 25 ps at FF, and run 14's second route moved hold by 11 ps. A margin of about 20 ps would still cover that, with fewer buffers.
 - Not examined: why our tree stage found no ``clk`` arrival at ``u_core_reset_sync.stage1`` in trial 12b, and why the detailed router found no access point for an untouched SE pin in the incremental routes of the clock-pin stage.

@@ -495,3 +495,25 @@ The final row uses parasitics extracted from the routed layout.
      - 61,606
      - 7,911
      - run 14's tree again (15 port taps); stage balance on estimates M1 807.2 and M2 687.3 ps (spread 119.9); the limit went back to 25 ps (``295b7a1``)
+   * - 16
+     - ``833acdb``
+     - ``make signoff`` from a fresh clone of ``295b7a1`` (12 threads), stopped at the start of the ECO
+     - -5.2
+     - n/a
+     - 9.6
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - first route, extracted; the same database as run 14's first route, stage balance P 807.6, A 713.0, M1 849.0, M2 669.5 ps (spread 179.5); the ECO's stage-boundary step moved nothing, since it took the late arrival against the midway mean (closure record, after release 1.0)
+   * - 16a
+     - ``833acdb``
+     - run 16's ``6_2_route.odb`` with the ECO's stage-boundary step of ``cae076d`` alone, 33 new clock nets unrouted
+     - -5.2
+     - n/a
+     - -3.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 150 ``saturated`` registers on 33 leaves behind a ``BUFx4`` each; stage balance M1 825.2 and M2 669.5 ps (spread 155.7); before the ECO's repairs, not through a route

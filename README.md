@@ -11,20 +11,24 @@ The picture is the routed block of run 14, release 1.0 (`make doc/layout.png`): 
 **Release 1.0 is commit `cf07fc4` (tag `v1.0`).** It was built as run 14 (`runs/table.rst`), one uninterrupted `make signoff THREADS=12` from a fresh clone of that commit with an empty build folder, which took 2 h 45 min.
 Its sign-off ended SIGNOFF PASS with 28 checks passed, and `signoff run signoff/sce.toml --release` then passed with 29 on the same build (`runs/release_1_0.rst`).
 
-**One target of the specification is missed, so closure is not complete.**
-The project's stage-balance script failed after the sign-off: M2 measures 669.0 ps against M1's 854.8 ps at SS, 185.8 ps apart where the specification allows 178 ps.
-M1's worst path carries 75.4 ps of clock skew, from a lane register behind its clock gate to an early membrane register (`runs/closure.rst`, run 14).
+**One target of the specification is missed, so the block is not signed off.**
+The project's stage-balance script failed after the sign-off of run 14: M2 measures 669.0 ps against M1's 854.8 ps at SS, 185.8 ps apart where the specification allows 178 ps.
+The miss stands in `signoff/pending` as a row of the project's own.
 Because that script failed, `make signoff` ended with exit status 2, and the floorplan check after it was run by hand on the same build (pass).
-Every other project script passed inside the run, and nothing is listed in `signoff/pending`.
+Every other project script passed inside the run.
 
-After release 1.0 the routed-database ECO moves the membrane registers that end M1 behind clock buffers of their own where the routed tree clocks them early (`flow/eco.tcl`), and this change has not yet been through a complete run.
-A tree-stage change tried for the same miss (clock gates fed higher in the tree from 10 ps of lateness) made M1 longer and was taken back (`runs/closure.rst`, trial 15a).
+M1's worst path runs from a lane register behind its clock gate to a membrane register on the tree of the free-running registers.
+The two clock paths share only the `clk` port, so the 5% derate applies to both in full, and the routed tree clocks the lane some 20 ps after the mean and the membrane register some 20 ps before it (`runs/closure.rst`, after release 1.0).
+The routed-database ECO now moves such membrane registers behind clock buffers of their own (`flow/eco.tcl`, `cae076d`).
+On run 14's first route, which run 16 built again, that took the spread from 179.5 to 155.7 ps (trial 16a, before the ECO's repairs and second route).
+No complete run has been made with the change, because on the day a closing run would have taken more than five hours (the first detailed route of run 16 alone took 1 h 54 min).
+A tree-stage change tried earlier for the same miss (clock gates fed higher in the tree from 10 ps of lateness) made M1 longer and was taken back (trial 15a).
 
 Other points that stay open or unexamined:
 
 | Point | Where it is described |
 |---|---|
-| The timing models give `scan_in[0]` a hold margin of -31.7 ps at SS against the `ring_clk` mean arrival, and the flat timing has no path to compare it with; not examined | `doc/integration.rst`, Interface timing |
+| The timing models give `scan_in[0]` a hold margin of -31.7 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +97.9 ps at SS and +38.9 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
 | 12,001 hold buffers, most of them from the ECO's 25 ps hold margin | `runs/closure.rst`, run 14 |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
