@@ -680,7 +680,7 @@ Trial 16a applied it to run 16's first route and ran the stage-balance script on
    * - stage spread
      - 179.5 ps (fails, limit 178)
      - 155.7 ps
-   * - hold at FF at the 256 ``saturated`` inputs: worst, median, under 25 ps
+   * - hold at FF at the 256 ``saturated`` D inputs: worst, median, under 25 ps
      - +17.4 ps, +52.8 ps, 4
      - +17.4 ps, +42.8 ps, 4
    * - worst hold at FF, worst setup at SS (whole block)
@@ -690,7 +690,7 @@ Trial 16a applied it to run 16's first route and ran the stage-balance script on
 M2 does not change, because its worst path starts at a ``saturated`` register that the step leaves where it is (neuron 10, 320.1 ps at SS).
 The step leaves the same four ``saturated`` inputs under the ECO's 25 ps hold margin as before, so few new hold buffers should land on M1 paths.
 The worst hold of the block falls to -3.7 ps at FF, at the scan input of a moved register (``u_membrane.g_neuron[3].saturated[6]``, SI).
-The ECO run up to its shift-mode hold repair on the same route, with the step, found 183 such endpoints, added 198 buffers and left +15.0 ps at FF, its margin.
+The ECO, run with the step on the same route up to its shift-mode hold repair, found 183 endpoints under that repair's 15 ps margin, added 198 buffers and left +15.0 ps at FF.
 Run 14 moved its spread by 6.3 ps from the first route to sign-off, so trial 16a shows the size of the gain and not the final figure.
 No complete run has been made with the step.
 The first detailed route of run 16 took 1 h 54 min on the day, where earlier runs took about 45 minutes, so a closing run would have taken more than five hours.
