@@ -4,7 +4,8 @@ Closure
 Run 7g (RTL ``dfe6ac0``, flow ``523a524``) ended SIGNOFF OPEN with three rows in ``signoff/pending``: the comparison with the RTL, the scan ports' budget in ``func`` mode, and one clock pin over the slew limit.
 This record takes each miss to its cause, lists the fixes that went into the flow, and compares the closing run with run 7g.
 Run 10 is the trial of the closing configuration up to the shift-mode hold stage, run 11a a closing run that stopped before the detailed route, and runs 11 and 12 the two closing runs, each one uninterrupted ``make signoff`` from a fresh clone.
-Neither has ended SIGNOFF PASS.
+Neither of those two ended SIGNOFF PASS.
+Run 17, the last closing run, ended SIGNOFF PASS with every project script passing, stage balance among them (The closing run (run 17), below).
 
 Limits
 ------
@@ -695,10 +696,95 @@ Run 14 moved its spread by 6.3 ps from the first route to sign-off, so trial 16a
 No complete run has been made with the step.
 The first detailed route of run 16 took 1 h 54 min on the day, where earlier runs took about 45 minutes, so a closing run would have taken more than five hours.
 
+The closing run (run 17)
+------------------------
+
+Run 17 was one uninterrupted ``make signoff THREADS=12`` from a fresh clone of commit ``a5989df`` with an empty build folder, from 14:49 to 20:35 (20,761 s), with the ECO's stage-boundary step of ``cae076d``.
+Its first route was run 16's again, byte for byte (``6_2_route.odb`` of 101,417,365 bytes in both).
+The ECO then moved the same 150 ``saturated`` registers on 33 leaves as trial 16a::
+
+    eco: 6 saturated registers on clknet_leaf_180_clk_regs at -19.9 ps from the clk mean (304.5 ps), now +5.3 ps behind 1 buffers
+    eco: 33 stage-boundary clock buffers
+    eco: 71 scan enable nets split under 316 buffers
+    eco: 14428 nets changed
+
+Its shift-mode repair added 198 buffers at 183 endpoints and its functional repair 6,995 at 7,324, and its second route left -5.7 ps of setup at SS and +11.4 ps of hold at FF.
+The Vt-swap stage took 42 cells to SLVT (10 drivers and 32 cells on setup paths) and read +18.2 ps.
+The sign-off (``--record``) ended::
+
+    PASS  slack        36 of 36 items passed, 567 s
+    PASS  rtl          6 of 6 items passed, 1169 s
+    PASS  clocks       16 of 16 items passed, 1220 s
+    PASS  routing      6 of 6 items passed, 1739 s
+    SIGNOFF PASS sce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project script passed after it, the stage balance among them::
+
+    stage  delay_ps    any_ps  worst path from the stage before
+    P         813.8     813.8  g_lane[0].u_lane.field[1][0]$_SDFFCE_PP0P_/QN -> g_lane[0].u_lane.partial[61]$_DFF_P_/D
+    A         713.6     713.6  g_lane[14].u_lane.partial[42]$_DFF_P_/QN -> g_lane[14].u_lane.sum[10]$_DFF_P_/D
+    M1        830.1     830.1  g_lane[11].u_lane.sum[8]$_DFF_P_/QN -> u_membrane.g_neuron[11].saturated[2]$_SDFF_PN1_/D
+    M2        670.2     815.3  u_membrane.g_neuron[10].saturated[1]$_SDFF_PN1_/QN -> spk_data[10]$_DFF_P_/D
+    STAGE BALANCE PASS: stages within 159.8 ps of each other, latency 4 cycles
+
+``make signoff`` ended with exit status 0, so this is the first closing run of the full design in which the sign-off and every script of ours passed.
+M1 fell from 854.8 to 830.1 ps against run 14, and M2 stayed at 670.2 ps, because its worst path starts at a ``saturated`` register that the step does not move.
+The spread went from 185.8 to 159.8 ps, 18.2 ps inside the limit of 178 ps.
+The stage-balance row was taken out of ``signoff/pending`` before the run (``a5989df``), and nothing stands there now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14 (release 1.0)
+     - Run 17
+   * - ``make signoff``
+     - SIGNOFF PASS, 28 passed; stage balance failed, exit status 2
+     - SIGNOFF PASS, 28 passed; every script passed, exit status 0
+   * - P, A, M1, M2 at SS (ps)
+     - 808.3, 715.9, 854.8, 669.0
+     - 813.8, 713.6, 830.1, 670.2
+   * - stage spread
+     - 185.8 ps (fails, limit 178)
+     - 159.8 ps
+   * - setup at SS, TT, FF (ps)
+     - +19.4, +120.2, +156.6
+     - +18.2, +119.6, +156.4
+   * - hold at FF, TT, SS (ps)
+     - +14.0, +20.8, +23.2
+     - +11.4, +20.6, +22.9
+   * - clock latency and skew at SS
+     - 305 and 83 ps
+     - 305 and 85 ps
+   * - ``clk`` port registers from the mean arrival at SS
+     - 19.9 ps
+     - 21.3 ps (limit 44.45)
+   * - worst clock-pin slew at TT
+     - 33.0 ps
+     - 33.9 ps
+   * - hold buffers (``cts_repair``, shift-mode stage, ECO)
+     - 12,001 (4,791, 258, 6,952)
+     - 12,242 (4,791, 258, 7,193)
+   * - SLVT share of the cells
+     - 0.11% (78 cells)
+     - 0.11%
+   * - cells, cell area
+     - 69,430, 8,507 um2
+     - 69,548, 8,518 um2
+   * - power, IR drop VDD and VSS
+     - 105.4 mW, 1.05% and 1.57%
+     - 105.4 mW, 1.05% and 1.57%
+   * - time of ``make signoff``
+     - 9,899 s
+     - 20,761 s
+
+The 33 new clock buffers and the ECO's 241 more hold buffers cost 118 cells and 11 um2, and setup and hold each gave up 1 to 3 ps.
+The run took twice as long as run 14 with the same stages. Its first detailed route alone took 1 h 44 min, against about 45 minutes in the runs before release 1.0.
+
 Next work
 ---------
 
-- Stage balance: one closing run with the ECO's stage-boundary step (``cae076d``), judged by the stage-balance script after sign-off. Trial 16a reads a spread of 155.7 ps at the first route, against 179.5 ps without the step.
+- Stage balance passes in run 17 with 18.2 ps to spare. M2 is now the shortest stage by 159.8 ps, and its worst path starts at a ``saturated`` register that the ECO's step leaves in place, so the spread will follow M1 and that register.
 - The gated and free-running registers of ``clk`` hang on separate trees that meet only at the port, so every path between them carries the full 5% derate on both sides. A common trunk for both trees would give reconvergence credit on the shared part, for M1 and for every other path between a lane and the membrane.
 - Hold buffers: the ECO pads some 7,300 endpoints to 25 ps at FF, and run 14's second route moved hold by 11 ps. A margin of about 20 ps would still cover that, with fewer buffers.
 - Not examined: why our tree stage found no ``clk`` arrival at ``u_core_reset_sync.stage1`` in trial 12b, and why the detailed router found no access point for an untouched SE pin in the incremental routes of the clock-pin stage.

@@ -517,3 +517,14 @@ The final row uses parasitics extracted from the routed layout.
      - n/a
      - n/a
      - 150 ``saturated`` registers on 33 leaves behind a ``BUFx4`` each; stage balance M1 825.2 and M2 669.5 ps (spread 155.7); before the ECO's repairs, not through a route
+   * - 17
+     - ``833acdb``
+     - signed off (``make signoff`` from a fresh clone of ``a5989df``, 12 threads, 5 h 46 min)
+     - 18.2
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 69,548
+     - 8,518
+     - SIGNOFF PASS (28 checks) and every project script passed; stage balance P 813.8, A 713.6, M1 830.1, M2 670.2 ps (spread 159.8, limit 178); the ECO moved 150 ``saturated`` registers behind 33 clock buffers (closure record)
