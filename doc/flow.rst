@@ -513,7 +513,7 @@ With a flat quarter on every layer, the detailed router met 24,282 markers after
 Repair on global-route parasitics follows (slew, capacitance, setup, then hold with a margin of 10 ps), routed incrementally.
 
 Shift-mode hold is repaired after that, on the same parasitics.
-In shift mode the tester drives ``clk`` and ``ring_clk`` in phase, so the shadow-to-holding paths of the settings ring, which the functional constraints leave without a hold check, are timed, and the ``ring_clk`` tree is about 160 ps shallower than the ``clk`` tree.
+In shift mode the tester drives ``clk`` and ``ring_clk`` in phase, so the shadow-to-holding paths of the settings ring, which the functional constraints leave without a hold check, are timed, and the ``ring_clk`` tree is 137.1 ps shallower than the ``clk`` tree at SS (run 17's sign-off).
 On the placement estimate this repair saw a tenth of the misses that the extracted layout gave, so it waits for the global route.
 As in the ECO below, the case analysis is put on the scan flops' SE pins rather than on ``scan_en``, so the clock gates pass the clock and the registers behind them are timed, and the kit's delay cells are allowed.
 That repair sees no functional setup, so the functional constraints are then read over the shift ones and setup and hold are repaired again (run 11a had stopped at the route gate after a delay cell landed on a functional path).
@@ -525,7 +525,7 @@ ECO on the routed database
 
 ``flow/eco.tcl`` extracts the routed layout and repairs what the detailed route changed.
 
-#. The membrane's ``saturated`` registers end M1 and start M2, and the specification holds every stage to within 178 ps of the slowest. A stage's delay contains the clock skew of its worst path, and the routed tree clocks 150 of these registers 10 to 20 ps before the mean at SS (run 16's first route), where the placement estimates of the tree stage saw only a few ps. The registers of each leaf whose mean arrival at SS, taken midway between early and late as sign-off takes the ``clk`` mean, lies more than 10 ps before that mean are moved behind a ``BUFx4`` of their own at their centre, and behind a second one if they are still that early. This shortens M1 and lengthens M2, which has some 200 ps to spare, and it comes first so that every hold repair below sees the later clock. On run 16's first route it took M1 from 849.0 to 825.2 ps (trial 16a); no complete run has been made with it yet.
+#. The membrane's ``saturated`` registers end M1 and start M2, and the specification holds every stage to within 178 ps of the slowest. A stage's delay contains the clock skew of its worst path, and the routed tree clocks 150 of these registers, on 33 leaves, 10.0 to 20.3 ps before the mean at SS (run 17), where the placement estimates of the tree stage saw only a few ps. The registers of each leaf whose mean arrival at SS, taken midway between early and late as sign-off takes the ``clk`` mean, lies more than 10 ps before that mean are moved behind a ``BUFx4`` of their own at their centre, and behind a second one if they are still that early. This shortens M1 and lengthens M2, which has some 200 ps to spare, and it comes first so that every hold repair below sees the later clock. On run 16's first route it took M1 from 849.0 to 825.2 ps (trial 16a). Run 17 is the first complete run with it. One buffer was enough on each of the 33 leaves, after which the ECO timed their registers 4.3 to 16.2 ps after the mean, and on the final database of run 17 the stage-balance script read M1 at 830.1 ps and M2 at 670.2 ps, 159.8 ps apart.
 #. Hold is repaired in shift mode, on the extracted parasitics. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with ``scan_en`` at 1 every register behind a clock gate would look unclocked. The case analysis is therefore put on the scan flops' SE pins alone, so the gates pass the clock as they do while the chains shift. The ``ring_clk`` flops are then clocked about 100 ps before the registers behind the ring's settings gate, and the 48 paths from the shadow register to ``pending_settings`` need that much delay. The kit's delay cells (``HB*``, barred elsewhere) are allowed for this repair.
 #. The functional constraints are read over the shift ones. ``read_sdc`` adds to what is already read, so the shift mode goes first, because the functional false paths between the clocks would hide the paths above.
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
