@@ -6,9 +6,9 @@ Each copy sits with its long north edge against the router, which writes its spi
 The layer sequencer, the settings ring, the clocks, the resets and the scan pins reach it on the south edge.
 The behaviour at the ports is specified in the interface specification, and the sizes and budgets behind this note are derived in the specification.
 
-Measured figures come from run 14 of the run table (RTL ``833acdb``, flow ``cf07fc4``), unless a table says otherwise.
-Run 14 passed every check of its sign-off.
-Of the project's own checks that ran after it, the stage-balance check failed on a stage inside the block (see the specification, section Stage budgets), and the floorplan check did not run.
+Measured figures come from run 17 (RTL ``833acdb``, flow ``a5989df``), a complete run from a fresh clone, unless a table says otherwise.
+Run 17 passed every check of its sign-off.
+The project's own checks that ran after it passed as well, the stage-balance check among them (see the specification, section Stage budgets).
 The LEF, Liberty and netlist delivered with a run rule over the figures here.
 
 Pins
@@ -18,7 +18,7 @@ Every signal pin is a 0.024 x 0.192 um rectangle on M5 that touches the die boun
 The die is 236.736 x 147.960 um, with its origin at the south-west corner.
 The floorplan stage places the pins (``flow/floorplan.tcl``), and ``flow/floorplan_settings.tcl`` holds their layer, pitches and order.
 
-.. list-table:: Pins in the LEF of run 14, with the centre x of the first and the last pin of each group
+.. list-table:: Pins in the LEF of run 17, with the centre x of the first and the last pin of each group
    :header-rows: 1
    :widths: 8 62 18 12
 
@@ -57,7 +57,7 @@ The block routes its signals and its own grid on M1 to M7, and M8 and M9 belong 
 The chip may route over the block on M8 and M9 only.
 The LEF abstract is written with ``write_abstract_lef -bloat_occupied_layers``, so it obstructs each used layer as a whole.
 
-.. list-table:: Obstructions in the LEF of run 14
+.. list-table:: Obstructions in the LEF of run 17
    :header-rows: 1
    :widths: 35 65
 
@@ -66,7 +66,7 @@ The LEF abstract is written with ``write_abstract_lef -bloat_occupied_layers``, 
    * - M1 to M7, and the Vt implant layers
      - x = 3.456 to 232.794 um (the width of the core), over the full height of the die
    * - M8, M9
-     - none, and the block has no shape on them (sign-off ``routing`` of run 14 found no wire above M7)
+     - none, and the block has no shape on them (sign-off ``routing`` of run 17 found no wire above M7)
 
 The strips west and east of the obstruction, 3.456 and 3.942 um wide, hold no geometry of the block.
 Note that the M5 obstruction also covers the pin shapes, so the chip's router must reach each pin along M5 from outside the die edge.
@@ -78,7 +78,7 @@ Power grid connection
 The block's supply pins are its vertical M7 straps, and the chip grid feeds them from M8.
 The straps are built by ``flow/pdn.tcl`` with the sizes in ``flow/pdn_settings.tcl``, and they move only when the floorplan changes.
 
-.. list-table:: M7 supply straps in the LEF of run 14
+.. list-table:: M7 supply straps in the LEF of run 17
    :header-rows: 1
 
    * - Net
@@ -129,7 +129,7 @@ If the chip's M8 straps fall elsewhere or lie further apart, the block's drop mu
 Supply current
 ~~~~~~~~~~~~~~
 
-.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 14, functional mode at SS)
+.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 17, functional mode at SS)
    :header-rows: 1
    :widths: 60 40
 
@@ -157,14 +157,14 @@ The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each rai
 It is the block's own figure, measured from the assumed M8 crossings above, which the block's analysis holds at the ideal supply.
 The chip grid's own drop, from the chip's supply down to those crossings, lies outside that figure and adds to it at every cell.
 It is the chip team's to budget.
-At the block's power density (3.2 W/mm2 over the core in run 14) we expect the chip grid to add 1.3 to 2.7% of 0.63 V (8.2 to 17.0 mV) on each rail.
+At the block's power density (3.2 W/mm2 over the core in run 17) we expect the chip grid to add 1.3 to 2.7% of 0.63 V (8.2 to 17.0 mV) on each rail.
 
-.. list-table:: Static IR drop of the block from the M8 crossings (sign-off ``ir`` of run 14, 105.4 mW at SS, 0.63 V)
+.. list-table:: Static IR drop of the block from the M8 crossings (sign-off ``ir`` of run 17, 105.4 mW at SS, 0.63 V)
    :header-rows: 1
 
    * - Rail
      - Block's limit
-     - Block, run 14
+     - Block, run 17
      - Worst point
    * - VDD
      - 18.9 mV (3%)
@@ -175,7 +175,7 @@ At the block's power density (3.2 W/mm2 over the core in run 14) we expect the c
      - 9.87 mV (1.57%)
      - clock buffer ``clkbuf_0_g_lane[14].u_lane.gclk`` at x = 101.5, y = 69.1 um
 
-The block's grid was designed for 2% of its own, and VSS stays below that in run 14 (1.57%).
+The block's grid was designed for 2% of its own, and VSS stays below that in run 17 (1.57%).
 Because every crossing is held at the ideal supply, the chip grid's drop adds at its worst crossing of each net, not at the mean.
 
 Clocks
@@ -188,7 +188,7 @@ The chip need not relate the two clocks in functional operation, because every c
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree should therefore balance ``clk`` at the block's pin against its own registers at the router and the sequencer, with the mean arrival below as the block's insertion delay.
 
-.. list-table:: Clock insertion delay in ps, run 14
+.. list-table:: Clock insertion delay in ps, run 17
    :header-rows: 1
 
    * - Clock
@@ -197,35 +197,35 @@ The chip's tree should therefore balance ``clk`` at the block's pin against its 
      - Liberty min and max clock tree path (rise)
    * - ``clk``
      - SS
-     - 304.9
-     - 225.6 and 322.1
+     - 305.2
+     - 225.3 and 323.9
    * - ``clk``
      - TT
-     - 223.8
+     - 224.0
      - no model delivered
    * - ``clk``
      - FF
-     - 179.2
-     - 137.7 and 209.6
+     - 179.3
+     - 137.5 and 211.8
    * - ``ring_clk``
      - SS
-     - 168.4
-     - 114.3 and 189.9
+     - 168.1
+     - 114.2 and 189.2
    * - ``ring_clk``
      - TT
-     - 127.5
+     - 127.3
      - no model delivered
    * - ``ring_clk``
      - FF
-     - 105.0
-     - 76.3 and 132.8
+     - 104.8
+     - 76.1 and 132.2
 
-The mean arrivals come from sign-off's ``clocks`` check on the extracted layout (its figures ``clock_arrival_*`` in the report of run 14), and the minimum and maximum paths from the delivered Liberty models of run 14 at SS and FF.
-At SS the ``clk`` tree has a skew of 83.3 ps in run 14 (sign-off figure ``clock_skew_ns``).
+The mean arrivals come from sign-off's ``clocks`` check on the extracted layout (its figures ``clock_arrival_*`` in the report of run 17), and the minimum and maximum paths from the delivered Liberty models of run 17 at SS and FF.
+At SS the ``clk`` tree has a skew of 85.1 ps in run 17 (sign-off figure ``clock_skew_ns``).
 The registers that drive or take the ``clk`` ports should lie within 44 ps (5% of the period) of the mean.
-In run 14 the farthest of them at SS lies 19.9 ps away (``u_seq.credits[2]``, item ``port_skew/func/SS/clk`` of the ``clocks`` check), and 16.7 ps at FF and 15.8 ps at TT, so the check passes these items.
-The report's single ``port_skew_ns`` figure (48.0 ps) is a different item, the ``ring_clk`` registers in the shift mode, whose limit is 500 ps.
-The same check found the worst clock-pin slew at TT to be 33.0 ps, with none of the 7625 pins over the 60 ps limit.
+In run 17 the farthest of them at SS lies 21.3 ps away (``wload_ready``, item ``port_skew/func/SS/clk`` of the ``clocks`` check), and 16.7 ps at FF and 16.0 ps at TT, so the check passes these items.
+The report's single ``port_skew_ns`` figure (47.5 ps) is a different item, the ``ring_clk`` registers in the shift mode, whose limit is 500 ps.
+The same check found the worst clock-pin slew at TT to be 33.9 ps, with none of the 7625 pins over the 60 ps limit.
 
 Interface timing
 ----------------
@@ -246,7 +246,7 @@ Each figure is the worst over the interface's bits and over rising and falling d
 
 Note that the models carry no on-chip variation.
 For one arc, the setup of ``wload_valid`` in run 13, the SS model gave 30.1 ps, the netlist timed without the derate 34.5 ps, and the netlist with the derate 71.7 ps.
-This comparison was not repeated on the views of run 14.
+This comparison was not repeated on the views of run 17.
 The last table therefore gives the slack of the same ports timed flat from the delivered netlist, SPEF and SDC, with the derate and the budgets, as sign-off judges them but without its input drivers.
 The chip's timing run should derate the block's arcs by 5% as well, or keep the difference between the two tables in hand.
 In run 14 the models give ``scan_in[0]`` a hold margin of -31.7 ps at SS and -33.3 ps at FF against the ``ring_clk`` mean arrival.
@@ -261,6 +261,7 @@ These two figures are derived from the two tables and were not timed flat, so th
 The scan ports have no outside budget in the functional mode and are timed over the whole period.
 The resets have recovery arcs only and are left out of the tables.
 ``make interface-timing VIEWS_RUN='run N'`` writes the tables again from the views in ``build/sce/views``.
+The tables below are still those of run 14's views, because they were not written again for run 17, and so are the worked example and the ``scan_in[0]`` figures above.
 
 .. include:: interface_timing.rst
 
@@ -372,7 +373,7 @@ Scan
 The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
 Each flop's inverted output feeds the next scan input, so a chain with an odd number of flops returns its data inverted.
 
-.. list-table:: Scan chains of run 14, traced on the final netlist by the scan shift simulation
+.. list-table:: Scan chains of run 17, traced on the final netlist by the scan shift simulation
    :header-rows: 1
    :widths: 12 58 30
 
@@ -388,7 +389,7 @@ Each flop's inverted output feeds the next scan input, so a chain with an odd nu
 
 The shift simulation sent a random pattern through every chain of that netlist and saw each bit leave after exactly the chain's length.
 It reports the length of each chain only, and the split of chain 0 follows the stitch order.
-The 158 ``ring_clk`` flops and the lockup latch were counted from the clock sinks of run 13's sign-off timing and were not counted again for run 14.
+The 158 ``ring_clk`` flops and the lockup latch were counted from the clock sinks of run 17's sign-off timing, which has 159 ``ring_clk`` sinks, the latch among them.
 A shift must follow the shift mode of the constraints:
 
 - ``scan_en`` is high, and ``rst_n`` and ``ring_rst_n`` are held high (inactive) for the whole shift.
@@ -408,7 +409,7 @@ The kit's fakeram macros come with an abstract LEF and a Liberty view at the typ
 These results rest on those views and are estimates:
 
 - The slack of the internal paths that start or end at a macro. Our analysis derates the macros by 10% instead of 5%.
-- The power, the supply current and the IR drop above. The macros make up 83.8 of the 105.4 mW in run 14.
+- The power, the supply current and the IR drop above. The macros make up 83.8 of the 105.4 mW in run 17.
 - The macro sizes, and with them the outline and the macro band.
 
 No port reaches a macro without a register between them, so the port arcs of the delivered Liberty models do not pass through a macro's timing view.
