@@ -4,7 +4,7 @@ Silistra-SCE specification
 Silistra-SCE is the spiking convolution engine of the event-vision processor.
 The chip runs nine of them in a row along the event router, one per network layer.
 Each engine computes one convolution layer (3 x 3 kernel, stride 1, zero padding of one) one timestep at a time, and is delivered as one flat ASAP7 hard macro, ``sce``, clocked at 1.125 GHz (889 ps).
-It contains ten fakeram SRAM macros and about 70,000 standard cells once routed (69,430 in run 14).
+It contains ten fakeram SRAM macros and about 70,000 standard cells once routed (69,548 in run 17).
 
 What is seen at the ports (timing, data formats, the settings ring, the start/done handshake, resets and colliding requests) is specified in the interface specification, which is the reference for verification.
 
@@ -177,7 +177,7 @@ The narrowed RTL matches what synthesis builds and does not change the logic.
 ``make lane-equiv`` (in CI) proves the lane equivalent to the lane of the RTL freeze, and it was seen to fail on a copy with a wrong sign bit.
 The narrowing alone did not settle the comparison, which still failed in run 11.
 In run 12, with the restitch stage keeping the first flop of every chain segment in place, sign-off's ``rtl`` check passed, with ``scan_en`` held at 0.
-It passed again in run 13 and in run 14 with the same counts, proving all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
+It passed again in runs 13, 14 and 17 with the same counts, proving all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
 
 Latency
 ~~~~~~~
@@ -187,7 +187,7 @@ The last pick of a tile-channel is registered at the end of P, and the accumulat
 M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
 Because M2 ends at the port register, no short register-to-register stage follows it on the path.
-The stage-balance and latency script checks the count, and measured four cycles in run 14.
+The stage-balance and latency script checks the count, and measured four cycles in run 17.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ A plain pick stage is about 300 ps at SS and a plain accumulate stage about 700 
 This is why the first carry-save levels move from A into P.
 The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays:
 
-.. list-table:: Stage delays at SS, run 14
+.. list-table:: Stage delays at SS, run 17
    :header-rows: 1
 
    * - Stage
@@ -211,28 +211,38 @@ The split is tuned from placed and routed timing, and the stage-balance and late
      - Slack to 889 ps
      - Below the slowest (at most 178 ps)
    * - P
-     - 808.3 ps
-     - 80.7 ps
-     - 46.5 ps
+     - 813.8 ps
+     - 75.2 ps
+     - 16.3 ps
    * - A
-     - 715.9 ps
-     - 173.1 ps
-     - 138.9 ps
+     - 713.6 ps
+     - 175.4 ps
+     - 116.5 ps
    * - M1
-     - 854.8 ps
-     - 34.2 ps
+     - 830.1 ps
+     - 58.9 ps
      - 0
    * - M2
-     - 669.0 ps
-     - 220.0 ps
-     - 185.8 ps (over)
+     - 670.2 ps
+     - 218.8 ps
+     - 159.8 ps
 
-These figures come from the script as it stands, run on run 14's final database.
-M1 is the slowest stage, on the path from ``g_lane[11].u_lane.sum[8]`` to ``u_membrane.g_neuron[11].saturated[4]``.
-M2 lies 185.8 ps below it, 7.8 ps over the limit, so the check failed in run 14, and this miss stands.
-Its end registers, the FIFO head ``spk_data``, are reached at 816.4 ps by their worst path from any start point, but the check counts only the paths from M1.
+These figures come from the script as it stands, run on run 17's final database.
+M1 is the slowest stage, on the path from ``g_lane[11].u_lane.sum[8]`` to ``u_membrane.g_neuron[11].saturated[2]``.
+M2 lies 159.8 ps below it, within the limit, so the check passed in run 17.
+Its end registers, the FIFO head ``spk_data``, are reached at 815.3 ps by their worst path from any start point, but the check counts only the paths from M1.
+
 Up to run 13 the script timed routed databases without their wires, because the extracted parasitics reach the timer only through a SPEF file, and it then read the same run at P 570.2, A 574.2, M1 618.3 and M2 525.6 ps.
 The Vt-swap stage takes the cells of such paths to SLVT.
+
+Run 14 missed this target, with M1 at 854.8 ps and M2 185.8 ps below it.
+M1's worst path then carried 75.4 ps of clock skew, from a lane register behind its clock gate to a membrane register that the routed tree clocked early, and the placement estimates of the clock tree stage had seen only a few ps of it.
+The ECO therefore moves the membrane's ``saturated`` registers, which end M1 and start M2, when the routed tree clocks them too early.
+The registers of each leaf whose mean arrival at SS lies more than 10 ps before the ``clk`` mean go behind a ``BUFx4`` clock buffer of their own at their centre, and behind a second one if they are still that early.
+This is the ECO's first step, ahead of every hold repair, so the repairs see the later clock.
+It shortens M1 and lengthens M2, which has some 200 ps to spare.
+Run 17 is the first complete run with this step.
+It moved 150 registers on 33 leaves, which the routed tree clocked 10.0 to 20.3 ps before the mean, behind one buffer each.
 
 Memories
 --------
@@ -346,7 +356,7 @@ The testbench's workload run measures the worst of four timesteps of the benchma
      - Cycles per timestep
    * - estimate above
      - about 3,280
-   * - run 14
+   * - run 17
      - 3,294
    * - RTL with the narrowed lane registers (CI)
      - 3,294
@@ -408,7 +418,7 @@ scan ports (shift mode)                        4 ns       10 ns        5.97 ns
 Inside, that time covers the wire from the pin, the setup of the first register (or the clock-to-output of the last one) and the 5% derate.
 Every output is driven straight from a register, and every input goes to a register through little more than its load enable.
 The tightest is the weight load at 377 ps, whose registers sit in the weight pair's channel, straight below its pins.
-In run 14 sign-off found +28.9 ps at SS from ``spk_ready`` and +32.4 ps from ``wload_valid``, against +19.4 ps for the block's worst path, a membrane macro read, and the integration notes give the margin of every interface.
+In run 17 sign-off found +25.7 ps at SS from ``spk_ready`` and +22.0 ps from ``wload_valid``, against +18.2 ps for the block's worst path, a membrane macro read, and the integration notes give the margin of every interface.
 ``spk_ready`` is the one input that steers logic in the same cycle (the FIFO pop), and it has 417 ps for a few gates.
 
 In functional operation ``scan_in`` reaches only SI pins that ``scan_en`` deselects, and ``scan_out`` carries no meaning, so the scan ports have no outside budget there and are timed over the whole period.
@@ -439,7 +449,7 @@ The groups are put on a short path from the ``scan_in`` buffer to the ``scan_out
 The SI pins are moved onto their new predecessors, and the buffers left on the old links are removed.
 In run 7h, on the placement and tree of run 7, this took the links between two leaf nets from 5,447 to 1,622 and the hold buffers before the detailed route from 8,144 to 3,559.
 
-.. list-table:: Scan chains of run 14
+.. list-table:: Scan chains of run 17
    :header-rows: 1
 
    * - Chain
@@ -451,8 +461,8 @@ In run 7h, on the placement and tree of run 7, this took the links between two l
    * - all
      - 7,624 (7,325 synthesized registers and 299 clones)
 
-The shift simulation script shifts a pattern through every chain of the final netlist, and in run 14 it found the eight chains of 953 flops above.
-It reports lengths only, and the split of chain 0 is the count of run 13, which was not repeated for run 14.
+The shift simulation script shifts a pattern through every chain of the final netlist, and in run 17 it found the eight chains of 953 flops above.
+It reports lengths only, and the split of chain 0 was counted from the clock sinks of run 17's sign-off timing (159 ``ring_clk`` sinks, the latch among them).
 
 Clock gates
 ~~~~~~~~~~~
@@ -468,7 +478,7 @@ After placement, no register may drive more than 24 loads through its buffers.
 The advance, the filter broadcast, the settings, the group select, the accumulator start and the tile-channel-end token all exceed that.
 A flow stage after global placement clones each of these registers from placed timing, groups its loads by location, and leaves the clones in the scan chains.
 In run 7 it added 295 clones.
-The fanout script checks the limit after placement, and found no register output over 24 in run 14.
+The fanout script checks the limit after placement, and found no register output over 24 in run 17.
 
 Floorplan
 ---------
@@ -512,9 +522,9 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
      - 236.736 x 147.960 um (1.600:1), 35,027 um2 against the goal of 35,028 um2
    * - core
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
-   * - utilization at the floorplan, run 14
+   * - utilization at the floorplan, run 17
      - 54.0%
-   * - utilization routed, run 14
+   * - utilization routed, run 17
      - 59.6%
 
 The floorplan stage still stops if the macro pins would leave the M4 tracks, and reports the utilization that the present netlist gives.
@@ -589,33 +599,34 @@ Four changes follow the tool, each because the stock tree failed a check:
 
 The scan chains are then ordered again on the built tree (see Scan), and setup and hold are repaired with propagated clocks in a stage of their own.
 From the tree on, the port delays count from the register nearest the mean clock arrival.
+After the detailed route, the ECO puts membrane registers that the routed tree clocks early behind clock buffers of their own (see Stage budgets).
 
-.. list-table:: Clock tree at sign-off, run 14
+.. list-table:: Clock tree at sign-off, run 17
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Run 14
+     - Run 17
      - Limit
    * - ``clk`` mean arrival at the registers, SS
-     - 304.9 ps
+     - 305.2 ps
      -
    * - ``clk`` skew, SS
-     - 83.3 ps
+     - 85.1 ps
      -
    * - ``clk`` port registers against the mean arrival, SS
-     - 19.9 ps
+     - 21.3 ps
      - 44 ps (5% of the period)
    * - ``ring_clk`` mean arrival, SS
-     - 168.4 ps
+     - 168.1 ps
      -
    * - worst clock-pin slew, TT
-     - 33.0 ps (0 of 7,625 pins over the limit)
+     - 33.9 ps (0 of 7,625 pins over the limit)
      - 60 ps
 
-In run 14 the ``ring_clk`` tree was 136.5 ps shallower than the ``clk`` tree at SS.
+In run 17 the ``ring_clk`` tree was 137.1 ps shallower than the ``clk`` tree at SS.
 Run 13 had one clock pin over the slew limit, ``pending_settings[31]`` at 62.1 ps at TT.
-In run 14 no clock pin is over it and every ``clk`` port register lies within its limit, so the ``clocks`` check passed.
+In runs 14 and 17 no clock pin is over it and every ``clk`` port register lies within its limit, so the ``clocks`` check passed.
 In functional mode the two clocks meet only through synchronizers, but in shift mode the tester drives them in phase, so the paths from the ring's shadow into the core's settings are timed there and need hold delay.
 
 Hold margins
@@ -646,12 +657,12 @@ Each repair keeps a margin over that, because the wires change after it:
      - detailed route
    * - ECO
      - shift on the extracted layout, then functional on the placement estimate
-     - 15 ps
+     - 15 ps in shift, 25 ps functional
      - every net routed again
 
-The ECO routes every net again after its repair, which moved hold by up to 9 ps in the first pass, so it keeps 15 ps.
-In run 14 sign-off found no hold miss, with a worst hold slack of +14.0 ps at FF, +20.8 ps at TT and +23.2 ps at SS in both modes.
-Each is a scan link into an SI pin, from ``u_membrane.g_neuron[15].zero`` to ``g_lane[15].u_lane.sum[2]`` at SS and TT, and from ``u_filter.next_filter[563]`` to ``g_lane[5].u_lane.partial[41]`` at FF.
+The ECO routes every net again after its repair, which moved hold at FF by 14 ps in run 11 and by 20 ps in run 12, so it keeps 25 ps in the functional mode.
+In run 17 sign-off found no hold miss, with a worst hold slack of +11.4 ps at FF, +20.6 ps at TT and +22.9 ps at SS in both modes.
+Each is a scan link into an SI pin, from a clone of ``u_membrane.g_neuron[15].zero`` to ``g_lane[15].u_lane.sum[2]`` at SS and TT, and from ``u_filter.next_filter[563]`` to ``g_lane[5].u_lane.partial[41]`` at FF.
 
 Power grid
 ----------
@@ -703,12 +714,12 @@ The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 
 Their current is drawn in the north band, so the straps there carry most of it.
 We design the grid for 2% (12.6 mV), to leave room for the logic power of the workload.
 
-.. list-table:: Workload power and static IR drop at SS, run 14
+.. list-table:: Workload power and static IR drop at SS, run 17
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Run 14
+     - Run 17
    * - power of the ``workload`` testbench run
      - 105.4 mW (83.8 mW in the macros, 2.1 mW leakage)
    * - current on each rail, and over the core
@@ -728,7 +739,7 @@ Threshold voltage
 
 Synthesis and repair draw from the LVT and SLVT libraries, and RVT is used only for the clock gates that the RTL instantiates.
 SLVT may make up at most 32% of the cells, for the chip's leakage budget, and LVT is unrestricted.
-The project's SLVT script counts the share on the final netlist, which was 0.11% (78 of 69,430 cells) in run 14.
+The project's SLVT script counts the share on the final netlist, which was 0.11% (78 of 69,548 cells) in run 17.
 
 Results
 -------
