@@ -241,7 +241,7 @@ The specification's port budgets count instead from the mean clock arrival at th
 
 T is the clock period, A the mean arrival and the budget the specification's outside delay of the port, whose minimum is 0 for every port.
 Outputs are read at the specification's load of the port (5 fF on the north edge, 10 fF on the south edge).
-For example, in the views of run 14 the weight-load inputs at SS need at most 22.5 ps of setup, so with A = 269.3 ps they leave 889 - 27 - 22.5 - 269.3 - 485 = 85.2 ps to the 485 ps budget.
+For example, in the views of run 17 the weight-load inputs at SS need at most 33.2 ps of setup, so with A = 269.5 ps they leave 889 - 27 - 33.2 - 269.5 - 485 = 74.3 ps to the 485 ps budget.
 Each figure is the worst over the interface's bits and over rising and falling data.
 
 Note that the models carry no on-chip variation.
@@ -249,11 +249,11 @@ For one arc, the setup of ``wload_valid`` in run 13, the SS model gave 30.1 ps, 
 This comparison was not repeated on the views of run 17.
 The last table therefore gives the slack of the same ports timed flat from the delivered netlist, SPEF and SDC, with the derate and the budgets, as sign-off judges them but without its input drivers.
 The chip's timing run should derate the block's arcs by 5% as well, or keep the difference between the two tables in hand.
-In run 14 the models give ``scan_in[0]`` a hold margin of -31.7 ps at SS and -33.3 ps at FF against the ``ring_clk`` mean arrival.
+In run 17 the models give ``scan_in[0]`` a hold margin of -31.3 ps at SS and -32.9 ps at FF against the ``ring_clk`` mean arrival.
 The flat timing has no hold path from this input to compare with, because its input delay is set against ``clk`` and the functional constraints check no hold from ``clk`` to ``ring_clk``.
-The scan row of the flat table (27.1 ps at SS, 18.0 ps at FF) is the slack of ``scan_in[6]`` at SS and ``scan_in[7]`` at FF, and the +12.8 ps and +0.1 ps once quoted for run 12 were likewise those of ``scan_in[2]``.
+The scan row of the flat table (26.1 ps at SS, 17.9 ps at FF) is the slack of ``scan_in[6]`` at SS and ``scan_in[7]`` at FF, and the +12.8 ps and +0.1 ps once quoted for run 12 were likewise those of ``scan_in[2]``.
 The input is static in functional operation and only matters while the chains shift, where both clocks run in phase and the shift constraints launch the scan inputs at the mean ``clk`` arrival.
-A launch from the chip's own ``clk`` tree, balanced to the block's ``clk`` insertion delay, therefore comes 129.6 ps after the ``ring_clk`` mean at SS and 72.2 ps after it at FF (run 14's table of clock arrivals below), which leaves about +97.9 ps at SS and +38.9 ps at FF.
+A launch from the chip's own ``clk`` tree, balanced to the block's ``clk`` insertion delay, therefore comes 130.1 ps after the ``ring_clk`` mean at SS and 72.5 ps after it at FF (run 17's table of clock arrivals below), which leaves about +98.8 ps at SS and +39.6 ps at FF.
 These two figures are derived from the two tables and were not timed flat, so the chip's timing run should check the hold of this input against ``ring_clk`` in its shift mode.
 
 ``scan_en`` has no arcs in the functional models, because the mode holds it at 0.
@@ -261,7 +261,6 @@ These two figures are derived from the two tables and were not timed flat, so th
 The scan ports have no outside budget in the functional mode and are timed over the whole period.
 The resets have recovery arcs only and are left out of the tables.
 ``make interface-timing VIEWS_RUN='run N'`` writes the tables again from the views in ``build/sce/views``.
-The tables below are still those of run 14's views, because they were not written again for run 17, and so are the worked example and the ``scan_in[0]`` figures above.
 
 .. include:: interface_timing.rst
 

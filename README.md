@@ -6,57 +6,53 @@ It is built as one flat ASAP7 hard macro, `sce`, at 1.125 GHz (889 ps) with ten 
 
 ![Routed sce block](doc/layout.png)
 
-The picture is the routed block of run 14, release 1.0 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
+The picture is the routed block of run 17, release 1.1 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
 
-**Release 1.0 is commit `cf07fc4` (tag `v1.0`).** It was built as run 14 (`runs/table.rst`), one uninterrupted `make signoff THREADS=12` from a fresh clone of that commit with an empty build folder, which took 2 h 45 min.
-Its sign-off ended SIGNOFF PASS with 28 checks passed, and `signoff run signoff/sce.toml --release` then passed with 29 on the same build (`runs/release_1_0.rst`).
+**Release 1.1 is commit `a5989df` (tag `v1.1`), and the block is signed off at every target of the specification.**
+It was built as run 17 (`runs/table.rst`), one uninterrupted `make signoff THREADS=12` from a fresh clone of that commit with an empty build folder, which took 5 h 46 min.
+Its sign-off ended SIGNOFF PASS with 28 checks passed, every project script passed after it, and `make signoff` ended with exit status 0.
+`signoff run signoff/sce.toml --release` then passed with 29 checks on the same build (`runs/release_1_1.rst`).
+`signoff/pending` is empty.
 
-**One target of the specification is missed, so the block is not signed off.**
-The project's stage-balance script failed after the sign-off of run 14: M2 measures 669.0 ps against M1's 854.8 ps at SS, 185.8 ps apart where the specification allows 178 ps.
-The miss stood in `signoff/pending` as a row of the project's own. The row is taken out for run 17, a closing run with the ECO step below that judges the target again, and returns with that run's figures if the target is missed again.
-Because that script failed, `make signoff` ended with exit status 2, and the floorplan check after it was run by hand on the same build (pass).
-Every other project script passed inside the run.
-
-M1's worst path runs from a lane register behind its clock gate to a membrane register on the tree of the free-running registers.
-The two clock paths share only the `clk` port, so the 5% derate applies to both in full, and the routed tree clocks the lane some 20 ps after the mean and the membrane register some 20 ps before it (`runs/closure.rst`, after release 1.0).
-The routed-database ECO now moves such membrane registers behind clock buffers of their own (`flow/eco.tcl`, `cae076d`).
-On run 14's first route, which run 16 built again, that took the spread from 179.5 to 155.7 ps (trial 16a, before the ECO's repairs and second route).
-No complete run has been made with the change, because on the day a closing run would have taken more than five hours (the first detailed route of run 16 alone took 1 h 54 min).
-A tree-stage change tried earlier for the same miss (clock gates fed higher in the tree from 10 ps of lateness) made M1 longer and was taken back (trial 15a).
+Release 1.0 (commit `cf07fc4`, tag `v1.0`, run 14) had passed the sign-off but missed the stage-balance target by 7.8 ps (M1 854.8 ps, M2 669.0 ps).
+M1's worst path runs from a lane register behind its clock gate to a membrane register on the tree of the free-running registers, and the two clock paths share only the `clk` port.
+Since then the routed-database ECO moves membrane registers that the routed tree clocks more than 10 ps early behind clock buffers of their own (`flow/eco.tcl`, `cae076d`).
+In run 17 it moved 150 registers behind 33 buffers, and M1 fell to 830.1 ps, 159.8 ps from M2 (limit 178 ps).
+The cause, the attempts and the figures are in `runs/closure.rst` (after release 1.0, and the closing run, run 17).
 
 Other points that stay open or unexamined:
 
 | Point | Where it is described |
 |---|---|
-| The timing models give `scan_in[0]` a hold margin of -31.7 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +97.9 ps at SS and +38.9 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
+| The timing models of run 17 give `scan_in[0]` a hold margin of -31.3 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +98.8 ps at SS and +39.6 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
-| 12,001 hold buffers, most of them from the ECO's 25 ps hold margin | `runs/closure.rst`, run 14 |
+| 12,242 hold buffers in run 17, most of them from the ECO's 25 ps hold margin | `runs/closure.rst`, run 17 |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
 ## Targets and results
 
-Figures come from the sign-off of run 14 (RTL `833acdb`, flow `cf07fc4`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 14's recorded figures.
+Figures come from the sign-off of run 17 (RTL `833acdb`, flow `a5989df`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 17's recorded figures.
 Power and IR drop are estimates, because the fakeram views are typical only.
 
 | Target (specification) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +19.4 ps at SS (+120.2 ps at TT, +156.6 ps at FF) | sign-off `slack` | met |
-| Hold met at FF with 8 ps uncertainty | hold slack +14.0 ps at FF, +20.8 ps at TT, +23.2 ps at SS, both modes | sign-off `slack` | met |
-| Clock tree | latency 305 ps, skew 83 ps at SS; `clk` port registers within 19.9 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 33.0 ps at TT (limit 60) | sign-off `clocks` | met |
+| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +18.2 ps at SS (+119.6 ps at TT, +156.4 ps at FF) | sign-off `slack` | met |
+| Hold met at FF with 8 ps uncertainty | hold slack +11.4 ps at FF, +20.6 ps at TT, +22.9 ps at SS, both modes | sign-off `slack` | met |
+| Clock tree | latency 305 ps, skew 85 ps at SS; `clk` port registers within 21.3 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 33.9 ps at TT (limit 60) | sign-off `clocks` | met |
 | Ring clock 10 ns, asynchronous | crossings through two-flop synchronizers and a qualified holding register, all listed | sign-off `crossings`, `exceptions` | met |
-| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +14.0 ps at FF | sign-off `slack` | met |
+| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +11.4 ps at FF | sign-off `slack` | met |
 | Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns, scan ports in `func` 0 | held in the SDC through `at_mean_arrival` | sign-off `sdc` | met |
 | Throughput: 32 x 32 x 8 from 16 channels at 10% within 5,000 cycles | 3,294 cycles, worst of four timesteps | bench run `workload` | met |
 | Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan, 59.6% routed | `make check-floorplan`, sign-off `size` | met |
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
 | Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 1.57% VSS at 105.4 mW of workload power | sign-off `ir`, `power` | met |
-| SLVT at most 32% of cells | 0.11% (78 of 69,430 cells) | `scripts/check_vt.tcl` | met |
+| SLVT at most 32% of cells | 0.11% (78 of 69,548 cells) | `scripts/check_vt.tcl` | met |
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles | `scripts/stage_balance.tcl` | met |
-| Stage balance: within 178 ps of the slowest stage | P 808.3, A 715.9, M1 854.8, M2 669.0 ps (spread 185.8 ps) | `scripts/stage_balance.tcl` | missed by 7.8 ps |
+| Stage balance: within 178 ps of the slowest stage | P 813.8, A 713.6, M1 830.1, M2 670.2 ps (spread 159.8 ps) | `scripts/stage_balance.tcl` | met |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,624 register outputs) | `scripts/check_fanout.tcl` | met |
 | Full scan, eight chains within ten flops | 953 flops in each chain; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,597 synthesized, 69,430 routed with the tree, repair, 12,001 hold buffers and scan | sign-off `size` | reported |
+| About 50,000 placed cells | 55,597 synthesized, 69,548 routed with the tree, repair, 12,242 hold buffers and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
 | Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`, 6 of 6 items) | sign-off `equiv`, `rtl` | met |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
@@ -68,7 +64,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 
 `make views` writes the views of the finished block into `build/sce/views` and reads them back in a fresh session (`scripts/check_views.tcl`).
 The integration notes (`doc/integration.rst`) give the pins, the grid, the clocks, the interface timing and the test protocol for the chip team.
-The views of release 1.0 are those of run 14, and `runs/release_1_0.rst` lists their sizes and checksums.
+The views of release 1.1 are those of run 17, and `runs/release_1_1.rst` lists their sizes and checksums.
 
 | File | Contents |
 |---|---|
@@ -85,7 +81,7 @@ The RTL was frozen at commit `dfe6ac0`.
 One change followed, in commit `833acdb`: the lane's stage P registers keep only their significant bits (sums 8 to 0, carries 9 to 1), because run 7g's comparison with the RTL found no partner for the 544 copies of the top bit that synthesis had merged.
 `make lane-equiv` proves the new lane equivalent to the frozen one.
 The outline stays that of the freeze: the die is 236.736 x 147.960 um (35,027 um2), given to the floorplan as a setting.
-Routed in run 14, the standard cells cover 8,507 um2 (69,430 cells, taps and fill aside), beside 11,236 um2 of macros.
+Routed in run 17, the standard cells cover 8,518 um2 (69,548 cells, taps and fill aside), beside 11,236 um2 of macros.
 
 ## Building and testing
 
