@@ -34,4 +34,9 @@ if {$corner eq "ss"} {
   file copy -force $build/6_final.v $views/sce.v
   file copy -force $build/6_final.spef $views/sce.spef
   file copy -force $build/6_final.gds $views/sce.gds
+
+  # file copy keeps the source's date, which would leave the views older than the GDS for make
+  foreach copied {sce.v sce.spef sce.gds} {
+    file mtime $views/$copied [clock seconds]
+  }
 }

@@ -124,7 +124,13 @@ The first 16 hex digits of each file's SHA-256 identify the release's files:
      - ``fcc3bd74c4ef5093``
 
 The views are not committed, since they are built from the release commit.
-Whether another build of the same commit gives the same bytes was not checked.
+Whether a whole new build of the same commit gives the same bytes was not checked.
+
+After the release, ``make interface-timing`` in the release clone started to write the views again although nothing had changed, and was stopped before it wrote a file.
+The views stage copied the netlist, SPEF and GDS with Tcl's ``file copy``, which keeps the source's date, so make found the views older than the GDS.
+The stage now dates the copies at the time they are made (``flow/views.tcl``, after release 1.1).
+With that change the views were written again from run 17's database in the same clone, at 12 threads, and all seven files came out byte for byte as listed above, after which a second ``make views`` only read them back.
+The interface timing tables of run 17 were written by running ``scripts/port_timing.tcl`` and ``scripts/interface_timing.py`` directly, as the make target does.
 
 What stays open
 ---------------
