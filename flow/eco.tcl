@@ -328,9 +328,19 @@ puts "eco: [llength $split_nets] scan enable nets split under $scan_buffers buff
 
 # The resizer builds the parasitics of a repaired net from the routing
 # guides that the database keeps, and stopped on a net whose guides reach
-# one of its seven pins (RSZ-0074). The functional repairs therefore run on
-# placement estimates.
+# one of its seven pins (RSZ-0074). It therefore estimates the nets that
+# it repairs from placement. Every other net keeps its routed parasitics:
+# on placement estimates alone, run 17's functional hold repair read the
+# scan links up to 7 ps better than the route (25.3 ps against 17.9 ps at
+# g_lane[5].u_lane.partial[41] SI, 11.4 ps after the second route) and
+# padded 7,324 endpoints with 6,995 buffers to cover that. read_spef
+# replaces every estimate, so the nets made since the extraction (the
+# buffers above) carry no wire, and nets whose pins changed keep their
+# routed wire.
 estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_3_eco_before.spef
+}
 
 # repair_design leaves alone a net that case analysis holds, so the scan
 # enable tree is repaired with the case analysis lifted. Sign-off found 42
