@@ -700,7 +700,7 @@ The closing run (run 17)
 ------------------------
 
 Run 17 was one uninterrupted ``make signoff THREADS=12`` from a fresh clone of commit ``a5989df`` with an empty build folder, from 14:49 to 20:35 (20,761 s), with the ECO's stage-boundary step of ``cae076d``.
-Its first route was run 16's again, byte for byte (``6_2_route.odb`` of 101,417,365 bytes in both).
+Its first route was run 16's again: ``cmp`` found the two ``6_2_route.odb`` files (101,417,365 bytes each) identical.
 The ECO then moved the same 150 ``saturated`` registers on 33 leaves as trial 16a::
 
     eco: 6 saturated registers on clknet_leaf_180_clk_regs at -19.9 ps from the clk mean (304.5 ps), now +5.3 ps behind 1 buffers
@@ -762,9 +762,9 @@ The stage-balance row was taken out of ``signoff/pending`` before the run (``a59
    * - worst clock-pin slew at TT
      - 33.0 ps
      - 33.9 ps
-   * - hold buffers (``cts_repair``, shift-mode stage, ECO)
-     - 12,001 (4,791, 258, 6,952)
-     - 12,242 (4,791, 258, 7,193)
+   * - hold buffers (``cts_repair``, global route, shift-mode stage, ECO)
+     - 12,001 (4,791, not counted, 258, 6,952)
+     - 12,296 (4,791, 54, 258, 7,193)
    * - SLVT share of the cells
      - 0.11% (78 cells)
      - 0.11%

@@ -140,5 +140,5 @@ The points below are weaknesses that we know of, none of them a miss:
 
 - The timing models give ``scan_in[0]`` a hold margin of -31.3 ps at SS against the ``ring_clk`` mean arrival. Launched at the ``clk`` mean, as in shift mode, that becomes about +98.8 ps at SS and +39.6 ps at FF, derived from the models' tables of run 17 and not timed flat (integration notes, Interface timing).
 - Three mutants survive the port testbench (27 of 30 caught, ``doc/verification.rst``).
-- 12,242 hold buffers, most from the ECO's 25 ps hold margin at FF.
+- 12,296 hold buffers, most from the ECO's 25 ps hold margin at FF (this record first gave 12,242, which left out the 54 of the global-route stage; ``runs/hold_census.rst``).
 - The causes of a missing ``clk`` arrival in tree trial 12b and of DRT-1231 in incremental routes were not examined.

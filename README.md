@@ -26,7 +26,7 @@ Other points that stay open or unexamined:
 |---|---|
 | The timing models of run 17 give `scan_in[0]` a hold margin of -31.3 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +98.8 ps at SS and +39.6 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
-| 12,242 hold buffers in run 17, most of them from the ECO's 25 ps hold margin | `runs/closure.rst`, run 17 |
+| 12,296 hold buffers in run 17, most of them from the ECO's 25 ps hold margin on placement estimates | `runs/hold_census.rst` |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
 ## Targets and results
@@ -52,7 +52,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 | Stage balance: within 178 ps of the slowest stage | P 813.8, A 713.6, M1 830.1, M2 670.2 ps (spread 159.8 ps) | `scripts/stage_balance.tcl` | met |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,624 register outputs) | `scripts/check_fanout.tcl` | met |
 | Full scan, eight chains within ten flops | 953 flops in each chain; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,597 synthesized, 69,548 routed with the tree, repair, 12,242 hold buffers and scan | sign-off `size` | reported |
+| About 50,000 placed cells | 55,597 synthesized, 69,548 routed with the tree, repair, 12,296 hold buffers and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
 | Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`, 6 of 6 items) | sign-off `equiv`, `rtl` | met |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
