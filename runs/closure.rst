@@ -786,5 +786,6 @@ Next work
 
 - Stage balance passes in run 17 with 18.2 ps to spare. M2 is now the shortest stage by 159.8 ps, and its worst path starts at a ``saturated`` register that the ECO's step leaves in place, so the spread will follow M1 and that register.
 - The gated and free-running registers of ``clk`` hang on separate trees that meet only at the port, so every path between them carries the full 5% derate on both sides. A common trunk for both trees would give reconvergence credit on the shared part, for M1 and for every other path between a lane and the membrane.
-- Hold buffers: the ECO pads some 7,300 endpoints to 25 ps at FF, and run 14's second route moved hold by 11 ps. A margin of about 20 ps would still cover that, with fewer buffers.
+- Hold buffers: the ECO padded 7,324 endpoints to 25 ps at FF on placement estimates. Its repair now reads the routed parasitics of the nets it does not change, with a 20 ps margin, and the Vt swap takes setup paths under 20 ps; trial 18b, continued from run 17's first route, signed off with 8,427 hold buffers instead of 12,296, setup +22.3 ps and hold +15.5 ps (``runs/hold_census.rst``). A closing run of that flow from a fresh clone has not been made.
+- Not examined: why the resizer's ``RSZ-0032`` line reported 564 hold buffers in trial 18's ECO while the database gained 3,126.
 - Not examined: why our tree stage found no ``clk`` arrival at ``u_core_reset_sync.stage1`` in trial 12b, and why the detailed router found no access point for an untouched SE pin in the incremental routes of the clock-pin stage.

@@ -528,3 +528,25 @@ The final row uses parasitics extracted from the routed layout.
      - 69,548
      - 8,518
      - SIGNOFF PASS (28 checks) and every project script passed; stage balance P 813.8, A 713.6, M1 830.1, M2 670.2 ps (spread 159.8, limit 178); the ECO moved 150 ``saturated`` registers behind 33 clock buffers (closure record)
+   * - 18
+     - ``833acdb``
+     - trial: run 17's build continued from its first route with the ECO's repair on routed parasitics and a 20 ps hold margin (``f61ae27``, 12 threads)
+     - 15.0
+     - 0
+     - 16.3
+     - 0
+     - 0
+     - 65,691
+     - 8,237
+     - SIGNOFF PASS (28 checks), every project script passed; 8,427 hold buffers against 12,296; setup 3.2 ps below run 17 (hold census record)
+   * - 18b
+     - ``833acdb``
+     - trial: trial 18 continued from its ECO with the Vt swap of setup paths under 20 ps (``ae452f5``)
+     - 22.3
+     - 0
+     - 15.5
+     - 0
+     - 0
+     - 65,691
+     - 8,237
+     - SIGNOFF PASS (28 checks), every project script passed; 37 cells to SLVT (0.12%); stage balance P 806.2, A 712.1, M1 827.0, M2 667.3 ps; not a fresh-clone run (hold census record)

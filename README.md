@@ -20,13 +20,18 @@ Since then the routed-database ECO moves membrane registers that the routed tree
 In run 17 it moved 150 registers behind 33 buffers, and M1 fell to 830.1 ps, 159.8 ps from M2 (limit 178 ps).
 The cause, the attempts and the figures are in `runs/closure.rst` (after release 1.0, and the closing run, run 17).
 
+The flow has changed since the release, in two places.
+The ECO on the routed database now repairs on the routed parasitics of the nets it does not change, with a hold margin of 20 ps instead of 25 ps on placement estimates (`f61ae27`), and the Vt swap takes setup paths under 20 ps at SS instead of 5 ps (`ae452f5`).
+Trial 18b tested both on run 17's build, continued from its first route at 12 threads: SIGNOFF PASS with 28 checks and every project script passed, setup +22.3 ps at SS, hold +15.5 ps at FF, 65,691 cells and 8,237 um2 (8,427 hold buffers, against 12,296).
+It was not one `make signoff` from a fresh clone, so the targets table below stays that of run 17 and release 1.1 until a closing run of the new flow (`runs/hold_census.rst`).
+
 Other points that stay open or unexamined:
 
 | Point | Where it is described |
 |---|---|
 | The timing models of run 17 give `scan_in[0]` a hold margin of -31.3 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +98.8 ps at SS and +39.6 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
-| 12,296 hold buffers in run 17, most of them from the ECO's 25 ps hold margin on placement estimates | `runs/hold_census.rst` |
+| 12,296 hold buffers in run 17, most of them from the ECO's 25 ps hold margin on placement estimates; the flow after the release cuts them to 8,427 in trial 18b, which is not a closing run | `runs/hold_census.rst` |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
 ## Targets and results
@@ -105,7 +110,7 @@ The project needs the installed `signoff` command (the sign-off), Yosys with `re
 | `model/` | bit-exact reference model, its checks, and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with their settings |
-| `scripts/` | the project's own checks: floorplan, fanout, Vt share, stage balance and latency, scan shift and four-state reset simulations |
+| `scripts/` | the project's own checks: floorplan, fanout, Vt share, stage balance and latency, scan shift and four-state reset simulations; reports such as the hold-buffer census |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, flow, verification, design review |
 | `runs/` | run table and records of the runs that decided something |
