@@ -531,7 +531,7 @@ ECO on the routed database
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
 #. A register whose clock pin still reads over 55 ps of slew at SS gets a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree. This is a guard behind the tree stage's leaf groups, for a pin that the route makes slower than its estimate.
 #. Each net of the ``scan_en`` tree whose worst pin reads over 200 ps of slew at SS on the routed parasitics has its pins cut into compact groups of at most 12, each under a ``BUFx4`` at its centre. Placement estimates read these nets far below their routed slew, and in run 12 the port buffer's net of 56 SE pins read 337 ps after the first route (the limit is 320 ps).
-#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 25 ps, because the second route moved hold at FF by 14 ps in run 11 and by 20 ps in run 12. These repairs run on placement estimates, because the resizer builds a repaired net's parasitics from the routing guides that the database keeps and stopped on one whose guides reach one of its seven pins (RSZ-0074).
+#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 20 ps. The resizer estimates the nets it repairs from placement, because it builds a repaired net's parasitics from the routing guides that the database keeps when it has no estimate, and stopped on one whose guides reach one of its seven pins (RSZ-0074). Every other net keeps the parasitics extracted from the first route (``estimate_parasitics -placement``, then ``read_spef``). Up to release 1.1 all nets were estimated from placement, with a 25 ps margin, which padded 7,324 endpoints in run 17; on routed parasitics with 20 ps, trial 18 padded 3,302 and ended with 4,000 fewer hold buffers and hold +16.3 ps at FF, against +11.4 ps (``runs/hold_census.rst``).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
 #. The block is routed again globally, every signal wire is destroyed, and the detailed router routes it all from the new guides.
 
@@ -542,7 +542,7 @@ Routing everything again moves setup and hold by a few ps, which the margins abo
 Routing everything again leaves a few pins over the slew limits.
 ``flow/eco_swap.tcl`` then swaps the driver of each net with a data pin over 300 ps at SS (Liberty's limit is 320 ps), or a clock pin over 60 ps, to its SLVT twin, which has the same footprint and pins, so the wires stay as they are.
 A clock pin whose slew comes from its leaf wire is not helped by this, and needs a buffer of its own in the tree stage.
-The same stage then swaps the LVT cells of every path with less than 5 ps of setup slack at SS to their SLVT twins, round by round, because the second route can leave a few endpoints short (run 11: -10.5 ps on nine paths from the membrane macros of bank 1 and from ``wload_valid``).
+The same stage then swaps the LVT cells of every path with less than 20 ps of setup slack at SS to their SLVT twins, round by round, because the second route can leave a few endpoints short (run 11: -10.5 ps on nine paths from the membrane macros of bank 1 and from ``wload_valid``). The limit was 5 ps up to release 1.1; trial 18's ECO left +15.0 ps, below run 17's +18.2 ps, and the swap of 37 cells on 5 paths under 20 ps gave +22.3 ps (trial 18b).
 Clock buffers on those paths are left alone, because a faster root buffer moves the reference register of the port delays (run 11b missed hold at ``scan_in[6]`` by 0.3 ps that way), and run 11c took 76 cells to SLVT for +15.6 ps at SS.
 A faster cell also shortens the hold paths through it, and the stage reports hold at both corners afterwards.
 Last, the taps of the port registers change Vt where their registers lie more than 30 ps from the mean ``clk`` arrival at SS, RVT when early and SLVT when late, because routing moved the long taps of run 12 some 20 ps earlier than the tree stage had estimated. On run 12's routed database, before its ECO, the RVT twins moved three such taps from -42.1 to -28.6 ps and from -40.2 to -24.8 ps.

@@ -661,6 +661,7 @@ Each repair keeps a margin over that, because the wires change after it:
      - every net routed again
 
 The ECO routes every net again after its repair, which moved hold at FF by 14 ps in run 11 and by 20 ps in run 12, so it keeps 25 ps in the functional mode.
+These are the margins of release 1.1. Since then the ECO's functional repair reads the routed parasitics of the nets it does not change and keeps 20 ps, which trial 18b, continued from run 17's first route, signed off with 8,427 hold buffers instead of 12,296 and +15.5 ps of hold at FF (``runs/hold_census.rst``).
 In run 17 sign-off found no hold miss, with a worst hold slack of +11.4 ps at FF, +20.6 ps at TT and +22.9 ps at SS in both modes.
 Each is a scan link into an SI pin, from a clone of ``u_membrane.g_neuron[15].zero`` to ``g_lane[15].u_lane.sum[2]`` at SS and TT, and from ``u_filter.next_filter[563]`` to ``g_lane[5].u_lane.partial[41]`` at FF.
 
