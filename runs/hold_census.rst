@@ -95,7 +95,7 @@ No pin read under 5 ps.
 The worst SI pin at the end is ``g_lane[5].u_lane.partial[41]`` at +11.4 ps, which is also the block's worst hold slack at FF in sign-off.
 Its path did not change in the ECO: the same three hold buffers of the tree stage, with the capture clock 5.3 ps later after the second route.
 It read 17.9 ps on the first route, and the ECO did not pad it, because the ECO's functional repair ran on placement estimates for every net (``flow/eco.tcl`` before this change), and those read it at 25.3 ps.
-On the same estimates many scan links read under 25 ps that the routed parasitics put above it, and the 25 ps margin, set to cover what the second route moves (14 ps in run 11, 20 ps in run 12), was paid for on 7,324 endpoints.
+The 25 ps margin was set to cover what the second route moves when the repair judges on placement estimates (14 ps in run 11, 20 ps in run 12, 13.6 ps at this pin in run 17), and it was paid for on 7,324 endpoints, most of them scan links: on the routed first route 6,077 SI pins lay between 15 and 25 ps.
 
 How far the second route moves hold, seen on run 17 (``hold_slack.tcl`` output of both databases, compared pin by pin):
 of the 6,618 SI and D pins under 25 ps at the first route, not counting those of the ``saturated`` registers, whose clocks the ECO delays on purpose, 78 ended lower than they began, by 8.0 ps at most (``g_lane[15].u_lane.sum[2]`` SI, 23.7 to 15.7 ps), and the median rose by 12.1 ps, the ECO's padding.
