@@ -211,7 +211,7 @@ The hold slack at the scan flops' pins in trial 18b (``hold_slack.tcl`` on its f
 
 No pin is under 15 ps, where run 17 had 22.
 
-The routed layout of trial 18b, made by ``make doc/layout.png`` in its clone and copied here, looks as run 17's does:
+The routed layout of trial 18b, made by ``make doc/layout.png`` in its clone and copied here:
 
 .. image:: hold_census_trial18b.png
 The worst, ``g_lane[15].u_lane.sum[2]`` SI at +15.5 ps, is the link that lost most in run 17's second route (23.7 to 15.7 ps).
