@@ -1,51 +1,154 @@
-# Census of the hold buffers of a routed database (SCE_CENSUS_DB): the stage
-# that inserted each one, the endpoint it pads, and how the clocks of the
-# launching and capturing registers relate in the tree. Structure only, no
-# timing. Earlier checkpoints of the same build name the stages.
+# Census of the cells inserted for hold in a routed database (SCE_CENSUS_DB),
+# by stage and kind, with the endpoints they pad and the clocks of those
+# paths. The checkpoints of the same build name the stages, so the database
+# must be the ECO's or a later one.
 
 source flow/setup.tcl
 source flow/registers.tcl
+
+# Kind of a cell, or "" for a cell that is not inserted for hold
+# The resizer names every hold cell hold<N>, on a buffer or, where the kit's
+# delay cells are allowed, on an HB cell. The ECO's own delay cells are
+# eco_delay<N>. The SRAM clock taps are reported in a row of their own but
+# not counted: each macro needs a buffer at its 25 fF clock pin whatever its
+# hold, and it is the feed point above the leaf, not the cell, that covers
+# the macro's 50 ps hold time.
+set counted_kinds {hold_buffer hold_delay_cell eco_delay_cell}
+set reported_kinds {sram_clock_tap}
+
+proc cell_kind {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^hold\d+$} $name]} {
+    if {[string match BUF* $master]} { return hold_buffer }
+    if {[string match HB* $master]} { return hold_delay_cell }
+  } elseif {[regexp {^eco_delay\d+$} $name]} {
+    if {[string match HB* $master]} { return eco_delay_cell }
+  } elseif {[regexp {^macro_clock_buffer\d+$} $name]} {
+    if {[string match BUF* $master]} { return sram_clock_tap }
+  } else {
+    return ""
+  }
+  error "$name is a $master, which is no buffer or delay cell of its kind"
+}
+
+proc is_hold {inst} {
+  expr {[cell_kind $inst] in $::counted_kinds}
+}
+
+# Names of the cells of every kind in a block
+proc kind_names {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[cell_kind $inst] ne ""} { dict set names [$inst getName] 1 }
+  }
+  return $names
+}
+
+# The stage of a cell is the first checkpoint of the unbroken run that ends
+# at the last checkpoint, so a name that a later stage took again after its
+# first cell was removed goes to that later stage.
+proc stage_of {name seen stages} {
+  set found ""
+  foreach stage [lreverse $stages] {
+    if {![dict exists [dict get $seen $stage] $name]} break
+    set found $stage
+  }
+  if {$found eq ""} { error "$name is in no checkpoint up to [lindex $stages end]" }
+  return $found
+}
+
+# Cells and area of a block by stage and kind, beside its standard cells
+# (macros, taps and fillers aside, as in the stage summaries)
+proc count_kinds {block seen stages} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set counts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+    set area [expr {$area + $size}]
+    set kind [cell_kind $inst]
+    if {$kind eq ""} continue
+    set key "[stage_of [$inst getName] $seen $stages]|$kind"
+    lassign [expr {[dict exists $counts $key] ? [dict get $counts $key] : {0 0.0}}] number sum
+    dict set counts $key [list [incr number] [expr {$sum + $size}]]
+  }
+  dict create cells $cells area $area counts $counts
+}
+
+# The test sources the procs above and stops here.
+if {[info exists hold_census_procs]} return
 
 set database [expr {[info exists ::env(SCE_CENSUS_DB)] ? $::env(SCE_CENSUS_DB) : ""}]
 if {![file exists $database]} { fail "no database '$database' in SCE_CENSUS_DB" }
 set folder [file dirname $database]
 
-# Hold buffers: the names that repair_timing -hold gives, on buffers and delay cells
-proc is_hold {inst} {
-  expr {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}
-}
-
-proc hold_names {block} {
-  set names {}
-  foreach inst [$block getInsts] {
-    if {[is_hold $inst]} { dict set names [$inst getName] 1 }
-  }
-  return $names
-}
-
-# Stage of each hold buffer, from the checkpoints that came before
-set stages {5_4_cts_repair 6_1_grt 6_1_shift_hold 6_3_eco}
+# kinds in each checkpoint before the database
+set stages {5_2_cts 5_4_cts_repair 6_1_grt 6_1_shift_hold 6_3_eco}
 set seen {}
 foreach stage $stages {
   set file $folder/$stage.odb
   if {![file exists $file]} { fail "no checkpoint $file" }
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
-  dict set seen $stage [hold_names [[$db getChip] getBlock]]
+  if {[catch {dict set seen $stage [kind_names [[$db getChip] getBlock]]} message]} { fail "$stage: $message" }
   odb::dbDatabase_destroy $db
 }
 
 read_db $database
 set block [ord::get_db_block]
+if {[catch {count_kinds $block $seen $stages} census]} { fail $census }
+set cells [dict get $census cells]
+set area [dict get $census area]
+set counts [dict get $census counts]
 
-proc stage_of {name} {
-  foreach stage $::stages {
-    if {[dict exists [dict get $::seen $stage] $name]} { return $stage }
-  }
-  return later
+proc census_row {label number sum} {
+  format "%-32s %7d %10.1f %8.2f %8.2f" $label $number $sum \
+    [expr {100.0 * $number / $::cells}] [expr {100.0 * $sum / $::area}]
 }
 
-# Clock tree above a register: nets from the port down, the gate passed
+proc kind_total {kind} {
+  set number 0
+  set sum 0.0
+  dict for {key entry} $::counts {
+    if {[lindex [split $key |] 1] ne $kind} continue
+    incr number [lindex $entry 0]
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  list $number $sum
+}
+
+set hold_cells 0
+set hold_area 0.0
+foreach kind $counted_kinds {
+  lassign [kind_total $kind] number sum
+  incr hold_cells $number
+  set hold_area [expr {$hold_area + $sum}]
+}
+if {$hold_cells == 0} { fail "no hold cell in $database" }
+
+puts "hold cells: $hold_cells, [format %.1f $hold_area] um2 in $database"
+puts "standard cells: $cells, [format %.1f $area] um2"
+puts ""
+puts [format "%-32s %7s %10s %8s %8s" "stage and kind" cells um2 "% cells" "% area"]
+foreach stage $stages {
+  foreach kind [concat $counted_kinds $reported_kinds] {
+    if {[dict exists $counts "$stage|$kind"]} { puts [census_row "$stage $kind" {*}[dict get $counts "$stage|$kind"]] }
+  }
+}
+puts ""
+foreach kind [concat $counted_kinds $reported_kinds] {
+  puts [census_row "all $kind" {*}[kind_total $kind]]
+}
+puts [census_row "counted hold cells" $hold_cells $hold_area]
+puts ""
+
+# Walk from each hold cell down through hold cells to the pins it pads,
+# and back up through hold cells to the driver of the padded net.
 proc clock_path {inst} {
   set net [[$inst findITerm CLK] getNet]
   set gate ""
@@ -79,8 +182,6 @@ proc relation {from to} {
   return "$to_root, gated to other gate"
 }
 
-# Walk from each hold buffer down through hold buffers to the pins it pads,
-# and back up through hold buffers to the driver of the padded net.
 proc origin {inst} {
   while {[is_hold $inst]} {
     set net [[$inst findITerm A] getNet]
@@ -113,43 +214,32 @@ proc pin_kind {iterm} {
   return "logic input"
 }
 
-set total 0
-set by_stage {}
-set by_kind {}
+set by_endpoint {}
 set by_relation {}
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} continue
-  incr total
-  set stage [stage_of [$inst getName]]
+  set stage [stage_of [$inst getName] $seen $stages]
   set pins [endpoints $inst]
-  if {[llength $pins] == 0} { fail "hold buffer [$inst getName] reaches no pin" }
+  if {[llength $pins] == 0} { fail "hold cell [$inst getName] reaches no pin" }
   set kinds [lsort -unique [lmap pin $pins {pin_kind $pin}]]
   set kind [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "several kinds"}]
-  dict incr by_stage $stage
-  dict incr by_kind "$stage|$kind"
+  dict incr by_endpoint "$stage|$kind"
   if {$kind in {SI D}} {
     set from [origin $inst]
-    if {$from eq ""} { fail "no driver above hold buffer [$inst getName]" }
+    if {$from eq ""} { fail "no driver above hold cell [$inst getName]" }
     set relations [lsort -unique [lmap pin $pins {relation $from [$pin getInst]}]]
     set key [expr {[llength $relations] == 1 ? [lindex $relations 0] : "several relations"}]
     dict incr by_relation "$kind|$key"
   }
 }
-if {$total == 0} { fail "no hold buffer in $database" }
 
-puts "hold buffers: $total in $database"
-puts [format "%-16s %8s" stage buffers]
-foreach stage [concat $stages later] {
-  if {[dict exists $by_stage $stage]} { puts [format "%-16s %8d" $stage [dict get $by_stage $stage]] }
-}
-puts ""
-puts [format "%-16s %-16s %8s" stage endpoint buffers]
-foreach key [lsort [dict keys $by_kind]] {
+puts [format "%-16s %-16s %8s" stage endpoint cells]
+foreach key [lsort [dict keys $by_endpoint]] {
   lassign [split $key |] stage kind
-  puts [format "%-16s %-16s %8d" $stage $kind [dict get $by_kind $key]]
+  puts [format "%-16s %-16s %8d" $stage $kind [dict get $by_endpoint $key]]
 }
 puts ""
-puts [format "%-4s %-40s %8s" pin "launch and capture clocks" buffers]
+puts [format "%-4s %-40s %8s" pin "launch and capture clocks" cells]
 foreach key [lsort [dict keys $by_relation]] {
   lassign [split $key |] kind relation
   puts [format "%-4s %-40s %8d" $kind $relation [dict get $by_relation $key]]
