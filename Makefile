@@ -193,6 +193,16 @@ stage-balance: $(FINAL_DB)
 
 own-checks: reset-xsim shift-sim check-fanout check-vt stage-balance check-floorplan
 
+# hold census counting on a checkpoint with known hold cells added; it reads
+# the checkpoint as it is and never builds it
+HOLD_CENSUS_TEST_DB ?= $(BUILD)/5_3_restitch.odb
+HOLD_CENSUS_CASE ?= tests/cases/hold_census/known.txt
+
+.PHONY: hold-census-test
+hold-census-test:
+	HOLD_CENSUS_TEST_DB=$(HOLD_CENSUS_TEST_DB) HOLD_CENSUS_CASE=$(HOLD_CENSUS_CASE) \
+	  openroad -no_init -threads 2 -exit scripts/hold_census_test.tcl
+
 # IR-drop feed points at the assumed M8 crossings, from the finished database
 power-sources: $(FINAL_DB)
 	SCE_POWER_DB=$< openroad -no_init -exit flow/power_sources.tcl
