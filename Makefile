@@ -195,7 +195,7 @@ own-checks: reset-xsim shift-sim check-fanout check-vt stage-balance check-floor
 
 # hold census counting on a checkpoint with known hold cells added; it reads
 # the checkpoint as it is and never builds it
-HOLD_CENSUS_TEST_DB ?= $(BUILD)/5_3_restitch.odb
+HOLD_CENSUS_TEST_DB ?= $(BUILD)/5_1_stitch.odb
 HOLD_CENSUS_CASE ?= tests/cases/hold_census/known.txt
 
 .PHONY: hold-census-test

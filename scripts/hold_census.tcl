@@ -9,11 +9,13 @@ source flow/registers.tcl
 # Kind of a cell, or "" for a cell that is not inserted for hold
 # The resizer names every hold cell hold<N>, on a buffer or, where the kit's
 # delay cells are allowed, on an HB cell. The ECO's own delay cells are
-# eco_delay<N>. The SRAM clock taps are reported in a row of their own but
-# not counted: each macro needs a buffer at its 25 fF clock pin whatever its
-# hold, and it is the feed point above the leaf, not the cell, that covers
-# the macro's 50 ps hold time.
-set counted_kinds {hold_buffer hold_delay_cell eco_delay_cell}
+# eco_delay<N>. The lockup latch of chain 0 counts as well, since it is
+# there only to hold the shift from ring_clk to clk against their skew.
+# The SRAM clock taps are reported in a row of their own but not counted:
+# each macro needs a buffer at its 25 fF clock pin whatever its hold, and
+# it is the feed point above the leaf, not the cell, that covers the
+# macro's 50 ps hold time.
+set counted_kinds {hold_buffer hold_delay_cell eco_delay_cell scan_lockup_latch}
 set reported_kinds {sram_clock_tap}
 
 proc cell_kind {inst} {
@@ -24,6 +26,8 @@ proc cell_kind {inst} {
     if {[string match HB* $master]} { return hold_delay_cell }
   } elseif {[regexp {^eco_delay\d+$} $name]} {
     if {[string match HB* $master]} { return eco_delay_cell }
+  } elseif {[regexp {^scan_lockup\d+$} $name]} {
+    if {[string match DLL* $master]} { return scan_lockup_latch }
   } elseif {[regexp {^macro_clock_buffer\d+$} $name]} {
     if {[string match BUF* $master]} { return sram_clock_tap }
   } else {
@@ -88,7 +92,7 @@ if {![file exists $database]} { fail "no database '$database' in SCE_CENSUS_DB" 
 set folder [file dirname $database]
 
 # kinds in each checkpoint before the database
-set stages {5_2_cts 5_4_cts_repair 6_1_grt 6_1_shift_hold 6_3_eco}
+set stages {5_1_stitch 5_2_cts 5_4_cts_repair 6_1_grt 6_1_shift_hold 6_3_eco}
 set seen {}
 foreach stage $stages {
   set file $folder/$stage.odb

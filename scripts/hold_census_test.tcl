@@ -9,7 +9,7 @@ if {![file exists $database]} { fail "no checkpoint '$database' in HOLD_CENSUS_T
 if {![file exists $case]} { fail "no case '$case' in HOLD_CENSUS_CASE" }
 
 # case file
-set stages {5_2_cts 5_4_cts_repair 6_1_grt 6_1_shift_hold 6_3_eco}
+set stages {5_1_stitch 5_2_cts 5_4_cts_repair 6_1_grt 6_1_shift_hold 6_3_eco}
 set inserts {}
 set expected {}
 set channel [open $case]
@@ -60,7 +60,7 @@ proc insert_cell {prefix master pin} {
 proc insert_cells {prefix master count} {
   for {set added 0} {$added < $count} {incr added} {
     if {$prefix eq "macro_clock_buffer"} {
-      set pin [lindex $::macro_clocks $::next_macro]
+      set pin [lindex $::macro_clocks [expr {$::next_macro % max(1, [llength $::macro_clocks])}]]
       incr ::next_macro
     } else {
       set pin [lindex $::scan_inputs $::next_flop]
@@ -72,13 +72,13 @@ proc insert_cells {prefix master count} {
   return $count
 }
 
-# The checkpoint stands for the tree stage, then each stage's cells are
+# The checkpoint stands for the stitch stage, then each stage's cells are
 # added and its names taken, as its checkpoint would hold them.
 set next_flop 0
 set next_macro 0
 set eco_delays 0
-set seen [dict create 5_2_cts [kind_names $block]]
-set before [count_kinds $block $seen 5_2_cts]
+set seen [dict create [lindex $stages 0] [kind_names $block]]
+set before [count_kinds $block $seen [lindex $stages 0]]
 set inserted 0
 foreach stage [lrange $stages 1 end] {
   if {[dict exists $inserts $stage]} {
