@@ -36,8 +36,8 @@ proc cell_kind {inst} {
   error "$name is a $master, which is no buffer or delay cell of its kind"
 }
 
-proc is_hold {inst} {
-  expr {[cell_kind $inst] in $::counted_kinds}
+proc is_delay {inst} {
+  expr {[cell_kind $inst] in {hold_buffer hold_delay_cell eco_delay_cell}}
 }
 
 # Names of the cells of every kind in a block
@@ -151,8 +151,8 @@ foreach kind [concat $counted_kinds $reported_kinds] {
 puts [census_row "counted hold cells" $hold_cells $hold_area]
 puts ""
 
-# Walk from each hold cell down through hold cells to the pins it pads,
-# and back up through hold cells to the driver of the padded net.
+# Walk from each hold buffer or delay cell down through such cells to the
+# pins it pads, and back up through them to the driver of the padded net.
 proc clock_path {inst} {
   set net [[$inst findITerm CLK] getNet]
   set gate ""
@@ -187,7 +187,7 @@ proc relation {from to} {
 }
 
 proc origin {inst} {
-  while {[is_hold $inst]} {
+  while {[is_delay $inst]} {
     set net [[$inst findITerm A] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
@@ -201,7 +201,7 @@ proc endpoints {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
-    if {[is_hold $load]} {
+    if {[is_delay $load]} {
       lappend pins {*}[endpoints $load]
     } else {
       lappend pins $iterm
@@ -221,22 +221,23 @@ proc pin_kind {iterm} {
 set by_endpoint {}
 set by_relation {}
 foreach inst [$block getInsts] {
-  if {![is_hold $inst]} continue
+  if {![is_delay $inst]} continue
   set stage [stage_of [$inst getName] $seen $stages]
   set pins [endpoints $inst]
-  if {[llength $pins] == 0} { fail "hold cell [$inst getName] reaches no pin" }
+  if {[llength $pins] == 0} { fail "[$inst getName] reaches no pin" }
   set kinds [lsort -unique [lmap pin $pins {pin_kind $pin}]]
   set kind [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "several kinds"}]
   dict incr by_endpoint "$stage|$kind"
   if {$kind in {SI D}} {
     set from [origin $inst]
-    if {$from eq ""} { fail "no driver above hold cell [$inst getName]" }
+    if {$from eq ""} { fail "no driver above [$inst getName]" }
     set relations [lsort -unique [lmap pin $pins {relation $from [$pin getInst]}]]
     set key [expr {[llength $relations] == 1 ? [lindex $relations 0] : "several relations"}]
     dict incr by_relation "$kind|$key"
   }
 }
 
+puts "buffers and delay cells by the pins they pad"
 puts [format "%-16s %-16s %8s" stage endpoint cells]
 foreach key [lsort [dict keys $by_endpoint]] {
   lassign [split $key |] stage kind
