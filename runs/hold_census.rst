@@ -478,6 +478,7 @@ Trial 18b is 5,428 cells over the 3,000, and the tree stage's repair alone (4,79
 
 ``make hold-census-test`` checks the census's counting on a known set.
 It loads the stitch stage's checkpoint (``build/sce/5_1_stitch.odb`` unless ``HOLD_CENSUS_TEST_DB`` names another), which holds the lockup latch, and adds cells stage by stage with ``insert_buffer`` as the case file ``tests/cases/hold_census/known.txt`` lists them: ten SRAM taps on the macros' clock pins as the tree stage, hold buffers on SI pins under the resizer's ``hold`` name as the tree repair, the global route and the ECO, ``HB4xp67`` hold cells as the shift-mode repairs, and ``eco_delay`` cells and one more SRAM tap as the ECO.
+``insert_buffer`` appends the resizer's running number to the name it is given, so ``hold`` becomes ``hold<N>`` as in ``repair_timing``, and the ECO's ``eco_delay0`` becomes, for example, ``eco_delay06654``, which the census's pattern takes as well.
 It takes the names after each stage as that stage's checkpoint would hold them, runs the census's own counting, and compares cells and area with the case, whose areas are typed in from the LEF sizes.
 It then adds a hold buffer after the last stage and expects the census to stop, and swaps that cell to an inverter and expects the census to stop again.
 It is not part of ``make ci`` or ``make signoff``, because it needs a built checkpoint.

@@ -33,7 +33,7 @@ proc cell_kind {inst} {
   } else {
     return ""
   }
-  error "$name is a $master, which is no buffer or delay cell of its kind"
+  error "$name is a $master, not a master of its kind"
 }
 
 proc is_delay {inst} {

@@ -119,10 +119,10 @@ if {![catch {count_kinds $block $seen $stages} message]} {
 
 # So must a hold name on a cell that is no buffer.
 $extra swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
-dict set seen 6_3_eco $name 1
+dict set seen [lindex $stages end] $name 1
 if {![catch {count_kinds $block $seen $stages} message]} {
   miss "$name as an inverter was counted"
-} elseif {![string match "*no buffer or delay cell*" $message]} {
+} elseif {![string match "*not a master of its kind*" $message]} {
   miss "$name as an inverter stopped the census with another error: $message"
 } else {
   puts "$name as an inverter stops the census: $message"
