@@ -1,14 +1,25 @@
 """Stream the final DEF to GDS with the platform's layer map and the cells' own GDS (run with $PYTHON_EXE)."""
 import glob
+import mmap
 import os
 import re
+import struct
 import sys
+import time
 
 import klayout.db as db
 
 definition, output = sys.argv[1], sys.argv[2]
 top_name = "sce"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+# fixed date, SOURCE_DATE_EPOCH or the Unix epoch
+epoch = os.environ.get("SOURCE_DATE_EPOCH", "0")
+if not re.fullmatch(r"[0-9]+", epoch):
+    sys.exit(f"GDS FAIL: SOURCE_DATE_EPOCH is {epoch!r}, not a count of seconds")
+moment = time.gmtime(int(epoch))
+date = struct.pack(">6H", moment.tm_year, moment.tm_mon, moment.tm_mday,
+                   moment.tm_hour, moment.tm_min, moment.tm_sec) * 2
 
 # The technology file names its LEF relative to the DEF's folder, so every
 # LEF is given here by its full path. Without them the vias go missing with
@@ -55,5 +66,42 @@ if errors:
     print("\n".join(errors))
     sys.exit(f"GDS FAIL: {len(errors)} problems")
 
-stream.write(output)
-print(f"wrote {output}: {stream.cells()} cells, dbu {stream.dbu} um")
+# The library and every cell carry a fixed date instead of the time of
+# writing, so that a rebuild can be compared with a release by checksum.
+# KLayout can only leave the dates out (all fields zero), so the zeros are
+# overwritten in the BGNLIB and BGNSTR records.
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+partial = output + ".partial"
+stream.write(partial, options)
+
+dated = 0
+ended = False
+with open(partial, "r+b") as file, mmap.mmap(file.fileno(), 0) as data:
+    position = 0
+    while position < len(data) and not ended:
+        length, record = struct.unpack_from(">HH", data, position)
+        if length < 4 or position + length > len(data):
+            errors.append(f"record {record:04x} of {length} bytes at byte {position}")
+            break
+        if record in (0x0102, 0x0502):
+            if length != 28 or any(data[position + 4:position + 28]):
+                errors.append(f"record {record:04x} at byte {position} holds a date already")
+                break
+            data[position + 4:position + 28] = date
+            dated += 1
+        ended = record == 0x0400
+        position += length
+if not ended:
+    errors.append("no ENDLIB record")
+# The fakeram macros are ghost cells, which KLayout does not write.
+written = sum(1 for cell in stream.each_cell() if not cell.is_ghost_cell())
+if dated != written + 1:
+    errors.append(f"{dated} dates written for {written} cells and the library")
+if errors:
+    os.remove(partial)
+    print("\n".join(errors))
+    sys.exit(f"GDS FAIL: {partial} could not be dated")
+os.replace(partial, output)
+print(f"wrote {output}: {stream.cells()} cells, dbu {stream.dbu} um, dated {time.strftime('%Y-%m-%d %H:%M:%S', moment)} UTC")
