@@ -549,3 +549,27 @@ Last, the taps of the port registers change Vt where their registers lie more th
 
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
 ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views into ``build/sce/views`` from the finished block.
+The GDS is streamed by ``flow/gds.py`` from the final DEF, and ``flow/views.tcl`` writes the abstract LEF, the functional SDC and one timing model per corner, each model in a session of its own.
+The netlist, the SPEF and the GDS are copies of the finish and GDS stages' files.
+``scripts/check_views.tcl`` then reads the views back and compares their ports.
+
+Writing the views again from the same database must give the same bytes, so that a rebuild can be compared with a release by its checksums.
+Two views carry a date: the GDS in its library record and in every cell, and the SPEF in its ``*DATE`` line.
+Both get one fixed date, taken from ``SOURCE_DATE_EPOCH`` when the environment sets it and otherwise the Unix epoch (1 January 1970, 00:00:00 UTC).
+A rebuild matches a release record's GDS and SPEF checksums only when it runs with the release's ``SOURCE_DATE_EPOCH``, or without one if the release had none.
+Release 1.1 was written before the date was fixed, so its two checksums carry the dates of run 17 and no rebuild can match them.
+
+KLayout can only write zeros in place of the GDS dates, so ``flow/gds.py`` writes the stream with zeros, fills in the fixed date, and then renames the file into place.
+It stops if a date field is not zero, a record cannot be parsed, or the number of dated records differs from the cells written plus the library.
+The views stage copies the finish stage's SPEF with its ``*DATE`` line replaced, through a temporary file, and stops if the header has no such line.
+A ``SOURCE_DATE_EPOCH`` that is not a whole number of seconds stops both stages.
+Note that ``build/sce/6_final.spef`` itself still carries the time at which the finish stage wrote it, which only matters when that file is compared directly.
+
+The SDC carries no date, but ``write_sdc`` puts the derates of the two fakeram masters in an order that changes with the thread count and the build folder's path, and repeats when both are the same.
+Its checksum therefore holds only for a rebuild in ``build/sce`` at the release's thread count, and otherwise the SDC is compared line by line after sorting.
+The experiment on trial 18b's views and their checksums are in the run record Hand-off views with a fixed date.
