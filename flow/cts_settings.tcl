@@ -7,7 +7,10 @@ set root_buffer BUFx12_ASAP7_75t_L
 set tree_buffer_distance 60
 
 # margins (ps)
-set hold_margin 15
+# From placement estimates to the first route, 99% of the endpoints under
+# 40 ps at FF lost no more than 9.7 ps (run 17), and 3 ps of guard makes
+# 13 ps. The global-route stage and the ECO repair the last 1%.
+set hold_margin 13
 set setup_margin 0
 
 # SRAM clock taps

@@ -1,14 +1,10 @@
 # Routed-database ECO settings
 
 # margins (ps, and percent of the Liberty limits for slew and capacitance)
-# The whole block is routed again after the repair. Judged on placement
-# estimates, hold at FF then moved by 14 ps in run 11, by 20 ps in run 12
-# (+15.0 to -5.0 ps) and by up to 13.6 ps in run 17, and a margin of 25 ps
-# covered that. The repair now reads the routed parasitics of the nets it
-# does not change. Of the 6,618 SI and D pins under 25 ps at run 17's
-# first route, the saturated registers aside (the ECO delays their clocks
-# on purpose), 78 ended its final route lower than they began, by 8.0 ps
-# at most (runs/hold_census.rst).
+# The block is routed again after this repair and nothing repairs hold
+# after it. On this stage's estimate the worst endpoint under 40 ps at FF
+# lost 16.8 ps in that route (trial 18b, 15.3 ps in run 17), and 3 ps of
+# guard makes 20 ps.
 set hold_margin 20
 set shift_hold_margin 15
 set setup_margin 5

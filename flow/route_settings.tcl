@@ -14,11 +14,13 @@ set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 # global_route enforces, and with setup no worse than this at SS (ps).
 set routing_setup_limit -30
 
-set hold_margin 10
+# From the router's guides to the first route, 99% of the endpoints under
+# 40 ps at FF lost no more than 8.9 ps (run 17), and 3 ps of guard makes 12 ps.
+set hold_margin 12
 set setup_margin 0
 
 # Functional hold margin of the shift-mode hold stage before the detailed
-# route (ps at FF). That stage read the ECO's margin until run 13, when the
-# ECO's rose to 25 ps and the stage padded 7,007 endpoints with 6,521
-# buffers; 15 ps is what it used before, and the ECO repairs the rest.
-set pre_route_hold_margin 15
+# route (ps at FF). It repairs on the same guides as the stage before and
+# takes the same margin. Until run 13 it read the ECO's, which padded 7,007
+# endpoints at 25 ps.
+set pre_route_hold_margin 12
