@@ -480,7 +480,7 @@ Five things are changed after the tree builder, each because the stock tree fail
 - Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival at each corner. In run 11 the spike FIFO's index registers sat on one late branch and read 67.1 ps at SS after routing, and some 50 ps already on the placement estimate of the tree. The port registers of each leaf whose mean is more than 20 ps late at SS are moved to a buffer of their own at their centre, fed from one of the four nets above the leaf, whichever brings them nearest the mean. Every feed level is tried with a ``BUFx4``, a ``BUFx8`` and a ``BUFx12``, and with a ``BUFx12`` beside the bypassed buffer that drives one ``BUFx4`` at the registers, and the trial nearest the mean whose registers stay under 45 ps of clock slew at SS is kept. In run 12 the taps were single ``BUFx4`` or ``BUFx12`` cells that drove up to 151 um of wire, and their registers read up to 174 ps of clock slew at SS after the route. Port registers on a leaf more than 20 ps early (the filter's chain ends behind its clock gates, 38 ps early) go behind one more ``BUFx4`` on their own leaf (``reports/5_2_cts_port_taps.txt``).
 
 The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival.
-Setup and hold are repaired in a stage of their own (``cts_repair``, hold with a margin of 15 ps at FF), after the scan links have been ordered on the tree.
+Setup and hold are repaired in a stage of their own (``cts_repair``, hold with a margin of 13 ps at FF, derived under Hold margins below), after the scan links have been ordered on the tree.
 
 Scan chains on the tree
 -----------------------
@@ -510,13 +510,13 @@ Routing
 Signals are routed on M2 to M7 and clocks on M4 to M7.
 The global router holds back half of M2, 40% of M3, a quarter of M4 and M5 and a fifth of M6 and M7.
 With a flat quarter on every layer, the detailed router met 24,282 markers after its first pass, most of them end-of-line spacing on M2, while the global route used only 21% of the resources.
-Repair on global-route parasitics follows (slew, capacitance, setup, then hold with a margin of 10 ps), routed incrementally.
+Repair on global-route parasitics follows (slew, capacitance, setup, then hold with a margin of 12 ps), routed incrementally.
 
 Shift-mode hold is repaired after that, on the same parasitics.
 In shift mode the tester drives ``clk`` and ``ring_clk`` in phase, so the shadow-to-holding paths of the settings ring, which the functional constraints leave without a hold check, are timed, and the ``ring_clk`` tree is 137.1 ps shallower than the ``clk`` tree at SS (run 17's sign-off).
 On the placement estimate this repair saw a tenth of the misses that the extracted layout gave, so it waits for the global route.
 As in the ECO below, the case analysis is put on the scan flops' SE pins rather than on ``scan_en``, so the clock gates pass the clock and the registers behind them are timed, and the kit's delay cells are allowed.
-That repair sees no functional setup, so the functional constraints are then read over the shift ones and setup and hold are repaired again (run 11a had stopped at the route gate after a delay cell landed on a functional path).
+That repair sees no functional setup, so the functional constraints are then read over the shift ones and setup and hold are repaired again, hold with the same 12 ps as the stage before (run 11a had stopped at the route gate after a delay cell landed on a functional path).
 
 The detailed router starts only when setup at SS is no worse than -30 ps on the global route, and stops the stage if a net is left unrouted.
 
@@ -537,7 +537,7 @@ ECO on the routed database
 
 The last step costs a full detailed route.
 With only the changed nets unrouted, the detailed router still took up the guide of every net, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``).
-Routing everything again moves setup and hold by a few ps, which the margins above cover.
+Routing everything again moves hold at FF by up to 16.8 ps at the endpoints under 40 ps on the ECO's parasitics (trial 18b), which the 20 ps margin covers.
 
 Routing everything again leaves a few pins over the slew limits.
 ``flow/eco_swap.tcl`` then swaps the driver of each net with a data pin over 300 ps at SS (Liberty's limit is 320 ps), or a clock pin over 60 ps, to its SLVT twin, which has the same footprint and pins, so the wires stay as they are.
@@ -549,6 +549,49 @@ Last, the taps of the port registers change Vt where their registers lie more th
 
 The finish stage fills the rows with fillers of every Vt flavour and writes the final database, DEF, netlist and SPEF.
 ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+
+Hold margins
+------------
+
+Each hold repair pads endpoints up to a margin above the 8 ps hold uncertainty of the SDC, and the margin has to cover how far hold moves between the parasitics that the repair sees and the routed layout.
+``scripts/hold_movement.tcl`` measures that movement by timing one database under a stage's estimate and under the SPEF extracted from it, endpoint by endpoint.
+We ran it on run 17's first route and on the second-route and final databases of run 17 and trial 18b (run record *Hold margins from estimate to route*).
+The figures count the endpoints under 40 ps at FF on the estimate, since those are the ones a repair pads or leaves near its margin, and leave out the scan links within one leaf, which are described below.
+
+The tree and global-route stages take the loss that 99% of those endpoints stay within, because a repair on better parasitics follows them and picks up the last 1%.
+The ECO takes the worst loss, because nothing repairs hold after it.
+Each margin adds a guard of 3 ps, because all samples come from one placement and the statistics differ by up to 1.6 ps between its routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Parasitics
+     - Loss at FF
+     - Margin
+   * - ``cts_repair``
+     - placement estimate
+     - 9.7 ps, 99% (run 17)
+     - 13 ps
+   * - ``grt``, and the functional repair of ``shift_hold``
+     - global-route guides
+     - 8.9 ps, 99% (run 17)
+     - 12 ps
+   * - ``eco``
+     - first route, placement estimate for changed nets
+     - 16.8 ps, worst (trial 18b)
+     - 20 ps
+   * - shift-mode repairs of ``shift_hold`` and ``eco``
+     - global-route guides, first route
+     - not measured
+     - 15 ps
+
+On placement estimates most of the loss between two leaves is clock skew that the routed tree adds (4.6 to 6.1 ps of it on average where an endpoint loses more than 5 ps), since clock wires are estimated as M5.
+The guides see most of that skew, and the ECO, which reads the routed tree, all of it.
+
+A scan link between two flops on the same leaf net carries no skew to speak of, and on run 17's first route the lowest such link read 14.4 ps without padding.
+In the ECO's second route these links lost at most 9.9 ps (run 17), so they need no padding, and with their lowest estimate at 15.0 ps the stages before the ECO leave them alone.
+The ECO's single margin of 20 ps still pads those under it, 2,435 links in trial 18b.
 
 Hand-off views
 --------------
