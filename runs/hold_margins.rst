@@ -11,11 +11,11 @@ Method
 ``scripts/hold_movement.tcl`` times one database twice, once under a stage's estimate and once under the SPEF extracted from the same database, so the netlist is the same and the difference is the estimate's error alone.
 Each source is timed in a session of its own, because the SDC picks its port reference register when it is read. Read one after the other in one session, the two sources had moved 274 port paths of run 17 by up to 4 ps against a fresh load.
 For each hold endpoint (D and SI pins of the scan flops, macro inputs, and the rest as ``other``: clock-gate enables and output ports) it writes the slack at FF and SS under both sources and the change (routed minus estimate, so a loss is negative).
-It also records the change in the clocks' share of the slack (launch minus capture arrival, with the common-path credit), whether launch and capture flop hang on the same leaf clock net, and how many hold buffers the routed path carries.
+It also records the change in the clocks' share of the slack (launch minus capture arrival, with the common-path credit), whether launch and capture flop hang on the same leaf clock net, and how many hold buffers and ECO delay cells the routed path carries (the ECO logs of both runs report no delay cells).
 The summary gives per group the count, the worst change, the 0.1, 1 and 5 percentiles (nearest rank), and the endpoints that lose more than 2, 5, 10 and 15 ps, once for every endpoint and once for the endpoints under 40 ps on the estimate.
 
-The script stops with an error on a missing input, on a database without guides when the router's estimate is asked for, on a routed SPEF that does not fit the database, and on an endpoint timed under one source only.
-We ran two of these cases. With ``SCE_MOVEMENT_ROUTED`` naming a file that does not exist it printed ``ERROR: no routed SPEF build/run17/missing.spef`` and exited with status 1.
+The script stops with an error on a missing input or an unset ``SCE_SDC``, on a database without guides when the router's estimate is asked for, on a routed SPEF that does not fit the database, and on an endpoint timed under one source only.
+We ran three of these cases. Without ``SCE_SDC`` it printed ``ERROR: SCE_SDC is not set`` and exited with status 1. With ``SCE_MOVEMENT_ROUTED`` naming a file that does not exist it printed ``ERROR: no routed SPEF build/run17/missing.spef`` and exited with status 1.
 Given run 17's second-route SPEF with its first-route database, the routed pass stopped with ``ERROR: build/run17/6_3_eco.spef does not fit build/run17/6_2_route.odb: [WARNING STA-1650] ... net net14145 not found``, exit status 1.
 Its routed timing agrees with other readings of the same data: WNS +9.6 ps at FF and +23.6 ps at SS on run 17's first route (a fresh ``load_clocked`` of it read 9.61 and 23.58 ps), and +11.4 ps at FF on run 17's final database and +15.5 ps on trial 18b's, as in their sign-off.
 

@@ -19,6 +19,7 @@ set name [setting SCE_MOVEMENT_NAME hold_movement]
 if {![file isfile $database]} { fail "no database $database" }
 if {$estimate ni {placement global_routing} && ![file isfile $estimate]} { fail "estimate '$estimate' is neither placement, global_routing nor a SPEF file" }
 if {![file isfile $routed]} { fail "no routed SPEF $routed" }
+if {![file isfile [setting SCE_SDC]]} { fail "no SDC $::env(SCE_SDC)" }
 
 # Signal nets of the database that a SPEF leaves out. Names are compared
 # without escapes, because the SPEF escapes brackets that odb may not.
@@ -99,14 +100,14 @@ proc endpoint_class {pin start} {
 }
 
 # Hold buffers and delay cells on the data path, by the names that
-# repair_timing gives them
+# repair_timing and the ECO's delay-cell rounds give them
 proc pads {path start} {
   set cells {}
   foreach pin [$path pins] {
     if {$pin eq $start} break
     if {[$pin is_top_level_port]} continue
     set cell [$pin instance]
-    if {[string match hold* [get_full_name $cell]] && [regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+    if {[regexp {^(hold|eco_delay)\d+$} [get_full_name $cell]] && [regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
       dict set cells [get_full_name $cell] 1
     }
   }
