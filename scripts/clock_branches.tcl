@@ -6,7 +6,9 @@ source flow/post_place.tcl
 
 set database [expr {[info exists ::env(SCE_BRANCH_DB)] ? $::env(SCE_BRANCH_DB) : ""}]
 if {![file exists $database]} { fail "no database '$database' in SCE_BRANCH_DB" }
-load_clocked $database placement
+set parasitics [expr {[info exists ::env(SCE_BRANCH_SPEF)] ? $::env(SCE_BRANCH_SPEF) : "placement"}]
+if {$parasitics ne "placement" && ![file exists $parasitics]} { fail "no parasitics '$parasitics' in SCE_BRANCH_SPEF" }
+load_clocked $database $parasitics
 set block [ord::get_db_block]
 worst_slack -max
 
@@ -38,14 +40,32 @@ proc tree_path {net} {
   return $path
 }
 
-set arrivals {}
+# The clock gate above a clock net, or "free-running"
+proc gate_of {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return free-running
+}
+
 set paths {}
+set groups {}
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
   set iterm [$inst findITerm CLK]
   set path [tree_path [$iterm getNet]]
   set root [[lindex [[lindex $path 0] getBTerms] 0] getName]
-  dict lappend paths $root [list $path [clock_arrival [sta::find_pin "[$inst getName]/CLK"]]]
+  set arrival [clock_arrival [sta::find_pin "[$inst getName]/CLK"]]
+  dict lappend paths $root [list $path $arrival]
+  dict lappend groups $root [gate_of [$iterm getNet]] $arrival
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set root [[lindex [[lindex [tree_path [$iterm getNet]] 0] getBTerms] 0] getName]
+  dict lappend groups $root "macro [$inst getName]" [clock_arrival [sta::find_pin "[$inst getName]/clk"]]
 }
 
 proc spread {values} {
@@ -91,4 +111,21 @@ dict for {root items} $paths {
   lassign [spread $inside] count low mean high
   puts [format "  %d leaf nets, spread inside a leaf %.1f mean, %.1f worst, leaf means %.1f to %.1f ps" \
     $count $mean $high [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# Arrival per clock gate, free-running registers and macros
+dict for {root members} $groups {
+  set all {}
+  set registers {}
+  dict for {group values} $members {
+    lappend all {*}$values
+    if {![string match "macro *" $group]} { lappend registers {*}$values }
+  }
+  lassign [spread $registers] count low mean high
+  puts [format "%s: register arrival %.1f to %.1f ps, mean %.1f, skew %.1f ps over %d registers" $root $low $high $mean [expr {$high - $low}] $count]
+  puts [format "  %-48s %9s %8s %8s %8s %8s" group sinks min mean max spread]
+  foreach group [lsort [dict keys $members]] {
+    lassign [spread [dict get $members $group]] count low mean high
+    puts [format "  %-48s %9d %8.1f %8.1f %8.1f %8.1f" [string map {\\ ""} $group] $count $low $mean $high [expr {$high - $low}]]
+  }
 }
