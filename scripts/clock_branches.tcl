@@ -59,13 +59,13 @@ foreach inst [$block getInsts] {
   set root [[lindex [[lindex $path 0] getBTerms] 0] getName]
   set arrival [clock_arrival [sta::find_pin "[$inst getName]/CLK"]]
   dict lappend paths $root [list $path $arrival]
-  dict lappend groups $root [gate_of [$iterm getNet]] $arrival
+  dict lappend groups [list $root [gate_of [$iterm getNet]]] $arrival
 }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
   set root [[lindex [[lindex [tree_path [$iterm getNet]] 0] getBTerms] 0] getName]
-  dict lappend groups $root "macro [$inst getName]" [clock_arrival [sta::find_pin "[$inst getName]/clk"]]
+  dict lappend groups [list $root "macro [$inst getName]"] [clock_arrival [sta::find_pin "[$inst getName]/clk"]]
 }
 
 proc spread {values} {
@@ -114,18 +114,19 @@ dict for {root items} $paths {
 }
 
 # Arrival per clock gate, free-running registers and macros
-dict for {root members} $groups {
-  set all {}
+foreach root [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
   set registers {}
-  dict for {group values} $members {
-    lappend all {*}$values
-    if {![string match "macro *" $group]} { lappend registers {*}$values }
+  dict for {key values} $groups {
+    lassign $key group_root group
+    if {$group_root eq $root && ![string match "macro *" $group]} { lappend registers {*}$values }
   }
   lassign [spread $registers] count low mean high
   puts [format "%s: register arrival %.1f to %.1f ps, mean %.1f, skew %.1f ps over %d registers" $root $low $high $mean [expr {$high - $low}] $count]
-  puts [format "  %-48s %9s %8s %8s %8s %8s" group sinks min mean max spread]
-  foreach group [lsort [dict keys $members]] {
-    lassign [spread [dict get $members $group]] count low mean high
-    puts [format "  %-48s %9d %8.1f %8.1f %8.1f %8.1f" [string map {\\ ""} $group] $count $low $mean $high [expr {$high - $low}]]
+  puts [format "  %-50s %6s %8s %8s %8s %8s" group sinks min mean max spread]
+  foreach key [lsort -index 1 [dict keys $groups]] {
+    lassign $key group_root group
+    if {$group_root ne $root} continue
+    lassign [spread [dict get $groups $key]] count low mean high
+    puts [format "  %-50s %6d %8.1f %8.1f %8.1f %8.1f" [string map {\\ ""} $group] $count $low $mean $high [expr {$high - $low}]]
   }
 }
