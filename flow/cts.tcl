@@ -228,35 +228,61 @@ proc apply_gate_trial {tap kind level} {
   $buffer swapMaster [[ord::get_db] findMaster $kind]
 }
 
-while 1 {
-  set active 0
-  foreach tap $gate_taps {
-    if {[dict get $tap next] < [llength [dict get $tap trials]]} {
-      apply_gate_trial $tap {*}[lindex [dict get $tap trials] [dict get $tap next]]
-      incr active
-    }
-  }
-  if {!$active} break
-  estimate_parasitics -placement
-  set updated {}
-  foreach tap $gate_taps {
-    set next [dict get $tap next]
-    if {$next < [llength [dict get $tap trials]]} {
-      set offset [expr {[mean_arrival [dict get $tap sinks]] - $target}]
-      set best [dict get $tap best]
-      if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
-        dict set tap best [list $offset {*}[lindex [dict get $tap trials] $next]]
+# All gates try their trials side by side, one timing update a round, and
+# a second pass then tries the neighbours of each gate's choice with the
+# others in place, because gates that share a feed slow it together.
+proc run_gate_trials {} {
+  while 1 {
+    set active 0
+    foreach tap $::gate_taps {
+      if {[dict get $tap next] < [llength [dict get $tap trials]]} {
+        apply_gate_trial $tap {*}[lindex [dict get $tap trials] [dict get $tap next]]
+        incr active
       }
-      dict set tap next [expr {$next + 1}]
     }
-    lappend updated $tap
+    if {!$active} break
+    estimate_parasitics -placement
+    set target [mean_arrival $::free_pins]
+    set updated {}
+    foreach tap $::gate_taps {
+      set next [dict get $tap next]
+      if {$next < [llength [dict get $tap trials]]} {
+        set offset [expr {[mean_arrival [dict get $tap sinks]] - $target}]
+        set best [dict get $tap best]
+        if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+          dict set tap best [list $offset {*}[lindex [dict get $tap trials] $next]]
+        }
+        dict set tap next [expr {$next + 1}]
+      }
+      lappend updated $tap
+    }
+    set ::gate_taps $updated
   }
-  set gate_taps $updated
+  foreach tap $::gate_taps {
+    lassign [dict get $tap best] - kind level
+    apply_gate_trial $tap $kind $level
+  }
 }
+run_gate_trials
+
+set updated {}
 foreach tap $gate_taps {
   lassign [dict get $tap best] - kind level
-  apply_gate_trial $tap $kind $level
+  set trials [list [list $kind $level]]
+  foreach other $gate_tap_buffers {
+    foreach step {-1 0 1} {
+      set near [expr {$level + $step}]
+      if {$near < 0 || $near >= [llength [dict get $tap feeds]] || ($other eq $kind && !$step)} continue
+      lappend trials [list $other $near]
+    }
+  }
+  dict set tap trials $trials
+  dict set tap next 0
+  dict set tap best {}
+  lappend updated $tap
 }
+set gate_taps $updated
+run_gate_trials
 
 # The gates' old tree is left without loads and goes, buffer by buffer.
 set removed 0
