@@ -579,8 +579,9 @@ foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
   dict set port_registers [sta::sta_to_db_inst $inst] 1
 }
 set by_leaf {}
-foreach inst [dict keys $port_registers] {
-  if {$inst eq "NULL" || ![is_register $inst]} continue
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  if {!$balance_all_leaves && ![dict exists $port_registers $inst]} continue
   set leaf [[$inst findITerm CLK] getNet]
   set root [clock_root [free_running_leaf $inst]]
   if {$root eq "" || [$root getName] ne "clk"} continue
@@ -589,7 +590,7 @@ foreach inst [dict keys $port_registers] {
 
 set port_report [open $reports/5_2_cts_port_taps.txt w]
 set mean [mean_clock_arrival clk ss]
-puts $port_report [format "port registers of clk: %d on %d leaves, mean arrival at SS %.1f ps" \
+puts $port_report [format "%s registers of clk: %d on %d leaves, mean arrival at SS %.1f ps" [expr {$balance_all_leaves ? "all" : "port"}] \
   [tcl::mathop::+ {*}[lmap pins [dict values $by_leaf] {llength $pins}]] [dict size $by_leaf] $mean]
 # Every late leaf gets its tap first; the trials (feed level and buffer)
 # then run for all taps side by side, with one timing update a round.
@@ -732,35 +733,44 @@ foreach tap $taps {
 # moved behind one more buffer at their centre, fed from their leaf.
 set early_taps {}
 set tapped [lmap tap $taps {dict get $tap name}]
+set pending {}
 dict for {leaf sinks} $by_leaf {
-  if {[$leaf getName] in $tapped} continue
-  set early [port_offset $sinks $mean]
-  if {$early >= -$port_late_limit} continue
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_tap_buffers 0]] "port_clock_buffer$index"]
-  set tap [odb::dbNet_create $block "port_clock$index"]
-  $tap setSigType CLOCK
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $tap
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [pin_location $sink] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-    $sink disconnect
-    $sink connect $tap
-  }
-  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  lappend early_taps [list [$leaf getName] $sinks $early $buffer]
-  incr index
+  if {[$leaf getName] ni $tapped} { lappend pending [list [$leaf getName] $leaf $sinks [port_offset $sinks $mean] 0] }
 }
-estimate_parasitics -placement
-worst_slack -max
+for {set depth 0} {$depth < $leaf_early_depth} {incr depth} {
+  set next {}
+  foreach item $pending {
+    lassign $item name feed sinks early buffers
+    if {$depth && [port_offset $sinks $mean] >= -$port_late_limit} { lappend early_taps $item; continue }
+    if {!$depth && $early >= -$port_late_limit} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_tap_buffers 0]] "port_clock_buffer$index"]
+    set tap [odb::dbNet_create $block "port_clock$index"]
+    $tap setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $tap
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [pin_location $sink] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $sink disconnect
+      $sink connect $tap
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    lappend next [list $name $tap $sinks $early [concat $buffers [list $buffer]]]
+    incr index
+  }
+  set pending $next
+  estimate_parasitics -placement
+  worst_slack -max
+}
+lappend early_taps {*}$pending
 foreach item $early_taps {
-  lassign $item name sinks early buffer
-  puts $port_report [format "%s: %d port registers early %.1f ps, behind %s (%s) on their leaf, now %+.1f ps" \
-    $name [llength $sinks] $early [$buffer getName] [regsub {_ASAP7.*} [[$buffer getMaster] getName] {}] [port_offset $sinks $mean]]
+  lassign $item name feed sinks early buffers
+  puts $port_report [format "%s: %d registers early %.1f ps, behind %d BUFx4 (%s) on their leaf, now %+.1f ps" \
+    $name [llength $sinks] $early [llength $buffers] [join [lmap buffer $buffers {$buffer getName}] " "] [port_offset $sinks $mean]]
 }
 puts $port_report "port taps: $index"
 close $port_report

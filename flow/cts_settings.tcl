@@ -31,6 +31,8 @@ set gate_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # by more than this (ps, mean at SS) give them a tap of their own, fed from
 # up to port_tap_levels nets higher in the tree.
 set port_late_limit 20
+set leaf_early_depth 2
+set balance_all_leaves 1
 set port_tap_levels 4
 set port_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set port_far_buffer BUFx4_ASAP7_75t_L
