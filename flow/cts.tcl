@@ -87,240 +87,6 @@ proc input_registers {macro} {
   return $found
 }
 
-# constraints against the built tree
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints $::env(SCE_SDC)
-set_propagated_clock [all_clocks]
-
-# gated branches on the register tree
-# The tree builder treats the clock gates like macros: they get a tree of
-# their own from the port and the free-running registers another, so the
-# two meet only at the port and a path between them earns no common-path
-# credit. Each gate is fed instead through a buffer beside it from a net of
-# the register tree, at or above the free-running leaf nearest to it. Of
-# the levels and buffer sizes tried, the one that brings the mean arrival
-# of the gate's registers nearest the free-running mean is kept, and the
-# gates' own tree is removed.
-proc clock_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set iterator [$vertex path_iterator rise max]
-  set latest ""
-  while {[$iterator has_next]} {
-    set path [$iterator next]
-    if {[regexp {^\d+ ss \^max \S+ \^ \(clock prop} [$path tag]]} {
-      set arrival [expr {[$path arrival] * 1e12}]
-      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
-    }
-  }
-  $iterator finish
-  if {$latest eq ""} {
-    set iterator [$vertex path_iterator rise max]
-    while {[$iterator has_next]} { puts "tag: [[$iterator next] tag]" }
-    $iterator finish
-    fail "no propagated clock arrival at [get_full_name $pin]"
-  }
-  return $latest
-}
-
-proc mean_arrival {iterms} {
-  worst_slack -max
-  set sum 0.0
-  foreach iterm $iterms {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set sum [expr {$sum + [clock_arrival $pin]}]
-  }
-  expr {$sum / [llength $iterms]}
-}
-
-# Register clock pins below a net, through repeaters
-proc register_clock_pins {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found $iterm
-    } elseif {[is_repeater $inst]} {
-      lappend found {*}[register_clock_pins [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-
-# The clock port whose tree a net belongs to
-proc clock_root {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  lindex [$net getBTerms] 0
-}
-
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
-}
-set free_pins {}
-set free_leaves {}
-foreach inst [$block getInsts] {
-  if {![is_register $inst]} continue
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  if {[free_running_leaf $inst] ne $leaf || [[clock_root $leaf] getName] ne "clk"} continue
-  lappend free_pins $clock_pin
-  if {[set driver [$leaf getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} { dict set free_leaves $leaf [$driver getInst] }
-}
-set target [mean_arrival $free_pins]
-set old_offsets {}
-foreach gate $gates {
-  set sinks [register_clock_pins [[$gate findITerm GCLK] getNet]]
-  if {[llength $sinks]} { dict set old_offsets [$gate getName] [expr {[mean_arrival $sinks] - $target}] }
-}
-set gate_report [open $reports/5_2_cts_gate_taps.txt w]
-puts $gate_report [format "free-running registers of clk: %d on %d leaves, mean arrival at SS %.1f ps" [llength $free_pins] [dict size $free_leaves] $target]
-
-set gate_taps {}
-set index 0
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  if {[[clock_root [$clock_pin getNet]] getName] ne "clk"} continue
-  set sinks [register_clock_pins [[$gate findITerm GCLK] getNet]]
-  if {![llength $sinks]} { fail "clock gate [$gate getName] clocks no register" }
-  lassign [$gate getLocation] x y
-  set nearest ""
-  dict for {leaf driver} $free_leaves {
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $leaf $distance] }
-  }
-  set feeds {}
-  set net [lindex $nearest 0]
-  while {[llength $feeds] < $gate_feed_levels} {
-    lappend feeds $net
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  set old_leaf [$clock_pin getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $gate_tap_buffers 0]] "gate_clock_buffer$index"]
-  set tap [odb::dbNet_create $block "gate_clock$index"]
-  $tap setSigType CLOCK
-  [$buffer findITerm Y] connect $tap
-  $clock_pin disconnect
-  $clock_pin connect $tap
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set trials {}
-  foreach kind $gate_tap_buffers {
-    for {set level 0} {$level < [llength $feeds]} {incr level} { lappend trials [list $kind $level] }
-  }
-  lappend gate_taps [dict create gate $gate sinks $sinks feeds $feeds buffer $buffer old [$old_leaf getName] \
-    late [expr {[dict exists $old_offsets [$gate getName]] ? [dict get $old_offsets [$gate getName]] : 0.0}] trials $trials next 0 best {}]
-  incr index
-}
-
-proc apply_gate_trial {tap kind level} {
-  set buffer [dict get $tap buffer]
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} { $input disconnect }
-  $input connect [lindex [dict get $tap feeds] $level]
-  $buffer swapMaster [[ord::get_db] findMaster $kind]
-}
-
-# All gates try their trials side by side, one timing update a round, and
-# a second pass then tries the neighbours of each gate's choice with the
-# others in place, because gates that share a feed slow it together.
-proc run_gate_trials {} {
-  while 1 {
-    set active 0
-    foreach tap $::gate_taps {
-      if {[dict get $tap next] < [llength [dict get $tap trials]]} {
-        apply_gate_trial $tap {*}[lindex [dict get $tap trials] [dict get $tap next]]
-        incr active
-      }
-    }
-    if {!$active} break
-    estimate_parasitics -placement
-    set target [mean_arrival $::free_pins]
-    set updated {}
-    foreach tap $::gate_taps {
-      set next [dict get $tap next]
-      if {$next < [llength [dict get $tap trials]]} {
-        set offset [expr {[mean_arrival [dict get $tap sinks]] - $target}]
-        set best [dict get $tap best]
-        if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
-          dict set tap best [list $offset {*}[lindex [dict get $tap trials] $next]]
-        }
-        dict set tap next [expr {$next + 1}]
-      }
-      lappend updated $tap
-    }
-    set ::gate_taps $updated
-  }
-  foreach tap $::gate_taps {
-    lassign [dict get $tap best] - kind level
-    apply_gate_trial $tap $kind $level
-  }
-}
-run_gate_trials
-
-set updated {}
-foreach tap $gate_taps {
-  lassign [dict get $tap best] - kind level
-  set trials [list [list $kind $level]]
-  foreach other $gate_tap_buffers {
-    foreach step {-1 0 1} {
-      set near [expr {$level + $step}]
-      if {$near < 0 || $near >= [llength [dict get $tap feeds]] || ($other eq $kind && !$step)} continue
-      lappend trials [list $other $near]
-    }
-  }
-  dict set tap trials $trials
-  dict set tap next 0
-  dict set tap best {}
-  lappend updated $tap
-}
-set gate_taps $updated
-run_gate_trials
-
-# The gates' old tree is left without loads and goes, buffer by buffer.
-set removed 0
-while 1 {
-  set dead {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
-    set loads 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    if {!$loads} { lappend dead [list $net [$driver getInst]] }
-  }
-  if {![llength $dead]} break
-  foreach item $dead {
-    lassign $item net inst
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-  }
-}
-estimate_parasitics -placement
-worst_slack -max
-set target [mean_arrival $free_pins]
-puts $gate_report [format "free-running mean arrival at SS after the gates moved: %.1f ps; %d buffers of the gates' old tree removed" $target $removed]
-foreach tap $gate_taps {
-  lassign [dict get $tap best] - kind level
-  set gate [dict get $tap gate]
-  set buffer [dict get $tap buffer]
-  puts $gate_report [format "%s: %d registers %+.1f ps from the free-running mean on %s, now fed %d levels above the leaf %s through %s (%s), %+.1f ps" \
-    [$gate getName] [llength [dict get $tap sinks]] [dict get $tap late] [dict get $tap old] $level [[lindex [dict get $tap feeds] 0] getName] \
-    [$buffer getName] [regsub {_ASAP7.*} $kind {}] [expr {[mean_arrival [dict get $tap sinks]] - $target}]]
-}
-close $gate_report
-puts [read [set channel [open $reports/5_2_cts_gate_taps.txt]]][close $channel]
-global_connect
-detailed_placement
-
 # SRAM clocks on the register tree
 # Each macro gets a buffer of its own at its clock pin, because the 25 fF
 # pin would slow a shared leaf by some 200 ps. The buffer is fed from the
@@ -530,9 +296,239 @@ puts "split [llength $wide_nets] wide leaf nets under $added buffers"
 global_connect
 detailed_placement
 
+# constraints against the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SCE_SDC)
+set_propagated_clock [all_clocks]
 
+# gated branches
+# The tree builder hangs each clock gate on a leaf of the tree and builds
+# the gate's own branch below it, so the registers behind a gate are
+# clocked one gate and one branch later than the free-running ones. In the
+# first routed run, the settings behind the sequencer's gate were clocked
+# 100 ps after the neurons they feed, and setup failed by 32.7 ps on those
+# paths (runs/first_route.rst). Each gate whose registers are late by more
+# than gate_late_limit is fed instead through a buffer of its own, next to
+# the gate, from a net higher in the tree; the level that leaves its
+# registers' mean arrival nearest the free-running mean is kept.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set iterator [$vertex path_iterator rise max]
+  set latest ""
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {[regexp {^\d+ ss \^max \S+ \^ \(clock prop} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+  }
+  $iterator finish
+  if {$latest eq ""} {
+    set iterator [$vertex path_iterator rise max]
+    while {[$iterator has_next]} { puts "tag: [[$iterator next] tag]" }
+    $iterator finish
+    fail "no propagated clock arrival at [get_full_name $pin]"
+  }
+  return $latest
+}
+
+proc mean_arrival {iterms} {
+  worst_slack -max
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+# Register clock pins below a net, through repeaters
+proc register_clock_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $iterm
+    } elseif {[is_repeater $inst]} {
+      lappend found {*}[register_clock_pins [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# The clock port whose tree a net belongs to
+proc clock_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  lindex [$net getBTerms] 0
+}
+
+# shared trunk
+# The tree builder gives the clock gates and the free-running registers
+# trees of their own from the port, and delays the registers' tree by a
+# chain of buffers to match, so a path between a gated and a free-running
+# register shares no clock buffer and pays the full derate on both clock
+# paths. The registers' tree is fed instead from the gates' tree next to
+# the port. Of the feeds near the root and the counts of the chain's
+# buffers kept, the one that brings the free-running mean nearest the
+# gated mean is kept, and the rest of the chain goes.
+set port_net [[$block findBTerm clk] getNet]
+set regs_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+set chain {}
+set net [[$regs_root findITerm A] getNet]
+while {$net ne $port_net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {![is_repeater $driver]} { fail "the registers' tree of clk starts at [$driver getName], not a buffer" }
+  set chain [linsert $chain 0 $driver]
+  set net [[$driver findITerm A] getNet]
+}
+set gate_roots {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst ne [lindex $chain 0] && $inst ne $regs_root} { lappend gate_roots $inst }
+}
+if {[llength $gate_roots] != 1} { fail "expected one root buffer of the gates' tree of clk, found [llength $gate_roots]" }
+set feeds [list [[[lindex $gate_roots 0] findITerm Y] getNet]]
+lassign [$regs_root getLocation] x y
+set nearest ""
+foreach iterm [[lindex $feeds 0] getITerms] {
+  if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
+  lassign [[$iterm getInst] getLocation] bx by
+  set distance [expr {abs($bx - $x) + abs($by - $y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list [[[$iterm getInst] findITerm Y] getNet] $distance] }
+}
+if {$nearest ne ""} { lappend feeds [lindex $nearest 0] }
+
+set gated_pins {}
+set free_pins {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[[clock_root [$clock_pin getNet]] getName] ne "clk"} continue
+  if {[free_running_leaf $inst] eq [$clock_pin getNet]} { lappend free_pins $clock_pin } else { lappend gated_pins $clock_pin }
+}
+
+proc apply_trunk {feed kept} {
+  set previous $feed
+  for {set index 0} {$index < [llength $::chain]} {incr index} {
+    set input [[lindex $::chain $index] findITerm A]
+    $input disconnect
+    if {$index < $kept} {
+      $input connect $previous
+      set previous [[[lindex $::chain $index] findITerm Y] getNet]
+    }
+  }
+  [$::regs_root findITerm A] disconnect
+  [$::regs_root findITerm A] connect $previous
+}
+
+set trunk_report [open $reports/5_2_cts_trunk.txt w]
+puts $trunk_report [format "before: free-running mean %.1f ps, gated mean %.1f ps at SS, %d chain buffers from the port" \
+  [mean_arrival $free_pins] [mean_arrival $gated_pins] [llength $chain]]
+set best ""
+foreach feed $feeds {
+  for {set kept 0} {$kept <= [llength $chain]} {incr kept} {
+    apply_trunk $feed $kept
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $free_pins] - [mean_arrival $gated_pins]}]
+    puts $trunk_report [format "  from %s with %d chain buffers: free-running %+.1f ps from the gated mean" [$feed getName] $kept $offset]
+    if {$best eq "" || abs($offset) < abs([lindex $best 0])} { set best [list $offset $feed $kept] }
+  }
+}
+lassign $best offset feed kept
+apply_trunk $feed $kept
+foreach buffer [lrange $chain $kept end] {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
+puts $trunk_report [format "kept: from %s with %d chain buffers, free-running mean %.1f ps, gated mean %.1f ps" \
+  [$feed getName] $kept [mean_arrival $free_pins] [mean_arrival $gated_pins]]
+close $trunk_report
+puts [read [set channel [open $reports/5_2_cts_trunk.txt]]][close $channel]
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  if {[free_running_leaf $inst] ne [$clock_pin getNet]} continue
+  dict lappend free [[clock_root [$clock_pin getNet]] getName] $clock_pin
+}
+set free_mean {}
+dict for {root pins} $free {
+  dict set free_mean $root [mean_arrival $pins]
+}
+set gate_report [open $reports/5_2_cts_gate_taps.txt w]
+puts $gate_report "free-running mean arrival at SS: $free_mean"
+set gate_master [[ord::get_db] findMaster $gate_tap_buffer]
+set index 0
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set target [dict get $free_mean [[clock_root $leaf] getName]]
+  set sinks [register_clock_pins [[$gate findITerm GCLK] getNet]]
+  if {![llength $sinks]} { fail "clock gate [$gate getName] clocks no register" }
+  set late [expr {[mean_arrival $sinks] - $target}]
+  if {$late <= $gate_late_limit} continue
+  # candidate feeds: the nets above the gate's leaf
+  set feeds {}
+  set net $leaf
+  while {[llength $feeds] < $gate_tap_levels && [set driver [$net getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend feeds $net
+  }
+  if {![llength $feeds]} continue
+  set buffer [odb::dbInst_create $block $gate_master "gate_clock_buffer$index"]
+  set tap [odb::dbNet_create $block "gate_clock$index"]
+  $tap setSigType CLOCK
+  [$buffer findITerm Y] connect $tap
+  $clock_pin disconnect
+  $clock_pin connect $tap
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set best ""
+  set level 0
+  foreach feed $feeds {
+    incr level
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $feed
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $sinks] - $target}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} { set best [list $feed $offset $level] }
+    if {$offset < 0} break
+  }
+  lassign $best feed offset level
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  # A leaf buffer that clocked only this gate is removed, so the leaf's
+  # name is read first.
+  set leaf_name [$leaf getName]
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [llength [$leaf getITerms]] == 1 && ![llength [$leaf getBTerms]]} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $leaf
+  }
+  estimate_parasitics -placement
+  puts $gate_report [format "%s: late %.1f ps on %s, fed %d levels higher from %s through %s, now %+.1f ps (%d registers)" \
+    [$gate getName] $late $leaf_name $level [$feed getName] [$buffer getName] $offset [llength $sinks]]
+  incr index
+}
+close $gate_report
 global_connect
 detailed_placement
 estimate_parasitics -placement

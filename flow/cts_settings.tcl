@@ -20,12 +20,17 @@ set leaf_span 25
 set leaf_group 8
 set leaf_buffer BUFx4_ASAP7_75t_L
 
-# Clock gates sit at the centre of their registers, and are fed from the
-# register tree through a buffer of their own, from up to gate_feed_levels
-# nets at and above the free-running leaf nearest to them.
+# Clock gates sit at the centre of their registers.
 set gate_centre 1
-set gate_feed_levels 6
-set gate_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Clock gates whose registers are clocked later than the free-running
+# registers of their clock by more than this (ps, mean at SS) are fed from
+# up to gate_tap_levels nets higher in the tree, through a buffer of their own.
+# At 10 ps six more lane gates were tapped, and M1 read 822.0 ps after
+# cts_repair on run 14's placement, against 807.2 ps at 25 ps.
+set gate_late_limit 25
+set gate_tap_levels 4
+set gate_tap_buffer BUFx4_ASAP7_75t_L
 
 # Leaves whose port registers are clocked later than the mean clk arrival
 # by more than this (ps, mean at SS) give them a tap of their own, fed from
