@@ -408,7 +408,8 @@ set free_pins {}
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
   set clock_pin [$inst findITerm CLK]
-  if {[[clock_root [$clock_pin getNet]] getName] ne "clk"} continue
+  set root [clock_root [free_running_leaf $inst]]
+  if {$root eq "" || [$root getName] ne "clk"} continue
   if {[free_running_leaf $inst] eq [$clock_pin getNet]} { lappend free_pins $clock_pin } else { lappend gated_pins $clock_pin }
 }
 
@@ -584,6 +585,8 @@ foreach inst [$block getInsts] {
   dict lappend by_leaf $leaf [$inst findITerm CLK]
 }
 
+set leaf_sinks {}
+dict for {leaf sinks} $by_leaf { dict set leaf_sinks [$leaf getName] $sinks }
 set port_report [open $reports/5_2_cts_port_taps.txt w]
 set mean [mean_clock_arrival clk ss]
 puts $port_report [format "%s registers of clk: %d on %d leaves, mean arrival at SS %.1f ps" [expr {$balance_all_leaves ? "all" : "port"}] \
@@ -702,6 +705,9 @@ while 1 {
 foreach tap $taps {
   lassign [dict get $tap best] - - - kind level
   apply_trial $tap $kind $level
+}
+foreach tap $taps {
+  lassign [dict get $tap best] - - - kind level
   if {$kind ne "far"} {
     odb::dbInst_destroy [dict get $tap far]
     odb::dbNet_destroy [dict get $tap long]
@@ -730,8 +736,8 @@ foreach tap $taps {
 set early_taps {}
 set tapped [lmap tap $taps {dict get $tap name}]
 set pending {}
-dict for {leaf sinks} $by_leaf {
-  if {[$leaf getName] ni $tapped} { lappend pending [list [$leaf getName] $leaf $sinks [port_offset $sinks $mean] 0] }
+dict for {name sinks} $leaf_sinks {
+  if {$name ni $tapped} { lappend pending [list $name [$block findNet $name] $sinks [port_offset $sinks $mean] {}] }
 }
 for {set depth 0} {$depth < $leaf_early_depth} {incr depth} {
   set next {}
