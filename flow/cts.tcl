@@ -22,6 +22,30 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# clock gates at the centre of their registers
+# The placer puts a gate near its enable logic, and its branch then starts
+# off centre. Each gate is placed at the mean position of its registers.
+if {$gate_centre} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {!$count} { fail "clock gate [$inst getName] clocks nothing" }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x / $count - ([$box xMax] - [$box xMin]) / 2}] [expr {$y / $count - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+
 # With its blockage-aware buffer placement the tree builder moved the upper
 # buffers of the east half off the macros to the centre of the core (x near
 # 114 um), so that in run 12 they drove 90 to 137 um of wire to leaves
@@ -342,6 +366,96 @@ proc clock_root {net} {
   lindex [$net getBTerms] 0
 }
 
+# shared trunk
+# The tree builder gives the clock gates and the free-running registers
+# trees of their own from the port, and delays the registers' tree by a
+# chain of buffers to match, so a path between a gated and a free-running
+# register shares no clock buffer and pays the full derate on both clock
+# paths. The registers' tree is fed instead from the gates' tree next to
+# the port. Of the feeds near the root and the counts of the chain's
+# buffers kept, the one that brings the free-running mean nearest the
+# gated mean is kept, and the rest of the chain goes.
+set port_net [[$block findBTerm clk] getNet]
+set regs_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+set chain {}
+set net [[$regs_root findITerm A] getNet]
+while {$net ne $port_net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {![is_repeater $driver]} { fail "the registers' tree of clk starts at [$driver getName], not a buffer" }
+  set chain [linsert $chain 0 $driver]
+  set net [[$driver findITerm A] getNet]
+}
+set gate_roots {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst ne [lindex $chain 0] && $inst ne $regs_root} { lappend gate_roots $inst }
+}
+if {[llength $gate_roots] != 1} { fail "expected one root buffer of the gates' tree of clk, found [llength $gate_roots]" }
+set feeds [list [[[lindex $gate_roots 0] findITerm Y] getNet]]
+lassign [$regs_root getLocation] x y
+set nearest ""
+foreach iterm [[lindex $feeds 0] getITerms] {
+  if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
+  lassign [[$iterm getInst] getLocation] bx by
+  set distance [expr {abs($bx - $x) + abs($by - $y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list [[[$iterm getInst] findITerm Y] getNet] $distance] }
+}
+if {$nearest ne ""} { lappend feeds [lindex $nearest 0] }
+
+set gated_pins {}
+set free_pins {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  set root [clock_root [free_running_leaf $inst]]
+  if {$root eq "" || [$root getName] ne "clk"} continue
+  if {[free_running_leaf $inst] eq [$clock_pin getNet]} { lappend free_pins $clock_pin } else { lappend gated_pins $clock_pin }
+}
+
+proc apply_trunk {feed kept} {
+  set previous $feed
+  for {set index 0} {$index < [llength $::chain]} {incr index} {
+    set input [[lindex $::chain $index] findITerm A]
+    $input disconnect
+    if {$index < $kept} {
+      $input connect $previous
+      set previous [[[lindex $::chain $index] findITerm Y] getNet]
+    }
+  }
+  [$::regs_root findITerm A] disconnect
+  [$::regs_root findITerm A] connect $previous
+}
+
+set trunk_report [open $reports/5_2_cts_trunk.txt w]
+puts $trunk_report [format "before: free-running mean %.1f ps, gated mean %.1f ps at SS, %d chain buffers from the port" \
+  [mean_arrival $free_pins] [mean_arrival $gated_pins] [llength $chain]]
+set best ""
+foreach feed $feeds {
+  for {set kept 0} {$kept <= [llength $chain]} {incr kept} {
+    apply_trunk $feed $kept
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $free_pins] - [mean_arrival $gated_pins]}]
+    puts $trunk_report [format "  from %s with %d chain buffers: free-running %+.1f ps from the gated mean" [$feed getName] $kept $offset]
+    if {$best eq "" || abs($offset) < abs([lindex $best 0])} { set best [list $offset $feed $kept] }
+  }
+}
+lassign $best offset feed kept
+apply_trunk $feed $kept
+foreach buffer [lrange $chain $kept end] {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
+puts $trunk_report [format "kept: from %s with %d chain buffers, free-running mean %.1f ps, gated mean %.1f ps" \
+  [$feed getName] $kept [mean_arrival $free_pins] [mean_arrival $gated_pins]]
+close $trunk_report
+puts [read [set channel [open $reports/5_2_cts_trunk.txt]]][close $channel]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
@@ -462,17 +576,20 @@ foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
   dict set port_registers [sta::sta_to_db_inst $inst] 1
 }
 set by_leaf {}
-foreach inst [dict keys $port_registers] {
-  if {$inst eq "NULL" || ![is_register $inst]} continue
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  if {!$balance_all_leaves && ![dict exists $port_registers $inst]} continue
   set leaf [[$inst findITerm CLK] getNet]
   set root [clock_root [free_running_leaf $inst]]
   if {$root eq "" || [$root getName] ne "clk"} continue
   dict lappend by_leaf $leaf [$inst findITerm CLK]
 }
 
+set leaf_sinks {}
+dict for {leaf sinks} $by_leaf { dict set leaf_sinks [$leaf getName] $sinks }
 set port_report [open $reports/5_2_cts_port_taps.txt w]
 set mean [mean_clock_arrival clk ss]
-puts $port_report [format "port registers of clk: %d on %d leaves, mean arrival at SS %.1f ps" \
+puts $port_report [format "%s registers of clk: %d on %d leaves, mean arrival at SS %.1f ps" [expr {$balance_all_leaves ? "all" : "port"}] \
   [tcl::mathop::+ {*}[lmap pins [dict values $by_leaf] {llength $pins}]] [dict size $by_leaf] $mean]
 # Every late leaf gets its tap first; the trials (feed level and buffer)
 # then run for all taps side by side, with one timing update a round.
@@ -588,6 +705,9 @@ while 1 {
 foreach tap $taps {
   lassign [dict get $tap best] - - - kind level
   apply_trial $tap $kind $level
+}
+foreach tap $taps {
+  lassign [dict get $tap best] - - - kind level
   if {$kind ne "far"} {
     odb::dbInst_destroy [dict get $tap far]
     odb::dbNet_destroy [dict get $tap long]
@@ -615,35 +735,44 @@ foreach tap $taps {
 # moved behind one more buffer at their centre, fed from their leaf.
 set early_taps {}
 set tapped [lmap tap $taps {dict get $tap name}]
-dict for {leaf sinks} $by_leaf {
-  if {[$leaf getName] in $tapped} continue
-  set early [port_offset $sinks $mean]
-  if {$early >= -$port_late_limit} continue
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_tap_buffers 0]] "port_clock_buffer$index"]
-  set tap [odb::dbNet_create $block "port_clock$index"]
-  $tap setSigType CLOCK
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $tap
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [pin_location $sink] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-    $sink disconnect
-    $sink connect $tap
-  }
-  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  lappend early_taps [list [$leaf getName] $sinks $early $buffer]
-  incr index
+set pending {}
+dict for {name sinks} $leaf_sinks {
+  if {$name ni $tapped} { lappend pending [list $name [$block findNet $name] $sinks [port_offset $sinks $mean] {}] }
 }
-estimate_parasitics -placement
-worst_slack -max
+for {set depth 0} {$depth < $leaf_early_depth} {incr depth} {
+  set next {}
+  foreach item $pending {
+    lassign $item name feed sinks early buffers
+    if {$depth && [port_offset $sinks $mean] >= -$port_late_limit} { lappend early_taps $item; continue }
+    if {!$depth && $early >= -$port_late_limit} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_tap_buffers 0]] "port_clock_buffer$index"]
+    set tap [odb::dbNet_create $block "port_clock$index"]
+    $tap setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $tap
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [pin_location $sink] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $sink disconnect
+      $sink connect $tap
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    lappend next [list $name $tap $sinks $early [concat $buffers [list $buffer]]]
+    incr index
+  }
+  set pending $next
+  estimate_parasitics -placement
+  worst_slack -max
+}
+lappend early_taps {*}$pending
 foreach item $early_taps {
-  lassign $item name sinks early buffer
-  puts $port_report [format "%s: %d port registers early %.1f ps, behind %s (%s) on their leaf, now %+.1f ps" \
-    $name [llength $sinks] $early [$buffer getName] [regsub {_ASAP7.*} [[$buffer getMaster] getName] {}] [port_offset $sinks $mean]]
+  lassign $item name feed sinks early buffers
+  puts $port_report [format "%s: %d registers early %.1f ps, behind %d BUFx4 (%s) on their leaf, now %+.1f ps" \
+    $name [llength $sinks] $early [llength $buffers] [join [lmap buffer $buffers {$buffer getName}] " "] [port_offset $sinks $mean]]
 }
 puts $port_report "port taps: $index"
 close $port_report

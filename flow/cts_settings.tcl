@@ -23,6 +23,9 @@ set leaf_span 25
 set leaf_group 8
 set leaf_buffer BUFx4_ASAP7_75t_L
 
+# Clock gates sit at the centre of their registers.
+set gate_centre 1
+
 # Clock gates whose registers are clocked later than the free-running
 # registers of their clock by more than this (ps, mean at SS) are fed from
 # up to gate_tap_levels nets higher in the tree, through a buffer of their own.
@@ -36,6 +39,8 @@ set gate_tap_buffer BUFx4_ASAP7_75t_L
 # by more than this (ps, mean at SS) give them a tap of their own, fed from
 # up to port_tap_levels nets higher in the tree.
 set port_late_limit 20
+set leaf_early_depth 2
+set balance_all_leaves 1
 set port_tap_levels 4
 set port_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set port_far_buffer BUFx4_ASAP7_75t_L
