@@ -33,6 +33,13 @@ proc extract_routed {name} {
 extract_routed 6_3_eco_before
 set ::clock_tree_built 1
 
+# The global router reads the first route's guides and follows every edit
+# below, so that at the end it routes again only the nets whose pins
+# changed or moved and keeps the guides of the others.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -start_incremental
+
 # Each net's pins and their places before the repair
 proc net_signature {net} {
   set pins {}
@@ -361,48 +368,63 @@ dict for {name master} $masters {
 foreach inst $unchanged { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
+global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 check_placement -verbose
 
-# The repairs run on the extracted parasitics. An incremental global route
-# around them failed in repair_design (RSZ-0074, a net whose guides reach
-# one of its seven pins), and the detailed router took up the guide of every
-# net anyway: with only the changed nets unrouted it met about two million
-# markers on the old wires and crashed (checkConnectivity on
-# wload_data[57]). The block is therefore routed again globally, every
-# signal wire is destroyed, and the detailed router routes it all from the
-# new guides, which costs a full detailed route.
-set touched 0
+# Only the nets whose pins changed or moved lose their wires. They have new
+# guides from the incremental global route, and every other net keeps its
+# wire and guide from the first route.
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} { incr touched }
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} { lappend changed $net }
 }
-puts "eco: $touched nets changed"
-set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-global_route -congestion_report_file $reports/6_3_eco_congestion.rpt
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+puts "eco: [llength $changed] nets changed"
+foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-detailed_route \
-  -output_drc $reports/6_3_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# The router can stop on a pin of an untouched net for which it finds no
+# access point (DRT-1231). The wires of the nets it names are then destroyed
+# too and the route runs again, up to access_rounds routes in all. The
+# shift-mode hold stage also reads the ECO settings, so the limit is set here.
+set access_rounds 3
+set drc_report $reports/6_3_eco_drc.rpt
+for {set round 1} {1} {incr round} {
+  file delete -force $drc_report
+  set route_log $reports/6_3_eco_route$round.log
+  set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+  if {![catch {tee -file $route_log $command} message]} break
+  set text [read [set channel [open $route_log]]][close $channel]
+  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+  if {![llength $pins]} { fail "ECO detailed route stopped: $message" }
+  if {$round >= $access_rounds} { fail "pins without access point after $round routes: $pins" }
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $split-1]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin $split+1 end]]] eq "NULL"} {
+      fail "DRT-1231 names $pin, which the block does not contain"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} { fail "DRT-1231 names $pin, which has no routed net" }
+    odb::dbWire_destroy $wire
+    puts "eco: no access point at $pin in route $round, wire of [$net getName] destroyed"
+  }
+}
 if {![design_is_routed]} { fail "unrouted nets after the ECO route" }
 check_antennas -report_file $reports/6_3_eco_antennas.txt
 
+if {![file exists $drc_report]} { fail "the ECO route wrote no marker report" }
 set violations 0
-if {[file exists $reports/6_3_eco_drc.rpt]} {
-  set channel [open $reports/6_3_eco_drc.rpt]
-  while {[gets $channel line] >= 0} {
-    if {[string match violation* $line]} { incr violations }
-  }
-  close $channel
+set channel [open $drc_report]
+while {[gets $channel line] >= 0} {
+  if {[string match violation* $line]} { incr violations }
 }
+close $channel
 puts "eco route violations $violations"
+if {$violations} { fail "$violations router markers left after the ECO route" }
 
 save_checkpoint 6_3_eco
 extract_routed 6_3_eco
