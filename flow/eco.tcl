@@ -360,74 +360,148 @@ repair_timing -hold -hold_margin $hold_margin
 report_corners 6_3_eco_func_repair
 
 # Only new and resized cells move: the others are locked for legalization.
-set unchanged {}
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} { lappend unchanged $inst }
+proc legalize_changed {masters} {
+  set block [ord::get_db_block]
+  set unchanged {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} { lappend unchanged $inst }
+  }
+  foreach inst $unchanged { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $unchanged { $inst setPlacementStatus PLACED }
 }
-foreach inst $unchanged { $inst setPlacementStatus LOCKED }
-detailed_placement
-foreach inst $unchanged { $inst setPlacementStatus PLACED }
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
-check_placement -verbose
+
+# The router's markers in a report written by detailed_route
+proc count_markers {drc_report} {
+  if {![file exists $drc_report]} { fail "the ECO route wrote no marker report" }
+  set violations 0
+  set channel [open $drc_report]
+  while {[gets $channel line] >= 0} {
+    if {[string match violation* $line]} { incr violations }
+  }
+  close $channel
+  return $violations
+}
 
 # Only the nets whose pins changed or moved lose their wires. They have new
 # guides from the incremental global route, and every other net keeps its
 # wire and guide from the first route.
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} { lappend changed $net }
-}
-puts "eco: [llength $changed] nets changed"
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
+#
 # The router can stop on a pin of an untouched net for which it finds no
 # access point (DRT-1231). The wires of the nets it names are then destroyed
-# too and the route runs again, up to access_rounds routes in all. The
-# shift-mode hold stage also reads the ECO settings, so the limit is set here.
-set access_rounds 3
-set drc_report $reports/6_3_eco_drc.rpt
-for {set round 1} {1} {incr round} {
-  file delete -force $drc_report
-  set route_log $reports/6_3_eco_route$round.log
-  set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-  if {![catch {tee -file $route_log $command} message]} break
-  set text [read [set channel [open $route_log]]][close $channel]
-  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
-  if {![llength $pins]} { fail "ECO detailed route stopped: $message" }
-  if {$round >= $access_rounds} { fail "pins without access point after $round routes: $pins" }
-  foreach pin $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 $split-1]]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin $split+1 end]]] eq "NULL"} {
-      fail "DRT-1231 names $pin, which the block does not contain"
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} { fail "DRT-1231 names $pin, which has no routed net" }
-    odb::dbWire_destroy $wire
-    puts "eco: no access point at $pin in route $round, wire of [$net getName] destroyed"
+# too and the route runs again, up to access_rounds routes in all. Where
+# the incremental route still stops, or leaves markers (it does not take up
+# markers that the first route left on untouched nets), every signal wire
+# is destroyed and the block is routed again from the guides, as the ECO
+# did before it routed incrementally (2 h 13 min in run 17). Markers after
+# that stop the stage.
+proc route_changed {before tag} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} { lappend changed $net }
   }
+  puts "eco: [llength $changed] nets changed ($tag)"
+  foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set access_rounds 3
+  set drc_report $::reports/6_3_eco_drc.rpt
+  set full 0
+  for {set round 1} {1} {incr round} {
+    file delete -force $drc_report
+    set route_log $::reports/6_3_eco_${tag}_route$round.log
+    set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} {
+      set violations [count_markers $drc_report]
+      puts "eco: route $round ($tag) left $violations markers"
+      if {!$violations} break
+      if {$full} { fail "$violations router markers left after the full ECO route" }
+      set full 1
+    } else {
+      if {$full} { fail "full ECO route stopped: $message" }
+      set text [read [set channel [open $route_log]]][close $channel]
+      set pins [lmap {match pin} [regexp -all -inline {DRT-1231\]? ?Pin (\S+) does not have access point} "$text\n$message"] {set pin}]
+      if {![llength $pins]} { fail "ECO detailed route stopped: $message" }
+      if {$round < $access_rounds} {
+        foreach pin [lsort -unique $pins] {
+          set split [string last / $pin]
+          set inst [$block findInst [string range $pin 0 $split-1]]
+          if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin $split+1 end]]] eq "NULL"} {
+            fail "DRT-1231 names $pin, which the block does not contain"
+          }
+          set net [$iterm getNet]
+          if {$net eq "NULL"} { fail "DRT-1231 names $pin, which has no net" }
+          if {[set wire [$net getWire]] ne "NULL"} { odb::dbWire_destroy $wire }
+          puts "eco: no access point at $pin in route $round ($tag), wire of [$net getName] destroyed"
+        }
+        continue
+      }
+      puts "eco: pins without access point after $round routes ($tag): $pins"
+      set full 1
+    }
+    puts "eco: every signal wire destroyed, full route from the guides ($tag)"
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  if {![design_is_routed]} { fail "unrouted nets after the ECO route ($tag)" }
+  check_antennas -report_file $::reports/6_3_eco_antennas.txt
 }
-if {![design_is_routed]} { fail "unrouted nets after the ECO route" }
-check_antennas -report_file $reports/6_3_eco_antennas.txt
 
-if {![file exists $drc_report]} { fail "the ECO route wrote no marker report" }
-set violations 0
-set channel [open $drc_report]
-while {[gets $channel line] >= 0} {
-  if {[string match violation* $line]} { incr violations }
+legalize_changed $masters
+global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+check_placement -verbose
+route_changed $before repair
+extract_routed 6_3_eco
+report_corners 6_3_eco_round1
+
+# Hold at FF after the route
+# The functional hold repair above worked with the new nets estimated from
+# placement, and their routes can take more than the margin from an
+# endpoint. Where functional hold at FF on the extracted layout is still
+# below zero (the constraints hold the specification's 8 ps of
+# uncertainty), the repair runs again on this extraction, with the same
+# margin, followed by another incremental route, up to hold_rounds rounds
+# in all; what is left after them is left to sign-off, which fails it.
+# Shift-mode hold is not checked here: the functional exceptions
+# read over the shift constraints hide its paths (sign-off checks it).
+for {set round 2} {[worst_slack -corner ff -min] < 0} {incr round} {
+  if {$round > $hold_rounds} {
+    puts "eco: functional hold at FF still [format %.1f [worst_slack -corner ff -min]] ps after $hold_rounds rounds, left to sign-off"
+    break
+  }
+  puts "eco: functional hold at FF [format %.1f [worst_slack -corner ff -min]] ps after the route, round $round"
+  global_route -start_incremental
+  set before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_signature $net]
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  }
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/6_3_eco.spef
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  legalize_changed $masters
+  global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion$round.rpt
+  check_placement -verbose
+  route_changed $before hold$round
+  extract_routed 6_3_eco
+  report_corners 6_3_eco_round$round
 }
-close $channel
-puts "eco route violations $violations"
-if {$violations} { fail "$violations router markers left after the ECO route" }
 
 save_checkpoint 6_3_eco
-extract_routed 6_3_eco
 report_clocks 6_3_eco
 report_corners 6_3_eco
 report_stage 6_3_eco
