@@ -531,13 +531,16 @@ ECO on the routed database
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
 #. A register whose clock pin still reads over 55 ps of slew at SS gets a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree. This is a guard behind the tree stage's leaf groups, for a pin that the route makes slower than its estimate.
 #. Each net of the ``scan_en`` tree whose worst pin reads over 200 ps of slew at SS on the routed parasitics has its pins cut into compact groups of at most 12, each under a ``BUFx4`` at its centre. Placement estimates read these nets far below their routed slew, and in run 12 the port buffer's net of 56 SE pins read 337 ps after the first route (the limit is 320 ps).
-#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 20 ps. The resizer estimates the nets it repairs from placement, because it builds a repaired net's parasitics from the routing guides that the database keeps when it has no estimate, and stopped on one whose guides reach one of its seven pins (RSZ-0074). Every other net keeps the parasitics extracted from the first route (``estimate_parasitics -placement``, then ``read_spef``). Up to release 1.1 all nets were estimated from placement, with a 25 ps margin, which padded 7,324 endpoints in run 17; on routed parasitics with 20 ps, trial 18 padded 3,302 and ended with 3,869 fewer hold buffers and hold +16.3 ps at FF, against +11.4 ps (``runs/hold_census.rst``).
+#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 13 ps (20 ps while the ECO routed the whole block again). The resizer estimates the nets it repairs from placement, because it builds a repaired net's parasitics from the routing guides that the database keeps when it has no estimate, and stopped on one whose guides reach one of its seven pins (RSZ-0074). Every other net keeps the parasitics extracted from the first route (``estimate_parasitics -placement``, then ``read_spef``). Up to release 1.1 all nets were estimated from placement, with a 25 ps margin, which padded 7,324 endpoints in run 17; on routed parasitics with 20 ps, trial 18 padded 3,302 and ended with 3,869 fewer hold buffers and hold +16.3 ps at FF, against +11.4 ps (``runs/hold_census.rst``).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
-#. The block is routed again globally, every signal wire is destroyed, and the detailed router routes it all from the new guides.
+#. The global route runs incrementally around the repairs (``global_route -start_incremental`` before them, ``-end_incremental`` after), so only the nets whose pins changed or moved get new guides. Those nets lose their wires and the detailed router routes them; every other net keeps its wire. Where the router stops on a pin without access point (DRT-1231) the named nets lose their wires too and it routes again, three routes at most; where it still stops, or leaves markers, every signal wire is destroyed and the block is routed from the guides, as below.
+#. Where functional hold at FF on the new extraction is still below zero, the hold repair and the incremental route run again, up to three rounds in all; what is left goes to sign-off.
 
-The last step costs a full detailed route.
-With only the changed nets unrouted, the detailed router still took up the guide of every net, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``).
-Routing everything again moves hold at FF by up to 16.8 ps at the endpoints under 40 ps on the ECO's parasitics (trial 18b), which the 20 ps margin covers.
+Up to release 1.1, and in trial 18b, the block was routed again globally, every signal wire was destroyed and the detailed router routed it all from the new guides, which cost a full detailed route (2 h 13 min in run 17).
+With only the changed nets unrouted, that version's detailed router still took up the guide of every net, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``); it had no incremental global route.
+Routing everything again moved hold at FF by up to 16.8 ps at the endpoints under 40 ps on the ECO's parasitics (trial 18b), which a 20 ps margin covered.
+The incremental route lays new wire only on the repaired endpoints' own nets, which the resizer estimated from placement: from placement estimates to a route, 99% of the endpoints under 40 ps at FF lost no more than 9.7 ps (run 17), and 3 ps of guard makes the 13 ps margin, with the further rounds for the rest.
+The incremental ECO and its rounds have not yet run through a complete flow (``runs/recovery_1_2.rst``).
 
 Routing everything again leaves a few pins over the slew limits.
 ``flow/eco_swap.tcl`` then swaps the driver of each net with a data pin over 300 ps at SS (Liberty's limit is 320 ps), or a clock pin over 60 ps, to its SLVT twin, which has the same footprint and pins, so the wires stay as they are.
@@ -578,20 +581,20 @@ Each margin adds a guard of 3 ps, because all samples come from one placement an
      - 8.9 ps, 99% (run 17)
      - 12 ps
    * - ``eco``
-     - first route, placement estimate for changed nets
-     - 16.8 ps, worst (trial 18b)
-     - 20 ps
+     - first route, placement estimate for changed nets, incremental route
+     - 9.7 ps, 99%, placement estimate to route (run 17); the full second route of trial 18b moved the worst endpoint 16.8 ps
+     - 13 ps, and further rounds while hold at FF is below zero
    * - shift-mode repairs of ``shift_hold`` and ``eco``
      - global-route guides, first route
-     - not measured
-     - 15 ps
+     - 8.9 ps, 99%, guides to route (run 17, functional endpoints; shift mode not measured apart)
+     - 12 ps
 
 On placement estimates most of the loss between two leaves is clock skew that the routed tree adds (4.6 to 6.1 ps of it on average where an endpoint loses more than 5 ps), since clock wires are estimated as M5.
 The guides see most of that skew, and the ECO, which reads the routed tree, all of it.
 
 A scan link between two flops on the same leaf net carries no skew to speak of, and on run 17's first route the lowest such link read 14.4 ps without padding.
 In the ECO's second route these links lost at most 9.9 ps (run 17), so they need no padding, and with their lowest estimate at 15.0 ps the stages before the ECO leave them alone.
-The ECO's single margin of 20 ps still pads those under it, 2,435 links in trial 18b.
+The ECO's single margin of 20 ps padded those under it, 2,435 links in trial 18b; at 13 ps it pads those under 13 ps.
 
 Hand-off views
 --------------

@@ -1,0 +1,155 @@
+Release 1.2 recovery: clock tree and hold cells (open)
+======================================================
+
+Release 1.2 sets four recovery goals apart from the specification's targets
+(hold cells, ``clk`` skew and insertion delay, cells, area and power, and
+everything of release 1.1 kept). No closing run of the release 1.2 flow has
+been made, so no goal has a figure from a final database yet. This record
+holds the trials that led to the flow now on main, with what was measured
+and what was not.
+
+Flow on main against release 1.1
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Run through the flow
+   * - ECO repairs on the routed parasitics of the nets it does not change;
+       Vt swap threshold 20 ps
+     - ``f61ae27``, ``ae452f5``
+     - trial 18b (from run 17's first route): SIGNOFF PASS, 8,428 hold cells
+   * - Hold cell census to the recovery goal's definition (buffers, delay
+       cells, ECO delay cells, the lockup latch), with its test
+     - ``b726fa3`` to ``4d5f25b``
+     - on run 17 and trial 18b (``runs/hold_census.rst``)
+   * - GDS and SPEF written with a fixed date
+     - ``9bb8168``
+     - views written again from trial 18b (``runs/views_reproducible.rst``)
+   * - One ``clk`` tree: the registers' tree fed from the gates' tree next to
+       the port, every leaf more than 20 ps off the mean balanced, gates at
+       the centre of their registers
+     - ``284835e``
+     - to the tree stage (tree trial f) and to global route (trial 19), on
+       run 17's placement; not routed
+   * - Hold margins from measured movement: tree 13 ps, global route 12 ps,
+       shift-hold stage 12 ps in both modes, ECO 13 ps with up to three
+       repair rounds while functional hold at FF is below zero
+     - ``6471a53``, ``b9ec9d3``
+     - not run (``runs/hold_margins.rst`` has the movement behind them)
+   * - ECO routes only the changed nets (incremental global and detailed
+       route), with a full route from the guides where the incremental
+       route stops or leaves markers
+     - ``e3f8064``, ``b9ec9d3``
+     - not run to its end
+
+Tree trials
+-----------
+
+Each trial started from run 17's stitch checkpoint (placement) and was
+measured by ``scripts/clock_branches.tcl`` on the tree stage's placement
+estimate at SS (register skew of ``clk``) and by the hold census at the
+post-tree repair (``5_4_cts_repair``, tree-stage margin 15 ps unless the row
+says otherwise). Their build folders are gone; the figures are those read
+when each trial ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What changed
+     - ``clk`` register skew (ps)
+     - Tree-stage hold buffers
+     - Outcome
+   * - run 17
+     - release 1.1 tree: gates on the builder's macro tree from the port,
+       free-running registers behind two BUFx12 delay buffers
+     - 72
+     - 4,791
+     - reference. Largest spreads: free-running registers 52 ps, settings
+       gates ``u_seq`` 65 ps and ``u_ring`` 54 ps, lanes 10 to 30 ps inside
+   * - a
+     - the builder's ``-balance_levels``
+     - none
+     - none
+     - the option is obsolete in this OpenROAD (CTS-0132); dropped
+   * - b, c
+     - gates hung on nets of the register tree, their own tree removed
+     - 94 (b)
+     - 5,504 (b)
+     - not adopted: the taps loaded the upper register nets, the free-running
+       mean moved by +9 to +19 ps and the gates ended -58 to +20 ps off it
+   * - d
+     - b with every leaf balanced
+     - none
+     - none
+     - stopped: a register without a propagated ``clk`` arrival
+   * - e
+     - shared trunk, first form
+     - none
+     - none
+     - the registers' root was read through a clock gate; mended in ``d308919``
+   * - f
+     - shared trunk (delay chain removed), every leaf balanced (limit 20 ps,
+       early leaves behind up to two BUFx4), gates centred on their registers
+     - 61.2
+     - 4,382
+     - adopted (``284835e``); setup -4.1 ps at SS after the post-tree repair
+   * - g
+     - shared trunk only
+     - 97.8
+     - 4,423
+     - not adopted
+   * - h
+     - f with a trim buffer beside the registers' root
+     - 123
+     - 4,959
+     - not adopted: leaf taps and the trim interacted, lane 14 and ``u_seq``
+       ended further off
+   * - i
+     - h with gate taps against the mean of all registers from 10 ps, and
+       leaf taps that end worse taken out
+     - not measured
+     - not measured
+     - its run was stopped before it was read (branch ``tree``)
+
+Trial 19 took tree f with 7 ps of hold margin at the tree, global-route and
+shift-hold stages. Its post-tree repair placed 2,554 hold buffers (59,408
+cells, against 61,606 in run 17 at that stage). At global route setup read
+-31.5 ps at SS (a clone of ``threshold[5]`` into the membrane SRAM's write
+data registers, whose capture clock came 48 ps early), which the shift-hold
+stage's repair took to +5.9 ps; hold at FF read +2.8 ps on the estimate. Its
+detailed route was stopped by the end of a session, so it has no routed
+figure. Its 7 ps margins were not adopted: the measured movement
+(``runs/hold_margins.rst``) gives 13 and 12 ps.
+
+Goals
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Release 1.1 (run 17)
+     - Best so far
+     - Status
+   * - hold cells at most 3,000
+     - 12,297
+     - 8,428 in a final database (trial 18b); 2,554 at the tree stage of
+       trial 19
+     - open: no closing run
+   * - ``clk`` skew at SS at most 50 ps, mean insertion at most 305 ps
+     - 85 ps, 305 ps (sign-off)
+     - 61.2 ps on the tree stage's placement estimate (tree trial f)
+     - open: four tree trials (b, f, g, h) measured, none under 50 ps at the
+       tree stage; no sign-off figure for the new tree
+   * - cells, area, workload power, clock power below run 17 and trial 18b
+     - 69,548, 8,518 um2, 105.4 mW, 6.35 mW
+     - none from a final database
+     - open
+   * - release 1.1 targets kept, setup at SS at least +18.2 ps
+     - all met
+     - none from a final database
+     - open

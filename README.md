@@ -20,10 +20,11 @@ Since then the routed-database ECO moves membrane registers that the routed tree
 In run 17 it moved 150 registers behind 33 buffers, and M1 fell to 830.1 ps, 159.8 ps from M2 (limit 178 ps).
 The cause, the attempts and the figures are in `runs/closure.rst` (after release 1.0, and the closing run, run 17).
 
-The flow has changed since the release, in two places.
-The ECO on the routed database now repairs on the routed parasitics of the nets it does not change, with a hold margin of 20 ps instead of 25 ps on placement estimates (`f61ae27`), and the Vt swap takes setup paths under 20 ps at SS instead of 5 ps (`ae452f5`).
-Trial 18b tested both on run 17's build, continued from its first route at 12 threads: SIGNOFF PASS with 28 checks and every project script passed, setup +22.3 ps at SS, hold +15.5 ps at FF, 65,691 cells and 8,237 um2 (8,427 hold buffers, against 12,296).
-It was not one `make signoff` from a fresh clone, so the targets table below stays that of run 17 and release 1.1 until a closing run of the new flow (`runs/hold_census.rst`).
+**Release 1.2 (clock tree and hold-cell recovery) is open: no closing run of the present flow has been made, and no figure below comes from it.**
+The flow on main differs from release 1.1 in the ECO (repairs on the routed parasitics, `f61ae27`; Vt swap threshold, `ae452f5`; incremental route with further hold rounds, `e3f8064` and `b9ec9d3`), the `clk` tree (one tree with a shared trunk, `284835e`), the hold margins (tree 13 ps, global route and shift-hold 12 ps, ECO 13 ps, from the movement measured in `runs/hold_margins.rst`), the hold census and the fixed dates of the GDS and SPEF.
+Trial 18b tested the first two on run 17's build, continued from its first route at 12 threads: SIGNOFF PASS with 28 checks and every project script passed, setup +22.3 ps at SS, hold +15.5 ps at FF, 65,691 cells and 8,237 um2 (8,428 hold cells, against 12,297).
+The tree reached global route in trial 19 and was not routed; the incremental ECO and the new margins have not been run through a route.
+The targets table below therefore stays that of run 17 and release 1.1; the recovery goals, the tree trials and what each measured are in `runs/recovery_1_2.rst`.
 
 Other points that stay open or unexamined:
 
@@ -31,7 +32,8 @@ Other points that stay open or unexamined:
 |---|---|
 | The timing models of run 17 give `scan_in[0]` a hold margin of -31.3 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +98.8 ps at SS and +39.6 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
-| 12,296 hold buffers in run 17, most of them from the ECO's 25 ps hold margin on placement estimates; the flow after the release cuts them to 8,427 in trial 18b, which is not a closing run | `runs/hold_census.rst` |
+| 12,297 hold cells in run 17 (census, lockup latch included), most of them from the ECO's 25 ps hold margin on placement estimates; 8,428 in trial 18b, which is not a closing run; the recovery goal is 3,000 | `runs/hold_census.rst`, `runs/recovery_1_2.rst` |
+| Release 1.2's recovery goals (hold cells, `clk` skew 50 ps, cells, area and power): not measured on a final database | `runs/recovery_1_2.rst` |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
 ## Targets and results
