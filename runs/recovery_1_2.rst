@@ -125,6 +125,49 @@ detailed route was stopped by the end of a session, so it has no routed
 figure. Its 7 ps margins were not adopted: the measured movement
 (``runs/hold_margins.rst``) gives 13 and 12 ps.
 
+Trial 20: main to the pre-route stages
+--------------------------------------
+
+Main at ``08a6d06`` (the flow of ``b9ec9d3``), built from synthesis with
+``make shift_hold THREADS=6`` in an empty build folder, on a 15-core machine;
+synthesis to the end of the post-tree repair took 16 minutes. The tree stage chose the same
+trunk as tree trial f (free-running registers fed from ``clknet_0_clk`` with
+no chain buffer, 14.4 ps before the gated mean), and
+``scripts/clock_branches.tcl`` on ``5_2_cts.odb`` read the same register
+skew, 61.2 ps (320.8 to 382.0 ps, mean 348.5 ps at SS on the placement
+estimate; ``ring_clk`` 74.5 ps over 158 registers).
+
+Arrival per branch of ``clk`` at SS on the tree stage's placement estimate
+(ps; groups with the widest spread or furthest mean)::
+
+  group                                               sinks      min     mean      max   spread
+  free-running                                         1670    324.3    340.6    360.6     36.3
+  g_lane[5].u_lane.u_gate.u_icg                         129    339.5    373.1    382.0     42.5
+  g_lane[7].u_lane.u_gate.u_icg                         129    331.6    373.3    381.6     50.0
+  g_lane[4].u_lane.u_gate.u_icg                         129    327.8    343.0    358.5     30.7
+  u_ring.u_settings_gate.u_icg                           48    330.2    350.7    365.6     35.3
+  u_seq.u_settings_gate.u_icg                            67    320.8    334.6    348.3     27.5
+  u_filter.u_active_gate.u_icg                          576    346.5    352.0    357.8     11.3
+  u_filter.u_next_gate.u_icg                            576    344.1    349.6    356.0     11.9
+  u_window.g_slot[3].u_gate.u_icg                       293    338.1    351.8    361.7     23.7
+  u_spike_out.g_entry[0].u_gate.u_icg                    30    347.0    348.2    349.2      2.3
+  macros                                                 10    318.3        -    371.9        -
+
+The top of the range is set by lanes 5 and 7, whose means lie some 25 ps
+after the mean of all registers and 32.5 ps after the free-running mean,
+and the bottom by the sequencer's settings gate and the free-running group's
+earliest leaves. The gate taps of the tree stage (``gate_late_limit`` 25 ps
+against the free-running mean) are the next lever for these two lanes; tree
+trial i (gates against the mean of all registers from 10 ps) was written for
+it and has not been measured.
+
+At the post-tree repair (``5_4_cts_repair.odb``, tree-stage hold margin
+13 ps) the block held 3,884 hold buffers (``hold<N>``, 283.1 um2, no delay
+cells; counted by name on the database, since the census script needs the
+later checkpoints), 60,738 cells and 7,847.6 um2, with setup -1.7 ps at SS
+and hold +12.8 ps at FF on the estimate. Run 17 had 4,791 hold buffers and
+61,606 cells at that stage (tree margin 15 ps).
+
 Goals
 -----
 
@@ -142,7 +185,7 @@ Goals
      - open: no closing run
    * - ``clk`` skew at SS at most 50 ps, mean insertion at most 305 ps
      - 85 ps, 305 ps (sign-off)
-     - 61.2 ps on the tree stage's placement estimate (tree trial f)
+     - 61.2 ps on the tree stage's placement estimate (tree trial f, again in trial 20)
      - open: four tree trials (b, f, g, h) measured, none under 50 ps at the
        tree stage; no sign-off figure for the new tree
    * - cells, area, workload power, clock power below run 17 and trial 18b
