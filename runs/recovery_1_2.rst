@@ -168,6 +168,15 @@ later checkpoints), 60,738 cells and 7,847.6 um2, with setup -1.7 ps at SS
 and hold +12.8 ps at FF on the estimate. Run 17 had 4,791 hold buffers and
 61,606 cells at that stage (tree margin 15 ps).
 
+The global-route stage (12 ps) took the count to 3,985 with setup +1.1 ps
+at SS and hold +12.0 ps at FF on the guides; the shift-hold stage (shift
+mode and functional, 12 ps) to 4,095 hold cells (110 of them delay cells,
+301.7 um2), 60,990 cells and 7,872.5 um2, with setup +5.3 ps at SS and hold
++10.0 ps at FF on the guides. Shift-mode hold before that repair read
+-77.1 ps at FF. Global route to the end of the shift-hold stage took 7
+minutes. The detailed route and the ECO were started after it and are not
+recorded here.
+
 Goals
 -----
 
