@@ -43,7 +43,8 @@ Flow on main against release 1.1
        route), with a full route from the guides where the incremental
        route stops or leaves markers
      - ``e3f8064``, ``b9ec9d3``
-     - not run to its end
+     - trial 20: the incremental detailed route crashed (segmentation fault
+       in checkConnectivity), which the fallback cannot catch
 
 Tree trials
 -----------
@@ -174,8 +175,18 @@ mode and functional, 12 ps) to 4,095 hold cells (110 of them delay cells,
 301.7 um2), 60,990 cells and 7,872.5 um2, with setup +5.3 ps at SS and hold
 +10.0 ps at FF on the guides. Shift-mode hold before that repair read
 -77.1 ps at FF. Global route to the end of the shift-hold stage took 7
-minutes. The detailed route and the ECO were started after it and are not
-recorded here.
+minutes. The first detailed route (12 threads) ended at 15:18 with no
+markers. Before its repair the ECO read setup -34.3 ps at SS and hold
++12.0 ps at FF on the first route's extraction; it moved saturated
+membrane registers behind 32 stage-boundary buffers, split 68 scan-enable
+nets under 297 buffers, and its functional repair left setup +13.7 ps at
+SS and hold +13.0 ps at FF with 1,009 nets changed. The incremental
+detailed route then stopped with a segmentation fault after "checkConnectivity
+break, net spk_addr[10]", the crash that the full second route had been
+written to avoid. The incremental ECO therefore does not yet work in this
+OpenROAD; the stage needs the route of the changed nets done another way
+(for example in a session read from DEF with the other nets held, or the
+full route from the guides) before a closing run.
 
 Goals
 -----

@@ -23,7 +23,7 @@ The cause, the attempts and the figures are in `runs/closure.rst` (after release
 **Release 1.2 (clock tree and hold-cell recovery) is open: no closing run of the present flow has been made, and no figure below comes from it.**
 The flow on main differs from release 1.1 in the ECO (repairs on the routed parasitics, `f61ae27`; Vt swap threshold, `ae452f5`; incremental route with further hold rounds, `e3f8064` and `b9ec9d3`), the `clk` tree (one tree with a shared trunk, `284835e`), the hold margins (tree 13 ps, global route and shift-hold 12 ps, ECO 13 ps, from the movement measured in `runs/hold_margins.rst`), the hold census and the fixed dates of the GDS and SPEF.
 Trial 18b tested the first two on run 17's build, continued from its first route at 12 threads: SIGNOFF PASS with 28 checks and every project script passed, setup +22.3 ps at SS, hold +15.5 ps at FF, 65,691 cells and 8,237 um2 (8,428 hold cells, against 12,297).
-The tree reached global route in trial 19 and was not routed; the incremental ECO and the new margins have not been run through a route.
+Trial 20 built main to its first route (no markers); the incremental ECO's detailed route then crashed (segmentation fault in checkConnectivity), so main's ECO stage does not yet complete and no closing run is possible until it is mended.
 The targets table below therefore stays that of run 17 and release 1.1; the recovery goals, the tree trials and what each measured are in `runs/recovery_1_2.rst`.
 
 Other points that stay open or unexamined:
