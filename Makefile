@@ -102,7 +102,17 @@ $(eval $(call openroad_stage,cts_repair,5_4_cts_repair.odb,cts_repair,5_3_restit
 $(eval $(call openroad_stage,grt,6_1_grt.odb,route,5_4_cts_repair.odb,flow/route_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,shift_hold,6_1_shift_hold.odb,shift_hold,6_1_grt.odb,flow/route_settings.tcl flow/cts_settings.tcl flow/eco_settings.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,route,6_2_route.odb,route,6_1_shift_hold.odb,flow/route_settings.tcl flow/post_place.tcl))
-$(eval $(call openroad_stage,eco,6_3_eco.odb,eco,6_2_route.odb,flow/eco_settings.tcl flow/registers.tcl flow/route_settings.tcl flow/finish_settings.tcl flow/post_place.tcl))
+# The ECO runs its repair, routes and hold rounds in sessions of their own.
+ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_common.tcl
+$(STAMPS)/eco: $(BUILD)/6_2_route.odb $(ECO_SCRIPTS) flow/eco_settings.tcl flow/registers.tcl flow/route_settings.tcl flow/finish_settings.tcl flow/post_place.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(stamp)
+$(BUILD)/6_3_eco.odb: $(STAMPS)/eco
+	$(call run_stage,eco,flow/eco.sh $(OPENROAD))
+.PHONY: eco redo-eco
+eco: $(BUILD)/6_3_eco.odb
+redo-eco:
+	rm -f $(STAMPS)/eco
+	$(MAKE) eco
 $(eval $(call openroad_stage,eco_swap,6_4_swap.odb,eco_swap,6_3_eco.odb,flow/eco_swap_settings.tcl flow/registers.tcl flow/post_place.tcl))
 $(eval $(call openroad_stage,finish,6_final.odb,finish,6_4_swap.odb,flow/finish_settings.tcl flow/post_place.tcl))
 $(BUILD)/6_1_grt.odb: export ROUTE_STEP := global

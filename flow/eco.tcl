@@ -5,8 +5,9 @@
 # FF, with 37 pins over the slew limit (runs/first_route.rst). This stage
 # extracts the routed layout, repairs slew, capacitance, setup and hold on
 # those parasitics, in the functional mode and then for hold in the shift
-# mode, legalizes only the new and resized cells, and routes again only the
-# nets whose pins changed.
+# mode, and legalizes only the new and resized cells. The nets whose pins
+# changed lose their wires and get new guides; the database is then written
+# for the ECO's route, which runs in a session of its own (flow/eco.sh).
 
 source flow/setup.tcl
 source flow/route_settings.tcl
@@ -14,6 +15,7 @@ source flow/finish_settings.tcl
 source flow/eco_settings.tcl
 source flow/post_place.tcl
 source flow/registers.tcl
+source flow/eco_common.tcl
 
 read_db $build/6_2_route.odb
 set block [ord::get_db_block]
@@ -21,15 +23,6 @@ read_corner_libraries
 apply_dont_use
 set_parasitic_layers
 
-# parasitics of the routed layout
-proc extract_routed {name} {
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::build/$name.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::build/$name.spef
-  }
-}
 extract_routed 6_3_eco_before
 set ::clock_tree_built 1
 
@@ -40,26 +33,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -start_incremental
 
-# Each net's pins and their places before the repair
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@$x,$y,[$inst getOrient]"
-  }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  lsort $pins
-}
-set before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_signature $net]
-}
-set masters {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
-}
+# Each net's pins and their places, and each cell's master, before the repair
+set before [net_signatures]
+set masters [placed_masters]
 
 
 # Shift mode: clk and ring_clk in phase, hold only
@@ -359,149 +335,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 report_corners 6_3_eco_func_repair
 
-# Only new and resized cells move: the others are locked for legalization.
-proc legalize_changed {masters} {
-  set block [ord::get_db_block]
-  set unchanged {}
-  dict for {name master} $masters {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} { lappend unchanged $inst }
-  }
-  foreach inst $unchanged { $inst setPlacementStatus LOCKED }
-  detailed_placement
-  foreach inst $unchanged { $inst setPlacementStatus PLACED }
-}
-
-# The router's markers in a report written by detailed_route
-proc count_markers {drc_report} {
-  if {![file exists $drc_report]} { fail "the ECO route wrote no marker report" }
-  set violations 0
-  set channel [open $drc_report]
-  while {[gets $channel line] >= 0} {
-    if {[string match violation* $line]} { incr violations }
-  }
-  close $channel
-  return $violations
-}
-
-# Only the nets whose pins changed or moved lose their wires. They have new
-# guides from the incremental global route, and every other net keeps its
-# wire and guide from the first route.
-#
-# The router can stop on a pin of an untouched net for which it finds no
-# access point (DRT-1231). The wires of the nets it names are then destroyed
-# too and the route runs again, up to access_rounds routes in all. Where
-# the incremental route still stops, or leaves markers (it does not take up
-# markers that the first route left on untouched nets), every signal wire
-# is destroyed and the block is routed again from the guides, as the ECO
-# did before it routed incrementally (2 h 13 min in run 17). Markers after
-# that stop the stage.
-proc route_changed {before tag} {
-  set block [ord::get_db_block]
-  set changed {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} { lappend changed $net }
-  }
-  puts "eco: [llength $changed] nets changed ($tag)"
-  foreach net $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  set access_rounds 3
-  set drc_report $::reports/6_3_eco_drc.rpt
-  set full 0
-  for {set round 1} {1} {incr round} {
-    file delete -force $drc_report
-    set route_log $::reports/6_3_eco_${tag}_route$round.log
-    set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-    if {![catch {tee -file $route_log $command} message]} {
-      set violations [count_markers $drc_report]
-      puts "eco: route $round ($tag) left $violations markers"
-      if {!$violations} break
-      if {$full} { fail "$violations router markers left after the full ECO route" }
-      set full 1
-    } else {
-      if {$full} { fail "full ECO route stopped: $message" }
-      set text [read [set channel [open $route_log]]][close $channel]
-      set pins [lmap {match pin} [regexp -all -inline {DRT-1231\]? ?Pin (\S+) does not have access point} "$text\n$message"] {set pin}]
-      if {![llength $pins]} { fail "ECO detailed route stopped: $message" }
-      if {$round < $access_rounds} {
-        foreach pin [lsort -unique $pins] {
-          set split [string last / $pin]
-          set inst [$block findInst [string range $pin 0 $split-1]]
-          if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin $split+1 end]]] eq "NULL"} {
-            fail "DRT-1231 names $pin, which the block does not contain"
-          }
-          set net [$iterm getNet]
-          if {$net eq "NULL"} { fail "DRT-1231 names $pin, which has no net" }
-          if {[set wire [$net getWire]] ne "NULL"} { odb::dbWire_destroy $wire }
-          puts "eco: no access point at $pin in route $round ($tag), wire of [$net getName] destroyed"
-        }
-        continue
-      }
-      puts "eco: pins without access point after $round routes ($tag): $pins"
-      set full 1
-    }
-    puts "eco: every signal wire destroyed, full route from the guides ($tag)"
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  if {![design_is_routed]} { fail "unrouted nets after the ECO route ($tag)" }
-  check_antennas -report_file $::reports/6_3_eco_antennas.txt
-}
-
 legalize_changed $masters
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+destroy_changed $before repair
+global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion1.rpt
 check_placement -verbose
-route_changed $before repair
-extract_routed 6_3_eco
-report_corners 6_3_eco_round1
-
-# Hold at FF after the route
-# The functional hold repair above worked with the new nets estimated from
-# placement, and their routes can take more than the margin from an
-# endpoint. Where functional hold at FF on the extracted layout is still
-# below zero (the constraints hold the specification's 8 ps of
-# uncertainty), the repair runs again on this extraction, with the same
-# margin, followed by another incremental route, up to hold_rounds rounds
-# in all; what is left after them is left to sign-off, which fails it.
-# Shift-mode hold is not checked here: the functional exceptions
-# read over the shift constraints hide its paths (sign-off checks it).
-for {set round 2} {[worst_slack -corner ff -min] < 0} {incr round} {
-  if {$round > $hold_rounds} {
-    puts "eco: functional hold at FF still [format %.1f [worst_slack -corner ff -min]] ps after $hold_rounds rounds, left to sign-off"
-    break
-  }
-  puts "eco: functional hold at FF [format %.1f [worst_slack -corner ff -min]] ps after the route, round $round"
-  global_route -start_incremental
-  set before {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_signature $net]
-  }
-  set masters {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  }
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/6_3_eco.spef
-  }
-  repair_timing -hold -hold_margin $hold_margin
-  legalize_changed $masters
-  global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion$round.rpt
-  check_placement -verbose
-  route_changed $before hold$round
-  extract_routed 6_3_eco
-  report_corners 6_3_eco_round$round
-}
-
-save_checkpoint 6_3_eco
-report_clocks 6_3_eco
-report_corners 6_3_eco
-report_stage 6_3_eco
+save_checkpoint 6_3_eco_edit1

@@ -1,0 +1,64 @@
+# Hold at FF after an ECO route, in a session of its own
+#
+# SCE_ECO_ROUND names the round whose route 6_3_eco_route<round>.odb this
+# session extracts. The functional hold repair of the ECO worked with the
+# new nets estimated from placement, and their routes can take more than
+# the margin from an endpoint. Where functional hold at FF on the extracted
+# layout is still below zero (the constraints hold the specification's
+# 8 ps of uncertainty), the repair runs again on this extraction with the
+# same margin, and the session writes 6_3_eco_edit<round+1>.odb for the
+# next route, up to hold_rounds rounds in all. Otherwise, or after the
+# last round, it writes the stage's checkpoint 6_3_eco and its reports;
+# what is left then is left to sign-off, which fails it. Shift-mode hold is
+# not checked here (sign-off checks it).
+
+source flow/setup.tcl
+source flow/route_settings.tcl
+source flow/eco_settings.tcl
+source flow/post_place.tcl
+source flow/registers.tcl
+source flow/finish_settings.tcl
+source flow/eco_common.tcl
+
+set round $::env(SCE_ECO_ROUND)
+read_db $build/6_3_eco_route$round.odb
+set block [ord::get_db_block]
+read_corner_libraries
+apply_dont_use
+set_parasitic_layers
+extract_routed 6_3_eco
+set ::clock_tree_built 1
+read_constraints $::env(SCE_SDC)
+set_propagated_clock [all_clocks]
+report_corners 6_3_eco_round$round
+
+set hold [worst_slack -corner ff -min]
+if {$hold < 0 && $round < $hold_rounds} {
+  puts "eco: functional hold at FF [format %.1f $hold] ps after the route of round $round, repaired again"
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+  global_route -start_incremental
+  set before [net_signatures]
+  set masters [placed_masters]
+  # repaired nets are estimated from placement, the others keep their
+  # routed parasitics (see flow/eco.tcl)
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/6_3_eco.spef
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  report_corners 6_3_eco_hold_repair[expr {$round + 1}]
+  legalize_changed $masters
+  destroy_changed $before hold[expr {$round + 1}]
+  global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion[expr {$round + 1}].rpt
+  check_placement -verbose
+  save_checkpoint 6_3_eco_edit[expr {$round + 1}]
+  exit
+}
+if {$hold < 0} {
+  puts "eco: functional hold at FF still [format %.1f $hold] ps after $hold_rounds rounds, left to sign-off"
+}
+save_checkpoint 6_3_eco
+report_clocks 6_3_eco
+report_corners 6_3_eco
+report_stage 6_3_eco
