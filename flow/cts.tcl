@@ -358,6 +358,23 @@ proc register_clock_pins {net} {
   return $found
 }
 
+# Register clock pins below a net, through repeaters and clock gates
+proc clocked_pins_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $iterm
+    } elseif {[is_repeater $inst]} {
+      lappend found {*}[clocked_pins_below [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found {*}[clocked_pins_below [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $found
+}
+
 # The clock port whose tree a net belongs to
 proc clock_root {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
@@ -625,14 +642,28 @@ dict for {leaf sinks} $by_leaf {
   }
   $far setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
   $far setPlacementStatus PLACED
+  # registers that each feed clocks already, through repeaters and gates
+  set others {}
+  foreach item $feeds { lappend others [clocked_pins_below [lindex $item 0]] }
   set trials {}
   foreach kind [concat $port_tap_buffers far] {
     for {set level 0} {$level < [llength $feeds]} {incr level} { lappend trials [list $kind $level] }
   }
   lappend taps [dict create leaf $leaf name [$leaf getName] sinks $sinks late $late feeds $feeds buffer $buffer \
-    far $far tap $tap long $long trials $trials next 0 best {}]
+    far $far tap $tap long $long trials $trials next 0 best {} others $others base {}]
   incr index
 }
+
+# Before any tap is fed, the mean arrival of the registers that each feed
+# clocks already, so that a trial's load on its feed can be measured.
+estimate_parasitics -placement
+worst_slack -max
+set updated {}
+foreach tap $taps {
+  dict set tap base [lmap pins [dict get $tap others] {expr {[llength $pins] ? [mean_arrival $pins] : 0.0}}]
+  lappend updated $tap
+}
+set taps $updated
 
 # The tree's upper buffers sit near the core's centre and drive long
 # wires, so a tap is placed beside the buffer that it bypasses: the shared
@@ -689,11 +720,14 @@ while 1 {
     if {$next < [llength [dict get $tap trials]]} {
       set offset [port_offset [dict get $tap sinks] $mean]
       set slew [sink_slew [dict get $tap sinks]]
-      set fits [expr {$slew <= $port_tap_slew}]
+      set level [lindex [dict get $tap trials] $next 1]
+      set pins [lindex [dict get $tap others] $level]
+      set shift [expr {[llength $pins] ? [mean_arrival $pins] - [lindex [dict get $tap base] $level] : 0.0}]
+      set fits [expr {$slew <= $port_tap_slew && abs($shift) <= $port_tap_load_shift}]
       set best [dict get $tap best]
       lassign $best best_offset best_slew best_fits
       if {$best eq "" || ($fits && !$best_fits) || ($fits == $best_fits && ($fits ? abs($offset) < abs($best_offset) : $slew < $best_slew))} {
-        dict set tap best [list $offset $slew $fits {*}[lindex [dict get $tap trials] $next]]
+        dict set tap best [list $offset $slew $fits {*}[lindex [dict get $tap trials] $next] $shift]
       }
       dict set tap next [expr {$next + 1}]
     }
@@ -722,12 +756,13 @@ foreach tap $taps {
 estimate_parasitics -placement
 worst_slack -max
 foreach tap $taps {
-  lassign [dict get $tap best] - - fits kind level
+  lassign [dict get $tap best] - - fits kind level shift
   set buffer [dict get $tap buffer]
-  puts $port_report [format "%s: %d port registers late %.1f ps, fed %d levels higher from %s through %s (%s), now %+.1f ps, clock slew %.1f ps%s" \
+  puts $port_report [format "%s: %d port registers late %.1f ps, fed %d levels higher from %s through %s (%s), now %+.1f ps, clock slew %.1f ps, %d registers of the feed moved %+.1f ps in its trial%s" \
     [dict get $tap name] [llength [dict get $tap sinks]] [dict get $tap late] [expr {$level + 1}] \
     [[[$buffer findITerm A] getNet] getName] [$buffer getName] [expr {$kind eq "far" ? "BUFx12 and BUFx4 at the registers" : [regsub {_ASAP7.*} $kind {}]}] \
-    [port_offset [dict get $tap sinks] $mean] [sink_slew [dict get $tap sinks]] [expr {$fits ? "" : ", over the slew limit"}]]
+    [port_offset [dict get $tap sinks] $mean] [sink_slew [dict get $tap sinks]] [llength [lindex [dict get $tap others] $level]] $shift \
+    [expr {$fits ? "" : ", over the slew or load limit"}]]
 }
 
 # Port registers of a leaf that is early by more than the same limit (the

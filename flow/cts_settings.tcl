@@ -49,3 +49,11 @@ set port_far_buffer BUFx4_ASAP7_75t_L
 # Sign-off allows 60 ps at TT, and the routed taps of run 12 read close to
 # their estimate.
 set port_tap_slew 45
+# Mean shift (ps at SS, placement estimate) that a port tap's trial may
+# cause in the registers its feed clocks already. Trial 20's tree fed two
+# taps from the output of lane 5's and lane 7's clock gates with a BUFx12
+# (kind far), chosen for their 6 and 3 registers alone; the gates' other
+# 123 and 126 registers were then clocked some 30 ps later than the rest
+# of the lanes (373 ps mean against 340.6 ps free-running), and set the
+# tree's 61.2 ps skew at that stage.
+set port_tap_load_shift 5
