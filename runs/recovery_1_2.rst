@@ -188,6 +188,51 @@ OpenROAD; the stage needs the route of the changed nets done another way
 (for example in a session read from DEF with the other nets held, or the
 full route from the guides) before a closing run.
 
+Trial 21: port taps that load their feed
+-----------------------------------------
+
+Trial 20's table shows lanes 5 and 7 whole some 21 ps after the other
+lanes. The tree stage's port taps (``flow/cts.tcl``, port register taps)
+had tried, for 6 registers of lane 5 and 3 of lane 7 that were late by
+20.6 and 20.2 ps, every feed level and buffer, judged by those registers
+alone, and kept a BUFx12 fed from the clock gate's own output with a BUFx4
+at the registers (kind far). The BUFx12's input and wire on the gate's
+output delayed the gate's other 123 and 126 registers as well. Since
+``631a722`` each trial also measures the mean arrival of the registers that
+its feed clocks already (through repeaters and clock gates) against their
+mean before any tap is fed, and a trial that moves them by more than
+``port_tap_load_shift`` (5 ps) does not fit.
+
+Trial 21 ran the tree stage of main at ``631a722`` on trial 20's placement
+(the stitch checkpoint of a fresh clone of ``1f63a90``, content equal; 3
+threads). Both taps now feed from one level higher inside the gate's
+branch through a BUFx12, the gates' other registers moving +1.0 and
++0.8 ps in their trials, and the taps' registers end +15.8 and +17.1 ps
+from the mean. ``scripts/clock_branches.tcl`` on ``5_2_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at SS, placement estimate
+     - Trial 20
+     - Trial 21
+   * - register arrival (ps)
+     - 320.8 to 382.0, mean 348.5
+     - 320.8 to 370.1, mean 348.2
+   * - register skew (ps)
+     - 61.2
+     - 49.4
+   * - lane 5 gate: mean, max (ps)
+     - 373.1, 382.0
+     - 361.9, 369.8
+   * - lane 7 gate: mean, max (ps)
+     - 373.3, 381.6
+     - 361.6, 370.1
+
+Every other group is unchanged. The top of the range is now lanes 5 and 7
+and lane 6 (368.5 ps), the bottom the sequencer's settings gate
+(320.8 ps). ``ring_clk`` is unchanged at 74.5 ps.
+
 Goals
 -----
 
