@@ -3,8 +3,8 @@
 # session of its own, so that a crash of the router ends only its session.
 #
 #   flow/eco.tcl       repair on the first route's extraction -> 6_3_eco_edit1.odb
-#   flow/eco_route.tcl route of round N, incremental, or full where the
-#                      incremental session fails -> 6_3_eco_route<N>.odb
+#   flow/eco_route.tcl route of round N, every signal net from the guides
+#                      -> 6_3_eco_route<N>.odb
 #   flow/eco_hold.tcl  extraction and functional hold at FF; writes either
 #                      6_3_eco_edit<N+1>.odb for another round or 6_3_eco.odb
 #
@@ -20,10 +20,7 @@ rm -f "$build"/6_3_eco.odb "$build"/6_3_eco_edit*.odb "$build"/6_3_eco_route*.od
 
 round=1
 while :; do
-  if ! SCE_ECO_ROUND=$round SCE_ECO_ROUTE=incremental "${openroad[@]}" flow/eco_route.tcl; then
-    echo "eco: incremental route of round $round failed, full route from the guides"
-    SCE_ECO_ROUND=$round SCE_ECO_ROUTE=full "${openroad[@]}" flow/eco_route.tcl || { echo "ERROR: full ECO route of round $round failed"; exit 1; }
-  fi
+  SCE_ECO_ROUND=$round "${openroad[@]}" flow/eco_route.tcl || { echo "ERROR: ECO route of round $round failed"; exit 1; }
   [ -f "$build/6_3_eco_route$round.odb" ] || { echo "ERROR: ECO route of round $round wrote no database"; exit 1; }
   SCE_ECO_ROUND=$round "${openroad[@]}" flow/eco_hold.tcl || { echo "ERROR: ECO hold check of round $round failed"; exit 1; }
   next=$((round + 1))

@@ -6,8 +6,9 @@
 # extracts the routed layout, repairs slew, capacitance, setup and hold on
 # those parasitics, in the functional mode and then for hold in the shift
 # mode, and legalizes only the new and resized cells. The nets whose pins
-# changed lose their wires and get new guides; the database is then written
-# for the ECO's route, which runs in a session of its own (flow/eco.sh).
+# changed get new guides from the incremental global route; the database is
+# then written for the ECO's route, which routes every signal net again
+# from the guides in a session of its own (flow/eco.sh).
 
 source flow/setup.tcl
 source flow/route_settings.tcl
@@ -138,12 +139,12 @@ report_corners 6_3_eco_shift_before_repair
 # (RSZ-0064), so the kit's delay cells are allowed for this repair, and an
 # endpoint that it leaves short gets delay cells at its pin.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set added 0
 for {set round 0} {$round < $delay_rounds} {incr round} {
   set short {}
   foreach corner {ss ff} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $shift_hold_margin] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $eco_hold_margin] {
       set pin [$path_end pin]
       if {$pin ni $short} { lappend short $pin }
     }
@@ -332,7 +333,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 report_corners 6_3_eco_func_repair
 
 legalize_changed $masters

@@ -46,7 +46,7 @@ if {$hold < 0 && $round < $hold_rounds} {
   foreach corner {ss ff} {
     read_spef -corner $corner $build/6_3_eco.spef
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   report_corners 6_3_eco_hold_repair[expr {$round + 1}]
   legalize_changed $masters
   destroy_changed $before hold[expr {$round + 1}]

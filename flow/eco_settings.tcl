@@ -1,19 +1,20 @@
 # Routed-database ECO settings
 
 # margins (ps, and percent of the Liberty limits for slew and capacitance)
-# The repair runs on the first route's extraction, and the incremental
-# route after it lays new wires only for the nets whose pins changed: the
-# repaired endpoints' own nets, which the resizer estimates from placement.
-# From placement estimates to a route, 99% of the endpoints under 40 ps at
-# FF lost no more than 9.7 ps (run 17), and 3 ps of guard makes 13 ps. An
-# endpoint that still ends below zero at FF is repaired again in a further
-# round on the new extraction, up to hold_rounds rounds, so the result does
-# not rest on one route. The full second route that this stage ran before
-# moved the worst endpoint by 16.8 ps (trial 18b) and took a margin of 20.
-set hold_margin 13
+# The repair runs on the first route's extraction, and every signal net is
+# then routed again from the guides (flow/eco_route.tcl). From the ECO's
+# estimate to that second route, the worst endpoint under 40 ps at FF lost
+# 15.3 ps in run 17 and 16.8 ps in trial 18b (runs/hold_margins.rst), and
+# 3 ps of guard makes 20 ps, for the functional and the shift-mode repair
+# of this stage alike. An endpoint that still ends below zero at FF is
+# repaired again in a further round on the new extraction, up to
+# hold_rounds rounds. The 13 ps that an incremental route of the changed
+# nets alone would have allowed does not apply: that route does not work in
+# this OpenROAD (runs/recovery_1_2.rst, trials 20 and 22).
+set eco_hold_margin 20
 set hold_rounds 3
-# Shift-mode hold margin, of this stage and of the shift-hold stage ahead of
-# the detailed route, which repairs on the global route's guides: from the
+# Shift-mode hold margin of the shift-hold stage ahead of the first
+# detailed route, which repairs on the global route's guides: from the
 # guides to the first route, 99% of the endpoints under 40 ps at FF lost no
 # more than 8.9 ps (run 17), and 3 ps of guard makes 12 ps.
 set shift_hold_margin 12
