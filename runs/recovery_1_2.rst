@@ -233,6 +233,41 @@ Every other group is unchanged. The top of the range is now lanes 5 and 7
 and lane 6 (368.5 ps), the bottom the sequencer's settings gate
 (320.8 ps). ``ring_clk`` is unchanged at 74.5 ps.
 
+Trial 22: the ECO's route in a session of its own
+-------------------------------------------------
+
+Since ``1f63a90`` the ECO runs its repair, its route and its hold rounds
+in OpenROAD sessions of their own (``flow/eco.sh``), so that a crash of the
+router ends only its session; where the incremental route failed, a full
+route from the guides followed in a fresh session. Trial 22 was a fresh
+clone of ``1f63a90`` built with ``make route THREADS=12`` (17 minutes to the
+end of the shift-hold stage, 20 minutes of first detailed route, no
+markers) and then ``make eco THREADS=8``.
+
+Every stage up to the first route gave trial 20's figures exactly (post-tree
+repair: 60,738 cells, setup -1.7 ps at SS, hold +12.8 ps at FF; shift-hold
+stage: 60,990 cells, setup +5.3 ps, hold +10.0 ps), and so did the ECO's
+repair (setup -34.3 to +13.7 ps at SS, hold +13.0 ps at FF, 32 stage
+buffers, 68 scan-enable nets under 297 buffers, 178 shift-mode and 75
+functional hold buffers, 1,009 nets changed).
+
+The incremental route, in its own session, reported no violation up to 20%
+of its first pass, 803,890 at 30% and 1,280,263 at 70%, and was killed by
+the kernel for memory at 26 GB (13 minutes in), while the closing run's
+first route ran beside it. The full route from the guides then started in
+a fresh session, as designed; it was stopped at its third pass, 27 minutes
+in, to leave the memory to the closing run's first route, so this trial has
+no routed ECO figure.
+
+An incremental route of the changed nets therefore does not work in this
+OpenROAD, in the session of the repair or in one of its own. Since
+``906a2df`` the ECO's route destroys every signal wire and routes from the
+guides, as release 1.1 did, and the ECO's hold margin in both modes goes
+back to the movement measured for that route: 16.8 ps at worst from the
+ECO's estimate to the second route (trial 18b, ``runs/hold_margins.rst``)
+plus 3 ps, 20 ps. The 13 ps that rested on the incremental route is
+withdrawn. The hold rounds stay, each with a full route.
+
 Goals
 -----
 
