@@ -240,8 +240,8 @@ Since ``1f63a90`` the ECO runs its repair, its route and its hold rounds
 in OpenROAD sessions of their own (``flow/eco.sh``), so that a crash of the
 router ends only its session; where the incremental route failed, a full
 route from the guides followed in a fresh session. Trial 22 was a fresh
-clone of ``1f63a90`` built with ``make route THREADS=12`` (17 minutes to the
-end of the shift-hold stage, 20 minutes of first detailed route, no
+clone of ``1f63a90`` built with ``make route THREADS=12`` (22 minutes to the
+end of the shift-hold stage, 42 minutes of first detailed route, no
 markers) and then ``make eco THREADS=8``.
 
 Every stage up to the first route gave trial 20's figures exactly (post-tree
