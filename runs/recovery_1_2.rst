@@ -253,11 +253,12 @@ functional hold buffers, 1,009 nets changed).
 
 The incremental route, in its own session, reported no violation up to 20%
 of its first pass, 803,890 at 30% and 1,280,263 at 70%, and was killed by
-the kernel for memory at 26 GB (13 minutes in), while the closing run's
-first route ran beside it. The full route from the guides then started in
-a fresh session, as designed; it was stopped at its third pass, 27 minutes
-in, to leave the memory to the closing run's first route, so this trial has
-no routed ECO figure.
+the kernel for memory at 26 GB (13 minutes in), while a fresh clone of
+``631a722`` ran its first route beside it. That build was then stopped,
+since its ECO would have taken the same incremental route. The full route
+from the guides started in a fresh session, as designed; it was stopped in
+its third pass, 27 minutes in, to leave the memory to the closing run's
+first route, so this trial has no routed ECO figure.
 
 An incremental route of the changed nets therefore does not work in this
 OpenROAD, in the session of the repair or in one of its own. Since
