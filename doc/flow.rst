@@ -74,9 +74,9 @@ Stages
      - ``6_2_route.odb``
      - detailed route
    * - ``eco``
-     - ``flow/eco.tcl``, ``eco_settings.tcl``
+     - ``flow/eco.sh`` with ``eco.tcl``, ``eco_route.tcl``, ``eco_hold.tcl``, ``eco_common.tcl``, ``eco_settings.tcl``
      - ``6_3_eco.odb``
-     - repair on the extracted layout, incremental route
+     - repair on the extracted layout, full route from the guides, further hold rounds
    * - ``eco_swap``
      - ``flow/eco_swap.tcl``, ``eco_swap_settings.tcl``
      - ``6_4_swap.odb``
@@ -477,7 +477,7 @@ Five things are changed after the tree builder, each because the stock tree fail
 - The builder can leave a register on a trunk net among the leaf buffers, at the end of a long wire. One such register in run 7 read 63.4 ps of clock-pin slew at TT after routing, against the limit of 60 ps. Each register on a net that also drives leaf buffers is moved to the nearest leaf net under it, at the depth of its neighbours, or gets a ``BUFx4`` of its own where there is no such leaf (``reports/5_2_cts_trunk_registers.txt``).
 - Leaf nets whose sinks spread over more than 25 um (half perimeter) are cut into compact groups of at most eight sinks, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer. The builder had left the ``ring_clk`` registers and the gated settings on long leaf wires, with clock-pin slews of 150 to 330 ps. The number of groups follows the span of the whole net, so a group of unevenly spread sinks can still span a macro, and each group wider than 25 um is halved again until it fits. In run 13 a group of two settings registers 42 um apart, on both sides of a membrane macro, left one of them at 62.1 ps of clock-pin slew at TT.
 - A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the placement of run 7 the gates of three lanes were 33 to 35 ps late and came within 7 ps.
-- Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival at each corner. In run 11 the spike FIFO's index registers sat on one late branch and read 67.1 ps at SS after routing, and some 50 ps already on the placement estimate of the tree. The port registers of each leaf whose mean is more than 20 ps late at SS are moved to a buffer of their own at their centre, fed from one of the four nets above the leaf, whichever brings them nearest the mean. Every feed level is tried with a ``BUFx4``, a ``BUFx8`` and a ``BUFx12``, and with a ``BUFx12`` beside the bypassed buffer that drives one ``BUFx4`` at the registers, and the trial nearest the mean whose registers stay under 45 ps of clock slew at SS is kept. In run 12 the taps were single ``BUFx4`` or ``BUFx12`` cells that drove up to 151 um of wire, and their registers read up to 174 ps of clock slew at SS after the route. Port registers on a leaf more than 20 ps early (the filter's chain ends behind its clock gates, 38 ps early) go behind one more ``BUFx4`` on their own leaf (``reports/5_2_cts_port_taps.txt``).
+- Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival at each corner. In run 11 the spike FIFO's index registers sat on one late branch and read 67.1 ps at SS after routing, and some 50 ps already on the placement estimate of the tree. The port registers of each leaf whose mean is more than 20 ps late at SS are moved to a buffer of their own at their centre, fed from one of the four nets above the leaf, whichever brings them nearest the mean. Every feed level is tried with a ``BUFx4``, a ``BUFx8`` and a ``BUFx12``, and with a ``BUFx12`` beside the bypassed buffer that drives one ``BUFx4`` at the registers, and the trial nearest the mean whose registers stay under 45 ps of clock slew at SS, and which moves the mean arrival of the registers that its feed already clocks (through repeaters and clock gates) by no more than 5 ps, is kept. Without that last condition trial 20 fed the taps of 6 registers of lane 5 and 3 of lane 7 from their clock gates' outputs through a ``BUFx12``, which delayed the gates' other 123 and 126 registers by some 30 ps and set the tree stage's 61.2 ps register skew; with it the same placement gave 49.4 ps (trial 21). In run 12 the taps were single ``BUFx4`` or ``BUFx12`` cells that drove up to 151 um of wire, and their registers read up to 174 ps of clock slew at SS after the route. Port registers on a leaf more than 20 ps early (the filter's chain ends behind its clock gates, 38 ps early) go behind one more ``BUFx4`` on their own leaf (``reports/5_2_cts_port_taps.txt``).
 
 The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival.
 Setup and hold are repaired in a stage of their own (``cts_repair``, hold with a margin of 13 ps at FF, derived under Hold margins below), after the scan links have been ordered on the tree.
@@ -523,7 +523,7 @@ The detailed router starts only when setup at SS is no worse than -30 ps on the 
 ECO on the routed database
 --------------------------
 
-``flow/eco.tcl`` extracts the routed layout and repairs what the detailed route changed.
+``flow/eco.sh`` runs the ECO in three kinds of OpenROAD session, so that a crash of the router ends only its own session: ``flow/eco.tcl`` extracts the routed layout and repairs what the detailed route changed, ``flow/eco_route.tcl`` routes the block again, and ``flow/eco_hold.tcl`` extracts that route and checks hold.
 
 #. The membrane's ``saturated`` registers end M1 and start M2, and the specification holds every stage to within 178 ps of the slowest. A stage's delay contains the clock skew of its worst path, and the routed tree clocks 150 of these registers, on 33 leaves, 10.0 to 20.3 ps before the mean at SS (run 17), where the placement estimates of the tree stage saw only a few ps. The registers of each leaf whose mean arrival at SS, taken midway between early and late as sign-off takes the ``clk`` mean, lies more than 10 ps before that mean are moved behind a ``BUFx4`` of their own at their centre, and behind a second one if they are still that early. This shortens M1 and lengthens M2, which has some 200 ps to spare, and it comes first so that every hold repair below sees the later clock. On run 16's first route it took M1 from 849.0 to 825.2 ps (trial 16a). Run 17 is the first complete run with it. One buffer was enough on each of the 33 leaves, after which the ECO timed their registers 4.3 to 16.2 ps after the mean, and on the final database of run 17 the stage-balance script read M1 at 830.1 ps and M2 at 670.2 ps, 159.8 ps apart.
 #. Hold is repaired in shift mode, on the extracted parasitics. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with ``scan_en`` at 1 every register behind a clock gate would look unclocked. The case analysis is therefore put on the scan flops' SE pins alone, so the gates pass the clock as they do while the chains shift. The ``ring_clk`` flops are then clocked about 100 ps before the registers behind the ring's settings gate, and the 48 paths from the shadow register to ``pending_settings`` need that much delay. The kit's delay cells (``HB*``, barred elsewhere) are allowed for this repair.
@@ -531,16 +531,14 @@ ECO on the routed database
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
 #. A register whose clock pin still reads over 55 ps of slew at SS gets a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree. This is a guard behind the tree stage's leaf groups, for a pin that the route makes slower than its estimate.
 #. Each net of the ``scan_en`` tree whose worst pin reads over 200 ps of slew at SS on the routed parasitics has its pins cut into compact groups of at most 12, each under a ``BUFx4`` at its centre. Placement estimates read these nets far below their routed slew, and in run 12 the port buffer's net of 56 SE pins read 337 ps after the first route (the limit is 320 ps).
-#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 13 ps (20 ps while the ECO routed the whole block again). The resizer estimates the nets it repairs from placement, because it builds a repaired net's parasitics from the routing guides that the database keeps when it has no estimate, and stopped on one whose guides reach one of its seven pins (RSZ-0074). Every other net keeps the parasitics extracted from the first route (``estimate_parasitics -placement``, then ``read_spef``). Up to release 1.1 all nets were estimated from placement, with a 25 ps margin, which padded 7,324 endpoints in run 17; on routed parasitics with 20 ps, trial 18 padded 3,302 and ended with 3,869 fewer hold buffers and hold +16.3 ps at FF, against +11.4 ps (``runs/hold_census.rst``).
+#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 20 ps. The resizer estimates the nets it repairs from placement, because it builds a repaired net's parasitics from the routing guides that the database keeps when it has no estimate, and stopped on one whose guides reach one of its seven pins (RSZ-0074). Every other net keeps the parasitics extracted from the first route (``estimate_parasitics -placement``, then ``read_spef``). Up to release 1.1 all nets were estimated from placement, with a 25 ps margin, which padded 7,324 endpoints in run 17; on routed parasitics with 20 ps, trial 18 padded 3,302 and ended with 3,869 fewer hold buffers and hold +16.3 ps at FF, against +11.4 ps (``runs/hold_census.rst``).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
-#. The global route runs incrementally around the repairs (``global_route -start_incremental`` before them, ``-end_incremental`` after), so only the nets whose pins changed or moved get new guides. Those nets lose their wires and the detailed router routes them; every other net keeps its wire. Where the router stops on a pin without access point (DRT-1231) the named nets lose their wires too and it routes again, three routes at most; where it still stops, or leaves markers, every signal wire is destroyed and the block is routed from the guides, as below.
-#. Where functional hold at FF on the new extraction is still below zero, the hold repair and the incremental route run again, up to three rounds in all; what is left goes to sign-off.
+#. The global route runs incrementally around the repairs (``global_route -start_incremental`` before them, ``-end_incremental`` after), so the nets whose pins changed or moved get new guides and the others keep theirs. The session writes ``6_3_eco_edit1.odb``.
+#. The route session destroys every signal wire and the detailed router routes the block from the guides. Markers or an unrouted net stop the stage.
+#. The hold session extracts the route. Where functional hold at FF is still below zero, it repairs hold again on that extraction with the same margin and writes the next round's database, which is routed in full again; up to three rounds in all, and what is left goes to sign-off. Otherwise it writes ``6_3_eco.odb``.
 
-Up to release 1.1, and in trial 18b, the block was routed again globally, every signal wire was destroyed and the detailed router routed it all from the new guides, which cost a full detailed route (2 h 13 min in run 17).
-With only the changed nets unrouted, that version's detailed router still took up the guide of every net, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``); it had no incremental global route.
-Routing everything again moved hold at FF by up to 16.8 ps at the endpoints under 40 ps on the ECO's parasitics (trial 18b), which a 20 ps margin covered.
-The incremental route lays new wire only on the repaired endpoints' own nets, which the resizer estimated from placement: from placement estimates to a route, 99% of the endpoints under 40 ps at FF lost no more than 9.7 ps (run 17), and 3 ps of guard makes the 13 ps margin, with the further rounds for the rest.
-The incremental ECO and its rounds have not yet run through a complete flow (``runs/recovery_1_2.rst``).
+Routing only the changed nets, with the other wires kept, was tried three times and does not work in the OpenROAD of this flow: with the old global route the router took up every net's guide, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``); with the incremental global route, in the repair's session, it crashed after "checkConnectivity break" on ``spk_addr[10]`` (trial 20); in a session of its own it reported 1.28 million violations in its first pass and ran out of memory at 26 GB (trial 22).
+Routing everything again moved hold at FF by up to 16.8 ps at the endpoints under 40 ps on the ECO's parasitics (trial 18b), and 3 ps of guard makes the ECO's 20 ps margin.
 
 Routing everything again leaves a few pins over the slew limits.
 ``flow/eco_swap.tcl`` then swaps the driver of each net with a data pin over 300 ps at SS (Liberty's limit is 320 ps), or a clock pin over 60 ps, to its SLVT twin, which has the same footprint and pins, so the wires stay as they are.
@@ -580,12 +578,12 @@ Each margin adds a guard of 3 ps, because all samples come from one placement an
      - global-route guides
      - 8.9 ps, 99% (run 17)
      - 12 ps
-   * - ``eco``
-     - first route, placement estimate for changed nets, incremental route
-     - 9.7 ps, 99%, placement estimate to route (run 17); the full second route of trial 18b moved the worst endpoint 16.8 ps
-     - 13 ps, and further rounds while hold at FF is below zero
-   * - shift-mode repairs of ``shift_hold`` and ``eco``
-     - global-route guides, first route
+   * - ``eco``, both modes
+     - first route, placement estimate for changed nets, then a full second route
+     - 16.8 ps, worst, ECO estimate to the second route (trial 18b; shift mode not measured apart)
+     - 20 ps, and further rounds while functional hold at FF is below zero
+   * - shift-mode repair of ``shift_hold``
+     - global-route guides
      - 8.9 ps, 99%, guides to route (run 17, functional endpoints; shift mode not measured apart)
      - 12 ps
 
@@ -594,7 +592,7 @@ The guides see most of that skew, and the ECO, which reads the routed tree, all 
 
 A scan link between two flops on the same leaf net carries no skew to speak of, and on run 17's first route the lowest such link read 14.4 ps without padding.
 In the ECO's second route these links lost at most 9.9 ps (run 17), so they need no padding, and with their lowest estimate at 15.0 ps the stages before the ECO leave them alone.
-The ECO's single margin of 20 ps padded those under it, 2,435 links in trial 18b; at 13 ps it pads those under 13 ps.
+The ECO's single margin of 20 ps pads those under it as well (2,435 links in trial 18b), since the resizer takes one margin for every endpoint; leaving them unpadded would need a margin per endpoint, which the flow does not have.
 
 Hand-off views
 --------------
