@@ -742,6 +742,37 @@ Synthesis and repair draw from the LVT and SLVT libraries, and RVT is used only 
 SLVT may make up at most 32% of the cells, for the chip's leakage budget, and LVT is unrestricted.
 The project's SLVT script counts the share on the final netlist, which was 0.11% (78 of 69,548 cells) in run 17.
 
+Recovery goals of release 1.2
+-----------------------------
+
+Release 1.1 met every target above, but its implementation carried debt: 12,296 hold buffers in 69,548 routed cells, most of them from hold margins of 15 to 25 ps above the 8 ps hold uncertainty, and a ``clk`` tree whose gated and free-running registers met only at the port, with 85 ps of skew at SS.
+Release 1.2 sets four goals of its own for that, apart from the targets above and not part of the requirements.
+Each is measured on the final database, and a goal that three well-founded attempts miss is recorded as a miss with its best figure and cause (``runs/recovery_1_2.rst``) and does not hold the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+     - Reason
+     - Measured by
+   * - hold cells
+     - at most 3,000, by number and by area, per stage
+     - every cell inserted for hold: buffers, the kit's delay cells, the ECO's ``eco_delay*`` cells and clock buffers placed to settle hold; padding above what each stage's measured movement needs is area and power for nothing
+     - the hold census (``scripts/hold_census.tcl``)
+   * - ``clk`` skew and insertion delay
+     - skew at SS at most 50 ps over all ``clk`` registers; mean insertion delay at most 305 ps
+     - gated and free-running registers on one trunk share clock buffers, so their paths gain reconvergence credit and need fewer hold cells; registers clocked early or late on purpose, such as the membrane's ``saturated`` registers for stage balance, count in the figure and are listed
+     - sign-off ``clocks``; the arrival per branch by ``scripts/clock_branches.tcl``
+   * - cells, area and power
+     - routed cells, standard-cell area, workload power and clock network power below both run 17 (69,548, 8,518 um2, 105.4 mW, 6.35 mW) and trial 18b (65,691, 8,237 um2, 105.2 mW)
+     - the recovery must show in the block's size and power
+     - sign-off ``size`` and ``power`` (``clock_power_mw``)
+   * - everything of release 1.1
+     - every target above met; setup at SS at least +18.2 ps; hold at FF at least 0 in both modes with the 8 ps uncertainty
+     - stage balance ranks above skew; each flow margin is the measured movement of its stage plus a stated guard
+     - sign-off
+
 Results
 -------
 
