@@ -269,6 +269,39 @@ ECO's estimate to the second route (trial 18b, ``runs/hold_margins.rst``)
 plus 3 ps, 20 ps. The 13 ps that rested on the incremental route is
 withdrawn. The hold rounds stay, each with a full route.
 
+Old and new tree on one placement
+---------------------------------
+
+Trial 18b kept run 17's tree and has no clock-power figure, so the two
+trees were compared on one placement with one command: the stitch
+checkpoint of run 23 (which equals run 17's placement: the old tree gave
+run 17's 4,791 hold buffers and 61,606 cells on it) taken through the tree
+stage, the restitch and the post-tree repair once by the scripts of
+release 1.1 (tag ``v1.1``, tree-stage hold margin 15 ps, 3 threads) and once
+by run 23 (``906a2df``, 13 ps). Power is ``scripts/tree_power.tcl`` at SS on
+the placement estimate with OpenSTA's default activity, so only the Clock
+group compares with meaning; skew is ``scripts/clock_branches.tcl`` on the
+tree stage's checkpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Post-tree repair, same placement
+     - Release 1.1 tree
+     - Run 23 tree
+   * - ``clk`` register skew at SS (tree stage)
+     - 72.0 ps (308.7 to 380.7)
+     - 49.4 ps (320.8 to 370.1)
+   * - Clock group power at SS, default activity
+     - 9.276 mW
+     - 9.137 mW (-1.5%)
+   * - hold buffers
+     - 4,791 (349.3 um2)
+     - 3,869 (282.1 um2)
+   * - cells, standard-cell area
+     - 61,606, 7,911.0 um2
+     - 60,721, 7,846.3 um2
+
 Goals
 -----
 
