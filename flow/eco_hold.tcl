@@ -58,7 +58,11 @@ if {$hold < 0 && $round < $hold_rounds} {
 if {$hold < 0} {
   puts "eco: functional hold at FF still [format %.1f $hold] ps after $hold_rounds rounds, left to sign-off"
 }
-save_checkpoint 6_3_eco
+# The stage's database is the route's own file: extract_parasitics drops
+# the router's patches from the wires in memory, and run 23, which saved
+# this session's database after the extraction, lost them (21,899 M2
+# minimum-area and 24,353 V1 enclosure markers in sign-off).
+file copy -force $build/6_3_eco_route$round.odb $build/6_3_eco.odb
 report_clocks 6_3_eco
 report_corners 6_3_eco
 report_stage 6_3_eco
