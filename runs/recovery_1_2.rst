@@ -302,6 +302,87 @@ tree stage's checkpoint.
      - 61,606, 7,911.0 um2
      - 60,721, 7,846.3 um2
 
+Run 23: closing run of ``906a2df`` (sign-off failed)
+---------------------------------------------------
+
+``make signoff THREADS=12`` from a fresh clone of ``906a2df`` with an empty
+build folder, 19:45 to 22:31 (2 h 46 min). Synthesis to the end of the
+shift-hold stage took 23 minutes, the first detailed route 44 minutes (no
+markers), the ECO's repair 18 minutes and its full route 31 minutes (no
+markers); the hold session found functional hold at FF +10.9 ps and ended
+after one round. The Vt swap took 60 cells on 10 paths under 20 ps to SLVT
+(setup +0.6 to +20.3 ps at SS).
+
+The sign-off ended ``SIGNOFF FAIL``, 24 checks passed, with ``routing``,
+``drc`` and ``lvs`` failed, and of the project's scripts the stage balance
+failed:
+
+- ``routing``: 21,899 M2 and 1,452 M3 minimum-area markers and 6,991
+  corner-spacing markers on M2 to M6; ``drc``: 24,353 V1 enclosure by M2,
+  1,916 M3 and 358 M2 corner spacing; ``lvs`` and ``drc``: two M2 wires of
+  the database missing from the GDS. The ECO's hold session saved the
+  stage's database after ``extract_parasitics``, which drops the router's
+  patches (sign-off's note says so); its database is 17 MB smaller than
+  the route's own file. Since ``98e1c77`` the stage's database is the
+  route's own file. Whether that also clears the two missing M2 wires is
+  not yet known (trial 24 below).
+- Stage balance: P 798.4, A 717.9, M1 865.2, M2 665.5 ps, spread 199.7 ps
+  (limit 178). M1's worst path runs from ``g_lane[11].u_lane.sum[8]`` to
+  ``u_membrane.g_neuron[11].saturated[2]``. On the first route it read
+  875.0 ps already (run 17: 849.0 ps), and the ECO's 46 stage buffers took
+  it to 865.2 ps (run 17: 830.1 ps with 33). On the routed tree the
+  free-running registers, which hold the membrane, are clocked at 311.0 ps
+  mean and the lanes at 319.1 to 352.5 ps (table below): the shared trunk
+  was chosen on the placement estimate, where the free-running mean lay
+  14.4 ps before the gated one, and the route took that to some 25 ps.
+  Each lane-to-membrane path pays that skew. Stage balance ranks above
+  skew, so the next attempt has to clock the membrane's ``saturated``
+  registers later against their lanes (the ECO's stage taps aim only at
+  10 ps before the mean today) or choose the trunk on routed figures.
+
+Everything else passed: setup +19.8 ps at SS, hold +10.9 ps at FF in both
+modes, clocks (latency 303.4 ps, skew 75.4 ps at SS, port registers within
+44.3 ps of the mean, limit 44.45 ps), the scan shift and reset simulations,
+fanout and the SLVT share.
+
+Arrival per branch of ``clk`` at SS on the final database and its SPEF
+(``scripts/clock_branches.tcl``; 78.7 ps from 285.1 to 363.8 ps over 7,466
+registers, mean 324.9 ps)::
+
+  group                                               sinks      min     mean      max   spread
+  free-running                                         1670    288.3    311.0    337.8     49.5
+  g_lane[5].u_lane.u_gate.u_icg                         129    332.5    352.5    363.8     31.2
+  g_lane[8].u_lane.u_gate.u_icg                         129    331.0    343.5    350.3     19.3
+  g_lane[11].u_lane.u_gate.u_icg                        129    331.7    342.5    353.5     21.8
+  g_lane[14].u_lane.u_gate.u_icg                        129    304.9    319.1    333.2     28.4
+  u_filter.u_active_gate.u_icg                          576    327.8    333.6    344.2     16.4
+  u_ring.u_settings_gate.u_icg                           48    295.8    309.8    320.2     24.4
+  u_seq.u_settings_gate.u_icg                            67    285.1    300.9    311.5     26.5
+  u_spike_out.u_head_gate.u_icg                          31    327.5    329.3    330.8      3.3
+  u_window.g_slot[4].u_gate.u_icg                       293    317.6    327.9    336.9     19.3
+  macros                                                 10    282.5        -    343.1        -
+  ring_clk, all                                         158    155.1    178.9    225.5     70.4
+
+Hold cells on the final database (``scripts/hold_census.tcl``): 7,734
+(672.8 um2) of 65,031 standard cells. The post-tree repair added 3,869
+buffers, the global route 126, the shift-hold stage 123 delay cells, and
+the ECO 3,608 delay cells in its shift-mode repair at 20 ps (2,765 of
+them at SI pins) and 7 buffers in its functional repair. The ECO's 20 ps
+shift-mode margin padded the scan links that the first route had left
+between 12 and 20 ps.
+
+Trial 24: the ECO's shift-mode margin from the scan links
+---------------------------------------------------------
+
+The scan links lost at most 9.9 ps from the ECO's estimate to a second
+route (run 17, ``runs/hold_margins.rst``), so trial 24 (branch ``trial24``)
+gives the ECO's shift-mode repair 13 ps and keeps 20 ps for the functional
+one, with the route's own file as the stage's database. It continues from
+run 23's first route (``6_2_route.odb``, copied with its stamps) at 8
+threads. Its ECO repair inserted 230 hold cells in shift mode and 538 in
+the functional mode, against run 23's 3,608 and 7. Its results are
+below where they were read before the session ended.
+
 Goals
 -----
 
