@@ -3,10 +3,11 @@ Release 1.2 recovery: clock tree and hold cells (open)
 
 Release 1.2 sets four recovery goals apart from the specification's targets
 (hold cells, ``clk`` skew and insertion delay, cells, area and power, and
-everything of release 1.1 kept). No closing run of the release 1.2 flow has
-been made, so no goal has a figure from a final database yet. This record
-holds the trials that led to the flow now on main, with what was measured
-and what was not.
+everything of release 1.1 kept). One closing run of the release 1.2 flow
+has been made, run 23, and its sign-off failed (routing, DRC and LVS from
+the ECO's lost patches, and stage balance), so no goal has a figure from a
+signed-off database. This record holds the trials that led to the flow now
+on main, run 23, and what was measured and what was not.
 
 Flow on main against release 1.1
 --------------------------------
@@ -386,28 +387,67 @@ below where they were read before the session ended.
 Goals
 -----
 
+Run 23 is the only final database of the release 1.2 flow, and it failed
+sign-off, so no goal is met on a signed-off database. Its figures (sign-off
+of run 23, hold census of its final database) against the goals:
+
 .. list-table::
    :header-rows: 1
 
    * - Goal
-     - Release 1.1 (run 17)
-     - Best so far
+     - Run 17 (release 1.1)
+     - Trial 18b
+     - Run 23 (not signed off)
      - Status
    * - hold cells at most 3,000
      - 12,297
-     - 8,428 in a final database (trial 18b); 2,554 at the tree stage of
-       trial 19
-     - open: no closing run
-   * - ``clk`` skew at SS at most 50 ps, mean insertion at most 305 ps
-     - 85 ps, 305 ps (sign-off)
-     - 61.2 ps on the tree stage's placement estimate (tree trial f, again in trial 20)
-     - open: four tree trials (b, f, g, h) measured, none under 50 ps at the
-       tree stage; no sign-off figure for the new tree
-   * - cells, area, workload power, clock power below run 17 and trial 18b
-     - 69,548, 8,518 um2, 105.4 mW, 6.35 mW
-     - none from a final database
-     - open
-   * - release 1.1 targets kept, setup at SS at least +18.2 ps
+     - 8,428
+     - 7,734 (672.8 um2)
+     - missed; attempts: margins from measured movement with the tree
+       stage at 13 ps (run 23, 3,869 at the tree stage against 4,791), an
+       incremental ECO route for a 13 ps ECO margin (trials 20 and 22: the
+       route does not work in this OpenROAD), the ECO's shift-mode margin
+       from the scan links' movement (trial 24, running)
+   * - ``clk`` skew at SS at most 50 ps
+     - 85 ps
+     - 82 ps
+     - 75.4 ps (sign-off ``clocks``); 78.7 ps over all registers on the
+       final SPEF; 49.4 ps on the tree stage's estimate
+     - missed; attempts: tree trials b, f, g and h, shared trunk (run 23),
+       port taps judged by their load (trial 21, run 23). The route adds
+       some 25 to 30 ps to the estimate, most of it between the
+       free-running registers and the lanes
+   * - mean insertion delay at most 305 ps
+     - 305 ps
+     - not recorded
+     - 303.4 ps
+     - met on run 23, not signed off
+   * - routed cells below 69,548 and 65,691
+     - 69,548
+     - 65,691
+     - 65,031
+     - met on run 23, not signed off
+   * - standard-cell area below 8,518 and 8,237 um2
+     - 8,518
+     - 8,237
+     - 8,284.2
+     - missed on run 23 (the ECO's 3,608 delay cells, 368.2 um2)
+   * - workload power below 105.4 and 105.2 mW
+     - 105.4
+     - 105.2
+     - 105.05
+     - met on run 23, not signed off
+   * - clock network power below 6.35 mW (trial 18b: the old tree on one
+       placement, see above)
+     - 6.35
+     - not recorded; release 1.1's tree 9.276 mW against 9.137 mW for the
+       new one on one placement (default activity)
+     - 6.34
+     - met on run 23, not signed off
+   * - release 1.1 targets kept, setup at SS at least +18.2 ps, hold at FF
+       at least 0 in both modes
      - all met
-     - none from a final database
+     - all met
+     - setup +19.8 ps, hold +10.9 ps; routing, DRC and LVS failed (patches
+       lost, fixed since) and stage balance failed (spread 199.7 ps)
      - open
