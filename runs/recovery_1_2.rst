@@ -36,16 +36,26 @@ Flow on main against release 1.1
      - to the tree stage (tree trial f) and to global route (trial 19), on
        run 17's placement; not routed
    * - Hold margins from measured movement: tree 13 ps, global route 12 ps,
-       shift-hold stage 12 ps in both modes, ECO 13 ps with up to three
-       repair rounds while functional hold at FF is below zero
+       shift-hold stage 12 ps in both modes, and up to three ECO repair
+       rounds while functional hold at FF is below zero
      - ``6471a53``, ``b9ec9d3``
-     - not run (``runs/hold_margins.rst`` has the movement behind them)
+     - run 23 (``runs/hold_margins.rst`` has the movement behind them)
    * - ECO routes only the changed nets (incremental global and detailed
-       route), with a full route from the guides where the incremental
-       route stops or leaves markers
-     - ``e3f8064``, ``b9ec9d3``
-     - trial 20: the incremental detailed route crashed (segmentation fault
-       in checkConnectivity), which the fallback cannot catch
+       route) at a 13 ps ECO margin
+     - ``e3f8064``, ``b9ec9d3``, ``1f63a90``
+     - withdrawn: the incremental detailed route crashed in the repair's
+       session (trial 20) and reported 1.28 million violations in one of
+       its own (trial 22)
+   * - Port taps judged by their load on the feed
+     - ``631a722``
+     - tree stage (trial 21), run 23
+   * - ECO in three sessions (repair, full route from the guides, hold
+       rounds), ECO hold margin 20 ps in both modes
+     - ``1f63a90``, ``906a2df``
+     - run 23
+   * - ECO's database is the route's own file, not the extracted session's
+     - ``98e1c77``
+     - trial 24 (from run 23's first route)
 
 Tree trials
 -----------
