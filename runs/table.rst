@@ -550,3 +550,25 @@ The final row uses parasitics extracted from the routed layout.
      - 65,691
      - 8,237
      - SIGNOFF PASS (28 checks), every project script passed; 37 cells to SLVT (0.12%); stage balance P 806.2, A 712.1, M1 827.0, M2 667.3 ps; not a fresh-clone run (hold census record)
+   * - 19 to 22
+     - ``833acdb``
+     - trials of release 1.2: tree stage, global route, first route and the ECO's repair; none finished (``runs/recovery_1_2.rst``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree trial f and trial 21 (skew 61.2 and 49.4 ps at the tree stage); trials 20 and 22: the ECO's incremental route crashed and did not converge
+   * - 23
+     - ``833acdb``
+     - closing run of ``906a2df`` (``make signoff`` from a fresh clone, 12 threads, 2 h 46 min); not signed off
+     - 19.8
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 65,031
+     - 8,284
+     - SIGNOFF FAIL: routing, drc and lvs (the ECO saved its database after extraction, which drops the router's patches; fixed in ``98e1c77``) and stage balance (M1 865.2, M2 665.5 ps, spread 199.7, limit 178); 7,734 hold cells; skew 75.4 ps at SS (recovery record)
