@@ -20,11 +20,14 @@ Since then the routed-database ECO moves membrane registers that the routed tree
 In run 17 it moved 150 registers behind 33 buffers, and M1 fell to 830.1 ps, 159.8 ps from M2 (limit 178 ps).
 The cause, the attempts and the figures are in `runs/closure.rst` (after release 1.0, and the closing run, run 17).
 
-**Release 1.2 (clock tree and hold-cell recovery) is open: no closing run of the present flow has been made, and no figure below comes from it.**
-The flow on main differs from release 1.1 in the ECO (repairs on the routed parasitics, `f61ae27`; Vt swap threshold, `ae452f5`; incremental route with further hold rounds, `e3f8064` and `b9ec9d3`), the `clk` tree (one tree with a shared trunk, `284835e`), the hold margins (tree 13 ps, global route and shift-hold 12 ps, ECO 13 ps, from the movement measured in `runs/hold_margins.rst`), the hold census and the fixed dates of the GDS and SPEF.
-Trial 18b tested the first two on run 17's build, continued from its first route at 12 threads: SIGNOFF PASS with 28 checks and every project script passed, setup +22.3 ps at SS, hold +15.5 ps at FF, 65,691 cells and 8,237 um2 (8,428 hold cells, against 12,297).
-Trial 20 built main to its first route (no markers); the incremental ECO's detailed route then crashed (segmentation fault in checkConnectivity), so main's ECO stage does not yet complete and no closing run is possible until it is mended.
-The targets table below therefore stays that of run 17 and release 1.1; the recovery goals, the tree trials and what each measured are in `runs/recovery_1_2.rst`.
+**Release 1.2 (clock tree and hold-cell recovery) is open and not signed off.**
+Its one closing run, run 23 (`make signoff THREADS=12` from a fresh clone of `906a2df`, 2 h 46 min), ended SIGNOFF FAIL with 24 checks passed and `routing`, `drc` and `lvs` failed, and the project's stage-balance script failed.
+The routing, DRC and LVS failures came from the ECO, which saved its database after `extract_parasitics` and so lost the router's patches (21,899 M2 minimum-area and 24,353 V1 enclosure markers); since `98e1c77` the ECO's database is the route's own file, and that fix has not yet been through a closing run.
+Stage balance read M1 865.2 ps against M2 665.5 ps (spread 199.7 ps, limit 178 ps): the new shared `clk` trunk clocks the free-running registers, which hold the membrane, some 25 ps before the lanes on the routed tree, and every lane-to-membrane path pays that skew.
+Run 23 met setup (+19.8 ps at SS), hold (+10.9 ps at FF, both modes) and the clock checks (skew 75.4 ps, latency 303.4 ps at SS), with 65,031 cells, 8,284.2 um2, 105.05 mW and 6.34 mW of clock power.
+Against the recovery goals it missed the hold cells (7,734 against 3,000), the `clk` skew (75.4 against 50 ps) and the area (8,284.2 against trial 18b's 8,237 um2).
+The flow on main differs from release 1.1 in the `clk` tree (one tree with a shared trunk, `284835e`; port taps judged by their load, `631a722`), the hold margins (tree 13 ps, global route and shift-hold 12 ps, ECO 20 ps), the ECO (repairs on the routed parasitics, `f61ae27`; Vt swap threshold, `ae452f5`; three sessions and further hold rounds, `1f63a90`, `906a2df`, `98e1c77`), the hold census and the fixed dates of the GDS and SPEF.
+The targets table below therefore stays that of run 17 and release 1.1; run 23, the trials and the goals are in `runs/recovery_1_2.rst`.
 
 Other points that stay open or unexamined:
 
@@ -32,8 +35,9 @@ Other points that stay open or unexamined:
 |---|---|
 | The timing models of run 17 give `scan_in[0]` a hold margin of -31.3 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +98.8 ps at SS and +39.6 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
-| 12,297 hold cells in run 17 (census, lockup latch included), most of them from the ECO's 25 ps hold margin on placement estimates; 8,428 in trial 18b, which is not a closing run; the recovery goal is 3,000 | `runs/hold_census.rst`, `runs/recovery_1_2.rst` |
-| Release 1.2's recovery goals (hold cells, `clk` skew 50 ps, cells, area and power): not measured on a final database | `runs/recovery_1_2.rst` |
+| 12,297 hold cells in run 17 (census, lockup latch included), most of them from the ECO's 25 ps hold margin on placement estimates; 7,734 in run 23, 3,608 of them the ECO's shift-mode delay cells at 20 ps; the recovery goal is 3,000 | `runs/hold_census.rst`, `runs/recovery_1_2.rst` |
+| Release 1.2: run 23 failed sign-off (routing, DRC and LVS from the ECO's lost patches, fixed in `98e1c77` but not yet run through; stage balance, spread 199.7 ps, from the shared trunk's routed skew between membrane and lanes; not yet mended) | `runs/recovery_1_2.rst` |
+| The ECO routes every net again, because an incremental route of the changed nets crashed (trial 20) or did not converge (trial 22) in this OpenROAD | `doc/flow.rst`, ECO on the routed database |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
 ## Targets and results
