@@ -391,8 +391,31 @@ gives the ECO's shift-mode repair 13 ps and keeps 20 ps for the functional
 one, with the route's own file as the stage's database. It continues from
 run 23's first route (``6_2_route.odb``, copied with its stamps) at 8
 threads. Its ECO repair inserted 230 hold cells in shift mode and 538 in
-the functional mode, against run 23's 3,608 and 7. Its results are
-below where they were read before the session ended.
+the functional mode, against run 23's 3,608 and 7. The route left no markers, the hold
+session read +14.0 ps at FF after one round, and the Vt swap left setup
++29.9 ps at SS. Sign-off was run on it with ``--only routing, drc, lvs,
+slack, clocks, size, power, electrical`` (``--out build/signoff_t24``):
+
+- ``routing``, ``drc`` and ``lvs`` passed, so the route's own file as the
+  ECO's database cleared run 23's markers and its two missing M2 wires.
+- ``slack`` passed (setup +29.9 ps at SS, hold +14.0 ps at FF), ``clocks``
+  passed (skew 76.3 ps, latency 303.0 ps at SS), ``size`` and ``power``
+  passed (105.15 mW, clock 6.34 mW).
+- ``electrical`` failed: three data pins at 0.3207 to 0.3208 ns of slew at
+  SS against 0.32 ns, in both modes (``_061835_/B``, ``_061769_/B``). The
+  ECO's Vt swap takes drivers only from 300 ps on the ECO's own
+  extraction, which these pins were under.
+- The stage-balance script read P 803.2, A 718.0, M1 856.8, M2 666.3 ps:
+  spread 190.5 ps, still over 178.
+
+The hold census counts 7,727 hold cells (573.7 um2) in 65,022 standard
+cells (8,185.0 um2): the ECO's functional repair at 20 ps padded with
+3,378 buffers (2,807 cells at SI pins) the scan links that run 23's
+shift-mode repair had padded with delay cells. The scan links are timed in
+the functional mode too (the flow leaves ``scan_en`` free so that shift
+paths get hold repair), so a lower shift-mode margin alone saves area
+(99.1 um2 less than run 23) but not cells; the links would need a lower
+margin in both repairs, or to be left out of the functional one.
 
 Goals
 -----
@@ -417,7 +440,8 @@ of run 23, hold census of its final database) against the goals:
        stage at 13 ps (run 23, 3,869 at the tree stage against 4,791), an
        incremental ECO route for a 13 ps ECO margin (trials 20 and 22: the
        route does not work in this OpenROAD), the ECO's shift-mode margin
-       from the scan links' movement (trial 24, running)
+       from the scan links' movement (trial 24: 7,727, since the
+       functional repair padded the same links)
    * - ``clk`` skew at SS at most 50 ps
      - 85 ps
      - 82 ps
@@ -441,7 +465,8 @@ of run 23, hold census of its final database) against the goals:
      - 8,518
      - 8,237
      - 8,284.2
-     - missed on run 23 (the ECO's 3,608 delay cells, 368.2 um2)
+     - missed on run 23 (the ECO's 3,608 delay cells, 368.2 um2); 8,185.0
+       in trial 24, which is not a closing run and failed ``electrical``
    * - workload power below 105.4 and 105.2 mW
      - 105.4
      - 105.2
