@@ -572,3 +572,14 @@ The final row uses parasitics extracted from the routed layout.
      - 65,031
      - 8,284
      - SIGNOFF FAIL: routing, drc and lvs (the ECO saved its database after extraction, which drops the router's patches; fixed in ``98e1c77``) and stage balance (M1 865.2, M2 665.5 ps, spread 199.7, limit 178); 7,734 hold cells; skew 75.4 ps at SS (recovery record)
+   * - 24
+     - ``833acdb``
+     - trial: run 23's first route continued with the ECO's shift-mode margin at 13 ps and the route's own file as the ECO's database (branch ``trial24``, 8 threads)
+     - 29.9
+     - 0
+     - 14.0
+     - 0
+     - 0
+     - 65,022
+     - 8,185
+     - sign-off of routing, drc, lvs, slack, clocks, size and power passed; electrical failed (three pins at 0.3208 ns of slew, limit 0.32); stage balance spread 190.5 ps; 7,727 hold cells (recovery record)

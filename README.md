@@ -27,6 +27,7 @@ Stage balance read M1 865.2 ps against M2 665.5 ps (spread 199.7 ps, limit 178 p
 Run 23 met setup (+19.8 ps at SS), hold (+10.9 ps at FF, both modes) and the clock checks (skew 75.4 ps, latency 303.4 ps at SS), with 65,031 cells, 8,284.2 um2, 105.05 mW and 6.34 mW of clock power.
 Against the recovery goals it missed the hold cells (7,734 against 3,000), the `clk` skew (75.4 against 50 ps) and the area (8,284.2 against trial 18b's 8,237 um2).
 The flow on main differs from release 1.1 in the `clk` tree (one tree with a shared trunk, `284835e`; port taps judged by their load, `631a722`), the hold margins (tree 13 ps, global route and shift-hold 12 ps, ECO 20 ps), the ECO (repairs on the routed parasitics, `f61ae27`; Vt swap threshold, `ae452f5`; three sessions and further hold rounds, `1f63a90`, `906a2df`, `98e1c77`), the hold census and the fixed dates of the GDS and SPEF.
+Trial 24, which continued run 23's first route with that fix and a 13 ps shift-mode margin in the ECO, passed sign-off's `routing`, `drc`, `lvs`, `slack`, `clocks`, `size` and `power` checks and failed `electrical` by 0.8 ps of slew on three pins; its stage spread was 190.5 ps.
 The targets table below therefore stays that of run 17 and release 1.1; run 23, the trials and the goals are in `runs/recovery_1_2.rst`.
 
 Other points that stay open or unexamined:
