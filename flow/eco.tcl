@@ -62,9 +62,15 @@ set_propagated_clock [all_clocks]
 # saw only a few ps of this on placement estimates, so it is mended here,
 # on the routed parasitics and ahead of every hold repair. The saturated registers end
 # M1 and start M2, which has some 200 ps to spare. Those of a leaf whose
-# mean arrival at SS lies more than stage_early_limit before the mean of
+# mean arrival at SS lies less than stage_late_target after the mean of
 # clk go behind a buffer of their own at their centre, and behind one
 # more while they stay that early, up to stage_tap_depth buffers.
+# Run 23 moved only the leaves more than 10 ps early, and M1 stayed at
+# 865.2 ps against M2's 665.5 ps (spread 199.7, limit 178), since M1's
+# lanes are clocked 17 to 50 ps after the mean on the routed tree. In
+# trial 24 (run 23's first route and taps) M1's ten worst endpoints were
+# the saturated registers of neuron 11, left on port taps at -2 to -4 ps
+# (runs/recovery_1_2.rst).
 # Arrivals are taken midway between early and late, as the clk mean is.
 proc ss_clock_arrival {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -103,7 +109,7 @@ dict for {leaf sinks} $boundary {
   set offset $early
   set feed [$block findNet $leaf]
   set depth 0
-  while {$offset < -$stage_early_limit && $depth < $stage_tap_depth} {
+  while {$offset < $stage_late_target && $depth < $stage_tap_depth} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stage_tap_buffer] "stage_clock_buffer$stage_buffers"]
     set tap [odb::dbNet_create $block "stage_clock$stage_buffers"]
     $tap setSigType CLOCK
@@ -139,12 +145,12 @@ report_corners 6_3_eco_shift_before_repair
 # (RSZ-0064), so the kit's delay cells are allowed for this repair, and an
 # endpoint that it leaves short gets delay cells at its pin.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_shift_hold_margin
 set added 0
 for {set round 0} {$round < $delay_rounds} {incr round} {
   set short {}
   foreach corner {ss ff} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $eco_hold_margin] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $eco_shift_hold_margin] {
       set pin [$path_end pin]
       if {$pin ni $short} { lappend short $pin }
     }
@@ -333,7 +339,18 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Scan inputs (SI) take their hold margin from the shift-mode repair above,
+# since a scan link's hold check is the same in both modes. Run 23's
+# functional repair at eco_hold_margin padded the scan links again from
+# eco_shift_hold_margin to eco_hold_margin (3,378 buffers in trial 24), so
+# the SI pins sit out the functional repair and then get the shift margin
+# once more, after the clock edits above.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_path_exceptions -hold -to $scan_inputs
+if {![llength [find_timing_paths -path_delay min -to $scan_inputs]]} { fail "the scan inputs are still out of hold timing" }
+repair_timing -hold -hold_margin $eco_shift_hold_margin
 report_corners 6_3_eco_func_repair
 
 legalize_changed $masters

@@ -69,3 +69,23 @@ proc destroy_changed {before tag} {
   }
   puts "eco: $changed nets changed ($tag)"
 }
+
+# Data input pins whose worst slew at SS is over the limit (ps): their
+# count and the worst slew, as the Vt swap reads them
+proc slow_data_pins {limit} {
+  worst_slack -max
+  set count 0
+  set worst 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set vertex [lindex [$pin vertices] 0]
+      set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} { incr count }
+    }
+  }
+  list $count $worst
+}

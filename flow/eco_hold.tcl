@@ -7,7 +7,11 @@
 # layout is still below zero (the constraints hold the specification's
 # 8 ps of uncertainty), the repair runs again on this extraction with the
 # same margin, and the session writes 6_3_eco_edit<round+1>.odb for the
-# next route, up to hold_rounds rounds in all. Otherwise, or after the
+# next route, up to hold_rounds rounds in all. A data pin over the slew
+# limit at SS on this extraction (round_slew_limit) likewise brings a
+# round, with repair_design on the extraction: the Vt swap after the ECO
+# brings a pin back by some 14% at most (trial 24: a scan flop's net at
+# 371.3 ps, already swapped, still read 320.8 ps in sign-off). Otherwise, or after the
 # last round, it writes the stage's checkpoint 6_3_eco and its reports;
 # what is left then is left to sign-off, which fails it. Shift-mode hold is
 # not checked here (sign-off checks it).
@@ -33,8 +37,11 @@ set_propagated_clock [all_clocks]
 report_corners 6_3_eco_round$round
 
 set hold [worst_slack -corner ff -min]
-if {$hold < 0 && $round < $hold_rounds} {
-  puts "eco: functional hold at FF [format %.1f $hold] ps after the route of round $round, repaired again"
+lassign [slow_data_pins $round_slew_limit] slow worst_slew
+puts [format "eco: round %d: functional hold at FF %.1f ps, %d data pins over %.0f ps at SS (worst %.1f ps)" \
+  $round $hold $slow $round_slew_limit $worst_slew]
+if {($hold < 0 || $slow) && $round < $hold_rounds} {
+  puts "eco: repaired again after the route of round $round"
   set_routing_layers -signal $signal_layers -clock $clock_layers
   dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
   global_route -start_incremental
@@ -46,7 +53,14 @@ if {$hold < 0 && $round < $hold_rounds} {
   foreach corner {ss ff} {
     read_spef -corner $corner $build/6_3_eco.spef
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  if {$slow} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   report_corners 6_3_eco_hold_repair[expr {$round + 1}]
   legalize_changed $masters
   destroy_changed $before hold[expr {$round + 1}]
@@ -57,6 +71,9 @@ if {$hold < 0 && $round < $hold_rounds} {
 }
 if {$hold < 0} {
   puts "eco: functional hold at FF still [format %.1f $hold] ps after $hold_rounds rounds, left to sign-off"
+}
+if {$slow} {
+  puts "eco: $slow data pins still over $round_slew_limit ps at SS after $hold_rounds rounds, left to the Vt swap and sign-off"
 }
 # The stage's database is the route's own file: extract_parasitics drops
 # the router's patches from the wires in memory, and run 23, which saved

@@ -5,14 +5,26 @@
 # then routed again from the guides (flow/eco_route.tcl). From the ECO's
 # estimate to that second route, the worst endpoint under 40 ps at FF lost
 # 15.3 ps in run 17 and 16.8 ps in trial 18b (runs/hold_margins.rst), and
-# 3 ps of guard makes 20 ps, for the functional and the shift-mode repair
-# of this stage alike. An endpoint that still ends below zero at FF is
-# repaired again in a further round on the new extraction, up to
-# hold_rounds rounds. The 13 ps that an incremental route of the changed
+# 3 ps of guard makes 20 ps for the functional repair of this stage. An
+# endpoint that still ends below zero at FF is repaired again in a further
+# round on the new extraction, up to hold_rounds rounds. The 13 ps that an incremental route of the changed
 # nets alone would have allowed does not apply: that route does not work in
 # this OpenROAD (runs/recovery_1_2.rst, trials 20 and 22).
 set eco_hold_margin 20
+# The shift-mode repair of this stage pads mostly scan links (2,765 of its
+# 3,608 delay cells in run 23 sit at SI pins, 1,882 of all SI hold cells on
+# links within one leaf). Those links lost at most 9.9 ps from the ECO's
+# estimate to the second route (run 17, runs/hold_margins.rst), and 3 ps of
+# guard makes 13 ps. Trial 24 (run 23's first route) ended at +14.0 ps of
+# hold at FF in both modes with it. The scan inputs keep this margin in the
+# functional repair too (flow/eco.tcl).
+set eco_shift_hold_margin 13
 set hold_rounds 3
+# A data pin over this slew at SS (ps, the Liberty limit) after an ECO
+# route brings a further round with repair_design (flow/eco_hold.tcl). In
+# trial 24 the second route gave one scan flop's net 20.9 fF of wire where
+# the first had 13.1, and its pins went from 271 to 371 ps.
+set round_slew_limit 320
 # Shift-mode hold margin of the shift-hold stage ahead of the first
 # detailed route, which repairs on the global route's guides: from the
 # guides to the first route, 99% of the endpoints under 40 ps at FF lost no
@@ -46,9 +58,11 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set clock_pin_slew 55
 set clock_pin_buffer BUFx4_ASAP7_75t_L
 
-# Saturated registers of the membrane (M1 ends, M2 starts) clocked earlier
-# than the clk mean by more than this (ps, mean of a leaf at SS, routed)
-# are moved behind up to stage_tap_depth buffers of their own.
-set stage_early_limit 10
+# Saturated registers of the membrane (M1 ends, M2 starts) clocked less
+# than this after the clk mean (ps, mean of a leaf at SS, routed) are moved
+# behind up to stage_tap_depth buffers of their own. One BUFx4 tap moved a
+# leaf by about 25 ps in run 23, so the leaves end some 15 to 40 ps after
+# the mean, inside the lanes' 17 to 50 ps, and the clk skew does not grow.
+set stage_late_target 15
 set stage_tap_depth 2
 set stage_tap_buffer BUFx4_ASAP7_75t_L
