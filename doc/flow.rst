@@ -525,17 +525,17 @@ ECO on the routed database
 
 ``flow/eco.sh`` runs the ECO in three kinds of OpenROAD session, so that a crash of the router ends only its own session: ``flow/eco.tcl`` extracts the routed layout and repairs what the detailed route changed, ``flow/eco_route.tcl`` routes the block again, and ``flow/eco_hold.tcl`` extracts that route and checks hold.
 
-#. The membrane's ``saturated`` registers end M1 and start M2, and the specification holds every stage to within 178 ps of the slowest. A stage's delay contains the clock skew of its worst path, and the routed tree clocks 150 of these registers, on 33 leaves, 10.0 to 20.3 ps before the mean at SS (run 17), where the placement estimates of the tree stage saw only a few ps. The registers of each leaf whose mean arrival at SS, taken midway between early and late as sign-off takes the ``clk`` mean, lies more than 10 ps before that mean are moved behind a ``BUFx4`` of their own at their centre, and behind a second one if they are still that early. This shortens M1 and lengthens M2, which has some 200 ps to spare, and it comes first so that every hold repair below sees the later clock. On run 16's first route it took M1 from 849.0 to 825.2 ps (trial 16a). Run 17 is the first complete run with it. One buffer was enough on each of the 33 leaves, after which the ECO timed their registers 4.3 to 16.2 ps after the mean, and on the final database of run 17 the stage-balance script read M1 at 830.1 ps and M2 at 670.2 ps, 159.8 ps apart.
+#. The membrane's ``saturated`` registers end M1 and start M2, and the specification holds every stage to within 178 ps of the slowest. A stage's delay contains the clock skew of its worst path, and the routed tree clocks 150 of these registers, on 33 leaves, 10.0 to 20.3 ps before the mean at SS (run 17), where the placement estimates of the tree stage saw only a few ps. The registers of each leaf whose mean arrival at SS, taken midway between early and late as sign-off takes the ``clk`` mean, lies less than 15 ps after that mean are moved behind a ``BUFx4`` of their own at their centre, and behind a second one if they are still short of that. This shortens M1 and lengthens M2, which has some 200 ps to spare, and it comes first so that every hold repair below sees the later clock. On run 16's first route it took M1 from 849.0 to 825.2 ps (trial 16a). Up to run 23 only leaves more than 10 ps before the mean were moved: in run 17 one buffer was enough on each of 33 leaves, and the stage-balance script read M1 at 830.1 ps and M2 at 670.2 ps, 159.8 ps apart. With the shared trunk of release 1.2 the routed lanes are clocked 8 to 41 ps after the free-running registers (run 23, latest arrivals at SS), and run 23 read M1 at 865.2 ps against M2 at 665.5 ps (spread 199.7 ps); its ten worst M1 endpoints were neuron 11's registers, left on port taps at -2 to -4 ps (trial 24). With every leaf aimed past the mean, trial 25 moved all 256 registers of 66 leaves behind 112 buffers, to 15.2 to 38.0 ps after the mean, and read M1 at 838.6 ps and M2 at 689.5 ps on its ECO route (spread 149.1 ps).
 #. Hold is repaired in shift mode, on the extracted parasitics. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with ``scan_en`` at 1 every register behind a clock gate would look unclocked. The case analysis is therefore put on the scan flops' SE pins alone, so the gates pass the clock as they do while the chains shift. The ``ring_clk`` flops are then clocked about 100 ps before the registers behind the ring's settings gate, and the 48 paths from the shadow register to ``pending_settings`` need that much delay. The kit's delay cells (``HB*``, barred elsewhere) are allowed for this repair.
 #. The functional constraints are read over the shift ones. ``read_sdc`` adds to what is already read, so the shift mode goes first, because the functional false paths between the clocks would hide the paths above.
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
 #. A register whose clock pin still reads over 55 ps of slew at SS gets a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree. This is a guard behind the tree stage's leaf groups, for a pin that the route makes slower than its estimate.
 #. Each net of the ``scan_en`` tree whose worst pin reads over 200 ps of slew at SS on the routed parasitics has its pins cut into compact groups of at most 12, each under a ``BUFx4`` at its centre. Placement estimates read these nets far below their routed slew, and in run 12 the port buffer's net of 56 SE pins read 337 ps after the first route (the limit is 320 ps).
-#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 20 ps. The resizer estimates the nets it repairs from placement, because it builds a repaired net's parasitics from the routing guides that the database keeps when it has no estimate, and stopped on one whose guides reach one of its seven pins (RSZ-0074). Every other net keeps the parasitics extracted from the first route (``estimate_parasitics -placement``, then ``read_spef``). Up to release 1.1 all nets were estimated from placement, with a 25 ps margin, which padded 7,324 endpoints in run 17; on routed parasitics with 20 ps, trial 18 padded 3,302 and ended with 3,869 fewer hold buffers and hold +16.3 ps at FF, against +11.4 ps (``runs/hold_census.rst``).
+#. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 20 ps, with the scan inputs (SI) left out; the SI pins then get the shift-mode margin of 13 ps once more, after the clock edits above. A scan link's hold check is the same in both modes, and in trial 24 the functional repair at 20 ps padded again, with 3,378 buffers, the links that the shift-mode repair had brought to 13 ps. The resizer estimates the nets it repairs from placement, because it builds a repaired net's parasitics from the routing guides that the database keeps when it has no estimate, and stopped on one whose guides reach one of its seven pins (RSZ-0074). Every other net keeps the parasitics extracted from the first route (``estimate_parasitics -placement``, then ``read_spef``). Up to release 1.1 all nets were estimated from placement, with a 25 ps margin, which padded 7,324 endpoints in run 17; on routed parasitics with 20 ps, trial 18 padded 3,302 and ended with 3,869 fewer hold buffers and hold +16.3 ps at FF, against +11.4 ps (``runs/hold_census.rst``).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
 #. The global route runs incrementally around the repairs (``global_route -start_incremental`` before them, ``-end_incremental`` after), so the nets whose pins changed or moved get new guides and the others keep theirs. The session writes ``6_3_eco_edit1.odb``.
 #. The route session destroys every signal wire and the detailed router routes the block from the guides. Markers or an unrouted net stop the stage.
-#. The hold session extracts the route. Where functional hold at FF is still below zero, it repairs hold again on that extraction with the same margin and writes the next round's database, which is routed in full again; up to three rounds in all, and what is left goes to sign-off. Otherwise it writes ``6_3_eco.odb``.
+#. The hold session extracts the route. Where functional hold at FF is still below zero, it repairs hold again on that extraction with the same margin, and where a data pin reads over 320 ps of slew at SS (the Liberty limit) it repairs slew and capacitance with 10% margin; either writes the next round's database, which is routed in full again, up to three rounds in all, and what is left goes to sign-off. Otherwise it writes ``6_3_eco.odb``. The slew round was added after trial 24, whose second route gave one scan flop's net 20.9 fF of wire where the first route had 13.1 fF: its pins went from 271 to 371 ps, and the flop, already swapped to SLVT, still read 320.8 ps in sign-off.
 
 Routing only the changed nets, with the other wires kept, was tried three times and does not work in the OpenROAD of this flow: with the old global route the router took up every net's guide, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``); with the incremental global route, in the repair's session, it crashed after "checkConnectivity break" on ``spk_addr[10]`` (trial 20); in a session of its own it reported 1.28 million violations in its first pass and ran out of memory at 26 GB (trial 22).
 Routing everything again moved hold at FF by up to 16.8 ps at the endpoints under 40 ps on the ECO's parasitics (trial 18b), and 3 ps of guard makes the ECO's 20 ps margin.
@@ -578,10 +578,14 @@ Each margin adds a guard of 3 ps, because all samples come from one placement an
      - global-route guides
      - 8.9 ps, 99% (run 17)
      - 12 ps
-   * - ``eco``, both modes
+   * - ``eco``, functional mode
      - first route, placement estimate for changed nets, then a full second route
-     - 16.8 ps, worst, ECO estimate to the second route (trial 18b; shift mode not measured apart)
+     - 16.8 ps, worst, ECO estimate to the second route (trial 18b)
      - 20 ps, and further rounds while functional hold at FF is below zero
+   * - ``eco``, shift mode, and the scan inputs in the functional repair
+     - as above
+     - 9.9 ps, worst, scan links, ECO estimate to the second route (run 17)
+     - 13 ps
    * - shift-mode repair of ``shift_hold``
      - global-route guides
      - 8.9 ps, 99%, guides to route (run 17, functional endpoints; shift mode not measured apart)
@@ -592,7 +596,7 @@ The guides see most of that skew, and the ECO, which reads the routed tree, all 
 
 A scan link between two flops on the same leaf net carries no skew to speak of, and on run 17's first route the lowest such link read 14.4 ps without padding.
 In the ECO's second route these links lost at most 9.9 ps (run 17), so they need no padding, and with their lowest estimate at 15.0 ps the stages before the ECO leave them alone.
-The ECO's single margin of 20 ps pads those under it as well (2,435 links in trial 18b), since the resizer takes one margin for every endpoint; leaving them unpadded would need a margin per endpoint, which the flow does not have.
+Up to run 23 the ECO's single margin of 20 ps padded those under it as well (2,435 links in trial 18b), since the resizer takes one margin for every endpoint. The ECO now repairs the scan inputs at 13 ps in both modes, by holding them out of the functional repair at 20 ps with a hold false path that is lifted again before the 13 ps pass; the stage stops if the SI pins are still untimed after that.
 
 Hand-off views
 --------------

@@ -4,7 +4,7 @@ Silistra-SCE specification
 Silistra-SCE is the spiking convolution engine of the event-vision processor.
 The chip runs nine of them in a row along the event router, one per network layer.
 Each engine computes one convolution layer (3 x 3 kernel, stride 1, zero padding of one) one timestep at a time, and is delivered as one flat ASAP7 hard macro, ``sce``, clocked at 1.125 GHz (889 ps).
-It contains ten fakeram SRAM macros and about 70,000 standard cells once routed (69,548 in run 17).
+It contains ten fakeram SRAM macros and about 62,000 to 70,000 standard cells once routed (69,548 in run 17, release 1.1; 62,344 in run 26, release 1.2).
 
 What is seen at the ports (timing, data formats, the settings ring, the start/done handshake, resets and colliding requests) is specified in the interface specification, which is the reference for verification.
 
@@ -187,7 +187,7 @@ The last pick of a tile-channel is registered at the end of P, and the accumulat
 M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
 Because M2 ends at the port register, no short register-to-register stage follows it on the path.
-The stage-balance and latency script checks the count, and measured four cycles in run 17.
+The stage-balance and latency script checks the count, and measured four cycles in runs 17 and 26.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ A plain pick stage is about 300 ps at SS and a plain accumulate stage about 700 
 This is why the first carry-save levels move from A into P.
 The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays:
 
-.. list-table:: Stage delays at SS, run 17
+.. list-table:: Stage delays at SS, run 26
    :header-rows: 1
 
    * - Stage
@@ -211,26 +211,26 @@ The split is tuned from placed and routed timing, and the stage-balance and late
      - Slack to 889 ps
      - Below the slowest (at most 178 ps)
    * - P
-     - 813.8 ps
-     - 75.2 ps
-     - 16.3 ps
+     - 792.2 ps
+     - 96.8 ps
+     - 45.2 ps
    * - A
-     - 713.6 ps
-     - 175.4 ps
-     - 116.5 ps
+     - 715.7 ps
+     - 173.3 ps
+     - 121.7 ps
    * - M1
-     - 830.1 ps
-     - 58.9 ps
+     - 837.4 ps
+     - 51.6 ps
      - 0
    * - M2
-     - 670.2 ps
-     - 218.8 ps
-     - 159.8 ps
+     - 684.7 ps
+     - 204.3 ps
+     - 152.7 ps
 
-These figures come from the script as it stands, run on run 17's final database.
+These figures come from the script as it stands, run on run 26's final database (the script prints the spread as 152.8 ps from unrounded delays).
 M1 is the slowest stage, on the path from ``g_lane[11].u_lane.sum[8]`` to ``u_membrane.g_neuron[11].saturated[2]``.
-M2 lies 159.8 ps below it, within the limit, so the check passed in run 17.
-Its end registers, the FIFO head ``spk_data``, are reached at 815.3 ps by their worst path from any start point, but the check counts only the paths from M1.
+M2 lies 152.8 ps below it, within the limit, so the check passed in run 26; in run 17 the spread was 159.8 ps (P 813.8, A 713.6, M1 830.1, M2 670.2 ps).
+Its end registers, the FIFO head ``spk_data``, are reached at 784.2 ps by their worst path from any start point in run 26, but the check counts only the paths from M1.
 
 Up to run 13 the script timed routed databases without their wires, because the extracted parasitics reach the timer only through a SPEF file, and it then read the same run at P 570.2, A 574.2, M1 618.3 and M2 525.6 ps.
 The Vt-swap stage takes the cells of such paths to SLVT.
@@ -522,10 +522,10 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
      - 236.736 x 147.960 um (1.600:1), 35,027 um2 against the goal of 35,028 um2
    * - core
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
-   * - utilization at the floorplan, run 17
+   * - utilization at the floorplan, runs 17 and 26
      - 54.0%
    * - utilization routed, run 17
-     - 59.6%
+     - 59.6% (not recorded for run 26)
 
 The floorplan stage still stops if the macro pins would leave the M4 tracks, and reports the utilization that the present netlist gives.
 
@@ -601,32 +601,32 @@ The scan chains are then ordered again on the built tree (see Scan), and setup a
 From the tree on, the port delays count from the register nearest the mean clock arrival.
 After the detailed route, the ECO puts membrane registers that the routed tree clocks early behind clock buffers of their own (see Stage budgets).
 
-.. list-table:: Clock tree at sign-off, run 17
+.. list-table:: Clock tree at sign-off, run 26
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Run 17
+     - Run 26
      - Limit
    * - ``clk`` mean arrival at the registers, SS
-     - 305.2 ps
+     - 303.5 ps
      -
    * - ``clk`` skew, SS
-     - 85.1 ps
+     - 78.8 ps
      -
    * - ``clk`` port registers against the mean arrival, SS
-     - 21.3 ps
+     - 32.6 ps
      - 44 ps (5% of the period)
    * - ``ring_clk`` mean arrival, SS
-     - 168.1 ps
+     - 167.6 ps
      -
    * - worst clock-pin slew, TT
-     - 33.9 ps (0 of 7,625 pins over the limit)
+     - 32.9 ps (0 of 7,625 pins over the limit)
      - 60 ps
 
-In run 17 the ``ring_clk`` tree was 137.1 ps shallower than the ``clk`` tree at SS.
+In run 26 the ``ring_clk`` tree was 135.9 ps shallower than the ``clk`` tree at SS (run 17: 137.1 ps).
 Run 13 had one clock pin over the slew limit, ``pending_settings[31]`` at 62.1 ps at TT.
-In runs 14 and 17 no clock pin is over it and every ``clk`` port register lies within its limit, so the ``clocks`` check passed.
+In runs 14, 17 and 26 no clock pin is over it and every ``clk`` port register lies within its limit, so the ``clocks`` check passed.
 In functional mode the two clocks meet only through synchronizers, but in shift mode the tester drives them in phase, so the paths from the ring's shadow into the core's settings are timed there and need hold delay.
 
 Hold margins
@@ -663,6 +663,7 @@ Each repair keeps a margin over that, because the wires change after it:
 The ECO routes every net again after its repair, which moved hold at FF by 14 ps in run 11 and by 20 ps in run 12, so it keeps 25 ps in the functional mode.
 These are the margins of release 1.1. Since then the ECO's functional repair reads the routed parasitics of the nets it does not change and keeps 20 ps, which trial 18b, continued from run 17's first route, signed off with 8,427 hold buffers instead of 12,296 and +15.5 ps of hold at FF (``runs/hold_census.rst``).
 In run 17 sign-off found no hold miss, with a worst hold slack of +11.4 ps at FF, +20.6 ps at TT and +22.9 ps at SS in both modes.
+Release 1.2 takes the margins from measured movement (``doc/flow.rst``, Hold margins): in run 26 sign-off found no hold miss either, with +6.1 ps at FF, +10.5 ps at TT and +14.7 ps at SS in both modes.
 Each is a scan link into an SI pin, from a clone of ``u_membrane.g_neuron[15].zero`` to ``g_lane[15].u_lane.sum[2]`` at SS and TT, and from ``u_filter.next_filter[563]`` to ``g_lane[5].u_lane.partial[41]`` at FF.
 
 Power grid
@@ -715,20 +716,20 @@ The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 
 Their current is drawn in the north band, so the straps there carry most of it.
 We design the grid for 2% (12.6 mV), to leave room for the logic power of the workload.
 
-.. list-table:: Workload power and static IR drop at SS, run 17
+.. list-table:: Workload power and static IR drop at SS, run 26
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Run 17
+     - Run 26
    * - power of the ``workload`` testbench run
-     - 105.4 mW (83.8 mW in the macros, 2.1 mW leakage)
+     - 105.1 mW (83.8 mW in the macros, 2.0 mW leakage)
    * - current on each rail, and over the core
-     - 167 mA, 3.2 W/mm2
+     - 167 mA, 3.1 W/mm2
    * - mean current through one M8 crossing
      - 1.14 mA
    * - drop on VDD from the crossings (limit 18.9 mV)
-     - 6.62 mV (1.05%)
+     - 6.61 mV (1.05%)
    * - drop on VSS from the crossings (limit 18.9 mV)
      - 9.87 mV (1.57%)
 
@@ -740,7 +741,7 @@ Threshold voltage
 
 Synthesis and repair draw from the LVT and SLVT libraries, and RVT is used only for the clock gates that the RTL instantiates.
 SLVT may make up at most 32% of the cells, for the chip's leakage budget, and LVT is unrestricted.
-The project's SLVT script counts the share on the final netlist, which was 0.11% (78 of 69,548 cells) in run 17.
+The project's SLVT script counts the share on the final netlist, which was 0.11% (78 of 69,548 cells) in run 17 and 0.13% of 62,344 cells in run 26.
 
 Recovery goals of release 1.2
 -----------------------------
@@ -772,6 +773,9 @@ Each is measured on the final database, and a goal that three well-founded attem
      - every target above met; setup at SS at least +18.2 ps; hold at FF at least 0 in both modes with the 8 ps uncertainty
      - stage balance ranks above skew; each flow margin is the measured movement of its stage plus a stated guard
      - sign-off
+
+Release 1.2 (run 26) meets the goals for insertion delay, routed cells, standard-cell area and workload power, and keeps everything of release 1.1; it misses the hold cells (4,972), the ``clk`` skew (78.8 ps) and the clock network power (6.49 mW against 6.35 mW).
+The run record gives each miss with its attempts and cause (``runs/recovery_1_2.rst``, Goals).
 
 Results
 -------

@@ -1,13 +1,16 @@
-Release 1.2 recovery: clock tree and hold cells (open)
-======================================================
+Release 1.2 recovery: clock tree and hold cells
+===============================================
 
 Release 1.2 sets four recovery goals apart from the specification's targets
 (hold cells, ``clk`` skew and insertion delay, cells, area and power, and
-everything of release 1.1 kept). One closing run of the release 1.2 flow
-has been made, run 23, and its sign-off failed (routing, DRC and LVS from
-the ECO's lost patches, and stage balance), so no goal has a figure from a
-signed-off database. This record holds the trials that led to the flow now
-on main, run 23, and what was measured and what was not.
+everything of release 1.1 kept). Two closing runs of the release 1.2 flow
+were made. Run 23 failed sign-off (routing, DRC and LVS from the ECO's
+lost patches, and stage balance). Run 26, from a fresh clone of
+``268c8c2``, ended ``SIGNOFF PASS`` with every project script passing, and
+is release 1.2 (``runs/release_1_2.rst``). This record holds the trials
+that led to that flow, both closing runs, and the goals against run 26:
+insertion delay, cells, area and workload power are met; hold cells,
+``clk`` skew and clock network power are missed and recorded below.
 
 Flow on main against release 1.1
 --------------------------------
@@ -56,6 +59,12 @@ Flow on main against release 1.1
    * - ECO's database is the route's own file, not the extracted session's
      - ``98e1c77``
      - trial 24 (from run 23's first route)
+   * - ECO: stage taps aim every leaf of ``saturated`` registers 15 ps after
+       the ``clk`` mean; shift-mode margin 13 ps; scan inputs at 13 ps in
+       the functional repair too; a further round for data pins over
+       320 ps of slew
+     - ``268c8c2``
+     - trial 25 (from run 23's first route), run 26
 
 Tree trials
 -----------
@@ -314,7 +323,7 @@ tree stage's checkpoint.
      - 60,721, 7,846.3 um2
 
 Run 23: closing run of ``906a2df`` (sign-off failed)
----------------------------------------------------
+----------------------------------------------------
 
 ``make signoff THREADS=12`` from a fresh clone of ``906a2df`` with an empty
 build folder, 19:45 to 22:31 (2 h 46 min). Synthesis to the end of the
@@ -417,12 +426,204 @@ paths get hold repair), so a lower shift-mode margin alone saves area
 (99.1 um2 less than run 23) but not cells; the links would need a lower
 margin in both repairs, or to be left out of the functional one.
 
+Trial 25: stage taps past the mean, scan inputs at the shift margin
+-------------------------------------------------------------------
+
+Trial 25 runs the ECO of ``268c8c2`` on run 23's first route (copied
+``6_2_route.odb``) at 12 threads, the closing run's count, so its ECO is
+the one the closing run makes on the same first route. Three changes
+against trial 24, each from a report of run 23 or trial 24:
+
+- The stage taps aim every leaf of ``saturated`` registers at 15 ps after
+  the ``clk`` mean at SS, not only the leaves more than 10 ps before it.
+  All 256 registers on 66 leaves went behind 112 ``BUFx4`` taps (run 23:
+  46), from -28.7 to +4.2 ps to +15.2 to +38.0 ps on the ECO's extraction.
+  Neuron 11's registers, on four port taps at -0.2 to -2.1 ps, went to
+  +23.2 to +26.4 ps.
+- The functional repair at 20 ps leaves the scan inputs out, and a second
+  pass gives them the shift-mode margin of 13 ps after the clock edits.
+  The shift-mode repair inserted 250 delay cells (all ``hold<N>`` HB
+  cells; no ``eco_delay`` cell), the functional repair 217 buffers by
+  ``RSZ-0032``, and the SI pass left 6 scan inputs short of 13 ps
+  (``RSZ-0064``, worst 9.8 ps at FF on the estimate).
+- The hold session counts data pins over 320 ps at SS as well.
+
+The ECO's first route ended with no markers. Its hold session read
+functional hold +9.4 ps at FF and setup +13.0 ps at SS, and 10 data pins
+over 320 ps at SS (worst 383.7 ps), so it ran a second round: 11 buffers
+on 7 nets by ``repair_design``, after which the estimate read hold +4.9 ps
+at FF; no hold repair ran, since hold was above zero. The trial was
+stopped at the second round's route, which would have run beside the
+closing run's first route (two detailed routes do not fit in the
+machine's 47 GB), and the closing run repeats it.
+
+On the first round's route (``6_3_eco_route1.odb``, before the second
+round's 11 buffers and before the Vt swap):
+
+- The stage-balance script read P 803.3, A 718.2, M1 838.6, M2 689.5 ps:
+  spread 149.1 ps, ``STAGE BALANCE PASS`` (run 23: 199.7 ps). M1's worst
+  path still ends at ``u_membrane.g_neuron[11].saturated[2]``.
+- The hold census counted 4,972 hold cells (373.5 um2) in 62,333 standard
+  cells (7,991.5 um2), against trial 24's 7,727 (573.7 um2) in 65,022
+  (8,185.0 um2). The ECO's share fell from 3,608 cells (2,807 at SI
+  pins) to 853 (603 buffers, 250 delay cells). The post-tree repair's
+  3,869 buffers are now most of the count, 1,262 of them at SI pins; over
+  all stages, 1,113 hold cells pad scan links between registers behind
+  two different clock gates.
+
+Run 26: closing run of ``268c8c2``
+----------------------------------
+
+``make signoff THREADS=12`` from a fresh clone of ``268c8c2`` with an empty
+build folder, 00:26 to 03:31 on 2026-12-23 (3 h 05 min). Every stage up to
+the first route wrote the same reports as run 23, and the first route's
+database is byte for byte run 23's (``cmp``), so its ECO repeated trial
+25's exactly: 112 stage taps, the same repair, 2,279 changed nets, and the
+same first-round figures (hold +9.4 ps at FF, 10 data pins over 320 ps at
+SS, worst 383.7 ps). The second round added 11 buffers on 7 nets, and its
+route left hold at FF +6.1 ps and no data pin over 320 ps at SS (worst
+293.3 ps), so the ECO ended after two rounds. Times: synthesis to the end
+of the shift-hold stage 27 minutes, first route 48 minutes, ECO repair and
+two full routes 90 minutes, Vt swap, finish, GDS, views and sign-off with
+the project's scripts 20 minutes. The Vt swap took no driver for slew and
+49 cells on 3 paths under 20 ps to SLVT (setup +23.1 ps at SS), and trimmed
+two port taps.
+
+The sign-off ended ``SIGNOFF PASS sce: 27 passed`` (``lock`` and
+``record`` are not applicable in a clone outside the project's folder, as
+for run 17), and every project script passed: the reset and scan shift
+simulations, fanout, the SLVT share (0.13% of 62,344 cells), the
+floorplan checks and the stage balance::
+
+  stage  delay_ps    any_ps  worst path from the stage before
+  P         792.2     815.8  g_lane[0].u_lane.field[1][0]$_SDFFCE_PP0P_/QN -> g_lane[0].u_lane.partial[61]$_DFF_P_/D
+  A         715.7     715.7  g_lane[14].u_lane.partial[42]$_DFF_P_/QN -> g_lane[14].u_lane.sum[16]$_DFF_P_/D
+  M1        837.4     837.4  g_lane[11].u_lane.sum[8]$_DFF_P_/QN -> u_membrane.g_neuron[11].saturated[2]$_SDFF_PN1_/D
+  M2        684.7     784.2  u_membrane.g_neuron[9].saturated[5]$_SDFF_PN1_/QN -> spk_data[9]$_DFF_P_/D
+  STAGE BALANCE PASS: stages within 152.8 ps of each other, latency 4 cycles
+
+Sign-off figures: setup +23.0 ps at SS (+119.7 ps at TT, +164.6 ps at FF),
+hold +6.1 ps at FF (shift and functional mode alike), +14.7 ps at SS,
++10.5 ps at TT; ``clk`` latency 303.5 ps and skew 78.8 ps at SS, port
+registers within 32.6 ps of the mean (limit 44.45), worst clock-pin slew
+32.9 ps at TT; 481,050 um of wire, no router or DRC marker; workload power
+105.09 mW, clock network 6.49 mW, leakage 2.02 mW; IR drop 1.05% VDD,
+1.57% VSS; standard-cell area 7,993.6 um2.
+
+The membrane's ``saturated`` registers are clocked late on purpose, for
+the stage balance, and count in the skew figure. The ECO put each leaf of
+them behind one or two ``BUFx4`` taps of its own (``build/sce/logs/eco.log``
+of run 26; offsets from the ``clk`` mean at SS, midway between early and
+late, on the first route's extraction)::
+
+  5 saturated registers on clknet_leaf_177_clk_regs at -12.7 ps, now +36.0 ps behind 2 buffers
+  5 saturated registers on clknet_leaf_176_clk_regs at -12.3 ps, now +36.7 ps behind 2 buffers
+  5 saturated registers on clknet_leaf_216_clk_regs at -11.6 ps, now +37.9 ps behind 2 buffers
+  8 saturated registers on clknet_leaf_173_clk_regs at -18.2 ps, now +31.6 ps behind 2 buffers
+  4 saturated registers on clknet_leaf_171_clk_regs at -19.6 ps, now +28.9 ps behind 2 buffers
+  3 saturated registers on clknet_leaf_215_clk_regs at -12.7 ps, now +36.2 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_165_clk_regs at -9.7 ps, now +15.2 ps behind 1 buffers
+  9 saturated registers on clknet_leaf_172_clk_regs at -17.8 ps, now +32.4 ps behind 2 buffers
+  6 saturated registers on clknet_leaf_169_clk_regs at -20.5 ps, now +28.5 ps behind 2 buffers
+  5 saturated registers on clknet_leaf_170_clk_regs at -19.0 ps, now +29.9 ps behind 2 buffers
+  8 saturated registers on clknet_leaf_174_clk_regs at -11.9 ps, now +37.9 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_160_clk_regs at -9.0 ps, now +15.7 ps behind 1 buffers
+  1 saturated registers on port_clock36 at +2.7 ps, now +29.0 ps behind 1 buffers
+  3 saturated registers on clknet_leaf_175_clk_regs at -11.5 ps, now +37.3 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_190_clk_regs at -20.9 ps, now +28.3 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_163_clk_regs at -11.0 ps, now +37.6 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_161_clk_regs_split1 at -11.5 ps, now +36.3 ps behind 2 buffers
+  6 saturated registers on port_clock6 at -0.9 ps, now +23.3 ps behind 1 buffers
+  3 saturated registers on port_clock41 at -1.2 ps, now +24.0 ps behind 1 buffers
+  2 saturated registers on port_clock7 at -2.1 ps, now +23.2 ps behind 1 buffers
+  1 saturated registers on port_clock42 at -0.2 ps, now +26.4 ps behind 1 buffers
+  2 saturated registers on clknet_leaf_124_clk_regs at -20.2 ps, now +28.3 ps behind 2 buffers
+  5 saturated registers on clknet_leaf_150_clk_regs at -21.8 ps, now +27.3 ps behind 2 buffers
+  3 saturated registers on clknet_leaf_123_clk_regs at -19.9 ps, now +29.1 ps behind 2 buffers
+  3 saturated registers on clknet_leaf_125_clk_regs at -20.2 ps, now +28.4 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_126_clk_regs at -20.2 ps, now +28.7 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_148_clk_regs at -20.8 ps, now +27.7 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_149_clk_regs at -21.1 ps, now +27.6 ps behind 2 buffers
+  9 saturated registers on clknet_leaf_146_clk_regs at -22.0 ps, now +28.1 ps behind 2 buffers
+  5 saturated registers on clknet_leaf_145_clk_regs at -21.2 ps, now +28.1 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_147_clk_regs at -21.8 ps, now +26.8 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_131_clk_regs at +2.6 ps, now +27.0 ps behind 1 buffers
+  1 saturated registers on clknet_leaf_142_clk_regs at -14.3 ps, now +34.2 ps behind 2 buffers
+  4 saturated registers on clknet_leaf_143_clk_regs at -15.6 ps, now +33.5 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_94_clk_regs at +1.3 ps, now +26.4 ps behind 1 buffers
+  3 saturated registers on clknet_leaf_130_clk_regs at -1.3 ps, now +23.5 ps behind 1 buffers
+  3 saturated registers on clknet_leaf_144_clk_regs at -15.3 ps, now +33.5 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_93_clk_regs at +2.0 ps, now +26.7 ps behind 1 buffers
+  6 saturated registers on clknet_leaf_98_clk_regs at +1.7 ps, now +26.6 ps behind 1 buffers
+  5 saturated registers on clknet_leaf_97_clk_regs at +4.2 ps, now +29.7 ps behind 1 buffers
+  2 saturated registers on clknet_leaf_96_clk_regs at +2.3 ps, now +26.8 ps behind 1 buffers
+  9 saturated registers on clknet_leaf_106_clk_regs at -17.4 ps, now +32.6 ps behind 2 buffers
+  8 saturated registers on port_clock5 at +3.7 ps, now +27.4 ps behind 1 buffers
+  3 saturated registers on clknet_leaf_162_clk_regs at -10.6 ps, now +38.0 ps behind 2 buffers
+  4 saturated registers on port_clock44 at +2.8 ps, now +27.5 ps behind 1 buffers
+  1 saturated registers on clknet_leaf_178_clk_regs_split2 at -3.3 ps, now +20.5 ps behind 1 buffers
+  3 saturated registers on port_clock37 at +2.2 ps, now +27.8 ps behind 1 buffers
+  6 saturated registers on port_clock45 at +4.2 ps, now +28.4 ps behind 1 buffers
+  8 saturated registers on clknet_leaf_186_clk_regs at -20.0 ps, now +29.7 ps behind 2 buffers
+  10 saturated registers on clknet_leaf_185_clk_regs at -21.6 ps, now +28.7 ps behind 2 buffers
+  10 saturated registers on clknet_leaf_122_clk_regs at -20.3 ps, now +29.9 ps behind 2 buffers
+  4 saturated registers on clknet_leaf_187_clk_regs at -22.4 ps, now +26.5 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_128_clk_regs at -0.1 ps, now +24.7 ps behind 1 buffers
+  1 saturated registers on clknet_leaf_110_clk_regs at -15.4 ps, now +33.5 ps behind 2 buffers
+  7 saturated registers on clknet_leaf_121_clk_regs at -16.7 ps, now +32.7 ps behind 2 buffers
+  3 saturated registers on clknet_leaf_120_clk_regs at -16.5 ps, now +32.5 ps behind 2 buffers
+  3 saturated registers on clknet_leaf_109_clk_regs at -15.9 ps, now +32.9 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_108_clk_regs at -16.7 ps, now +32.0 ps behind 2 buffers
+  8 saturated registers on clknet_leaf_107_clk_regs at -17.2 ps, now +32.6 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_104_clk_regs at -24.9 ps, now +23.2 ps behind 2 buffers
+  8 saturated registers on clknet_leaf_100_clk_regs at -28.0 ps, now +21.7 ps behind 2 buffers
+  6 saturated registers on clknet_leaf_99_clk_regs at -28.7 ps, now +20.5 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_101_clk_regs at -27.9 ps, now +21.1 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_213_clk_regs at -12.8 ps, now +35.9 ps behind 2 buffers
+  2 saturated registers on clknet_leaf_217_clk_regs at -13.7 ps, now +34.6 ps behind 2 buffers
+  1 saturated registers on clknet_leaf_212_clk_regs at -11.7 ps, now +36.5 ps behind 2 buffers
+
+On the final database the free-running group, which holds these
+registers, spans 288.1 to 363.4 ps (run 23: 288.3 to 337.8 ps), and the
+latest register of the block is in lane 5 (365.7 ps). Sign-off's skew rose
+from 75.4 ps (run 23) to 78.8 ps. The port registers that the tree stage
+moves for the specification's port rule are listed in
+``build/sce/reports/5_2_cts_port_taps.txt``.
+
+Arrival per branch of ``clk`` at SS on the final database and its SPEF
+(``scripts/clock_branches.tcl``, latest arrivals; 84.0 ps from 281.7 to
+365.7 ps over 7,466 registers, mean 325.1 ps)::
+
+  group                                               sinks      min     mean      max   spread
+  free-running                                         1670    288.1    315.1    363.4     75.3
+  g_lane[0..15] (16 gates, 129 registers each)         2064    302.3        -    365.7        -
+  g_lane[5].u_lane.u_gate.u_icg                         129    333.7    354.3    365.7     32.0
+  g_lane[14].u_lane.u_gate.u_icg                        129    302.3    316.4    330.5     28.2
+  u_filter.u_active_gate.u_icg                          576    327.4    333.4    344.3     16.9
+  u_filter.u_next_gate.u_icg                            576    323.8    332.6    344.3     20.5
+  u_ring.u_settings_gate.u_icg                           48    296.0    309.8    319.9     24.0
+  u_seq.u_settings_gate.u_icg                            67    281.7    297.8    308.1     26.4
+  u_spike_out (head and 3 entry gates)                  121    326.9        -    331.0        -
+  u_window.g_slot[0..7] (8 gates, 293 registers each)  2344    306.5        -    335.6        -
+  macros                                                 10    282.4        -    343.1        -
+  ring_clk, all                                         158    154.8    178.5    225.1     70.2
+
+The lane means lie from 316.4 (lane 14) to 354.3 ps (lane 5), the window
+slots' from 317.1 to 326.2 ps. Rows that group several gates give the
+lowest minimum and the highest maximum of the group.
+
+Hold cells on the final database (``scripts/hold_census.tcl``): 4,972
+(373.5 um2) of 62,344 standard cells (7,993.6 um2). The post-tree repair
+added 3,869 buffers, the global route 126, the shift-hold stage 123 delay
+cells, and the ECO 603 buffers and 250 delay cells, no ``eco_delay`` cell;
+the lockup latch counts as one. By padded pin, 1,464 sit at SI pins, 1,113
+of them on links between registers behind two different clock gates.
+
 Goals
 -----
 
-Run 23 is the only final database of the release 1.2 flow, and it failed
-sign-off, so no goal is met on a signed-off database. Its figures (sign-off
-of run 23, hold census of its final database) against the goals:
+Run 26 is release 1.2. Its figures (sign-off of run 26, hold census of its
+final database) against the goals, with run 23 beside them:
 
 .. list-table::
    :header-rows: 1
@@ -431,58 +632,79 @@ of run 23, hold census of its final database) against the goals:
      - Run 17 (release 1.1)
      - Trial 18b
      - Run 23 (not signed off)
+     - Run 26 (release 1.2)
      - Status
    * - hold cells at most 3,000
      - 12,297
      - 8,428
      - 7,734 (672.8 um2)
-     - missed; attempts: margins from measured movement with the tree
-       stage at 13 ps (run 23, 3,869 at the tree stage against 4,791), an
+     - 4,972 (373.5 um2)
+     - missed. Attempts: margins from measured movement with the tree
+       stage at 13 ps (run 23: 3,869 at the tree stage against 4,791); an
        incremental ECO route for a 13 ps ECO margin (trials 20 and 22: the
-       route does not work in this OpenROAD), the ECO's shift-mode margin
+       route does not work in this OpenROAD); the ECO's shift-mode margin
        from the scan links' movement (trial 24: 7,727, since the
-       functional repair padded the same links)
+       functional repair padded the same links); the scan inputs held at
+       that margin in the functional repair too (run 26: 4,972). What is
+       left is mostly the post-tree repair's 3,869 buffers at 13 ps on
+       placement estimates, 1,262 of them at SI pins; 1,113 hold cells pad
+       scan links between registers of two different clock gates, whose
+       skew the tree stage's estimate does not bound
    * - ``clk`` skew at SS at most 50 ps
      - 85 ps
      - 82 ps
-     - 75.4 ps (sign-off ``clocks``); 78.7 ps over all registers on the
-       final SPEF; 49.4 ps on the tree stage's estimate
-     - missed; attempts: tree trials b, f, g and h, shared trunk (run 23),
-       port taps judged by their load (trial 21, run 23). The route adds
-       some 25 to 30 ps to the estimate, most of it between the
-       free-running registers and the lanes
+     - 75.4 ps
+     - 78.8 ps (sign-off ``clocks``); 84.0 ps over all registers on the
+       final SPEF (latest arrivals)
+     - missed. Attempts: tree trials b, f, g and h, the shared trunk
+       (run 23), port taps judged by their load (trial 21, run 23). The
+       route adds some 25 to 30 ps to the tree stage's 49.4 ps, most of it
+       between the free-running registers and the lanes; run 26's stage
+       taps, which stage balance needs, add about 3 ps more
    * - mean insertion delay at most 305 ps
      - 305 ps
      - not recorded
      - 303.4 ps
-     - met on run 23, not signed off
+     - 303.5 ps
+     - met
    * - routed cells below 69,548 and 65,691
      - 69,548
      - 65,691
      - 65,031
-     - met on run 23, not signed off
+     - 62,344
+     - met
    * - standard-cell area below 8,518 and 8,237 um2
      - 8,518
      - 8,237
      - 8,284.2
-     - missed on run 23 (the ECO's 3,608 delay cells, 368.2 um2); 8,185.0
-       in trial 24, which is not a closing run and failed ``electrical``
+     - 7,993.6
+     - met
    * - workload power below 105.4 and 105.2 mW
      - 105.4
      - 105.2
      - 105.05
-     - met on run 23, not signed off
+     - 105.09
+     - met
    * - clock network power below 6.35 mW (trial 18b: the old tree on one
        placement, see above)
      - 6.35
      - not recorded; release 1.1's tree 9.276 mW against 9.137 mW for the
        new one on one placement (default activity)
      - 6.34
-     - met on run 23, not signed off
+     - 6.49
+     - missed on run 26 by 0.14 mW. Run 23 met it with the same tree; run
+       26 adds 112 stage taps (``BUFx4``) over the membrane's 256
+       ``saturated`` registers, two on 46 of the 66 leaves, which
+       the stage balance needs (it ranks above this goal). Attempts: the
+       shared trunk (run 23, met), the same-placement comparison of the
+       two trees (-1.5%), run 26 (missed). Aiming the taps lower, so that
+       fewer leaves take a second buffer, was not tried
    * - release 1.1 targets kept, setup at SS at least +18.2 ps, hold at FF
        at least 0 in both modes
      - all met
      - all met
-     - setup +19.8 ps, hold +10.9 ps; routing, DRC and LVS failed (patches
-       lost, fixed since) and stage balance failed (spread 199.7 ps)
-     - open
+     - setup +19.8 ps, hold +10.9 ps; routing, DRC, LVS and stage balance
+       failed
+     - all met: SIGNOFF PASS, every project script; setup +23.0 ps, hold
+       +6.1 ps at FF in both modes; stage spread 152.8 ps
+     - met

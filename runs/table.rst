@@ -583,3 +583,25 @@ The final row uses parasitics extracted from the routed layout.
      - 65,022
      - 8,185
      - sign-off of routing, drc, lvs, slack, clocks, size and power passed; electrical failed (three pins at 0.3208 ns of slew, limit 0.32); stage balance spread 190.5 ps; 7,727 hold cells (recovery record)
+   * - 25
+     - ``833acdb``
+     - trial: run 23's first route continued with the ECO of ``268c8c2`` (12 threads), stopped at its second round's route; figures from the first round's route
+     - 13.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 62,333
+     - 7,992
+     - stage balance spread 149.1 ps (pass); 4,972 hold cells; 10 data pins over 320 ps brought a second ECO round (recovery record)
+   * - 26
+     - ``833acdb``
+     - closing run of ``268c8c2`` (``make signoff`` from a fresh clone, 12 threads, 3 h 05 min); release 1.2
+     - 23.0
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 62,344
+     - 7,994
+     - SIGNOFF PASS (27 checks) and every project script passed; ``--release`` passed; stage balance P 792.2, A 715.7, M1 837.4, M2 684.7 ps (spread 152.8); 4,972 hold cells; skew 78.8 ps, clock power 6.49 mW (recovery record, release 1.2 record)

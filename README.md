@@ -6,65 +6,58 @@ It is built as one flat ASAP7 hard macro, `sce`, at 1.125 GHz (889 ps) with ten 
 
 ![Routed sce block](doc/layout.png)
 
-The picture is the routed block of run 17, release 1.1 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
+The picture is the routed block of run 26, release 1.2 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
 
-**Release 1.1 is commit `a5989df` (tag `v1.1`), and the block is signed off at every target of the specification.**
-It was built as run 17 (`runs/table.rst`), one uninterrupted `make signoff THREADS=12` from a fresh clone of that commit with an empty build folder, which took 5 h 46 min.
-Its sign-off ended SIGNOFF PASS with 28 checks passed, every project script passed after it, and `make signoff` ended with exit status 0.
-`signoff run signoff/sce.toml --release` then passed with 29 checks on the same build (`runs/release_1_1.rst`).
+**Release 1.2 is signed off at every target of the specification.**
+It was built as run 26 (`runs/table.rst`), one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `268c8c2` with an empty build folder, which took 3 h 05 min.
+Its sign-off ended SIGNOFF PASS with 27 checks passed, every project script passed after it, and `make signoff` ended with exit status 0.
+`signoff run signoff/sce.toml --release` then passed on the same build (`runs/release_1_2.rst`).
 `signoff/pending` is empty.
+Tag `v1.2` marks the commit that adds the records of that run; its RTL, constraints and flow are those of `268c8c2`.
 
-Release 1.0 (commit `cf07fc4`, tag `v1.0`, run 14) had passed the sign-off but missed the stage-balance target by 7.8 ps (M1 854.8 ps, M2 669.0 ps).
-M1's worst path runs from a lane register behind its clock gate to a membrane register on the tree of the free-running registers, and the two clock paths share only the `clk` port.
-Since then the routed-database ECO moves membrane registers that the routed tree clocks more than 10 ps early behind clock buffers of their own (`flow/eco.tcl`, `cae076d`).
-In run 17 it moved 150 registers behind 33 buffers, and M1 fell to 830.1 ps, 159.8 ps from M2 (limit 178 ps).
-The cause, the attempts and the figures are in `runs/closure.rst` (after release 1.0, and the closing run, run 17).
+Release 1.2 recovers area and hold cells from release 1.1 (commit `a5989df`, tag `v1.1`, run 17) and sets four goals of its own (specification, Recovery goals of release 1.2).
+Against run 17 it has 62,344 routed cells instead of 69,548, 7,993.6 um2 of standard cells instead of 8,518, 4,972 hold cells instead of 12,297, 105.09 mW of workload power instead of 105.4, and setup +23.0 ps at SS instead of +18.2.
+The `clk` tree is one tree with a shared trunk for gated and free-running registers, the hold margins of each stage come from measured movement, and the ECO repairs on the routed parasitics, routes the block again and repeats while hold or slew is short (`doc/flow.rst`).
+Three goals are missed and recorded with their attempts and causes in `runs/recovery_1_2.rst`: hold cells (4,972 against 3,000; most are the post-tree repair's, a third of those on scan links between clock gates), `clk` skew (78.8 ps against 50 ps; the route adds some 25 to 30 ps between free-running registers and lanes to the tree stage's 49.4 ps) and clock network power (6.49 mW against 6.35 mW; the 112 stage taps that keep the stage balance cost about 0.15 mW).
+The mean insertion delay (303.5 ps), cells, area and workload power meet their goals.
 
-**Release 1.2 (clock tree and hold-cell recovery) is open and not signed off.**
-Its one closing run, run 23 (`make signoff THREADS=12` from a fresh clone of `906a2df`, 2 h 46 min), ended SIGNOFF FAIL with 24 checks passed and `routing`, `drc` and `lvs` failed, and the project's stage-balance script failed.
-The routing, DRC and LVS failures came from the ECO, which saved its database after `extract_parasitics` and so lost the router's patches (21,899 M2 minimum-area and 24,353 V1 enclosure markers); since `98e1c77` the ECO's database is the route's own file, and that fix has not yet been through a closing run.
-Stage balance read M1 865.2 ps against M2 665.5 ps (spread 199.7 ps, limit 178 ps): the new shared `clk` trunk clocks the free-running registers, which hold the membrane, some 25 ps before the lanes on the routed tree, and every lane-to-membrane path pays that skew.
-Run 23 met setup (+19.8 ps at SS), hold (+10.9 ps at FF, both modes) and the clock checks (skew 75.4 ps, latency 303.4 ps at SS), with 65,031 cells, 8,284.2 um2, 105.05 mW and 6.34 mW of clock power.
-Against the recovery goals it missed the hold cells (7,734 against 3,000), the `clk` skew (75.4 against 50 ps) and the area (8,284.2 against trial 18b's 8,237 um2).
-The flow on main differs from release 1.1 in the `clk` tree (one tree with a shared trunk, `284835e`; port taps judged by their load, `631a722`), the hold margins (tree 13 ps, global route and shift-hold 12 ps, ECO 20 ps), the ECO (repairs on the routed parasitics, `f61ae27`; Vt swap threshold, `ae452f5`; three sessions and further hold rounds, `1f63a90`, `906a2df`, `98e1c77`), the hold census and the fixed dates of the GDS and SPEF.
-Trial 24, which continued run 23's first route with that fix and a 13 ps shift-mode margin in the ECO, passed sign-off's `routing`, `drc`, `lvs`, `slack`, `clocks`, `size` and `power` checks and failed `electrical` by 0.8 ps of slew on three pins; its stage spread was 190.5 ps.
-The targets table below therefore stays that of run 17 and release 1.1; run 23, the trials and the goals are in `runs/recovery_1_2.rst`.
+Release 1.1 stays buildable from its tag; release 1.0 (commit `cf07fc4`, tag `v1.0`, run 14) had missed the stage-balance target by 7.8 ps.
+Run 23, the first closing run of the release 1.2 flow, failed sign-off on routing, DRC and LVS (the ECO's lost patches) and on stage balance; both causes and their fixes are in the recovery record.
 
 Other points that stay open or unexamined:
 
 | Point | Where it is described |
 |---|---|
-| The timing models of run 17 give `scan_in[0]` a hold margin of -31.3 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +98.8 ps at SS and +39.6 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
+| The timing models of run 26 give `scan_in[0]` a hold margin of -29.7 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +102.8 ps at SS and +44.0 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
-| 12,297 hold cells in run 17 (census, lockup latch included), most of them from the ECO's 25 ps hold margin on placement estimates; 7,734 in run 23, 3,608 of them the ECO's shift-mode delay cells at 20 ps; the recovery goal is 3,000 | `runs/hold_census.rst`, `runs/recovery_1_2.rst` |
-| Release 1.2: run 23 failed sign-off (routing, DRC and LVS from the ECO's lost patches, fixed in `98e1c77` but not yet run through; stage balance, spread 199.7 ps, from the shared trunk's routed skew between membrane and lanes; not yet mended) | `runs/recovery_1_2.rst` |
-| The ECO routes every net again, because an incremental route of the changed nets crashed (trial 20) or did not converge (trial 22) in this OpenROAD | `doc/flow.rst`, ECO on the routed database |
+| Recovery goals missed in release 1.2: 4,972 hold cells (goal 3,000), `clk` skew 78.8 ps (goal 50), clock network power 6.49 mW (goal below 6.35) | `runs/recovery_1_2.rst`, Goals |
+| The ECO routes every net again, because an incremental route of the changed nets crashed (trial 20) or did not converge (trial 22) in this OpenROAD; hold at FF ended at +6.1 ps, and the ECO's second-round slew repair runs no hold repair unless hold is already below zero | `doc/flow.rst`, ECO on the routed database |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
 ## Targets and results
 
-Figures come from the sign-off of run 17 (RTL `833acdb`, flow `a5989df`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 17's recorded figures.
+Figures come from the sign-off of run 26 (RTL `833acdb`, flow `268c8c2`, release 1.2) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 26's recorded figures.
 Power and IR drop are estimates, because the fakeram views are typical only.
 
 | Target (specification) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +18.2 ps at SS (+119.6 ps at TT, +156.4 ps at FF) | sign-off `slack` | met |
-| Hold met at FF with 8 ps uncertainty | hold slack +11.4 ps at FF, +20.6 ps at TT, +22.9 ps at SS, both modes | sign-off `slack` | met |
-| Clock tree | latency 305 ps, skew 85 ps at SS; `clk` port registers within 21.3 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 33.9 ps at TT (limit 60) | sign-off `clocks` | met |
+| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +23.0 ps at SS (+119.7 ps at TT, +164.6 ps at FF) | sign-off `slack` | met |
+| Hold met at FF with 8 ps uncertainty | hold slack +6.1 ps at FF, +10.5 ps at TT, +14.7 ps at SS, both modes | sign-off `slack` | met |
+| Clock tree | latency 303.5 ps, skew 78.8 ps at SS; `clk` port registers within 32.6 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 32.9 ps at TT (limit 60) | sign-off `clocks` | met |
 | Ring clock 10 ns, asynchronous | crossings through two-flop synchronizers and a qualified holding register, all listed | sign-off `crossings`, `exceptions` | met |
-| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +11.4 ps at FF | sign-off `slack` | met |
+| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +6.1 ps at FF | sign-off `slack` | met |
 | Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns, scan ports in `func` 0 | held in the SDC through `at_mean_arrival` | sign-off `sdc` | met |
 | Throughput: 32 x 32 x 8 from 16 channels at 10% within 5,000 cycles | 3,294 cycles, worst of four timesteps | bench run `workload` | met |
-| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan, 59.6% routed | `make check-floorplan`, sign-off `size` | met |
+| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan | `make check-floorplan`, sign-off `size` | met |
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
-| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 1.57% VSS at 105.4 mW of workload power | sign-off `ir`, `power` | met |
-| SLVT at most 32% of cells | 0.11% (78 of 69,548 cells) | `scripts/check_vt.tcl` | met |
+| Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 1.57% VSS at 105.1 mW of workload power | sign-off `ir`, `power` | met |
+| SLVT at most 32% of cells | 0.13% of 62,344 cells | `scripts/check_vt.tcl` | met |
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles | `scripts/stage_balance.tcl` | met |
-| Stage balance: within 178 ps of the slowest stage | P 813.8, A 713.6, M1 830.1, M2 670.2 ps (spread 159.8 ps) | `scripts/stage_balance.tcl` | met |
+| Stage balance: within 178 ps of the slowest stage | P 792.2, A 715.7, M1 837.4, M2 684.7 ps (spread 152.8 ps) | `scripts/stage_balance.tcl` | met |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,624 register outputs) | `scripts/check_fanout.tcl` | met |
 | Full scan, eight chains within ten flops | 953 flops in each chain; every chain shifts on the final netlist | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,597 synthesized, 69,548 routed with the tree, repair, 12,296 hold buffers and scan | sign-off `size` | reported |
+| About 50,000 placed cells | 55,597 synthesized, 62,344 routed with the tree, repair, 4,972 hold cells and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
 | Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`, 6 of 6 items) | sign-off `equiv`, `rtl` | met |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
@@ -76,7 +69,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 
 `make views` writes the views of the finished block into `build/sce/views` and reads them back in a fresh session (`scripts/check_views.tcl`).
 The integration notes (`doc/integration.rst`) give the pins, the grid, the clocks, the interface timing and the test protocol for the chip team.
-The views of release 1.1 are those of run 17, and `runs/release_1_1.rst` lists their sizes and checksums.
+The views of release 1.2 are those of run 26, and `runs/release_1_2.rst` lists their sizes and checksums (those of release 1.1 are in `runs/release_1_1.rst`).
 
 | File | Contents |
 |---|---|
@@ -93,7 +86,7 @@ The RTL was frozen at commit `dfe6ac0`.
 One change followed, in commit `833acdb`: the lane's stage P registers keep only their significant bits (sums 8 to 0, carries 9 to 1), because run 7g's comparison with the RTL found no partner for the 544 copies of the top bit that synthesis had merged.
 `make lane-equiv` proves the new lane equivalent to the frozen one.
 The outline stays that of the freeze: the die is 236.736 x 147.960 um (35,027 um2), given to the floorplan as a setting.
-Routed in run 17, the standard cells cover 8,518 um2 (69,548 cells, taps and fill aside), beside 11,236 um2 of macros.
+Routed in run 26, the standard cells cover 7,994 um2 (62,344 cells, taps and fill aside), beside 11,236 um2 of macros.
 
 ## Building and testing
 
