@@ -18,7 +18,7 @@ Tag `v1.2` marks the commit that adds the records of that run; its RTL, constrai
 Release 1.2 recovers area and hold cells from release 1.1 (commit `a5989df`, tag `v1.1`, run 17) and sets four goals of its own (specification, Recovery goals of release 1.2).
 Against run 17 it has 62,344 routed cells instead of 69,548, 7,993.6 um2 of standard cells instead of 8,518, 4,972 hold cells instead of 12,297, 105.09 mW of workload power instead of 105.4, and setup +23.0 ps at SS instead of +18.2.
 The `clk` tree is one tree with a shared trunk for gated and free-running registers, the hold margins of each stage come from measured movement, and the ECO repairs on the routed parasitics, routes the block again and repeats while hold or slew is short (`doc/flow.rst`).
-Three goals are missed and recorded with their attempts and causes in `runs/recovery_1_2.rst`: hold cells (4,972 against 3,000; most are the post-tree repair's, a third of those on scan links between clock gates), `clk` skew (78.8 ps against 50 ps; the route adds some 25 to 30 ps between free-running registers and lanes to the tree stage's 49.4 ps) and clock network power (6.49 mW against 6.35 mW; the 112 stage taps that keep the stage balance cost about 0.15 mW).
+Three goals are missed and recorded with their attempts and causes in `runs/recovery_1_2.rst`: hold cells (4,972 against 3,000; most are the post-tree repair's, a third of those at scan inputs), `clk` skew (78.8 ps against 50 ps; the route adds some 25 to 30 ps between free-running registers and lanes to the tree stage's 49.4 ps) and clock network power (6.49 mW against 6.35 mW; the 112 stage taps that keep the stage balance cost about 0.15 mW).
 The mean insertion delay (303.5 ps), cells, area and workload power meet their goals.
 
 Release 1.1 stays buildable from its tag; release 1.0 (commit `cf07fc4`, tag `v1.0`, run 14) had missed the stage-balance target by 7.8 ps.
