@@ -67,7 +67,8 @@ set_propagated_clock [all_clocks]
 # more while they stay that early, up to stage_tap_depth buffers.
 # Run 23 moved only the leaves more than 10 ps early, and M1 stayed at
 # 865.2 ps against M2's 665.5 ps (spread 199.7, limit 178), since M1's
-# lanes are clocked 17 to 50 ps after the mean on the routed tree. In
+# lanes are clocked 8 to 41 ps after the free-running registers on the
+# routed tree (latest arrivals at SS). In
 # trial 24 (run 23's first route and taps) M1's ten worst endpoints were
 # the saturated registers of neuron 11, left on port taps at -2 to -4 ps
 # (runs/recovery_1_2.rst).

@@ -60,9 +60,9 @@ set clock_pin_buffer BUFx4_ASAP7_75t_L
 
 # Saturated registers of the membrane (M1 ends, M2 starts) clocked less
 # than this after the clk mean (ps, mean of a leaf at SS, routed) are moved
-# behind up to stage_tap_depth buffers of their own. One BUFx4 tap moved a
-# leaf by about 25 ps in run 23, so the leaves end some 15 to 40 ps after
-# the mean, inside the lanes' 17 to 50 ps, and the clk skew does not grow.
+# behind up to stage_tap_depth buffers of their own. One BUFx4 tap moves a
+# leaf by about 25 ps, and in trial 25 the 66 leaves ended 15.2 to 38.0 ps
+# after the mean.
 set stage_late_target 15
 set stage_tap_depth 2
 set stage_tap_buffer BUFx4_ASAP7_75t_L
