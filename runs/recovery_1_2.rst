@@ -619,6 +619,24 @@ cells, and the ECO 603 buffers and 250 delay cells, no ``eco_delay`` cell;
 the lockup latch counts as one. By padded pin, 1,464 sit at SI pins, 1,113
 of them on links between registers behind two different clock gates.
 
+Trial 27: stage taps aimed at 10 ps, for the clock network power
+------------------------------------------------------------------
+
+Run 26 missed the clock-power goal (6.49 mW against 6.35 mW) where run 23
+had met it (6.34 mW) on the same tree. ``scripts/tree_power.tcl`` on the
+ECO repair's databases (``6_3_eco_edit1.odb``, the same first route,
+placement estimate, OpenSTA's default activity) puts the whole difference
+in the stage taps: the Clock group reads 9.244 mW for run 23 (46 taps) and
+9.393 mW for run 26 (112 taps), +0.150 mW, against +0.148 mW between the
+two sign-offs. Trial 27 ran the ECO repair of ``4896f03`` with the taps
+aimed at 10 ps instead of 15 ps, on run 26's first route at 8 threads, and
+stopped after the repair: 99 taps (33 leaves with one, 33 with two), and
+the Clock group at 9.364 mW, 0.029 mW below run 26. At that rate even one
+tap on every leaf (66) would leave the clock network some 0.06 mW above
+run 23, so the goal cannot be met while every leaf of ``saturated``
+registers is moved, and stage balance ranks above it. The trial was not
+routed and not adopted.
+
 Goals
 -----
 
@@ -694,11 +712,12 @@ final database) against the goals, with run 23 beside them:
      - 6.49
      - missed on run 26 by 0.14 mW. Run 23 met it with the same tree; run
        26 adds 112 stage taps (``BUFx4``) over the membrane's 256
-       ``saturated`` registers, two on 46 of the 66 leaves, which
-       the stage balance needs (it ranks above this goal). Attempts: the
-       shared trunk (run 23, met), the same-placement comparison of the
-       two trees (-1.5%), run 26 (missed). Aiming the taps lower, so that
-       fewer leaves take a second buffer, was not tried
+       ``saturated`` registers, two on 46 of the 66 leaves, which the
+       stage balance needs (it ranks above this goal), and the ECO's
+       estimate puts +0.150 mW on them. Attempts: the shared trunk (run 23:
+       6.34 mW, but stage balance failed), the taps at 15 ps (run 26:
+       6.49 mW), the taps at 10 ps (trial 27: 0.029 mW less than run 26 on
+       the ECO's estimate, not routed)
    * - release 1.1 targets kept, setup at SS at least +18.2 ps, hold at FF
        at least 0 in both modes
      - all met

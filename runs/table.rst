@@ -605,3 +605,14 @@ The final row uses parasitics extracted from the routed layout.
      - 62,344
      - 7,994
      - SIGNOFF PASS (27 checks) and every project script passed; ``--release`` passed; stage balance P 792.2, A 715.7, M1 837.4, M2 684.7 ps (spread 152.8); 4,972 hold cells; skew 78.8 ps, clock power 6.49 mW (recovery record, release 1.2 record)
+   * - 27
+     - ``833acdb``
+     - trial: run 26's first route, ECO repair of ``4896f03`` with the stage taps aimed at 10 ps (8 threads), stopped after the repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 99 stage taps against 112; Clock group power 0.029 mW below run 26's on the ECO's estimate; not adopted (recovery record)
