@@ -35,6 +35,8 @@ module sce (
   logic         core_reset;
   logic         ring_released;
   logic         ring_reset;
+  logic         after_shift;
+  logic         sram_hold;
   logic [47:0]  pending_settings;
   logic         settings_valid;
   logic         wiping;
@@ -103,6 +105,16 @@ module sce (
     ring_reset <= !ring_released;
   end
 
+  // memory hold after scan shift
+  // A shift leaves chain data in the registers that drive the SRAM inputs, which could issue a
+  // write at the first edge after scan_en falls. This flop is left out of the scan chains, so it
+  // is set during every shift and holds the chip enables low until the core reset acts.
+  always_ff @(posedge clk) begin
+    after_shift <= scan_en || (after_shift && !core_reset);
+  end
+
+  assign sram_hold = scan_en || after_shift;
+
   // settings ring
   sce_ring u_ring (
     .ring_clk         (ring_clk),
@@ -160,7 +172,7 @@ module sce (
   // spike bitmap and window cache
   sce_bitmap u_bitmap (
     .clk           (clk),
-    .scan_en       (scan_en),
+    .sram_hold     (sram_hold),
     .reset         (core_reset),
     .reset_pending (!core_released),
     .smap_valid    (smap_valid),
@@ -204,7 +216,7 @@ module sce (
   // weights and filter
   sce_weights u_weights (
     .clk             (clk),
-    .scan_en         (scan_en),
+    .sram_hold       (sram_hold),
     .reset           (core_reset),
     .reset_pending   (!core_released),
     .wload_valid     (wload_valid),
@@ -263,7 +275,7 @@ module sce (
   // membranes and spike output
   sce_membrane u_membrane (
     .clk                (clk),
-    .scan_en            (scan_en),
+    .sram_hold          (sram_hold),
     .reset              (core_reset),
     .prepare            (prepare),
     .clear              (clear),

@@ -6,7 +6,7 @@
 // inputs come from registers, so every access is decided one cycle before it takes place.
 module sce_bitmap (
   input  logic         clk,
-  input  logic         scan_en,
+  input  logic         sram_hold,
   input  logic         reset,
   input  logic         reset_pending,
   input  logic         smap_valid,
@@ -290,7 +290,7 @@ module sce_bitmap (
 
     sce_sram_256x64 u_sram (
       .clk     (clk),
-      .scan_en (scan_en),
+      .hold    (sram_hold),
       .ce      (ce),
       .we      (we),
       .addr    (addr),

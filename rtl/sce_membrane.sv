@@ -6,7 +6,7 @@
 // cycles, so a read and a write never meet on one bank.
 module sce_membrane (
   input  logic         clk,
-  input  logic         scan_en,
+  input  logic         sram_hold,
   input  logic         reset,
   input  logic         prepare,
   input  logic         clear,
@@ -150,7 +150,7 @@ module sce_membrane (
     for (genvar m = 0; m < 2; m++) begin : g_macro
       sce_sram_256x128 u_sram (
         .clk     (clk),
-        .scan_en (scan_en),
+        .hold    (sram_hold),
         .ce      (access),
         .we      (write),
         .addr    (addr),

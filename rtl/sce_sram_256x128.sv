@@ -1,7 +1,7 @@
-// 256 x 128 single-port SRAM, chip enable held low during scan shift
+// 256 x 128 single-port SRAM with a chip-enable hold
 module sce_sram_256x128 (
   input  logic         clk,
-  input  logic         scan_en,
+  input  logic         hold,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -15,7 +15,7 @@ module sce_sram_256x128 (
     .we_in   (we),
     .wd_in   (wdata),
     .clk     (clk),
-    .ce_in   (ce & ~scan_en)
+    .ce_in   (ce & ~hold)
   );
 
 endmodule

@@ -5,7 +5,7 @@
 // finds its next record in time.
 module sce_weights (
   input  logic         clk,
-  input  logic         scan_en,
+  input  logic         sram_hold,
   input  logic         reset,
   input  logic         reset_pending,
   input  logic         wload_valid,
@@ -29,6 +29,7 @@ module sce_weights (
 );
 
   logic         accept;
+  logic         load_ready;
   logic [9:0]   load_addr;
   logic [63:0]  load_word;
   logic         modify_read;
@@ -49,13 +50,17 @@ module sce_weights (
   logic [127:0] merged;
 
   // load port
+  // A load's read-modify-write takes the two edges after its acceptance, and the core reset
+  // clears it at its edge 3. Ready therefore drops as soon as the synchronized reset is seen,
+  // so the last load accepted is the one at edge 1, whose write lands at edge 3.
+  assign wload_ready = load_ready && !reset_pending;
   assign accept = wload_valid && wload_ready;
 
   always_ff @(posedge clk) begin
     if (reset_pending)
-      wload_ready <= 1'b0;
+      load_ready <= 1'b0;
     else
-      wload_ready <= !running && !start && !accept;
+      load_ready <= !running && !start && !accept;
   end
 
   always_ff @(posedge clk) begin
@@ -170,7 +175,7 @@ module sce_weights (
 
     sce_sram_256x128 u_sram (
       .clk     (clk),
-      .scan_en (scan_en),
+      .hold    (sram_hold),
       .ce      (ce),
       .we      (we),
       .addr    (addr),
