@@ -14,6 +14,10 @@ if {$scan_enable eq "NULL"} { fail "no scan_en net" }
 # master in place. Each flop is rebuilt under its own name. Until the chains
 # are stitched after placement, SI takes the flop's own QN. That keeps every
 # SI pin timed and gives QN the one scan load it will carry in a chain.
+# The SRAM hold after a shift must load a 1 during the shift, so its SI sits
+# on scan_en itself and the stitch leaves it off the chains.
+set unchained {after_shift$_DFF_P_}
+set found_unchained 0
 set swapped 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $plain} continue
@@ -28,9 +32,15 @@ foreach inst [$block getInsts] {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm SE] connect $scan_enable
-  [$flop findITerm SI] connect [dict get $nets QN]
+  if {$name in $unchained} {
+    [$flop findITerm SI] connect $scan_enable
+    incr found_unchained
+  } else {
+    [$flop findITerm SI] connect [dict get $nets QN]
+  }
   incr swapped
 }
+if {$found_unchained != [llength $unchained]} { fail "found $found_unchained of the flops $unchained" }
 global_connect
 puts "swapped $swapped flops to SDFHx1"
 

@@ -57,8 +57,17 @@ set clock_net [[$block findBTerm clk] getNet]
 set ring_clock_net [[$block findBTerm ring_clk] getNet]
 set ring_flops {}
 set core_flops {}
+# A flop whose SI the scan_en tree drives loads a 1 in every shift and
+# stays off the chains.
+set scan_enable_loads [lindex [leaf_loads [[$block findBTerm scan_en] getNet]] 0]
+set unchained {}
+foreach load $scan_enable_loads {
+  set iterm [lindex $load 0]
+  if {[[$iterm getMTerm] getName] eq "SI" && ![lindex $load 1]} { lappend unchained [[$iterm getInst] getName] }
+}
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
+  if {[$inst getName] in $unchained} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq $ring_clock_net} {
     lappend ring_flops $inst
@@ -74,11 +83,11 @@ foreach inst [$block getInsts] {
   lappend core_flops $inst
 }
 set flop_count [expr {[llength $ring_flops] + [llength $core_flops]}]
-puts "[llength $ring_flops] ring_clk flops, [llength $core_flops] clk flops"
+puts "[llength $ring_flops] ring_clk flops, [llength $core_flops] clk flops, off the chains: $unchained"
 
 # scan enable
 set enabled {}
-foreach load [lindex [leaf_loads [[$block findBTerm scan_en] getNet]] 0] {
+foreach load $scan_enable_loads {
   set iterm [lindex $load 0]
   if {[[$iterm getMTerm] getName] eq "SE" && ![lindex $load 1]} { dict set enabled [[$iterm getInst] getName] 1 }
 }

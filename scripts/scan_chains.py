@@ -102,7 +102,23 @@ for chain in range(CHAINS):
 for chain, length, inverted in table:
     print(f"chain {chain}  {length:5d} flops  {'inverting' if inverted else 'non-inverting'}")
 flops = [name for name, (cell, pins) in cells.items() if re.match(r"(SDF|DFF)", cell)]
-left = [name for name in flops if name not in chained]
+
+
+def enable_tree(net):
+    """Nets of the scan_en tree through buffers, without inversion"""
+    nets = [net]
+    for name, pin in loads.get(net, []):
+        cell, pins = cells[name]
+        if pin == "A" and (cell.startswith("BUF") or cell.startswith("HB")):
+            nets += enable_tree(root(pins["Y"]))
+    return nets
+
+
+# A flop whose SI the scan_en tree drives loads a 1 in every shift and is
+# meant to stay off the chains.
+tree = set(enable_tree(root("scan_en")))
+unchained = [name for name in flops if cells[name][0].startswith("SDF") and root(cells[name][1].get("SI", "")) in tree]
+left = [name for name in flops if name not in chained and name not in unchained]
 if left:
     fail(f"{len(left)} of {len(flops)} flops are on no chain, such as {left[0]}")
 lengths = [length for chain, length, inverted in table]
@@ -111,4 +127,5 @@ if max(lengths) - min(lengths) > SPREAD:
 with open(sys.argv[2], "w") as chains:
     for row in table:
         chains.write("%d %d %d\n" % row)
-print(f"SCAN CHAINS PASS: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {len(flops)} flops")
+off = f", off the chains with SI on scan_en: {' '.join(unchained)}" if unchained else ""
+print(f"SCAN CHAINS PASS: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {len(flops)} flops{off}")
