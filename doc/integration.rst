@@ -288,7 +288,7 @@ At power-up the chip should take these steps:
      - What it does
      - What the chip must do after it
    * - ``rst_n``
-     - The running timestep is abandoned without ``seq_done``, and spike words not yet taken are lost. Both bitmap halves are cleared, which takes 256 cycles. The weights are kept. The engine's settings become invalid, and once the clearing has ended the ring sends its last settings again by itself, if it holds any.
+     - The running timestep is abandoned without ``seq_done``, and spike words not yet taken are lost. Both bitmap halves are cleared, which takes 256 cycles. The weights are kept, and every load that ``wload_ready`` accepted is stored. The engine's settings become invalid, and once the clearing has ended the ring sends its last settings again by itself, if it holds any.
      - Drop ``seq_start``, since a request held through the reset is not taken. Write the spike map again and start with ``seq_clear`` high.
    * - ``ring_rst_n``
      - The ring's shift register and any update not yet sent to the core are cleared. A running timestep and the settings that the core holds are not affected.
@@ -371,6 +371,8 @@ Scan
 ----
 
 The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
+Every flop is on a chain except ``after_shift``, which holds the SRAM chip enables low after a shift.
+Its scan input is tied to ``scan_en``, so it loads a 1 in every shift, and it is cleared when the core reset takes effect.
 Each flop's inverted output feeds the next scan input, so a chain with an odd number of flops returns its data inverted.
 
 .. list-table:: Scan chains of run 26, traced on the final netlist by the scan shift simulation
@@ -395,9 +397,9 @@ A shift must follow the shift mode of the constraints:
 - ``scan_en`` is high, and ``rst_n`` and ``ring_rst_n`` are held high (inactive) for the whole shift.
 - ``clk`` and ``ring_clk`` both run at 100 MHz from one tester source, in phase, and the scan pins keep the 4 ns budgets of the shift mode.
 - The lockup latch is a ``DLLx1`` on ``ring_clk``, open while ``ring_clk`` is low, so the bit leaving the last ``ring_clk`` flop of chain 0 reaches the first ``clk`` flop half a period later. This gives the crossing about half a period of margin against skew between the two clocks.
-- The SRAM chip enables are held low while ``scan_en`` is high, so the memories keep their contents through a shift.
+- The SRAM chip enables are held low while ``scan_en`` is high and from then until the core reset takes effect, so the memories keep their contents through a shift and the core reset after it.
 
-A shift leaves arbitrary values in every flop, the reset synchronizers included, so both resets must be applied before functional operation resumes.
+A shift leaves arbitrary values in every flop of the chains, the reset synchronizers included, so both resets must be applied before functional operation resumes.
 Only the shift is a timed mode.
 A capture cycle with ``scan_en`` low is timed by the functional constraints, which check no hold between ``clk`` and ``ring_clk``, so the test program should mask captures that cross the two clocks.
 In functional operation ``scan_en`` must be low and ``scan_out`` carries no meaning.

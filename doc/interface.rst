@@ -10,7 +10,8 @@ Ports
 
 All ports except the ring and the resets are synchronous to ``clk``.
 A valid/ready transfer takes place at a rising edge of ``clk`` at which both are high.
-Every output is driven straight from a register.
+Every output except ``wload_ready`` is driven straight from a register.
+``wload_ready`` is its ready register ANDed with the output of the core reset synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +180,7 @@ After each accepted load it is low for one cycle, so a load can be accepted at m
 A load accepted in the same cycle as a start belongs to that timestep, and the first filter read waits until it is written.
 A later load to the same address replaces an earlier one.
 Each load is a read-modify-write of a 128-bit row that holds two words (addresses ``2 n`` and ``2 n + 1``), and it is written before the next load reads its row, so loads to the two words of one row may follow each other at the full rate.
-Weights are kept through a core reset, except for a load accepted in the cycle before the reset takes effect (see Resets).
+Weights are kept through a core reset, and every accepted load is stored (see Resets).
 
 Spike output
 ------------
@@ -335,7 +336,7 @@ Its clock must run while it is asserted, and it must stay low for at least three
      - unchanged
 
 No port accepts a transfer while the logic behind it is in reset.
-``smap_ready`` and ``wload_ready`` fall at edge 2, one edge before the core reset takes effect, so no write or load is accepted at edge 3 or later.
+``wload_ready`` falls right after edge 1 and ``smap_ready`` at edge 2, so no load is accepted at edge 2 or later and no write at edge 3 or later.
 The ring ignores ``ring_shift`` and ``ring_update`` from edge 3 of its own reset.
 
 A transfer accepted before the reset takes effect has these outcomes:
@@ -347,10 +348,8 @@ A transfer accepted before the reset takes effect has these outcomes:
      - Outcome
    * - spike-map write for a timestep not yet started
      - lost, because both halves are cleared
-   * - weight load at edge 2
-     - lost, and its word keeps its old value
-   * - weight load at edge 1 or earlier
-     - stored
+   * - weight load
+     - stored (the last one, accepted at edge 1, is written at edge 3)
    * - spike word taken at edge 3 or earlier
      - taken, since ``spk_valid`` falls only after edge 3
 
@@ -396,7 +395,7 @@ The rules behind them are given in the sections above.
    * - Two weight loads to one address, or to the two words of one row
      - The later load stands, and the other word of the row keeps its value.
    * - Weight load and a core reset
-     - A load accepted at edge 2 of the reset is lost, and an earlier one is stored.
+     - Every accepted load is stored. None is accepted after edge 1 of the reset, and a load at edge 1 is written at edge 3.
    * - Settings transfer during a timestep
      - The settings are pending until the next start.
    * - Settings transfer and a start at one edge
@@ -426,6 +425,7 @@ Scan
 ----
 
 ``scan_en`` high selects scan shift through eight chains, from ``scan_in[i]`` to ``scan_out[i]``, with both clocks at 10 ns and in phase and both resets held high.
-The memories' chip enables are held low while ``scan_en`` is high, so their contents are kept.
-A shift leaves arbitrary state in every flop, so both resets must be applied before functional operation.
+The memories' chip enables are held low while ``scan_en`` is high and from then until the core reset takes effect.
+A shift, and the cycles between it and the core reset, therefore leave all ten memories as they were, and the weights are kept through the shift and the core reset after it.
+A shift leaves arbitrary state in every flop of the chains, so both resets must be applied before functional operation.
 In functional operation ``scan_en`` is low and ``scan_out`` carries no meaning.

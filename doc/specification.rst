@@ -80,7 +80,7 @@ Units
    * - Module
      - Contents
    * - ``sce``
-     - top level, reset synchronizers and the first stage of each reset tree, instances
+     - top level, reset synchronizers and the first stage of each reset tree, SRAM hold after a scan shift, instances
    * - ``sce_seq``
      - start/done, tile, channel and group loops, pass counter, replicated advance, prefetch and credit control
    * - ``sce_lane`` (16)
@@ -416,7 +416,8 @@ scan ports (shift mode)                        4 ns       10 ns        5.97 ns
 =============================================  =========  ===========  ===============
 
 Inside, that time covers the wire from the pin, the setup of the first register (or the clock-to-output of the last one) and the 5% derate.
-Every output is driven straight from a register, and every input goes to a register through little more than its load enable.
+Every output except ``wload_ready`` is driven straight from a register, and every input goes to a register through little more than its load enable.
+``wload_ready`` is its ready register ANDed with the core reset synchronizer's output, so that it falls one edge ahead of ``smap_ready`` in a core reset (see the interface specification, section Resets).
 The tightest is the weight load at 377 ps, whose registers sit in the weight pair's channel, straight below its pins.
 In run 17 sign-off found +25.7 ps at SS from ``spk_ready`` and +22.0 ps from ``wload_valid``, against +18.2 ps for the block's worst path, a membrane macro read, and the integration notes give the margin of every interface.
 ``spk_ready`` is the one input that steers logic in the same cycle (the FIFO pop), and it has 417 ps for a few gates.
@@ -432,7 +433,12 @@ Scan
 
 The design has full scan in eight chains whose lengths differ by at most ten flops.
 Flops are synthesized as DFFHQN and swapped to SDFH cells by an OpenDB script, because the flow's own scan insertion fails on ASAP7.
-The SRAM wrappers hold chip enable low while ``scan_en`` is high, so a shift leaves the memories as they were.
+
+The SRAM wrappers hold every macro's chip enable low while ``scan_en`` is high and afterwards while the flop ``after_shift`` is set.
+That flop is set in every shift and cleared when the core reset takes effect.
+A shift, and the cycles between it and the core reset, therefore leave all ten memories as they were, and the weights are kept through the shift and the core reset after it.
+Without the hold, the registers that drive the macro inputs would leave the shift with chain data and could write a row at the first edge after ``scan_en`` falls.
+``after_shift`` must hold a 1 after every shift, which no chain position can give, so the swap ties its SI to ``scan_en`` and the stitch leaves it off the chains.
 
 The chains are stitched after placement, in placement order, before the clock tree exists.
 The scan flops are ordered along a Hilbert curve over the core, and the order is cut into eight chains.
@@ -463,6 +469,7 @@ In run 7h, on the placement and tree of run 7, this took the links between two l
 
 The shift simulation script shifts a pattern through every chain of the final netlist, and in run 17 it found the eight chains of 953 flops above.
 It reports lengths only, and the split of chain 0 was counted from the clock sinks of run 17's sign-off timing (159 ``ring_clk`` sinks, the latch among them).
+The chains hold 7,624 flops, 953 in each, and ``after_shift`` is the one flop outside them.
 
 Clock gates
 ~~~~~~~~~~~
