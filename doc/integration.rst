@@ -185,6 +185,9 @@ Clocks
 ``clk`` is the core clock (889 ps).
 ``ring_clk`` clocks the settings ring (10 ns), and it is asynchronous to ``clk``.
 The chip need not relate the two clocks in functional operation, because every crossing between them inside the block goes through synchronizers.
+``ring_clk`` may stop between settings transfers, and timesteps run on meanwhile.
+It must run through a core reset and the bitmap clearing after it, because the ring sees the reset only through a ready level that it samples on ``ring_clk``.
+Otherwise the settings must be updated again after the reset, or the engine waits for them.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree should therefore balance ``clk`` at the block's pin against its own registers at the router and the sequencer, with the mean arrival below as the block's insertion delay.
@@ -289,7 +292,7 @@ At power-up the chip should take these steps:
      - What the chip must do after it
    * - ``rst_n``
      - The running timestep is abandoned without ``seq_done``, and spike words not yet taken are lost. Both bitmap halves are cleared, which takes 256 cycles. The weights are kept, and every load that ``wload_ready`` accepted is stored. The engine's settings become invalid, and once the clearing has ended the ring sends its last settings again by itself, if it holds any.
-     - Drop ``seq_start``, since a request held through the reset is not taken. Write the spike map again and start with ``seq_clear`` high.
+     - Drop ``seq_start`` and keep it low until ``wload_ready`` has risen, since a request held through the reset is not taken. Write the spike map again and start with ``seq_clear`` high.
    * - ``ring_rst_n``
      - The ring's shift register and any update not yet sent to the core are cleared. A running timestep and the settings that the core holds are not affected.
      - Shift and update the settings again. Until then the ring has nothing to send after a core reset, and the engine would wait for an update.
@@ -307,7 +310,7 @@ The controller programs the chain in three steps:
 
 #. It holds ``ring_shift`` high for 9 x 48 = 432 rising edges of ``ring_clk``. The last engine's settings go first, and each engine's bit 0 before its bit 47, so the first engine's bit 47 is sent last.
 #. It drops ``ring_shift`` and raises ``ring_update`` for one edge, which copies every engine's register into its holding register.
-#. It waits for the transfer to the core, whose bound the interface specification gives (section Layer settings ring), before it asks for a start that must use the new settings.
+#. It waits 6 ``ring_clk`` periods before it asks for a start that must use the new settings, or 12 when a core reset may have ended shortly before, since the update then waits for the ring's own resend. The interface specification gives the bounds (section Layer settings ring).
 
 The bits that come back on the last engine's ``ring_out`` during the shift are the previous contents of the chain, which the controller can compare with the settings that it sent last time.
 ``ring_shift`` and ``ring_update`` must never be high at the same edge.

@@ -201,8 +201,14 @@ For every tile and output channel (a tile-channel) the engine sends exactly one 
 
 The receiver may hold ``spk_ready`` low for any time.
 The engine holds up to four words, then stalls its passes.
+Held words leave on consecutive cycles while ``spk_ready`` is high.
 Words are never dropped or repeated.
 The last-pick-to-port latency is at most eight cycles when ``spk_ready`` is high.
+
+The pick cannot be seen at the ports, so the port timing is given from the accepting edge of the start.
+With ``spk_ready`` high, the first word of a timestep is taken ``9 G + p + 11`` cycles after that edge, where ``p`` is the pass cycles of its tile-channel summed over its ``G`` passes.
+With four or more output channels and ``spk_ready`` high, each word follows the one before by exactly the pass cycles of its tile-channel.
+``seq_done`` rises at the edge after the one that takes the last word, or later while the read half of the bitmap is still being cleared.
 
 Membrane update
 ---------------
@@ -238,6 +244,7 @@ Start and done
 #. The sequencer drops ``seq_start``, and the engine drops ``seq_done`` in the cycle after it sees ``seq_start`` low.
 
 The engine is armed when it has seen ``seq_start`` low since its last reset or its last accepted start, so a request that stays high across a reset is not taken as a new one.
+Only a low sampled from edge 3 of the core reset's release on counts, the first edge at which ``wload_ready`` is high again.
 It has settings once one settings transfer from the ring has completed since its last core reset.
 ``seq_done`` is low in reset and never rises for a timestep that a reset abandoned.
 
@@ -290,10 +297,14 @@ Settings that arrive while a timestep runs do not affect it.
 The ring keeps a valid bit for its shadow.
 A ring reset clears it, and the transfer of the first ``ring_update`` after the reset sets it.
 When the core leaves reset and has finished clearing its bitmap, it tells the ring so through a synchronized ready level, and the ring sends its shadow again if the shadow is valid.
-The ready level stays low for the whole clearing (256 ``clk`` cycles, about 23 ``ring_clk`` periods), so the ring sees every core reset however short.
+The ready level stays low for the whole clearing (256 ``clk`` cycles, about 23 ``ring_clk`` periods), so while ``ring_clk`` runs the ring sees every core reset however short.
+``ring_clk`` may stop between transfers.
+It must run through a core reset and its clearing, or else the settings must be updated again after the reset.
 
 A transfer completes within 6 ``ring_clk`` periods after the ``ring_update`` edge when no other transfer is in flight and the core is out of reset.
-A start accepted after that uses the new settings.
+When one transfer is already in flight, an update completes within 12 ``ring_clk`` periods after its edge.
+After a core reset, the settings arrive within 16 ``ring_clk`` periods after ``smap_ready`` rises.
+A start accepted after the bound that applies uses the new settings.
 
 Resets
 ------
@@ -302,7 +313,9 @@ Each reset is asynchronous at its pin.
 It goes through a two-flop synchronizer of its own clock and one register stage of the reset tree.
 Counting as edge 0 the rising edge at which the first synchronizer flop samples the pin low, the reset takes effect at edge 3, so outputs show their reset values after that edge.
 The release is delayed by the same three edges.
-Its clock must run while it is asserted, and it must stay low for at least three periods of that clock.
+At the release of the core reset, ``wload_ready`` rises after edge 2, so the first load is accepted at edge 3.
+The ring takes a shift or an update at edge 3 of its release.
+Each reset's clock must run while the reset is asserted, and the reset must stay low for at least three periods of that clock.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +345,7 @@ Its clock must run while it is asserted, and it must stay low for at least three
      - words not yet taken are dropped, ``spk_valid`` low
      - unchanged
    * - Handshake
-     - ``seq_done`` low, not armed until ``seq_start`` is seen low
+     - ``seq_done`` low, not armed until ``seq_start`` is seen low from release edge 3 on
      - unchanged
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -353,12 +366,12 @@ A transfer accepted before the reset takes effect has these outcomes:
    * - spike word taken at edge 3 or earlier
      - taken, since ``spk_valid`` falls only after edge 3
 
-In the first cycle after the core reset ends, ``wload_ready`` is high and a weight load is accepted and stored.
-``smap_ready`` rises 256 cycles later (the testbench allows up to four more), and a write in its first high cycle is stored.
-A start is accepted once the ring has sent the settings again and ``seq_start`` has been seen low.
+In the first cycle after the core reset ends, which ends at release edge 3, a weight load is accepted and stored.
+``smap_ready`` rises 256 cycles after ``wload_ready`` (the testbench allows up to four more), and a write in its first high cycle is stored.
+A start is accepted once the ring has sent the settings again and ``seq_start`` has been seen low at release edge 3 or later.
 When no update was in flight as the reset began and none was made during it, those settings are the shadow sent again, and the ring sends it only after it has seen the ready level through its two-flop synchronizer.
 That first start is therefore accepted more than one ``ring_clk`` period after ``smap_ready`` rises.
-In the first ``ring_clk`` cycle after the ring reset ends, a shift or an update is taken.
+In the first ``ring_clk`` cycle after the ring reset ends, which ends at release edge 3, a shift or an update is taken.
 
 A ring reset while a transfer is in flight leaves the shadow's contents as they are, so the core never reads a changing shadow.
 If the core had already taken the settings, it keeps them.
