@@ -203,6 +203,16 @@ stage-balance: $(FINAL_DB)
 
 own-checks: reset-xsim shift-sim check-fanout check-vt stage-balance check-floorplan
 
+# latency count of the stage-balance check on copies with registers added
+# before the spike port; it reads the database as it is and never builds it
+STAGE_BALANCE_TEST_DB ?= $(BUILD)/4_place.odb
+STAGE_BALANCE_CASE ?= tests/cases/stage_balance/added_stages.txt
+
+.PHONY: stage-balance-test
+stage-balance-test:
+	STAGE_BALANCE_TEST_DB=$(STAGE_BALANCE_TEST_DB) STAGE_BALANCE_CASE=$(STAGE_BALANCE_CASE) \
+	  openroad -no_init -threads 2 -exit scripts/stage_balance_test.tcl
+
 # hold census counting on a checkpoint with known hold cells added; it reads
 # the checkpoint as it is and never builds it
 HOLD_CENSUS_TEST_DB ?= $(BUILD)/5_1_stitch.odb

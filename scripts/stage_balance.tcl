@@ -12,7 +12,7 @@ set stages {
   M2 {{g_neuron\[\d+\]\.saturated\[}}
      {{^spk_data\[} {u_spike_out\.entry\[}}
 }
-set head_pattern {^spk_data\[}
+set pick_pattern {^g_lane\[\d+\]\.u_lane\.field\[}
 set port_pattern {spk_data[*]}
 set balance_ps 178.0
 set latency_limit 8
@@ -90,11 +90,83 @@ foreach {stage from to} $stages {
   lappend rows [list {*}$row [expr {$period - [get_property $any slack]}] {*}$ends]
 }
 
-# One register stage each, and the last one's head drives the port.
-if {![llength [find_timing_paths -from [matching [list $head_pattern]] -to [get_ports $port_pattern]]]} {
-  fail "no path from $head_pattern to the port $port_pattern"
+# Latency counts the registers that a word passes after the tap fields, one
+# per clock edge from the last pick. Each port bit takes its shortest depth
+# from any field, because with spk_ready high the word goes past the FIFO
+# entries into the head, and the entries and feedback loops only add
+# registers. The deepest bit sets the figure, so a register added on any bit
+# raises it.
+set register_names {}
+foreach cell [dict values $registers] {
+  dict set register_names [[sta::sta_to_db_inst $cell] getName] 1
 }
-set latency [llength $rows]
+
+# Scan inputs only shift, so they are no data path.
+set data_nets {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] in {SI SE}} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] ne "NULL"} { dict lappend data_nets [[$iterm getInst] getName] [$iterm getNet] }
+}
+
+# registers that reach the nets through combinational cells
+proc fanin_registers {nets} {
+  upvar #0 crossed crossed
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set name [[$iterm getInst] getName]
+      if {[dict exists $::register_names $name]} {
+        lappend found $name
+        continue
+      }
+      if {[dict exists $crossed $name]} continue
+      dict set crossed $name 1
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set ports [get_ports -quiet $port_pattern]
+if {![llength $ports]} { fail "no port matches $port_pattern" }
+set latency -1
+foreach port $ports {
+  set bit [get_full_name $port]
+  set net [[sta::sta_to_db_port $port] getNet]
+  if {$net eq "NULL"} { fail "port $bit has no net" }
+
+  # Walk back one register stage at a time, and remember which register each
+  # was reached from to print the path.
+  set crossed {}
+  set next {}
+  set frontier [dict create $bit [list $net]]
+  set depth -1
+  set pick ""
+  while {$pick eq ""} {
+    if {![dict size $frontier] || [incr depth] > 64} { fail "no tap field register reaches the port $bit" }
+    set reached {}
+    dict for {name nets} $frontier {
+      foreach register [fanin_registers $nets] {
+        if {[dict exists $next $register]} continue
+        dict set next $register $name
+        if {$pick eq "" && [regexp $pick_pattern [string map {\\ ""} $register]]} { set pick $register }
+        if {[dict exists $data_nets $register]} { dict set reached $register [dict get $data_nets $register] }
+      }
+    }
+    set frontier $reached
+  }
+
+  if {$depth > $latency} {
+    set latency $depth
+    set path [list $pick]
+    while {[dict exists $next [lindex $path end]]} { lappend path [dict get $next [lindex $path end]] }
+  }
+}
 
 puts [format "%-5s %9s %9s  %s" stage delay_ps any_ps "worst path from the stage before"]
 foreach row $rows {
@@ -103,9 +175,10 @@ foreach row $rows {
 set delays [lmap row $rows {lindex $row 1}]
 set slowest [tcl::mathfunc::max {*}$delays]
 puts [format "slowest %.1f ps, period %.1f ps, latency %d cycles from the last pick to %s" $slowest $period $latency $port_pattern]
+puts "latency path: [join [string map {\\ ""} $path] { -> }]"
 
+if {$latency > $latency_limit} { fail "latency $latency cycles is over $latency_limit" }
 set short [lmap row $rows {expr {[lindex $row 1] < $slowest - $balance_ps ? [lindex $row 0] : [continue]}}]
 if {[llength $short]} { fail "stages [join $short {, }] more than $balance_ps ps shorter than the slowest" }
-if {$latency > $latency_limit} { fail "latency $latency cycles is over $latency_limit" }
 puts [format "STAGE BALANCE PASS: stages within %.1f ps of each other, latency %d cycles" \
   [expr {$slowest - [tcl::mathfunc::min {*}$delays]}] $latency]
