@@ -12,6 +12,10 @@ module sce_tb;
   localparam real WATCHDOG_NS = 400000.0;
   localparam int WORKLOAD_LIMIT = 5000;
   localparam int CLEARING_CYCLES = 256;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam int SHIFT_EDGES = 40;
+  localparam logic [63:0] WEIGHT_MINUS = {8{8'h9c}};
+  localparam logic [63:0] WEIGHT_PLUS = {8{8'h64}};
 
   // A reset pin is seen at the first synchronizer flop, and the reset acts
   // at the third edge after that. Outputs are judged from the next sample.
@@ -106,6 +110,8 @@ module sce_tb;
   real  clk_high_ns;
   real  clk_low_ns;
   bit   clocks_running = 1'b0;
+  bit   shift_clocks = 1'b0;
+  logic free_ring_clk;
   int   cycle = 0;
   int   ring_cycle = 0;
   event clk_sample;
@@ -128,20 +134,27 @@ module sce_tb;
   end
 
   // The ring clock starts off the core clock's grid and drifts against it.
+  // In scan shift it stops low and ring_clk follows clk.
   initial begin : ring_clock
-    ring_clk = 1'b0;
+    free_ring_clk = 1'b0;
     wait (clocks_running);
     #(RING_PHASE_NS);
     forever begin
-      ring_clk = 1'b1;
+      if (shift_clocks) begin
+        wait (!shift_clocks);
+        #(RING_PHASE_NS);
+      end
+      free_ring_clk = 1'b1;
       #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b0;
+      free_ring_clk = 1'b0;
       #(RING_PERIOD_NS / 2.0 - 1.0);
       ring_cycle = ring_cycle + 1;
       ->ring_sample;
       #(1.0);
     end
   end
+
+  assign ring_clk = shift_clocks ? clk : free_ring_clk;
 
   initial begin : watchdog
     wait (clocks_running);
@@ -962,11 +975,75 @@ module sce_tb;
     rerun_first_step();
   endtask
 
+  // One tile, one group and one output channel at threshold 0 and leak 0,
+  // with only the centre tap (word 4) set. With the map all ones every lane
+  // sums eight channels of that tap, so -100 gives 0x0000 and +100 0xffff.
+  task automatic load_one_tile_case();
+    case_name = "one_tile";
+    case_settings = '0;
+    case_tiles_x = 1;
+    case_tiles_y = 1;
+    case_groups = 1;
+    case_channels = 1;
+    case_steps = 1;
+    case_clear_mask = 32'h1;
+    case_words = 1;
+    case_weight_words = 9;
+    for (int address = 0; address < case_weight_words; address++)
+      case_weights[address] = address == 4 ? WEIGHT_MINUS : '0;
+    for (int address = 0; address < MAP_WORDS; address++)
+      case_smap[0][address] = address < 2 ? '1 : '0;
+    case_spk[0][0] = '0;
+  endtask
+
+  // Scan shift of SHIFT_EDGES edges with both clocks at 10 ns in phase, a
+  // weight load of +100 to word 4 offered at one of them, and both resets
+  // asserted as scan_en falls. Outputs are not judged until the core reset
+  // has acted, because on a netlist the shift loads chain data everywhere.
+  task automatic scan_shift(int load_edge);
+    bit  taken;
+    real low_ns;
+    real high_ns;
+    checks_on = 1'b0;
+    @(negedge free_ring_clk);
+    @(negedge clk);
+    low_ns = clk_low_ns;
+    high_ns = clk_high_ns;
+    clk_low_ns = SHIFT_PERIOD_NS / 2.0;
+    clk_high_ns = SHIFT_PERIOD_NS / 2.0;
+    shift_clocks = 1'b1;
+    scan_en = 1'b1;
+    scan_in = 8'h00;
+    wload_addr = 10'd4;
+    wload_data = WEIGHT_PLUS;
+    taken = 1'b0;
+    for (int shift_edge = 1; shift_edge <= SHIFT_EDGES; shift_edge++) begin
+      wload_valid = shift_edge == load_edge;
+      @(clk_sample);
+      if (wload_valid && wload_ready)
+        taken = 1'b1;
+      @(negedge clk);
+    end
+    wload_valid = 1'b0;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    shift_clocks = 1'b0;
+    clk_low_ns = low_ns;
+    clk_high_ns = high_ns;
+    if (taken)
+      $display("weight load taken at shift edge %0d of %0d", load_edge, SHIFT_EDGES);
+    else
+      $display("weight load offered at shift edge %0d of %0d not taken", load_edge, SHIFT_EDGES);
+  endtask
+
   task automatic run_core_reset();
     int          address;
     int          map_address;
     int          release_cycle;
     logic [47:0] other_settings;
+    bit          taken;
+    bit          late_ready;
 
     configure_case("full_density");
     rerun_first_step();
@@ -1074,6 +1151,61 @@ module sce_tb;
     wait_done();
     end_step(1);
     exp_empty_map = 1'b0;
+
+    // Weight load around a core reset, one reset for each edge of the load
+    // from two before edge 0 to edge 3. A load taken up to edge 1 must be
+    // stored, and none may be taken at edge 2 or 3. The offer is withdrawn
+    // after its edge so that a refused load cannot go in after the release.
+    load_one_tile_case();
+    ring_send(case_settings);
+    load_weights();
+    for (int load_edge = -2; load_edge <= 3; load_edge++) begin
+      case_name = $sformatf("one_tile with a load at core reset edge %0d", load_edge);
+      taken = 1'b0;
+      late_ready = 1'b0;
+      wload_addr = 10'd4;
+      wload_data = WEIGHT_PLUS;
+      clk_cycles(2);
+      for (int reset_edge = -2; reset_edge <= 3; reset_edge++) begin
+        wload_valid = reset_edge == load_edge;
+        if (reset_edge == 0)
+          rst_n = 1'b0;
+        @(clk_sample);
+        if (wload_valid && wload_ready)
+          taken = 1'b1;
+        if (reset_edge >= 2 && wload_ready)
+          late_ready = 1'b1;
+        @(negedge clk);
+      end
+      wload_valid = 1'b0;
+      clk_cycles(6);
+      rst_n = 1'b1;
+      wait_core_up();
+      wait_smap_up();
+      case_spk[0][0][15:0] = taken ? 16'hffff : 16'h0000;
+      rerun_first_step();
+      if (late_ready)
+        fail($sformatf("%s: wload_ready high at edge 2 or 3 of the core reset", case_name));
+      if (load_edge <= 1 && !taken)
+        fail($sformatf("%s: load not taken", case_name));
+      wload_write(4, WEIGHT_MINUS);
+    end
+
+    // Scan shift with a weight load near its end, then both resets at once.
+    // The weights must be as before the shift, without a reload.
+    for (int load_edge = SHIFT_EDGES - 1; load_edge >= SHIFT_EDGES - 4; load_edge--) begin
+      case_name = $sformatf("one_tile after a shift with a load at shift edge %0d", load_edge);
+      case_spk[0][0][15:0] = 16'h0000;
+      scan_shift(load_edge);
+      clk_cycles(60);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      ring_model = '0;
+      wait_core_up();
+      ring_send(case_settings);
+      wait_smap_up();
+      rerun_first_step();
+    end
   endtask
 
   task automatic run_ring_reset();
