@@ -11,6 +11,7 @@ How the testbench works
 
 The bench generates ``clk`` from the ``+period_ns`` plusarg (0.889 ns by default) and ``ring_clk`` at 10 ns.
 The ring clock starts 3.217 ns in, so its edges drift across the core clock's and repeat only every four ring periods.
+During a scan shift ``ring_clk`` follows ``clk``, and both run at 10 ns.
 Inputs change on falling edges, and outputs are sampled 50 ps before each rising edge, so the RTL and a zero-delay netlist are judged alike.
 Every run starts with both resets low for five ring periods (about 56 ``clk`` cycles) with the clocks running, and no output is judged until the core reset has acted.
 
@@ -43,6 +44,8 @@ These rules hold in every run:
      - From the fifth sample after ``ring_rst_n`` falls, ``ring_out`` is low.
    * - ``ring_out``
      - While the bench shifts a word in, ``ring_out`` shows the register's previous contents bit by bit.
+
+The monitor is off from the first edge of a scan shift until the core reset that follows it has acted, because on a netlist the shift loads chain data into every flop.
 
 The bench counts a reset from the edge at which the first synchronizer flop takes the pin, as the interface specification does.
 The reset acts at the third edge after that, and outputs are judged from the next sample.
@@ -85,8 +88,8 @@ All ten runs together take about 1 s of simulation on the RTL.
      - On ``full_density``: a weight word first loaded wrong and then loaded right in the start cycle, and another in the cycle before the start. Two loads to one address back to back, with a neighbour between reloads. A map word written only in the start cycle. A wrong word written in the cycle after a start, which must not affect that timestep and is then overwritten. Settings of ``small_sparse`` updated while a stalled timestep runs, which must finish with the old settings, and the next start (``small_sparse``) with the new ones.
      - DR-5, SR-3, collision table
    * - ``core_reset``
-     - A core reset of 12 cycles after three words of a timestep, with ``seq_start`` held high. A weight load and a map write are held valid through the reset, so they go in at the first cycle of ``wload_ready`` and of ``smap_ready``. No start may be taken for 800 cycles while the request stays high. The request is then dropped and raised, and the timestep must give the case's words. A second core reset of six cycles (5.3 ns) lies between two ``ring_clk`` edges. Before it, the whole write half is filled with ones and other settings are shifted into the ring without an update. After it, ``small_sparse`` must run with its own settings and a clean bitmap. A third core reset, with no update pending, has the request raised two cycles after the release and the map left empty. Its start must come more than one ring period (11 cycles) after ``smap_ready`` rises, and every word must be all ones, since ``small_sparse`` has a threshold of 0.
-     - DR-6, SR-2, core reset rules, bitmap clearing, settings sent again after a core reset
+     - A core reset of 12 cycles after three words of a timestep, with ``seq_start`` held high. A weight load and a map write are held valid through the reset, so they go in at the first cycle of ``wload_ready`` and of ``smap_ready``. No start may be taken for 800 cycles while the request stays high. The request is then dropped and raised, and the timestep must give the case's words. A second core reset of six cycles (5.3 ns) lies between two ``ring_clk`` edges. Before it, the whole write half is filled with ones and other settings are shifted into the ring without an update. After it, ``small_sparse`` must run with its own settings and a clean bitmap. A third core reset, with no update pending, has the request raised two cycles after the release and the map left empty. Its start must come more than one ring period (11 cycles) after ``smap_ready`` rises, and every word must be all ones, since ``small_sparse`` has a threshold of 0. The last part uses a layer of one tile, one group and one output channel at threshold 0 and leak 0, whose only nonzero weight word is the centre tap (word 4) at -100 in every byte. With the map all ones, every lane then sums -800, or +800 once word 4 holds +100. A load of +100 to word 4 is offered for one edge only, at each edge from two before edge 0 to edge 3 of a core reset, with one reset for each. The word must be 0xffff where the load was taken and 0x0000 where it was not, a load offered up to edge 1 must be taken, and ``wload_ready`` must be low at edges 2 and 3. Four scan shifts of 40 edges follow (``scan_en`` high, ``scan_in`` at 0), each with the load offered at one of edges 36 to 39. At the end of each, ``scan_en`` falls and both resets are held low together for 60 cycles. The settings are sent again and the timestep must give 0x0000 without a reload of the weights.
+     - DR-6, SR-2, core reset rules, bitmap clearing, settings sent again after a core reset, weight loads around a core reset, memories held through a scan shift
    * - ``ring_reset``
      - After power-up, ``seq_start`` is raised before any ``ring_update`` and no start may be taken for 400 cycles. The start must then be taken within six ring periods of the first update. A ring reset alone (with an update and shifts while it acts) leaves the core's settings. A ring reset in mid-shift, with shifting held on from its release, must take the shifts from at most the fifth edge. A ring reset just after an update, with ``ring_update`` held high for five edges from its release, must deliver the cleared register (a layer of one tile and one channel, checked by address). An update while the core is held in reset, followed by 48 more shifts, must deliver the updated settings. Two updates two edges apart, with one shift between them, must leave the core with the second.
      - DR-6, SR-4, SR-5, ring reset rules, two updates in one transfer
@@ -140,17 +143,28 @@ These are not checked, or checked only in part:
 - When a load and a start are accepted at one edge, ``wload_ready`` cannot tell the bench whether the start was taken at that edge or the next. Only the timestep's words show that the load belonged to it.
 - The start-cycle tests rely on the chosen weight word (a centre tap, set to +127 or -128 against the case's firing) and map word (the densest) changing the output of ``full_density``.
 - Membranes after a core reset are undefined and not read, since every timestep after a reset runs with ``seq_clear``.
-- Scan is not exercised (``scan_en`` is held low). The shift simulation covers the chains.
+- The RTL has no scan chains, so on the RTL the shifts of ``core_reset`` only run the functional logic with ``scan_en`` high. On a netlist the same shifts move chain data, and what lands in the weight load pipeline depends on the chain order. On the stitched netlist, for example, ``wload_ready`` held chain data that was low at edges 36 to 39, so no load was taken there. The shift simulation below sets that pipeline on purpose.
 - The release of each reset is checked to within five edges, not to the three that the interface specification gives.
 - State that never reaches a port is not checked. This covers the lane clock gates while the engine is idle, the reset value of the tap fields and the bitmap half that is written first after a reset, and the mutant survivors below fall here.
 
 These cases of the interface specification are never driven:
 
 - a spike-map write outside the map of the timestep that reads it, which stays until a core reset
-- a weight load accepted at edge 2 of a core reset, the edge before the reset takes effect, whose loss the interface specification states
 - a settings transfer that completes at the edge that accepts a start, where the start applies the earlier settings
 - ``seq_start`` dropped before ``seq_done`` rises, where the timestep runs to its end and ``seq_done`` is high for one cycle
 - a ring reset while a timestep runs, which must let the timestep finish with its active settings
+
+Shift simulation
+----------------
+
+``scripts/shift_sim.sh`` runs a netlist, written from the stitched or final database, with the kit's cell models in Icarus (``make shift-sim`` on the final database).
+It first shifts a random pattern through every chain, and each bit must come out at ``scan_out`` after exactly its chain's length.
+It then brings the block up with both resets, zero settings through the ring (one tile, one group, one output channel, threshold 0, leak 0) and weight words 0 to 8, all zero except word 4 at -100.
+A timestep on the all-ones map must give 0x0000.
+Next it shifts in a pattern that sets ``modify_read`` and ``modify_write`` of ``u_weights`` to 1, ``load_addr`` to 4 and ``load_word`` to +100, which is a write of +100 to word 4 about to happen, and random bits everywhere else.
+Register clones take the same value, and ``load_addr[1]`` is found as the flop ``u_weights.g_macro[1].mine``, which synthesis keeps in its place.
+After both resets, the settings and the same timestep, the word must still be 0x0000.
+The chain tracer (``scripts/scan_chains.py``) writes the position of each flop on its chain and the inversion from ``scan_in`` to its SI, from which the pattern is built, and the simulation fails if any of these registers has no flop.
 
 Mutant survivors
 ----------------

@@ -17,8 +17,8 @@ def net_name(text):
     return text.strip().lstrip("\\").strip()
 
 
-if len(sys.argv) != 3:
-    fail("usage: scan_chains.py NETLIST CHAIN_TABLE")
+if len(sys.argv) not in (3, 4):
+    fail("usage: scan_chains.py NETLIST CHAIN_TABLE [FLOP_ORDER]")
 try:
     text = open(sys.argv[1]).read()
 except OSError as error:
@@ -76,6 +76,7 @@ def ends(net):
 # walk each chain
 table = []
 chained = set()
+order = []
 for chain in range(CHAINS):
     net = root(f"scan_in[{chain}]")
     length = 0
@@ -93,6 +94,7 @@ for chain in range(CHAINS):
         if where in chained:
             fail(f"chain {chain} meets flop {where} a second time")
         chained.add(where)
+        order.append((chain, length, inversions % 2, where))
         length += 1
         inversions += 1
         net = root(cells[where][1]["QN"])
@@ -127,5 +129,13 @@ if max(lengths) - min(lengths) > SPREAD:
 with open(sys.argv[2], "w") as chains:
     for row in table:
         chains.write("%d %d %d\n" % row)
+
+# Flop order: chain, position from scan_in, inversion from scan_in to the
+# flop's SI, and instance name.
+if len(sys.argv) == 4:
+    with open(sys.argv[3], "w") as flops_file:
+        for row in order:
+            flops_file.write("%d %d %d %s\n" % row)
+
 off = f", off the chains with SI on scan_en: {' '.join(unchained)}" if unchained else ""
 print(f"SCAN CHAINS PASS: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {len(flops)} flops{off}")

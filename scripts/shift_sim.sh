@@ -26,7 +26,7 @@ if [[ $input == *.odb ]]; then
     || fail "openroad could not write $netlist"
 fi
 
-python3 scripts/scan_chains.py "$netlist" $build/$label.chains || exit 1
+python3 scripts/scan_chains.py "$netlist" $build/$label.chains $build/$label.flops || exit 1
 
 # The kit's Verilog has RVT cells only, and LVT and SLVT cells have the same
 # function. Flops go through the wrappers in delayed_flops.v, and taps,
@@ -42,7 +42,7 @@ done
 iverilog -g2012 -s shift_sim_tb -o $build/$label.vvp "${sources[@]}" > $build/$label.compile.log 2>&1 \
   || { tail -n 20 $build/$label.compile.log; fail "iverilog could not build the harness"; }
 status=0
-timeout ${SHIFT_SIM_SECONDS:-1800} vvp -n $build/$label.vvp +chains=$build/$label.chains > $build/$label.log 2>&1 || status=$?
+timeout ${SHIFT_SIM_SECONDS:-1800} vvp -n $build/$label.vvp +chains=$build/$label.chains +flops=$build/$label.flops > $build/$label.log 2>&1 || status=$?
 [ $status -eq 124 ] && fail "time-out after ${SHIFT_SIM_SECONDS:-1800} s"
 [ $status -eq 0 ] || { tail -n 20 $build/$label.log; fail "vvp exited with $status"; }
 
