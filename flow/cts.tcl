@@ -642,24 +642,25 @@ dict for {leaf sinks} $by_leaf {
   }
   $far setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
   $far setPlacementStatus PLACED
-  # registers that each feed clocks already, through repeaters and gates
-  set others {}
-  foreach item $feeds { lappend others [clocked_pins_below [lindex $item 0]] }
   set trials {}
   foreach kind [concat $port_tap_buffers far] {
     for {set level 0} {$level < [llength $feeds]} {incr level} { lappend trials [list $kind $level] }
   }
   lappend taps [dict create leaf $leaf name [$leaf getName] sinks $sinks late $late feeds $feeds buffer $buffer \
-    far $far tap $tap long $long trials $trials next 0 best {} others $others base {}]
+    far $far tap $tap long $long trials $trials next 0 best {} others {} base {}]
   incr index
 }
 
-# Before any tap is fed, the mean arrival of the registers that each feed
-# clocks already, so that a trial's load on its feed can be measured.
+# Before any tap is fed, the registers that each feed still clocks, through
+# repeaters and gates, and their mean arrival, so that a trial's load on its
+# feed can be measured. They are collected once every tap holds its sinks:
+# collected tap by tap, a feed's list kept the sinks of later taps, which
+# have no driver until their trials (run 28 stopped on one of them).
 estimate_parasitics -placement
 worst_slack -max
 set updated {}
 foreach tap $taps {
+  dict set tap others [lmap item [dict get $tap feeds] {clocked_pins_below [lindex $item 0]}]
   dict set tap base [lmap pins [dict get $tap others] {expr {[llength $pins] ? [mean_arrival $pins] : 0.0}}]
   lappend updated $tap
 }
