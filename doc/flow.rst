@@ -394,6 +394,8 @@ Scan flops
 ``SDFHx1`` has the pins of ``DFFHQNx1`` and two more (``SI`` and ``SE``), so odb cannot swap the master in place.
 ``flow/scan.tcl`` rebuilds each flop under its own name with the same clock, data and output nets, puts ``SE`` on ``scan_en``, and until the chains are stitched ties ``SI`` to the flop's own ``QN``.
 That keeps every SI pin timed, and gives each flop output the one scan load that it will carry in its chain.
+The one exception is ``after_shift``, the flop that holds the SRAM chip enables low from a shift until the core reset acts.
+It must hold a 1 after every shift, which no chain position can promise, so its ``SI`` goes on ``scan_en`` and it loads a 1 at every shift edge.
 
 Placement
 ---------
@@ -458,11 +460,13 @@ Scan chains
 -----------
 
 ``flow/stitch.tcl`` orders the scan flops along a Hilbert curve over the core and cuts the order into eight chains of 952 or 953 flops.
+A flop whose ``SI`` the ``scan_en`` tree drives (``after_shift``) is left off the chains.
 The ``ring_clk`` flops come first in chain 0, followed by a ``DLLx1`` lockup latch on ``ring_clk`` and then the ``clk`` flops.
 The latch is transparent while its clock is low, so a bit launched by a ``ring_clk`` edge reaches the first ``clk`` flop half a period later, whichever tree is faster.
 The flop in front of the latch is never a synchronizer's first stage, because sign-off's crossing check requires that stage to feed one flop of its own clock and nothing else.
 Each chain starts at a ``scan_in`` port buffer and ends at a ``scan_out`` port buffer.
 ``scripts/shift_sim.sh`` shifts a pattern through every chain of the final netlist.
+It then loads the weights, shifts in a pattern that leaves a weight write pending in the load pipeline, applies both resets and runs a timestep, whose spike word shows that the weights were kept.
 
 Clock tree
 ----------
@@ -477,7 +481,7 @@ Five things are changed after the tree builder, each because the stock tree fail
 - The builder can leave a register on a trunk net among the leaf buffers, at the end of a long wire. One such register in run 7 read 63.4 ps of clock-pin slew at TT after routing, against the limit of 60 ps. Each register on a net that also drives leaf buffers is moved to the nearest leaf net under it, at the depth of its neighbours, or gets a ``BUFx4`` of its own where there is no such leaf (``reports/5_2_cts_trunk_registers.txt``).
 - Leaf nets whose sinks spread over more than 25 um (half perimeter) are cut into compact groups of at most eight sinks, each under a ``BUFx4`` at its centre that takes the place of the leaf buffer. The builder had left the ``ring_clk`` registers and the gated settings on long leaf wires, with clock-pin slews of 150 to 330 ps. The number of groups follows the span of the whole net, so a group of unevenly spread sinks can still span a macro, and each group wider than 25 um is halved again until it fits. In run 13 a group of two settings registers 42 um apart, on both sides of a membrane macro, left one of them at 62.1 ps of clock-pin slew at TT.
 - A clock gate hangs on a leaf of the tree and drives a branch of its own, so its registers are clocked later than the free-running ones. Each gate whose registers are late by more than 25 ps on average at SS is fed through a ``BUFx4`` next to it from one of the four nets above its leaf, whichever leaves the mean nearest the free-running mean. In the first routed run the settings behind the sequencer's gate were clocked 100 ps after the neurons they feed, and setup failed by 32.7 ps on those paths. On the placement of run 7 the gates of three lanes were 33 to 35 ps late and came within 7 ps.
-- Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival at each corner. In run 11 the spike FIFO's index registers sat on one late branch and read 67.1 ps at SS after routing, and some 50 ps already on the placement estimate of the tree. The port registers of each leaf whose mean is more than 20 ps late at SS are moved to a buffer of their own at their centre, fed from one of the four nets above the leaf, whichever brings them nearest the mean. Every feed level is tried with a ``BUFx4``, a ``BUFx8`` and a ``BUFx12``, and with a ``BUFx12`` beside the bypassed buffer that drives one ``BUFx4`` at the registers, and the trial nearest the mean whose registers stay under 45 ps of clock slew at SS, and which moves the mean arrival of the registers that its feed already clocks (through repeaters and clock gates) by no more than 5 ps, is kept. Without that last condition trial 20 fed the taps of 6 registers of lane 5 and 3 of lane 7 from their clock gates' outputs through a ``BUFx12``, which delayed the gates' other 123 and 126 registers by some 30 ps and set the tree stage's 61.2 ps register skew; with it the same placement gave 49.4 ps (trial 21). In run 12 the taps were single ``BUFx4`` or ``BUFx12`` cells that drove up to 151 um of wire, and their registers read up to 174 ps of clock slew at SS after the route. Port registers on a leaf more than 20 ps early (the filter's chain ends behind its clock gates, 38 ps early) go behind one more ``BUFx4`` on their own leaf (``reports/5_2_cts_port_taps.txt``).
+- Sign-off holds every register on a port path to within 5% of the period (44.45 ps) of the mean ``clk`` arrival at each corner. In run 11 the spike FIFO's index registers sat on one late branch and read 67.1 ps at SS after routing, and some 50 ps already on the placement estimate of the tree. The port registers of each leaf whose mean is more than 20 ps late at SS are moved to a buffer of their own at their centre, fed from one of the four nets above the leaf, whichever brings them nearest the mean. Every feed level is tried with a ``BUFx4``, a ``BUFx8`` and a ``BUFx12``, and with a ``BUFx12`` beside the bypassed buffer that drives one ``BUFx4`` at the registers, and the trial nearest the mean whose registers stay under 45 ps of clock slew at SS, and which moves the mean arrival of the registers that its feed already clocks (through repeaters and clock gates) by no more than 5 ps, is kept. Those registers are collected once every tap holds its own, so that no feed's list holds the registers of another tap, which have no driver until their trials. Without that last condition trial 20 fed the taps of 6 registers of lane 5 and 3 of lane 7 from their clock gates' outputs through a ``BUFx12``, which delayed the gates' other 123 and 126 registers by some 30 ps and set the tree stage's 61.2 ps register skew; with it the same placement gave 49.4 ps (trial 21). In run 12 the taps were single ``BUFx4`` or ``BUFx12`` cells that drove up to 151 um of wire, and their registers read up to 174 ps of clock slew at SS after the route. Port registers on a leaf more than 20 ps early (the filter's chain ends behind its clock gates, 38 ps early) go behind one more ``BUFx4`` on their own leaf (``reports/5_2_cts_port_taps.txt``).
 
 The constraints are then read again with ``::clock_tree_built`` set, so the port delays count from the register nearest the mean arrival.
 Setup and hold are repaired in a stage of their own (``cts_repair``, hold with a margin of 13 ps at FF, derived under Hold margins below), after the scan links have been ordered on the tree.

@@ -187,7 +187,7 @@ The last pick of a tile-channel is registered at the end of P, and the accumulat
 M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
 Because M2 ends at the port register, no short register-to-register stage follows it on the path.
-The stage-balance and latency script checks the count, and measured four cycles in runs 17 and 26.
+The stage-balance script measures the count on the final database: from each ``spk_data`` bit it walks back through the register stages of the netlist to the nearest field register of a lane, and it reads four cycles (``partial``, ``sum``, ``saturated`` and the FIFO head) in run 29.
 
 Stage budgets
 ~~~~~~~~~~~~~

@@ -137,7 +137,7 @@ Known misses
 
 These are not checked, or checked only in part:
 
-- The last-pick-to-port latency and the FIFO depth of four words cannot be seen at the ports. The latency script covers the first.
+- The last-pick-to-port latency and the FIFO depth of four words cannot be seen at the ports. The stage-balance script measures the first on the final database by tracing the register stages from the lanes' field registers to ``spk_data``, and ``make stage-balance-test`` shows it reading one more cycle for each register added on that path and failing at nine.
 - After a ring reset in mid-transfer, the interface specification allows the core to keep either the old or the new settings, and the bench does not check which. It checks only that the next update arrives.
 - The words of an abandoned timestep and of the one-tile layer from a cleared ring register are checked by address only. The first ran with a weight that the bench had spoiled on purpose, and the second has no case file.
 - When a load and a start are accepted at one edge, ``wload_ready`` cannot tell the bench whether the start was taken at that edge or the next. Only the timestep's words show that the load belonged to it.
