@@ -616,3 +616,14 @@ The final row uses parasitics extracted from the routed layout.
      - n/a
      - n/a
      - 99 stage taps against 112; Clock group power 0.029 mW below run 26's on the ECO's estimate; not adopted (recovery record)
+   * - 28
+     - ``4e5e4c0``
+     - closing run of ``af1cbb9`` (``make signoff`` from a fresh clone, 12 threads), stopped in the tree stage; figures from placement
+     - 17.3
+     - 0
+     - -14.6
+     - n/a
+     - n/a
+     - 55,650
+     - 7,303
+     - the port taps measured registers that a later tap had already taken, whose clock net had no driver yet: "no propagated clock arrival at g_lane[13].u_lane.sum[11]$_DFF_P_/CLK" (release 1.3 record)
