@@ -627,3 +627,14 @@ The final row uses parasitics extracted from the routed layout.
      - 55,650
      - 7,303
      - the port taps measured registers that a later tap had already taken, whose clock net had no driver yet: "no propagated clock arrival at g_lane[13].u_lane.sum[11]$_DFF_P_/CLK" (release 1.3 record)
+   * - 29
+     - ``4e5e4c0``
+     - closing run of ``6082836`` (``make signoff`` from a fresh clone, 12 threads, 4 h 32 min, three ECO rounds)
+     - 25.3
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 63,489
+     - 8,076
+     - SIGNOFF FAIL, 26 passed, electrical failed (slew 331.1 ps at FF on 37 pins of one net, limit 320); every project script passed; stage balance spread 89.4 ps; latency 4 cycles traced; skew 79.5 ps, clock power 6.45 mW (release 1.3 record)
