@@ -180,11 +180,6 @@ report_corners 6_3_eco_before
 # slew at TT, and the tree was built on placement estimates. The driver of
 # each clock net whose worst such pin reads over clock_slew_limit at SS is
 # upsized one step.
-proc pin_slew {iterm} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set vertex [lindex [$pin vertices] 0]
-  expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}
-}
 set upsized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
@@ -246,26 +241,11 @@ puts "eco: $index clock pins given a buffer of their own"
 # run 12 the port buffer's net (56 SE pins within 40 um) read 337 ps at SS
 # after the first route, and the repair below, which works on estimates,
 # left it alone. The pins of each scan_en net whose worst load reads over
-# scan_enable_slew here are cut into compact groups, each under a buffer of
-# its own at its centre.
-proc compact_groups {iterms count} {
-  if {$count <= 1} { return [list $iterms] }
-  set keyed {}
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend keyed [list $x $y $iterm]
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
-  set first [expr {$count / 2}]
-  set cut [expr {round(double([llength $iterms]) * $first / $count)}]
-  concat [compact_groups [lrange $sorted 0 $cut-1] $first] [compact_groups [lrange $sorted $cut end] [expr {$count - $first}]]
-}
-
+# scan_enable_slew here are cut into compact groups (compact_groups in
+# flow/eco_common.tcl), each under a buffer of its own at its centre.
+# The wide data nets (wide_data_nets in flow/eco_common.tcl) are listed
+# first, on the same routed parasitics, and split after them.
+set wide_nets [wide_data_nets $data_split_loads $data_split_slew]
 unset_case_analysis [get_ports scan_en]
 set split_nets {}
 set queue [list [[$block findBTerm scan_en] getNet]]
@@ -314,6 +294,9 @@ foreach item $split_nets {
   }
   puts "eco: scan enable net [$net getName] read [format %.1f $worst] ps on [llength $pins] pins, now $count groups"
 }
+# Wide data nets (split_data_nets in flow/eco_common.tcl), chosen on the
+# routed parasitics read before the edits of this stage
+split_data_nets $wide_nets $data_split_group $data_split_buffer data_split
 global_connect
 puts "eco: [llength $split_nets] scan enable nets split under $scan_buffers buffers"
 

@@ -8,8 +8,9 @@
 # 8 ps of uncertainty), the repair runs again on this extraction with the
 # same margin, and the session writes 6_3_eco_edit<round+1>.odb for the
 # next route, up to hold_rounds rounds in all. A data pin over the slew
-# limit at SS on this extraction (round_slew_limit) likewise brings a
-# round, with repair_design on the extraction: the Vt swap after the ECO
+# limit at either corner on this extraction (round_slew_limit) likewise
+# brings a round: wide nets over it are split (split_data_nets), and
+# repair_design runs on the extraction. The Vt swap after the ECO
 # brings a pin back by some 14% at most (trial 24: a scan flop's net at
 # 371.3 ps, already swapped, still read 320.8 ps in sign-off). Otherwise, or after the
 # last round, it writes the stage's checkpoint 6_3_eco and its reports;
@@ -38,7 +39,8 @@ report_corners 6_3_eco_round$round
 
 set hold [worst_slack -corner ff -min]
 lassign [slow_data_pins $round_slew_limit] slow worst_slew
-puts [format "eco: round %d: functional hold at FF %.1f ps, %d data pins over %.0f ps at SS (worst %.1f ps)" \
+set wide_nets [wide_data_nets $data_split_group $round_slew_limit]
+puts [format "eco: round %d: functional hold at FF %.1f ps, %d data pins over %.0f ps (worst %.1f ps)" \
   $round $hold $slow $round_slew_limit $worst_slew]
 if {($hold < 0 || $slow) && $round < $hold_rounds} {
   puts "eco: repaired again after the route of round $round"
@@ -47,6 +49,9 @@ if {($hold < 0 || $slow) && $round < $hold_rounds} {
   global_route -start_incremental
   set before [net_signatures]
   set masters [placed_masters]
+  if {$slow} {
+    split_data_nets $wide_nets $data_split_group $data_split_buffer data_split[expr {$round + 1}]
+  }
   # repaired nets are estimated from placement, the others keep their
   # routed parasitics (see flow/eco.tcl)
   estimate_parasitics -placement
@@ -73,7 +78,7 @@ if {$hold < 0} {
   puts "eco: functional hold at FF still [format %.1f $hold] ps after $hold_rounds rounds, left to sign-off"
 }
 if {$slow} {
-  puts "eco: $slow data pins still over $round_slew_limit ps at SS after $hold_rounds rounds, left to the Vt swap and sign-off"
+  puts "eco: $slow data pins still over $round_slew_limit ps after $hold_rounds rounds, left to the Vt swap and sign-off"
 }
 # The stage's database is the route's own file: extract_parasitics drops
 # the router's patches from the wires in memory, and run 23, which saved

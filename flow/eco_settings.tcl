@@ -20,11 +20,24 @@ set eco_hold_margin 20
 # functional repair too (flow/eco.tcl).
 set eco_shift_hold_margin 13
 set hold_rounds 3
-# A data pin over this slew at SS (ps, the Liberty limit) after an ECO
+# A data pin over this slew at either corner (ps, the Liberty limit) after an ECO
 # route brings a further round with repair_design (flow/eco_hold.tcl). In
 # trial 24 the second route gave one scan flop's net 20.9 fF of wire where
 # the first had 13.1, and its pins went from 271 to 371 ps.
 set round_slew_limit 320
+# Wide data nets (flow/eco_common.tcl): a signal net with more than
+# data_split_loads input pins whose worst pin reads over data_split_slew
+# (ps, either corner) on the first route's extraction is cut into groups of
+# at most data_split_group pins, each under a data_split_buffer. After run
+# 29's first route one net qualified, net5105 (144 pins, 264.5 ps, and
+# 331.1 ps in sign-off after the ECO). Nets with fewer pins over the limit
+# (net4126, 62 pins at 351.9 ps) came under it through repair_design. In the ECO's later rounds a net over
+# round_slew_limit with more than data_split_group pins is split the same
+# way before repair_design runs.
+set data_split_loads 64
+set data_split_slew 240
+set data_split_group 24
+set data_split_buffer BUFx6f_ASAP7_75t_L
 # Shift-mode hold margin of the shift-hold stage ahead of the first
 # detailed route, which repairs on the global route's guides: from the
 # guides to the first route, 99% of the endpoints under 40 ps at FF lost no
