@@ -535,11 +535,12 @@ ECO on the routed database
 #. Drivers of clock nets whose worst clock pin reads over 60 ps of slew at SS are upsized one step, since sign-off holds clock pins to 60 ps at TT.
 #. A register whose clock pin still reads over 55 ps of slew at SS gets a ``BUFx4`` of its own beside it, fed from the net above its driver, so that it keeps its depth in the tree. This is a guard behind the tree stage's leaf groups, for a pin that the route makes slower than its estimate.
 #. Each net of the ``scan_en`` tree whose worst pin reads over 200 ps of slew at SS on the routed parasitics has its pins cut into compact groups of at most 12, each under a ``BUFx4`` at its centre. Placement estimates read these nets far below their routed slew, and in run 12 the port buffer's net of 56 SE pins read 337 ps after the first route (the limit is 320 ps).
+#. A data net with more than 64 input pins whose worst pin reads over 240 ps of slew at either corner on the routed parasitics gets the same treatment, in groups of at most 24 under a ``BUFx6f``. ``repair_design`` upsizes drivers and buffers on wire estimates, so it leaves alone a net whose driver is already the largest buffer. In run 29, ``net5105`` (144 loads behind a ``BUFx24`` in the weight row merge) read 264.5 ps after the first route and 332.7 ps at FF after the ECO's third route, once the setup repair had upsized its loads, and three slew rounds left it over the limit.
 #. Slew and capacitance are repaired with 10% margin (the ``scan_en`` tree with its case analysis lifted), then setup with 5 ps of margin and hold at FF with 20 ps, with the scan inputs (SI) left out; the SI pins then get the shift-mode margin of 13 ps once more, after the clock edits above. A scan link's hold check is the same in both modes, and in trial 24 the functional repair at 20 ps padded again, with 3,378 buffers, the links that the shift-mode repair had brought to 13 ps. The resizer estimates the nets it repairs from placement, because it builds a repaired net's parasitics from the routing guides that the database keeps when it has no estimate, and stopped on one whose guides reach one of its seven pins (RSZ-0074). Every other net keeps the parasitics extracted from the first route (``estimate_parasitics -placement``, then ``read_spef``). Up to release 1.1 all nets were estimated from placement, with a 25 ps margin, which padded 7,324 endpoints in run 17; on routed parasitics with 20 ps, trial 18 padded 3,302 and ended with 3,869 fewer hold buffers and hold +16.3 ps at FF, against +11.4 ps (``runs/hold_census.rst``).
 #. The cells that were not changed are locked while the new and resized ones are legalized, so nothing else moves.
 #. The global route runs incrementally around the repairs (``global_route -start_incremental`` before them, ``-end_incremental`` after), so the nets whose pins changed or moved get new guides and the others keep theirs. The session writes ``6_3_eco_edit1.odb``.
 #. The route session destroys every signal wire and the detailed router routes the block from the guides. Markers or an unrouted net stop the stage.
-#. The hold session extracts the route. Where functional hold at FF is still below zero, it repairs hold again on that extraction with the same margin, and where a data pin reads over 320 ps of slew at SS (the Liberty limit) it repairs slew and capacitance with 10% margin; either writes the next round's database, which is routed in full again, up to three rounds in all, and what is left goes to sign-off. Otherwise it writes ``6_3_eco.odb``. The slew round was added after trial 24, whose second route gave one scan flop's net 20.9 fF of wire where the first route had 13.1 fF: its pins went from 271 to 371 ps, and the flop, already swapped to SLVT, still read 320.8 ps in sign-off.
+#. The hold session extracts the route. Where functional hold at FF is still below zero, it repairs hold again on that extraction with the same margin, and where a data pin reads over 320 ps of slew at either corner (the Liberty limit) it splits the nets of more than 24 pins that are over it, as above, and repairs slew and capacitance with 10% margin; either writes the next round's database, which is routed in full again, up to three rounds in all, and what is left goes to sign-off. Otherwise it writes ``6_3_eco.odb``. The slew round was added after trial 24, whose second route gave one scan flop's net 20.9 fF of wire where the first route had 13.1 fF: its pins went from 271 to 371 ps, and the flop, already swapped to SLVT, still read 320.8 ps in sign-off.
 
 Routing only the changed nets, with the other wires kept, was tried three times and does not work in the OpenROAD of this flow: with the old global route the router took up every net's guide, met about two million markers on the old wires and crashed (checkConnectivity on ``wload_data[57]``); with the incremental global route, in the repair's session, it crashed after "checkConnectivity break" on ``spk_addr[10]`` (trial 20); in a session of its own it reported 1.28 million violations in its first pass and ran out of memory at 26 GB (trial 22).
 Routing everything again moved hold at FF by up to 16.8 ps at the endpoints under 40 ps on the ECO's parasitics (trial 18b), and 3 ps of guard makes the ECO's 20 ps margin.
