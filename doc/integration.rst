@@ -6,9 +6,10 @@ Each copy sits with its long north edge against the router, which writes its spi
 The layer sequencer, the settings ring, the clocks, the resets and the scan pins reach it on the south edge.
 The behaviour at the ports is specified in the interface specification, and the sizes and budgets behind this note are derived in the specification.
 
-Measured figures come from run 26 (RTL ``833acdb``, flow ``268c8c2``, release 1.2), a complete run from a fresh clone, unless a table says otherwise.
-Its abstract LEF is byte for byte that of run 17 (release 1.1), so the pin, obstruction and strap tables hold for both.
-Run 26 passed every check of its sign-off.
+Measured figures come from run 30 (RTL ``4e5e4c0``, flow ``70a8bb3``, release 1.3), a complete run from a fresh clone, unless a table says otherwise.
+The pins, obstructions and straps in its abstract LEF are the same as in run 26 (release 1.2), so those tables hold for both.
+Run 30 passed every check of its sign-off.
+The first sign-off of the build failed only because the pending list still expected the electrical check to fail, and a second sign-off of the same build, with that entry removed, passed.
 The project's own checks that ran after it passed as well, the stage-balance check among them (see the specification, section Stage budgets).
 The LEF, Liberty and netlist delivered with a run rule over the figures here.
 
@@ -19,7 +20,7 @@ Every signal pin is a 0.024 x 0.192 um rectangle on M5 that touches the die boun
 The die is 236.736 x 147.960 um, with its origin at the south-west corner.
 The floorplan stage places the pins (``flow/floorplan.tcl``), and ``flow/floorplan_settings.tcl`` holds their layer, pitches and order.
 
-.. list-table:: Pins in the LEF of run 26, with the centre x of the first and the last pin of each group
+.. list-table:: Pins in the LEF of run 30, with the centre x of the first and the last pin of each group
    :header-rows: 1
    :widths: 8 62 18 12
 
@@ -58,7 +59,7 @@ The block routes its signals and its own grid on M1 to M7, and M8 and M9 belong 
 The chip may route over the block on M8 and M9 only.
 The LEF abstract is written with ``write_abstract_lef -bloat_occupied_layers``, so it obstructs each used layer as a whole.
 
-.. list-table:: Obstructions in the LEF of run 26
+.. list-table:: Obstructions in the LEF of run 30
    :header-rows: 1
    :widths: 35 65
 
@@ -67,7 +68,7 @@ The LEF abstract is written with ``write_abstract_lef -bloat_occupied_layers``, 
    * - M1 to M7, and the Vt implant layers
      - x = 3.456 to 232.794 um (the width of the core), over the full height of the die
    * - M8, M9
-     - none, and the block has no shape on them (sign-off ``routing`` of run 26 found no wire above M7)
+     - none, and the block has no shape on them (sign-off ``routing`` of run 30 found no wire above M7)
 
 The strips west and east of the obstruction, 3.456 and 3.942 um wide, hold no geometry of the block.
 Note that the M5 obstruction also covers the pin shapes, so the chip's router must reach each pin along M5 from outside the die edge.
@@ -79,7 +80,7 @@ Power grid connection
 The block's supply pins are its vertical M7 straps, and the chip grid feeds them from M8.
 The straps are built by ``flow/pdn.tcl`` with the sizes in ``flow/pdn_settings.tcl``, and they move only when the floorplan changes.
 
-.. list-table:: M7 supply straps in the LEF of run 26
+.. list-table:: M7 supply straps in the LEF of run 30
    :header-rows: 1
 
    * - Net
@@ -130,7 +131,7 @@ If the chip's M8 straps fall elsewhere or lie further apart, the block's drop mu
 Supply current
 ~~~~~~~~~~~~~~
 
-.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 26, functional mode at SS)
+.. list-table:: Power and current of the ``workload`` testbench run (sign-off ``power`` of run 30, functional mode at SS)
    :header-rows: 1
    :widths: 60 40
 
@@ -145,7 +146,7 @@ Supply current
    * - Current on each rail at 0.63 V
      - 167 mA
    * - Mean current through one M8 crossing
-     - 1.14 mA
+     - 1.13 mA
 
 The power is computed with the SS cell libraries (0.63 V, 100 C) and the switching activity of that run, and the IR-drop analysis uses the same 0.63 V.
 The macros' 83.8 mW is the power that their typical-only Liberty gives for the run (31.8 mW), plus the 52 mW that the specification counts for them (4 mW per 256x64 and 6 mW per 256x128 macro).
@@ -158,14 +159,14 @@ The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each rai
 It is the block's own figure, measured from the assumed M8 crossings above, which the block's analysis holds at the ideal supply.
 The chip grid's own drop, from the chip's supply down to those crossings, lies outside that figure and adds to it at every cell.
 It is the chip team's to budget.
-At the block's power density (3.1 W/mm2 over the core in run 26) we expect the chip grid to add 1.3 to 2.7% of 0.63 V (8.2 to 17.0 mV) on each rail.
+At the block's power density (3.1 W/mm2 over the core in run 30) we expect the chip grid to add 1.3 to 2.7% of 0.63 V (8.2 to 17.0 mV) on each rail.
 
-.. list-table:: Static IR drop of the block from the M8 crossings (sign-off ``ir`` of run 26, 105.1 mW at SS, 0.63 V)
+.. list-table:: Static IR drop of the block from the M8 crossings (sign-off ``ir`` of run 30, 105.1 mW at SS, 0.63 V)
    :header-rows: 1
 
    * - Rail
      - Block's limit
-     - Block, run 26
+     - Block, run 30
      - Worst point
    * - VDD
      - 18.9 mV (3%)
@@ -173,10 +174,11 @@ At the block's power density (3.1 W/mm2 over the core in run 26) we expect the c
      - bitmap macro ``u_bitmap.g_macro[1].u_sram.u_ram`` at x = 11.8, y = 126.0 um
    * - VSS
      - 18.9 mV (3%)
-     - 9.87 mV (1.57%)
-     - clock gate ``g_lane[7].u_lane.u_gate.u_icg`` at x = 92.1, y = 61.6 um
+     - 10.57 mV (1.68%)
+     - clock buffer ``clkbuf_0_g_lane[7].u_lane.gclk`` at x = 101.5, y = 63.7 um
 
-The block's grid was designed for 2% of its own, and VSS stays below that in run 26 (1.57%).
+The worst VSS point is now the first buffer below the clock gate of lane 7, where run 26 had the gate itself.
+The block's grid was designed for 2% of its own, and VSS stays below that in run 30 (1.68%).
 Because every crossing is held at the ideal supply, the chip grid's drop adds at its worst crossing of each net, not at the mean.
 
 Clocks
@@ -192,7 +194,7 @@ Otherwise the settings must be updated again after the reset, or the engine wait
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree should therefore balance ``clk`` at the block's pin against its own registers at the router and the sequencer, with the mean arrival below as the block's insertion delay.
 
-.. list-table:: Clock insertion delay in ps, run 26
+.. list-table:: Clock insertion delay in ps, run 30
    :header-rows: 1
 
    * - Clock
@@ -201,35 +203,36 @@ The chip's tree should therefore balance ``clk`` at the block's pin against its 
      - Liberty min and max clock tree path (rise)
    * - ``clk``
      - SS
-     - 303.5
-     - 223.8 and 316.1
+     - 306.5
+     - 228.0 and 318.3
    * - ``clk``
      - TT
-     - 223.4
+     - 225.4
      - no model delivered
    * - ``clk``
      - FF
-     - 179.2
-     - 141.8 and 204.7
+     - 180.8
+     - 144.6 and 209.7
    * - ``ring_clk``
      - SS
-     - 167.6
-     - 114.2 and 185.4
+     - 168.9
+     - 115.8 and 194.8
    * - ``ring_clk``
      - TT
-     - 127.0
+     - 126.8
      - no model delivered
    * - ``ring_clk``
      - FF
-     - 104.5
-     - 76.1 and 128.3
+     - 103.4
+     - 76.8 and 135.1
 
-The mean arrivals come from sign-off's ``clocks`` check on the extracted layout (its figures ``clock_arrival_*`` in the report of run 26), and the minimum and maximum paths from the delivered Liberty models of run 26 at SS and FF.
-At SS the ``clk`` tree has a skew of 78.8 ps in run 26 (sign-off figure ``clock_skew_ns``).
+The mean arrivals come from sign-off's ``clocks`` check on the extracted layout (its figures ``clock_arrival_*`` in the report of run 30), and the minimum and maximum paths from the delivered Liberty models of run 30 at SS and FF.
+At SS the ``clk`` tree has a skew of 78.5 ps in run 30 (sign-off figure ``clock_skew_ns``).
 The registers that drive or take the ``clk`` ports should lie within 44 ps (5% of the period) of the mean.
-In run 26 the farthest of them at SS lies 32.6 ps away (``wload_ready``, item ``port_skew/func/SS/clk`` of the ``clocks`` check), and 22.3 ps at FF and 24.2 ps at TT, so the check passes these items.
-The report's single ``port_skew_ns`` figure (44.2 ps) is a different item, the ``ring_clk`` registers in the shift mode, whose limit is 500 ps.
-The same check found the worst clock-pin slew at TT to be 32.9 ps, with none of the 7625 pins over the 60 ps limit.
+In run 30 the farthest of them at SS lies 30.2 ps away (``u_seq.credits[1]``, the spike-word credit count that ``spk_ready`` feeds, item ``port_skew/func/SS/clk`` of the ``clocks`` check), and 16.4 ps at FF and 21.6 ps at TT, so the check passes these items.
+Note that ``wload_ready`` is now its ready register ANDed with ``core_released``, the output of the core reset synchronizer, and sign-off's worst output path to that pin starts at ``core_released`` (+177.5 ps of setup slack at SS).
+The report's single ``port_skew_ns`` figure (52.6 ps) is a different item, the ``ring_clk`` port registers at SS, whose limit is 500 ps.
+The same check found the worst clock-pin slew at TT to be 36.1 ps, with none of the 7619 pins over the 60 ps limit.
 
 Interface timing
 ----------------
@@ -245,19 +248,19 @@ The specification's port budgets count instead from the mean clock arrival at th
 
 T is the clock period, A the mean arrival and the budget the specification's outside delay of the port, whose minimum is 0 for every port.
 Outputs are read at the specification's load of the port (5 fF on the north edge, 10 fF on the south edge).
-For example, in the views of run 26 the weight-load inputs at SS need at most 27.3 ps of setup, so with A = 271.3 ps they leave 889 - 27 - 27.3 - 271.3 - 485 = 78.4 ps to the 485 ps budget.
+For example, in the views of run 30 the weight-load inputs at SS need at most 20.3 ps of setup, so with A = 273.3 ps they leave 889 - 27 - 20.3 - 273.3 - 485 = 83.4 ps to the 485 ps budget.
 Each figure is the worst over the interface's bits and over rising and falling data.
 
 Note that the models carry no on-chip variation.
 For one arc, the setup of ``wload_valid`` in run 13, the SS model gave 30.1 ps, the netlist timed without the derate 34.5 ps, and the netlist with the derate 71.7 ps.
-This comparison was not repeated on the views of run 26.
+This comparison was not repeated on the views of run 30.
 The last table therefore gives the slack of the same ports timed flat from the delivered netlist, SPEF and SDC, with the derate and the budgets, as sign-off judges them but without its input drivers.
 The chip's timing run should derate the block's arcs by 5% as well, or keep the difference between the two tables in hand.
-In run 26 the models give ``scan_in[0]`` a hold margin of -29.7 ps at SS and -30.2 ps at FF against the ``ring_clk`` mean arrival.
+In run 30 the models give ``scan_in[0]`` a hold margin of +25.6 ps at SS and +12.5 ps at FF against the ``ring_clk`` mean arrival (run 26 had -29.7 ps and -30.2 ps).
 The flat timing has no hold path from this input to compare with, because its input delay is set against ``clk`` and the functional constraints check no hold from ``clk`` to ``ring_clk``.
-The scan row of the flat table (46.4 ps at SS, 30.7 ps at FF) is the slack of ``scan_in[7]`` at both corners, and the +12.8 ps and +0.1 ps once quoted for run 12 were likewise those of ``scan_in[2]``.
+The scan row of the flat table (39.7 ps at SS, 17.2 ps at FF) is the slack of ``scan_in[1]`` at both corners, and the +12.8 ps and +0.1 ps once quoted for run 12 were likewise those of ``scan_in[2]``.
 The input is static in functional operation and only matters while the chains shift, where both clocks run in phase and the shift constraints launch the scan inputs at the mean ``clk`` arrival.
-A launch from the chip's own ``clk`` tree, balanced to the block's ``clk`` insertion delay, therefore comes 132.5 ps after the ``ring_clk`` mean at SS and 74.2 ps after it at FF (run 26's table of clock arrivals below), which leaves about +102.8 ps at SS and +44.0 ps at FF.
+A launch from the chip's own ``clk`` tree, balanced to the block's ``clk`` insertion delay, therefore comes 133.3 ps after the ``ring_clk`` mean at SS and 76.6 ps after it at FF (run 30's mean arrivals from the same views), which leaves about +158.9 ps at SS and +89.1 ps at FF.
 These two figures are derived from the two tables and were not timed flat, so the chip's timing run should check the hold of this input against ``ring_clk`` in its shift mode.
 
 ``scan_en`` has no arcs in the functional models, because the mode holds it at 0.
@@ -378,7 +381,7 @@ Every flop is on a chain except ``after_shift``, which holds the SRAM chip enabl
 Its scan input is tied to ``scan_en``, so it loads a 1 in every shift, and it is cleared when the core reset takes effect.
 Each flop's inverted output feeds the next scan input, so a chain with an odd number of flops returns its data inverted.
 
-.. list-table:: Scan chains of run 26, traced on the final netlist by the scan shift simulation
+.. list-table:: Scan chains of run 30, traced on the final netlist by the scan shift simulation
    :header-rows: 1
    :widths: 12 58 30
 
@@ -389,12 +392,13 @@ Each flop's inverted output feeds the next scan input, so a chain with an odd nu
      - 953 (158 ``ring_clk`` flops, the lockup latch ``scan_lockup0``, then 795 ``clk`` flops)
      - inverted
    * - 1 to 7
-     - 953
-     - inverted
+     - 952
+     - not inverted
 
+The chains hold 7,617 flops, and with ``after_shift`` the block has 7,618.
 The shift simulation sent a random pattern through every chain of that netlist and saw each bit leave after exactly the chain's length.
 It reports the length of each chain only, and the split of chain 0 follows the stitch order.
-The 158 ``ring_clk`` flops and the lockup latch were counted from the clock sinks of run 26's sign-off timing, which has 159 ``ring_clk`` sinks, the latch among them.
+The 158 ``ring_clk`` flops and the lockup latch were counted by tracing the ``ring_clk`` tree of run 30's final database, which reaches 159 sinks, the latch among them.
 A shift must follow the shift mode of the constraints:
 
 - ``scan_en`` is high, and ``rst_n`` and ``ring_rst_n`` are held high (inactive) for the whole shift.
@@ -414,7 +418,7 @@ The kit's fakeram macros come with an abstract LEF and a Liberty view at the typ
 These results rest on those views and are estimates:
 
 - The slack of the internal paths that start or end at a macro. Our analysis derates the macros by 10% instead of 5%.
-- The power, the supply current and the IR drop above. The macros make up 83.8 of the 105.1 mW in run 26.
+- The power, the supply current and the IR drop above. The macros make up 83.8 of the 105.1 mW in run 30.
 - The macro sizes, and with them the outline and the macro band.
 
 No port reaches a macro without a register between them, so the port arcs of the delivered Liberty models do not pass through a macro's timing view.

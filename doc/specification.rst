@@ -4,7 +4,7 @@ Silistra-SCE specification
 Silistra-SCE is the spiking convolution engine of the event-vision processor.
 The chip runs nine of them in a row along the event router, one per network layer.
 Each engine computes one convolution layer (3 x 3 kernel, stride 1, zero padding of one) one timestep at a time, and is delivered as one flat ASAP7 hard macro, ``sce``, clocked at 1.125 GHz (889 ps).
-It contains ten fakeram SRAM macros and about 62,000 to 70,000 standard cells once routed (69,548 in run 17, release 1.1; 62,344 in run 26, release 1.2).
+It contains ten fakeram SRAM macros and about 63,000 to 70,000 standard cells once routed (69,548 in run 17, release 1.1, and 63,495 in run 30, release 1.3).
 
 What is seen at the ports (timing, data formats, the settings ring, the start/done handshake, resets and colliding requests) is specified in the interface specification, which is the reference for verification.
 
@@ -178,6 +178,7 @@ The narrowed RTL matches what synthesis builds and does not change the logic.
 The narrowing alone did not settle the comparison, which still failed in run 11.
 In run 12, with the restitch stage keeping the first flop of every chain segment in place, sign-off's ``rtl`` check passed, with ``scan_en`` held at 0.
 It passed again in runs 13, 14 and 17 with the same counts, proving all 35 outputs, the next states of 8,574 of 8,574 registers, the clocks and resets of 8,572 of 8,572 and all 1,134 macro inputs equal to the RTL.
+In run 30 it passed on the present RTL, proving all 35 outputs, the next states of 8,569 of 8,569 registers, the clocks and resets of 8,565 of 8,565 and all 1,134 macro inputs.
 
 Latency
 ~~~~~~~
@@ -187,7 +188,7 @@ The last pick of a tile-channel is registered at the end of P, and the accumulat
 M2's end register is the FIFO head, which drives the port, so the spike word is at the port four cycles after the last pick when the FIFO is empty and ``spk_ready`` is high.
 The specification's limit is eight cycles, because the chip's sensor-to-decision budget is split evenly across nine layers, so four cycles are spare.
 Because M2 ends at the port register, no short register-to-register stage follows it on the path.
-The stage-balance script measures the count on the final database: from each ``spk_data`` bit it walks back through the register stages of the netlist to the nearest field register of a lane, and it reads four cycles (``partial``, ``sum``, ``saturated`` and the FIFO head) in run 29.
+The stage-balance script measures the count on the final database: from each ``spk_data`` bit it walks back through the register stages of the netlist to the nearest field register of a lane, and it reads four cycles (``partial``, ``sum``, ``saturated`` and the FIFO head) in run 30.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -203,7 +204,7 @@ A plain pick stage is about 300 ps at SS and a plain accumulate stage about 700 
 This is why the first carry-save levels move from A into P.
 The split is tuned from placed and routed timing, and the stage-balance and latency script reports the four delays:
 
-.. list-table:: Stage delays at SS, run 26
+.. list-table:: Stage delays at SS, run 30
    :header-rows: 1
 
    * - Stage
@@ -211,26 +212,26 @@ The split is tuned from placed and routed timing, and the stage-balance and late
      - Slack to 889 ps
      - Below the slowest (at most 178 ps)
    * - P
-     - 792.2 ps
-     - 96.8 ps
-     - 45.2 ps
-   * - A
-     - 715.7 ps
-     - 173.3 ps
-     - 121.7 ps
-   * - M1
-     - 837.4 ps
-     - 51.6 ps
+     - 768.5 ps
+     - 120.5 ps
      - 0
+   * - A
+     - 723.5 ps
+     - 165.5 ps
+     - 45.0 ps
+   * - M1
+     - 711.6 ps
+     - 177.4 ps
+     - 56.9 ps
    * - M2
-     - 684.7 ps
-     - 204.3 ps
-     - 152.7 ps
+     - 681.2 ps
+     - 207.8 ps
+     - 87.3 ps
 
-These figures come from the script as it stands, run on run 26's final database (the script prints the spread as 152.8 ps from unrounded delays).
-M1 is the slowest stage, on the path from ``g_lane[11].u_lane.sum[8]`` to ``u_membrane.g_neuron[11].saturated[2]``.
-M2 lies 152.8 ps below it, within the limit, so the check passed in run 26; in run 17 the spread was 159.8 ps (P 813.8, A 713.6, M1 830.1, M2 670.2 ps).
-Its end registers, the FIFO head ``spk_data``, are reached at 784.2 ps by their worst path from any start point in run 26, but the check counts only the paths from M1.
+These figures come from the script as it stands, run on run 30's final database by ``make signoff``.
+In run 30 P is the slowest stage, on the path from ``g_lane[0].u_lane.field[2][0]`` to ``g_lane[0].u_lane.partial[60]``, where run 26 had M1 slowest.
+M2 lies 87.3 ps below it, within the limit, so the check passed in run 30, and in run 17 the spread was 159.8 ps (P 813.8, A 713.6, M1 830.1, M2 670.2 ps).
+M2's end registers, the FIFO head ``spk_data``, are reached at 846.1 ps by their worst path from any start point in run 30, but the check counts only the paths from M1.
 
 Up to run 13 the script timed routed databases without their wires, because the extracted parasitics reach the timer only through a SPEF file, and it then read the same run at P 570.2, A 574.2, M1 618.3 and M2 525.6 ps.
 The Vt-swap stage takes the cells of such paths to SLVT.
@@ -356,7 +357,7 @@ The testbench's workload run measures the worst of four timesteps of the benchma
      - Cycles per timestep
    * - estimate above
      - about 3,280
-   * - run 17
+   * - run 30 (sign-off ``bench``)
      - 3,294
    * - RTL with the narrowed lane registers (CI)
      - 3,294
@@ -419,7 +420,8 @@ Inside, that time covers the wire from the pin, the setup of the first register 
 Every output except ``wload_ready`` is driven straight from a register, and every input goes to a register through little more than its load enable.
 ``wload_ready`` is its ready register ANDed with the core reset synchronizer's output, so that it falls one edge ahead of ``smap_ready`` in a core reset (see the interface specification, section Resets).
 The tightest is the weight load at 377 ps, whose registers sit in the weight pair's channel, straight below its pins.
-In run 17 sign-off found +25.7 ps at SS from ``spk_ready`` and +22.0 ps from ``wload_valid``, against +18.2 ps for the block's worst path, a membrane macro read, and the integration notes give the margin of every interface.
+In run 17 sign-off found +25.7 ps at SS from ``spk_ready`` and +22.0 ps from ``wload_valid``, against +18.2 ps for the block's worst path, a membrane macro read.
+In run 30 the block's worst setup path at SS is itself a weight-load input, from ``wload_valid`` at +28.1 ps, and the integration notes give the margin of every interface.
 ``spk_ready`` is the one input that steers logic in the same cycle (the FIFO pop), and it has 417 ps for a few gates.
 
 In functional operation ``scan_in`` reaches only SI pins that ``scan_en`` deselects, and ``scan_out`` carries no meaning, so the scan ports have no outside budget there and are timed over the whole period.
@@ -455,7 +457,7 @@ The groups are put on a short path from the ``scan_in`` buffer to the ``scan_out
 The SI pins are moved onto their new predecessors, and the buffers left on the old links are removed.
 In run 7h, on the placement and tree of run 7, this took the links between two leaf nets from 5,447 to 1,622 and the hold buffers before the detailed route from 8,144 to 3,559.
 
-.. list-table:: Scan chains of run 17
+.. list-table:: Scan chains of run 30
    :header-rows: 1
 
    * - Chain
@@ -463,13 +465,13 @@ In run 7h, on the placement and tree of run 7, this took the links between two l
    * - 0
      - 953 (158 ``ring_clk`` flops, the lockup latch, 795 ``clk`` flops)
    * - 1 to 7
-     - 953
+     - 952
    * - all
-     - 7,624 (7,325 synthesized registers and 299 clones)
+     - 7,617 (7,325 synthesized registers and 292 clones)
 
-The shift simulation script shifts a pattern through every chain of the final netlist, and in run 17 it found the eight chains of 953 flops above.
-It reports lengths only, and the split of chain 0 was counted from the clock sinks of run 17's sign-off timing (159 ``ring_clk`` sinks, the latch among them).
-The chains hold 7,624 flops, 953 in each, and ``after_shift`` is the one flop outside them.
+The shift simulation script shifts a pattern through every chain of the final netlist, and in run 30 it found the eight chains above.
+It reports lengths only, and the split of chain 0 was counted on run 30's final database, whose ``ring_clk`` tree reaches 159 sinks, the latch among them.
+The chains hold 7,617 flops, and ``after_shift`` is the one flop outside them.
 
 Clock gates
 ~~~~~~~~~~~
@@ -485,7 +487,8 @@ After placement, no register may drive more than 24 loads through its buffers.
 The advance, the filter broadcast, the settings, the group select, the accumulator start and the tile-channel-end token all exceed that.
 A flow stage after global placement clones each of these registers from placed timing, groups its loads by location, and leaves the clones in the scan chains.
 In run 7 it added 295 clones.
-The fanout script checks the limit after placement, and found no register output over 24 in run 17.
+In run 30 it added 292 clones of 121 registers.
+The fanout script checks the limit after placement, and found no register output over 24 among the 7,618 in run 30.
 
 Floorplan
 ---------
@@ -529,10 +532,10 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
      - 236.736 x 147.960 um (1.600:1), 35,027 um2 against the goal of 35,028 um2
    * - core
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
-   * - utilization at the floorplan, runs 17 and 26
-     - 54.0%
-   * - utilization routed, run 17
-     - 59.6% (not recorded for run 26)
+   * - utilization at the floorplan, run 30
+     - 54.1%
+   * - utilization routed, run 30
+     - 58.3% (sign-off figure ``utilisation_pct``, run 17 had 59.6%)
 
 The floorplan stage still stops if the macro pins would leave the M4 tracks, and reports the utilization that the present netlist gives.
 
@@ -608,32 +611,32 @@ The scan chains are then ordered again on the built tree (see Scan), and setup a
 From the tree on, the port delays count from the register nearest the mean clock arrival.
 After the detailed route, the ECO puts membrane registers that the routed tree clocks early behind clock buffers of their own (see Stage budgets).
 
-.. list-table:: Clock tree at sign-off, run 26
+.. list-table:: Clock tree at sign-off, run 30
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Run 26
+     - Run 30
      - Limit
    * - ``clk`` mean arrival at the registers, SS
-     - 303.5 ps
+     - 306.5 ps
      -
    * - ``clk`` skew, SS
-     - 78.8 ps
+     - 78.5 ps
      -
    * - ``clk`` port registers against the mean arrival, SS
-     - 32.6 ps
+     - 30.2 ps
      - 44 ps (5% of the period)
    * - ``ring_clk`` mean arrival, SS
-     - 167.6 ps
+     - 168.9 ps
      -
    * - worst clock-pin slew, TT
-     - 32.9 ps (0 of 7,625 pins over the limit)
+     - 36.1 ps (0 of 7,619 pins over the limit)
      - 60 ps
 
-In run 26 the ``ring_clk`` tree was 135.9 ps shallower than the ``clk`` tree at SS (run 17: 137.1 ps).
+In run 30 the ``ring_clk`` tree was 137.5 ps shallower than the ``clk`` tree at SS (run 17: 137.1 ps).
 Run 13 had one clock pin over the slew limit, ``pending_settings[31]`` at 62.1 ps at TT.
-In runs 14, 17 and 26 no clock pin is over it and every ``clk`` port register lies within its limit, so the ``clocks`` check passed.
+In runs 14, 17, 26 and 30 no clock pin is over it and every ``clk`` port register lies within its limit, so the ``clocks`` check passed.
 In functional mode the two clocks meet only through synchronizers, but in shift mode the tester drives them in phase, so the paths from the ring's shadow into the core's settings are timed there and need hold delay.
 
 Hold margins
@@ -670,8 +673,9 @@ Each repair keeps a margin over that, because the wires change after it:
 The ECO routes every net again after its repair, which moved hold at FF by 14 ps in run 11 and by 20 ps in run 12, so it keeps 25 ps in the functional mode.
 These are the margins of release 1.1. Since then the ECO's functional repair reads the routed parasitics of the nets it does not change and keeps 20 ps, which trial 18b, continued from run 17's first route, signed off with 8,427 hold buffers instead of 12,296 and +15.5 ps of hold at FF (``runs/hold_census.rst``).
 In run 17 sign-off found no hold miss, with a worst hold slack of +11.4 ps at FF, +20.6 ps at TT and +22.9 ps at SS in both modes.
-Release 1.2 takes the margins from measured movement (``doc/flow.rst``, Hold margins): in run 26 sign-off found no hold miss either, with +6.1 ps at FF, +10.5 ps at TT and +14.7 ps at SS in both modes.
-Each is a scan link into an SI pin, from a clone of ``u_membrane.g_neuron[15].zero`` to ``g_lane[15].u_lane.sum[2]`` at SS and TT, and from ``u_filter.next_filter[563]`` to ``g_lane[5].u_lane.partial[41]`` at FF.
+Since release 1.2 the margins come from measured movement (see the flow document, section Hold margins).
+In run 30 sign-off found no hold miss either, with +9.7 ps at FF, +16.6 ps at TT and +24.6 ps at SS in both modes.
+At every corner the worst is a scan link into an SI pin, from a clone of ``select_slot[1]`` to ``u_window.g_slot[2].positions[208]``.
 
 Power grid
 ----------
@@ -723,24 +727,24 @@ The macros alone draw 4 x 4 + 6 x 6 = 52 mW, or about 83 mA, which is about 1.6 
 Their current is drawn in the north band, so the straps there carry most of it.
 We design the grid for 2% (12.6 mV), to leave room for the logic power of the workload.
 
-.. list-table:: Workload power and static IR drop at SS, run 26
+.. list-table:: Workload power and static IR drop at SS, run 30
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Run 26
+     - Run 30
    * - power of the ``workload`` testbench run
      - 105.1 mW (83.8 mW in the macros, 2.0 mW leakage)
    * - current on each rail, and over the core
      - 167 mA, 3.1 W/mm2
    * - mean current through one M8 crossing
-     - 1.14 mA
+     - 1.13 mA
    * - drop on VDD from the crossings (limit 18.9 mV)
      - 6.61 mV (1.05%)
    * - drop on VSS from the crossings (limit 18.9 mV)
-     - 9.87 mV (1.57%)
+     - 10.57 mV (1.68%)
 
-Both rails are within the limit, and VSS stays below the 2% that the grid was designed for (1.57%).
+Both rails are within the limit, and VSS stays below the 2% that the grid was designed for (1.68%).
 The macros' 83.8 mW is what their typical-only Liberty gives for the run (31.8 mW) plus the 52 mW that the specification counts for them, so these figures are estimates.
 
 Threshold voltage
@@ -748,7 +752,7 @@ Threshold voltage
 
 Synthesis and repair draw from the LVT and SLVT libraries, and RVT is used only for the clock gates that the RTL instantiates.
 SLVT may make up at most 32% of the cells, for the chip's leakage budget, and LVT is unrestricted.
-The project's SLVT script counts the share on the final netlist, which was 0.11% (78 of 69,548 cells) in run 17 and 0.13% of 62,344 cells in run 26.
+The project's SLVT script counts the share on the final netlist, which was 0.11% (78 of 69,548 cells) in run 17 and 0.11% (73 of 63,495 cells) in run 30.
 
 Recovery goals of release 1.2
 -----------------------------
@@ -781,8 +785,10 @@ Each is measured on the final database, and a goal that three well-founded attem
      - stage balance ranks above skew; each flow margin is the measured movement of its stage plus a stated guard
      - sign-off
 
-Release 1.2 (run 26) meets the goals for insertion delay, routed cells, standard-cell area and workload power, and keeps everything of release 1.1; it misses the hold cells (4,972), the ``clk`` skew (78.8 ps) and the clock network power (6.49 mW against 6.35 mW).
-The run record gives each miss with its attempts and cause (``runs/recovery_1_2.rst``, Goals).
+Run 30 (release 1.3) meets the goals for routed cells (63,495), standard-cell area (8,076.6 um2) and workload power (105.05 mW), and keeps everything of release 1.1, with +28.1 ps of setup at SS and +9.7 ps of hold at FF.
+It misses the ``clk`` skew (78.5 ps), the clock network power (6.45 mW against 6.35 mW) and now also the mean insertion delay, at 306.5 ps against 305 ps, which run 26 met at 303.5 ps.
+The hold census is not part of ``make signoff`` and was not run on run 30, so the hold-cell count stays run 26's (4,972, a miss).
+The recovery record of release 1.2 (section Goals) gives each miss with its attempts and cause.
 
 Results
 -------
