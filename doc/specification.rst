@@ -786,9 +786,8 @@ Each is measured on the final database, and a goal that three well-founded attem
      - sign-off
 
 Run 30 (release 1.3) meets the goals for routed cells (63,495), standard-cell area (8,076.6 um2) and workload power (105.05 mW), and keeps everything of release 1.1, with +28.1 ps of setup at SS and +9.7 ps of hold at FF.
-It misses the ``clk`` skew (78.5 ps), the clock network power (6.45 mW against 6.35 mW) and now also the mean insertion delay, at 306.5 ps against 305 ps, which run 26 met at 303.5 ps.
-The hold census is not part of ``make signoff`` and was not run on run 30, so the hold-cell count stays run 26's (4,972, a miss).
-The recovery record of release 1.2 (section Goals) gives each miss with its attempts and cause.
+It misses the hold cells (5,752 by the hold census, 436.7 um2), the ``clk`` skew (78.5 ps), the clock network power (6.45 mW against 6.35 mW) and now also the mean insertion delay, at 306.5 ps against 305 ps, which run 26 met at 303.5 ps.
+The recovery record of release 1.2 (section Goals) gives the misses of that release with their attempts and cause.
 
 Results
 -------
