@@ -638,3 +638,14 @@ The final row uses parasitics extracted from the routed layout.
      - 63,489
      - 8,076
      - SIGNOFF FAIL, 26 passed, electrical failed (slew 331.1 ps at FF on 37 pins of one net, limit 320); every project script passed; stage balance spread 89.4 ps; latency 4 cycles traced; skew 79.5 ps, clock power 6.45 mW (release 1.3 record)
+   * - 30
+     - ``4e5e4c0``
+     - closing run of ``70a8bb3`` (``make signoff`` from a fresh clone, 12 threads, 3 h 59 min to the sign-off's verdict, two ECO rounds), then ``make signoff`` again at ``3e42a44`` in the same build
+     - 28.1
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 63,495
+     - 8,077
+     - release 1.3: SIGNOFF PASS (27 checks) and every project script passed on the second ``make signoff``; the first failed ``electrical`` only on its stale pending row; worst data slew 286.2 ps after the split of ``net5105``; stage balance spread 87.3 ps; 5,752 hold cells; skew 78.5 ps, clock power 6.45 mW (release 1.3 record)

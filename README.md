@@ -6,18 +6,16 @@ It is built as one flat ASAP7 hard macro, `sce`, at 1.125 GHz (889 ps) with ten 
 
 ![Routed sce block](doc/layout.png)
 
-The picture is the routed block of run 26, release 1.2 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
+The picture is the routed block of run 30, release 1.3 (`make doc/layout.png`): the ten macros along the north edge (bitmap columns west, the weight pair, the membrane group east), M3 and M4 routing and the M7 straps.
 
-**The layout of this commit's design is not signed off.**
-Run 29 (`runs/table.rst`), one uninterrupted `make signoff THREADS=12` from a fresh clone of commit `6082836` with an empty build folder (4 h 32 min), ended SIGNOFF FAIL with 26 checks passed and `electrical` failed: 37 pins of one net read 331.1 ps of slew at FF against 320 ps (`signoff/pending`, `runs/release_1_3.rst`).
-Every project script passed on its database.
-Release 1.2 (tag `v1.2`, run 26) stays the last signed-off release, and the views, picture, integration notes and specification figures are still its own.
+Release 1.3 (tag `v1.3`, run 30) is signed off: one `make signoff THREADS=12` from a fresh clone of commit `70a8bb3` with an empty build folder built the block, and `make signoff` again in the same build at `3e42a44`, which only removes the last pending row, rebuilt nothing and ended SIGNOFF PASS with every project script passing; the release sign-off passed as well (`runs/release_1_3.rst`).
+Nothing stands in `signoff/pending`.
 
 The design at this commit mends two faults in the write path of the weight memory that release 1.2 (commit `ad5c1da`, tag `v1.2`, run 26; RTL `833acdb`) had.
 A weight load accepted at edge 2 of a core reset was lost, because the reset cut its read-modify-write. `wload_ready` now falls right after edge 1, so every accepted load is stored.
 A scan shift could leave a weight write pending that landed after `scan_en` fell. The flop `after_shift` now holds the chip enables of all ten SRAMs low from the shift until the core reset acts, and it stays off the scan chains so that it is known after any shift.
 The testbench's `core_reset` run and the scan shift simulation on the final netlist test both cases, and the latency figure below is now traced on the database.
-Run 28, the first closing run, stopped in the tree stage on a fault of the port taps, which is mended (`runs/release_1_3.rst`).
+Run 28, the first closing run, stopped in the tree stage on a fault of the port taps, and run 29 failed `electrical` on one wide net that the ECO could not repair; both are mended (`runs/release_1_3.rst`).
 Release 1.2 stays buildable from its tag, and its recovery goals and their misses stay recorded in `runs/recovery_1_2.rst`.
 The ECO scripts in `flow/` are stages of the flow and run in every build, and there is no separate ECO or metal patch.
 
@@ -25,40 +23,39 @@ Other points that stay open or unexamined:
 
 | Point | Where it is described |
 |---|---|
-| The timing models of run 26 give `scan_in[0]` a hold margin of -29.7 ps at SS against the `ring_clk` mean arrival; launched at the `clk` mean, as in shift mode, that becomes about +102.8 ps at SS and +44.0 ps at FF, derived from the models' tables and not timed flat | `doc/integration.rst`, Interface timing |
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
-| Recovery goals missed in release 1.2: 4,972 hold cells (goal 3,000), `clk` skew 78.8 ps (goal 50), clock network power 6.49 mW (goal below 6.35) | `runs/recovery_1_2.rst`, Goals |
-| The ECO routes every net again, because an incremental route of the changed nets crashed (trial 20) or did not converge (trial 22) in this OpenROAD; its slew rounds judge data pins at SS only, which left the `electrical` miss at FF of run 29, and run no hold repair unless hold is already below zero | `doc/flow.rst`, ECO on the routed database |
+| Recovery goals missed in release 1.2 and still missed in release 1.3: 5,752 hold cells (goal 3,000; 4,972 in release 1.2), `clk` skew 78.5 ps (goal 50), clock network power 6.45 mW (goal below 6.35) | `runs/recovery_1_2.rst`, Goals; `runs/release_1_3.rst` |
+| The ECO routes every net again, because an incremental route of the changed nets crashed (trial 20) or did not converge (trial 22) in this OpenROAD; its later rounds run no hold repair unless hold is already below zero | `doc/flow.rst`, ECO on the routed database |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b (run 28 stopped on the same message from a port-tap fault, now mended; whether 12b had that cause was not examined), and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
 ## Targets and results
 
-Figures come from the sign-off of run 29 (RTL `4e5e4c0`, flow `6082836`) and from the project's scripts that its `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 26's recorded figures (release 1.2), since run 29 did not pass.
+Figures come from the sign-off of run 30 (release 1.3; RTL `4e5e4c0`, flow `70a8bb3`) and from the project's scripts that its second `make signoff` ran, unless the row says otherwise. `runs/signoff.csv` holds run 30's recorded figures.
 Power and IR drop are estimates, because the fakeram views are typical only.
 
 | Target (specification) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +25.3 ps at SS (+93.2 ps at TT, +119.2 ps at FF) | sign-off `slack` | met |
-| Hold met at FF with 8 ps uncertainty | hold slack +10.3 ps at FF, +16.9 ps at TT, +25.7 ps at SS, both modes | sign-off `slack` | met |
-| Clock tree | latency 305.5 ps, skew 79.5 ps at SS; `clk` port registers within 29.9 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 35.1 ps at TT (limit 60) | sign-off `clocks` | met |
+| Core clock 889 ps at SS with 5% OCV, 27 ps setup uncertainty | setup slack +28.1 ps at SS (+136.7 ps at TT, +195.6 ps at FF) | sign-off `slack` | met |
+| Hold met at FF with 8 ps uncertainty | hold slack +9.7 ps at FF, +16.6 ps at TT, +24.6 ps at SS, both modes | sign-off `slack` | met |
+| Clock tree | latency 306.5 ps, skew 78.5 ps at SS; `clk` port registers within 30.2 ps of the mean arrival (limit 44.45 ps); worst clock-pin slew 36.1 ps at TT (limit 60) | sign-off `clocks` | met |
 | Ring clock 10 ns, asynchronous | crossings through two-flop synchronizers and a qualified holding register, all listed | sign-off `crossings`, `exceptions` | met |
-| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +10.3 ps at FF | sign-off `slack` | met |
+| Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +9.7 ps at FF | sign-off `slack` | met |
 | Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns, scan ports in `func` 0 | held in the SDC through `at_mean_arrival` | sign-off `sdc` | met |
 | Throughput: 32 x 32 x 8 from 16 channels at 10% within 5,000 cycles | 3,294 cycles, worst of four timesteps | bench run `workload` | met |
 | Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan | `make check-floorplan`, sign-off `size` | met |
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
 | Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 1.68% VSS at 105.1 mW of workload power | sign-off `ir`, `power` | met |
-| SLVT at most 32% of cells | 0.12% of 63,489 cells | `scripts/check_vt.tcl` | met |
+| SLVT at most 32% of cells | 0.11% of 63,495 cells | `scripts/check_vt.tcl` | met |
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles, traced from each `spk_data` bit back through the register stages to the lanes' field registers; `make stage-balance-test` sees it fail at 9 | `scripts/stage_balance.tcl` | met |
-| Stage balance: within 178 ps of the slowest stage | spread 89.4 ps | `scripts/stage_balance.tcl` | met |
+| Stage balance: within 178 ps of the slowest stage | spread 87.3 ps | `scripts/stage_balance.tcl` | met |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,618 register outputs) | `scripts/check_fanout.tcl` | met |
-| Full scan, eight chains within ten flops | 952 to 953 flops in each chain; every chain shifts on the final netlist, and a shift that leaves a weight write pending keeps the weights; `after_shift`, the SRAM hold, is off the chains by design | `scripts/shift_sim.sh` | met |
-| About 50,000 placed cells | 55,974 synthesized, 63,489 routed with the tree, repair, hold cells and scan | sign-off `size` | reported |
+| Full scan, eight chains within ten flops | 952 to 953 flops in each chain (7,618 flops); every chain shifts on the final netlist, and a shift that leaves a weight write pending keeps the weights; `after_shift`, the SRAM hold, is off the chains by design | `scripts/shift_sim.sh` | met |
+| About 50,000 placed cells | 55,974 synthesized, 63,495 routed with the tree, repair, hold cells and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
 | Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`, 6 of 6 items) | sign-off `equiv`, `rtl` | met |
 | DRC and LVS | no marker beyond those that stock blocks show; no short or open; antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs` | met |
-| Liberty and SDC slew, capacitance and fanout | slew 331.1 ps at FF on 37 pins of one net (limit 320); capacitance within the limits | sign-off `electrical` | not met |
+| Liberty and SDC slew, capacitance and fanout | worst data slew 286.2 ps at SS (limit 320), worst capacitance 19.74 fF at FF (limit 23.04); neither Liberty nor the SDC limits fanout | sign-off `electrical` | met |
 | Flat timing across a hierarchy | nothing to judge: the design is one level | | not applicable |
 | GDS, LEF, netlist, SPEF, SDC, SS and FF timing models | built by `make views`, one corner a session, and read back; ports agree in LEF, netlist and both models | `build/sce/views`, `scripts/check_views.tcl`, `doc/interface_timing.rst` | built |
 
@@ -66,7 +63,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 
 `make views` writes the views of the finished block into `build/sce/views` and reads them back in a fresh session (`scripts/check_views.tcl`).
 The integration notes (`doc/integration.rst`) give the pins, the grid, the clocks, the interface timing and the test protocol for the chip team.
-The views of release 1.2 are those of run 26, and `runs/release_1_2.rst` lists their sizes and checksums (those of release 1.1 are in `runs/release_1_1.rst`).
+The views of release 1.3 are those of run 30, and `runs/release_1_3.rst` lists their sizes and checksums (those of releases 1.1 and 1.2 are in their own records).
 
 | File | Contents |
 |---|---|
@@ -84,7 +81,7 @@ One change followed, in commit `833acdb`: the lane's stage P registers keep only
 `make lane-equiv` proves the new lane equivalent to the frozen one.
 The outline stays that of the freeze: the die is 236.736 x 147.960 um (35,027 um2), given to the floorplan as a setting.
 Routed in run 26, the standard cells cover 7,994 um2 (62,344 cells, taps and fill aside), beside 11,236 um2 of macros.
-Commit `4e5e4c0` changes the weight memory's load port and adds the SRAM hold after a shift (`rtl/sce_weights.sv`, `rtl/sce.sv`, the SRAM wrappers); run 29 laid the block out again from it, inside the same outline.
+Commit `4e5e4c0` changes the weight memory's load port and adds the SRAM hold after a shift (`rtl/sce_weights.sv`, `rtl/sce.sv`, the SRAM wrappers); runs 29 and 30 laid the block out again from it, inside the same outline, and in run 30 the standard cells cover 8,077 um2 (63,495 cells).
 
 ## Building and testing
 
