@@ -24,7 +24,7 @@ Other points that stay open or unexamined:
 | Point | Where it is described |
 |---|---|
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
-| Recovery goals missed in release 1.2 and still missed in release 1.3: 5,752 hold cells (goal 3,000; 4,972 in release 1.2), `clk` skew 78.5 ps (goal 50), clock network power 6.45 mW (goal below 6.35) | `runs/recovery_1_2.rst`, Goals; `runs/release_1_3.rst` |
+| Recovery goals missed in release 1.2 and still missed in release 1.3: 5,752 hold cells (goal 3,000; 4,972 in release 1.2), `clk` skew 78.5 ps (goal 50), clock network power 6.45 mW (goal below 6.35); release 1.3 also misses the mean `clk` insertion delay, 306.5 ps against 305 ps (303.5 ps in release 1.2) | `runs/recovery_1_2.rst`, Goals; `runs/release_1_3.rst` |
 | The ECO routes every net again, because an incremental route of the changed nets crashed (trial 20) or did not converge (trial 22) in this OpenROAD; its later rounds run no hold repair unless hold is already below zero | `doc/flow.rst`, ECO on the routed database |
 | A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b (run 28 stopped on the same message from a port-tap fault, now mended; whether 12b had that cause was not examined), and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
 
