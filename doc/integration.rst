@@ -177,7 +177,6 @@ At the block's power density (3.1 W/mm2 over the core in run 30) we expect the c
      - 10.57 mV (1.68%)
      - clock buffer ``clkbuf_0_g_lane[7].u_lane.gclk`` at x = 101.5, y = 63.7 um
 
-The worst VSS point is now the first buffer below the clock gate of lane 7, where run 26 had the gate itself.
 The block's grid was designed for 2% of its own, and VSS stays below that in run 30 (1.68%).
 Because every crossing is held at the ideal supply, the chip grid's drop adds at its worst crossing of each net, not at the mean.
 
@@ -230,7 +229,7 @@ The mean arrivals come from sign-off's ``clocks`` check on the extracted layout 
 At SS the ``clk`` tree has a skew of 78.5 ps in run 30 (sign-off figure ``clock_skew_ns``).
 The registers that drive or take the ``clk`` ports should lie within 44 ps (5% of the period) of the mean.
 In run 30 the farthest of them at SS lies 30.2 ps away (``u_seq.credits[1]``, the spike-word credit count that ``spk_ready`` feeds, item ``port_skew/func/SS/clk`` of the ``clocks`` check), and 16.4 ps at FF and 21.6 ps at TT, so the check passes these items.
-Note that ``wload_ready`` is now its ready register ANDed with ``core_released``, the output of the core reset synchronizer, and sign-off's worst output path to that pin starts at ``core_released`` (+177.5 ps of setup slack at SS).
+``wload_ready`` is its ready register ANDed with ``core_released``, the output of the core reset synchronizer, so sign-off's worst output path to that pin starts at ``core_released`` (+177.5 ps of setup slack at SS).
 The report's single ``port_skew_ns`` figure (52.6 ps) is a different item, the ``ring_clk`` port registers at SS, whose limit is 500 ps.
 The same check found the worst clock-pin slew at TT to be 36.1 ps, with none of the 7619 pins over the 60 ps limit.
 

@@ -497,7 +497,7 @@ Outline
 ~~~~~~~
 
 The outline is 1.6:1 (width to height), because the engines sit in a row along the router, at a starting utilization of 54% counting cells, taps and macros over the core.
-It was sized from the synthesized netlist of the RTL freeze and is now fixed in the floorplan settings, so a later change of the RTL (such as the narrowed lane registers) leaves it as it is.
+It was sized from the synthesized netlist of the RTL freeze and is fixed in the floorplan settings, so a later change of the RTL (such as the narrowed lane registers) leaves it as it is.
 
 .. list-table:: Core size at the RTL freeze
    :header-rows: 1
@@ -533,7 +533,7 @@ The die adds four rows at the south and north and 3.456 and 3.942 um at the west
    * - core
      - 229.338 x 145.800 um from (3.456, 1.080) um, 540 rows
    * - utilization at the floorplan, run 30
-     - 54.1%
+     - 54.08%
    * - utilization routed, run 30
      - 58.3% (sign-off figure ``utilisation_pct``, run 17 had 59.6%)
 
@@ -786,7 +786,7 @@ Each is measured on the final database, and a goal that three well-founded attem
      - sign-off
 
 Run 30 (release 1.3) meets the goals for routed cells (63,495), standard-cell area (8,076.6 um2) and workload power (105.05 mW), and keeps everything of release 1.1, with +28.1 ps of setup at SS and +9.7 ps of hold at FF.
-It misses the hold cells (5,752 by the hold census, 436.7 um2), the ``clk`` skew (78.5 ps), the clock network power (6.45 mW against 6.35 mW) and now also the mean insertion delay, at 306.5 ps against 305 ps, which run 26 met at 303.5 ps.
+It misses the hold cells (5,752 by the hold census, 436.7 um2), the ``clk`` skew (78.5 ps), the clock network power (6.45 mW against 6.35 mW) and the mean insertion delay (306.5 ps against 305 ps).
 The recovery record of release 1.2 (section Goals) gives the misses of that release with their attempts and cause.
 
 Results

@@ -15,7 +15,7 @@ RTL (commit ``4e5e4c0``):
 - A weight load accepted at edge 2 of a core reset was read but never written, because the reset cleared its read-modify-write at edge 3. ``wload_ready`` is now the ready register gated by the core reset synchronizer's output, so it falls right after edge 1. The last load accepted is the one at edge 1, and its write lands at edge 3.
 - After a scan shift the registers that drive the SRAM inputs hold chain data, and the first edge after ``scan_en`` fell could write up to two weight rows. The flop ``after_shift`` is set in every shift and cleared when the core reset acts, and the SRAM wrappers hold every macro's chip enable low while it or ``scan_en`` is high.
 
-Scan (commit ``af1cbb9``): ``after_shift`` must hold a 1 after any shift, which no chain position gives, so its ``SI`` is on ``scan_en`` and the stitch leaves it off the chains. The chains keep 7,624 flops, 953 in each.
+Scan (commit ``af1cbb9``): ``after_shift`` must hold a 1 after any shift, which no chain position gives, so its ``SI`` is on ``scan_en`` and the stitch leaves it off the chains. In run 30 the chains hold 7,617 flops (chain 0 has 953, chains 1 to 7 have 952 each), and with ``after_shift`` the block has 7,618.
 
 Tests (commits ``ca52101`` and ``2d435a1``): the ``core_reset`` run offers a load at every edge from -2 to 3 of a core reset and runs four scan shifts with a load in flight, each checked through the spike word of a one-tile timestep. The scan shift simulation on the final netlist now also shifts in a pattern that leaves a weight write pending, applies both resets and reads the word. Each of these failed on release 1.2 (the commit messages give the lines) and passes on this release.
 

@@ -10,12 +10,8 @@ The picture is the routed block of run 30, release 1.3 (`make doc/layout.png`): 
 
 Release 1.3 (tag `v1.3`, run 30) is signed off: one `make signoff THREADS=12` from a fresh clone of commit `70a8bb3` with an empty build folder built the block, and `make signoff` again in the same build at `3e42a44`, which only removes the last pending row, rebuilt nothing and ended SIGNOFF PASS with every project script passing; the release sign-off passed as well (`runs/release_1_3.rst`).
 Nothing stands in `signoff/pending`.
+Commits after tag `v1.3` change documents only.
 
-The design at this commit mends two faults in the write path of the weight memory that release 1.2 (commit `ad5c1da`, tag `v1.2`, run 26; RTL `833acdb`) had.
-A weight load accepted at edge 2 of a core reset was lost, because the reset cut its read-modify-write. `wload_ready` now falls right after edge 1, so every accepted load is stored.
-A scan shift could leave a weight write pending that landed after `scan_en` fell. The flop `after_shift` now holds the chip enables of all ten SRAMs low from the shift until the core reset acts, and it stays off the scan chains so that it is known after any shift.
-The testbench's `core_reset` run and the scan shift simulation on the final netlist test both cases, and the latency figure below is now traced on the database.
-Run 28, the first closing run, stopped in the tree stage on a fault of the port taps, and run 29 failed `electrical` on one wide net that the ECO could not repair; both are mended (`runs/release_1_3.rst`).
 Release 1.2 stays buildable from its tag, and its recovery goals and their misses stay recorded in `runs/recovery_1_2.rst`.
 The ECO scripts in `flow/` are stages of the flow and run in every build, and there is no separate ECO or metal patch.
 
@@ -26,7 +22,7 @@ Other points that stay open or unexamined:
 | Three mutants survive the port testbench (27 of 30 caught); the register checks that catch them are not kept, since sign-off cannot run them | `doc/verification.rst`, Mutant survivors |
 | Recovery goals missed in release 1.2 and still missed in release 1.3: 5,752 hold cells (goal 3,000; 4,972 in release 1.2), `clk` skew 78.5 ps (goal 50), clock network power 6.45 mW (goal below 6.35); release 1.3 also misses the mean `clk` insertion delay, 306.5 ps against 305 ps (303.5 ps in release 1.2) | `runs/recovery_1_2.rst`, Goals; `runs/release_1_3.rst` |
 | The ECO routes every net again, because an incremental route of the changed nets crashed (trial 20) or did not converge (trial 22) in this OpenROAD; its later rounds run no hold repair unless hold is already below zero | `doc/flow.rst`, ECO on the routed database |
-| A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b (run 28 stopped on the same message from a port-tap fault, now mended; whether 12b had that cause was not examined), and DRT-1231 in incremental routes; not examined | `runs/closure.rst` |
+| A missing `clk` arrival at `u_core_reset_sync.stage1` in tree trial 12b, and DRT-1231 in incremental routes; the causes were not examined | `runs/closure.rst` |
 
 ## Targets and results
 
@@ -42,7 +38,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 | Modes `func` and `shift` (100 MHz) | both timed at three corners; shift hold +9.7 ps at FF | sign-off `slack` | met |
 | Port budgets 400 / 485 / 445 / 320 ps, ring and scan 4 ns, scan ports in `func` 0 | held in the SDC through `at_mean_arrival` | sign-off `sdc` | met |
 | Throughput: 32 x 32 x 8 from 16 channels at 10% within 5,000 cycles | 3,294 cycles, worst of four timesteps | bench run `workload` | met |
-| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.0% at the floorplan | `make check-floorplan`, sign-off `size` | met |
+| Outline fixed at the RTL freeze, die at most 35,028 um2 | die 236.736 x 147.960 um (35,027 um2, 1.600:1), 54.08% at the floorplan | `make check-floorplan`, sign-off `size` | met |
 | Pins: wide ports north in router order, LSB first; the rest south | order and sides held | `make check-floorplan`, sign-off `placement` | met |
 | Signals on M1 to M7 | routed on M2 to M7, no wire above M7 | sign-off `routing` | met |
 | Static IR drop within 3% per rail, macros at 4 and 6 mW | 1.05% VDD, 1.68% VSS at 105.1 mW of workload power | sign-off `ir`, `power` | met |
@@ -50,7 +46,7 @@ Power and IR drop are estimates, because the fakeram views are typical only.
 | Pick stage one cycle; last pick to port at most 8 cycles | 4 cycles, traced from each `spk_data` bit back through the register stages to the lanes' field registers; `make stage-balance-test` sees it fail at 9 | `scripts/stage_balance.tcl` | met |
 | Stage balance: within 178 ps of the slowest stage | spread 87.3 ps | `scripts/stage_balance.tcl` | met |
 | Register fanout at most 24 after placement, clones in scan | at most 24 (7,618 register outputs) | `scripts/check_fanout.tcl` | met |
-| Full scan, eight chains within ten flops | 952 to 953 flops in each chain (7,618 flops); every chain shifts on the final netlist, and a shift that leaves a weight write pending keeps the weights; `after_shift`, the SRAM hold, is off the chains by design | `scripts/shift_sim.sh` | met |
+| Full scan, eight chains within ten flops | 952 to 953 flops in each chain, 7,617 flops in the chains, 7,618 with `after_shift`; every chain shifts on the final netlist, and a shift that leaves a weight write pending keeps the weights; `after_shift`, the SRAM hold, is off the chains by design | `scripts/shift_sim.sh` | met |
 | About 50,000 placed cells | 55,974 synthesized, 63,495 routed with the tree, repair, hold cells and scan | sign-off `size` | reported |
 | Bit-exact against the model; bench, coverage, mutants | 10 runs pass on the RTL and on the final netlist; 100% lines and branches; 27 of 30 and 20 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
 | Final netlist equal to the RTL | equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`, 6 of 6 items) | sign-off `equiv`, `rtl` | met |
