@@ -66,6 +66,10 @@ Runs
      - ``signoff run signoff/sce.toml --release --out build/signoff_release``
      - 07:26 to 07:41, 882 s
      - ``SIGNOFF PASS sce: 28 passed``; exit status 0
+   * - 30, documents only
+     - ``make signoff THREADS=12`` in the same clone and build folder at ``07c259e``, which changes documents only
+     - 09:52 to 10:17
+     - ``SIGNOFF PASS sce: 27 passed`` with the same figures, nothing rebuilt, ``runs/signoff.csv`` unchanged; every project script passed; exit status 0
    * - lock, in the project's folder
      - ``signoff lock``
      - after the release sign-off
